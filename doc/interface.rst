@@ -1,0 +1,382 @@
+=======================================
+Marinera-MPP interface specification
+=======================================
+
+1. Ports
+========
+
+Marinera-MPP has a crossbar request and response port on core_clk, four
+channel request lanes on core_clk, four source-synchronous response lanes, each
+on its own forwarded clock, and an AHB-Lite slave on hclk. In the tables N is
+the channel, 0 to 3. Every functional output except ``hresp``, which is tied
+to 0, is driven from a flop.
+
+The crossbar ports are given below.
+
+==============  =========  =====  ========  ===================================================
+Name            Direction  Width  Clock     Description
+==============  =========  =====  ========  ===================================================
+``xreq_valid``  in         1      core_clk  request valid
+``xreq_ready``  out        1      core_clk  port takes a request
+``xreq_addr``   in         48     core_clk  byte address of the first granule, bits 5:0 ignored
+``xreq_len``    in         2      core_clk  number of 64-byte granules minus one
+``xreq_src``    in         10     core_clk  source ID
+``xrsp_valid``  out        1      core_clk  response beat valid
+``xrsp_ready``  in         1      core_clk  crossbar takes a response beat
+``xrsp_data``   out        256    core_clk  one 32-byte row of the response
+``xrsp_src``    out        10     core_clk  source ID of the request
+``xrsp_last``   out        1      core_clk  last beat of the response
+==============  =========  =====  ========  ===================================================
+
+The ports of each channel are given below.
+
+================  =========  =====  ========  ==============================================
+Name              Direction  Width  Clock     Description
+================  =========  =====  ========  ==============================================
+``creqN_valid``   out        1      core_clk  one sub-request in this cycle
+``creqN_addr``    out        42     core_clk  granule address (address bits 47:6)
+``creqN_id``      out        5      core_clk  scoreboard entry of the sub-request
+``creqN_credit``  in         1      core_clk  returns one credit in every cycle at 1
+``rx_clkN``       in         1                forwarded clock of response lane N
+``rx_dataN``      in         64     rx_clkN   beat data
+``rx_sideN``      in         9      rx_clkN   [8] beat valid, [7:3] entry, [2:0] beat number
+================  =========  =====  ========  ==============================================
+
+The AHB-Lite ports are given below.
+
+=============  =========  =====  =====  =============================================
+Name           Direction  Width  Clock  Description
+=============  =========  =====  =====  =============================================
+``hclk``       in         1             AHB clock
+``hresetn``    in         1      hclk   AHB reset, active low, released synchronously
+``hsel``       in         1      hclk   slave select
+``haddr``      in         12     hclk   byte address, bits 11:2 select the register
+``htrans``     in         2      hclk   transfer type
+``hwrite``     in         1      hclk   1 for a write
+``hsize``      in         3      hclk   transfer size, 2 for a word
+``hwdata``     in         32     hclk   write data
+``hready``     in         1      hclk   previous transfer complete on the bus
+``hrdata``     out        32     hclk   read data
+``hreadyout``  out        1      hclk   transfer complete
+``hresp``      out        1      hclk   always 0 (OKAY)
+=============  =========  =====  =====  =============================================
+
+The clock, reset and scan ports are given below.
+
+==============  =========  =====  =========  =================================================================
+Name            Direction  Width  Clock      Description
+==============  =========  =====  =========  =================================================================
+``core_clk``    in         1                 core clock, 1.125 GHz
+``core_rst_n``  in         1                 core reset, active low, asynchronous assertion allowed
+``scan_en``     in         1                 shift enable, 0 in functional mode
+``scan_mode``   in         1                 test mode, bypasses the reset synchronizers, 0 in functional mode
+``scan_in``     in         16     per chain  chain inputs
+``scan_out``    out        16     per chain  chain outputs
+==============  =========  =====  =========  =================================================================
+
+2. Crossbar request
+===================
+
+A request is accepted at a core_clk rising edge at which ``xreq_valid`` and
+``xreq_ready`` are both 1. ``xreq_ready`` does not depend on ``xreq_valid`` in
+the same cycle. It is 1 only when the port is open (section 6.3), a tag is free
+and the input register can take a request. Once ``xreq_valid`` is 1, the
+master holds it and the request fields stable until the request is accepted.
+The port accepts at most one request a cycle.
+
+Granule g (0 to ``xreq_len``) of a request has the granule address
+``xreq_addr[47:6]`` + g, a 42-bit sum, so a request may cross a 256-byte stripe
+and wraps at the top of the address space. Each granule is sent to the channel
+given by the hash in the specification, section 3.
+
+``xreq_src`` identifies one outstanding request. The master must not offer a
+request with a source ID until the beat with ``xrsp_last`` of the previous
+request with that ID has been accepted. The bench asserts this rule at the
+port.
+
+3. Crossbar response
+====================
+
+A response beat is transferred at a core_clk rising edge at which
+``xrsp_valid`` and ``xrsp_ready`` are both 1. While ``xrsp_valid`` is 1 and the
+beat is not taken, the port holds it stable. ``xrsp_ready`` may stay 0 for any
+time without loss.
+
+The response to a request with ``xreq_len`` = L has 2(L + 1) beats. Beat r
+carries bytes 32r to 32r+31 of the response, where bytes 64g to 64g+63 are
+granule g, and ``xrsp_data[8i+7:8i]`` holds byte 32r+i. Granule g, beat b of
+its lane therefore appears in response beat 2g + b/4 (rounded down) at bits
+64(b mod 4) upward. The port does not change the data.
+
+The beats of one response are sent in order and together, with no beat of
+another response between them, although ``xrsp_valid`` may be 0 between them.
+``xrsp_src`` is the source ID of the request on every beat, and ``xrsp_last`` is
+1 on the last beat only. The order of responses is free, whatever the order of
+their requests.
+
+4. Channel request lanes
+========================
+
+A sub-request is one cycle with ``creqN_valid`` at 1. ``creqN_addr`` is its
+granule address and ``creqN_id`` its scoreboard entry (0 to 31). The lane has
+no ready signal, and the controller takes every sub-request. The port sends at
+most one sub-request a cycle on a lane, back to back if it can, and only when
+its credit counter for the lane is non-zero. Every sub-request takes one credit.
+
+The sub-requests of a channel leave in the order in which their requests were
+accepted, and within a request in granule order.
+
+``creqN_credit`` is sampled at every core_clk edge, and every cycle in which it
+is 1 returns one credit. A credit stands for one slot of the controller's
+request queue, and the controller returns it when the sub-request leaves that
+queue. The credit counter is loaded with CREDITn.LIMIT when the port opens after
+a core reset (section 6.3). A credit that would take the counter above the
+loaded limit is dropped and counted in ERRn.EXCESS_CREDIT.
+
+The controller must return the data of every sub-request exactly once, on
+response lane N and with the entry that the sub-request carried. An entry is
+given to a new sub-request only after all eight beats of its granule have been
+taken from the lane.
+
+5. Response lanes
+=================
+
+``rx_clkN`` runs continuously at the core_clk frequency, with any phase to
+core_clk and to the other lanes. ``rx_dataN`` and ``rx_sideN`` are sampled at
+its rising edge, and at the pins they must be valid from 300 ps before to
+300 ps after that edge.
+
+A cycle with ``rx_sideN[8]`` at 1 carries one beat, with the entry in
+``rx_sideN[7:3]`` and the beat number b in ``rx_sideN[2:0]``. Beat b carries
+bytes 8b to 8b+7 of the granule, byte 8b+k in ``rx_dataN[8k+7:8k]``. A granule
+is eight beats numbered 0 to 7 in order, with no beat of another granule between
+them. Cycles without a beat may come between beats and between granules, and
+the granules of different sub-requests may come in any order.
+
+Every beat is checked against the entry and beat number expected on its lane,
+as given below. A kept granule is written into the reassembly store, and its
+tag completes when all granules of the request have arrived.
+
+===============================================  =============================  ===========================================================================  ===================================
+Lane state                                       Beat                           Action                                                                       Count
+===============================================  =============================  ===========================================================================  ===================================
+idle                                             beat 0, entry outstanding      start the granule                                                            none
+idle                                             beat 0, entry not outstanding  drop it, and drop the beats 1 to 7 that follow with the same entry in order  STRAY for each beat
+idle                                             beat number not 0              drop                                                                         ORDER
+in a granule of entry e, expecting beat k        entry e, beat k                keep (or drop, in a dropped granule), beat 7 ends the granule                none, or STRAY in a dropped granule
+in a granule of entry e, expecting beat k        any other beat                 drop the beat and abandon the granule                                        ORDER
+any, during the quiet window after a core reset  any                            drop                                                                         none
+===============================================  =============================  ===========================================================================  ===================================
+
+An abandoned granule leaves its entry busy, and its tag never completes until
+the next core reset, so its request is never answered. A beat dropped for
+ORDER is not retried as the start of a new granule, so the beats of the next
+granule that follow it are counted as well.
+
+6. AHB-Lite and registers
+=========================
+
+6.1 Transfers
+-------------
+
+A transfer is taken at an hclk rising edge at which ``hsel``, ``htrans[1]``
+and ``hready`` are 1. IDLE and BUSY transfers are ignored. The address,
+direction and size are registered in the address phase and the write data in
+the first data-phase cycle. ``hreadyout`` is 0 from the first data-phase cycle
+until the core has completed the access, and then 1 for one cycle, with
+``hrdata`` for a read. The access crosses into core_clk and back, which takes
+about five wait states at the nominal clocks, and the master must accept any
+number. ``hresp`` is always 0.
+
+Bits 11:2 of ``haddr`` select a 32-bit register and bits 1:0 are ignored. A
+write with ``hsize`` other than 2 (word) completes and changes nothing. A read
+returns the whole register for any ``hsize``. An unmapped offset reads 0 and
+ignores writes, as do reserved bits.
+
+6.2 Register map
+----------------
+
+The registers are given below. Every RW field is reset by the core reset only.
+
+==========  =========  ================  ==================  =====================================================================
+Offset      Name       Access            Reset               Description
+==========  =========  ================  ==================  =====================================================================
+0x000       CTRL       RW                0x0000_0000         port enable
+0x004       HASH       RW                0x0000_0000         hash mode and group size
+0x008       STATUS     RO                none                port state, reads 0x0000_0004 after a core reset
+0x00C       PARAM      RO                TAGS (0x0000_0080)  built size
+0x010 + 4N  CREDITn    RW                0x0000_0010         credit limit of channel N
+0x020       REQ_COUNT  RO, write clears  0x0000_0000         requests accepted, wraps at 2^32
+0x024       RSP_COUNT  RO, write clears  0x0000_0000         responses completed (beat with ``xrsp_last`` accepted), wraps at 2^32
+0x030 + 4N  ERRn       RO, write clears  0x0000_0000         error counts of lane N
+==========  =========  ================  ==================  =====================================================================
+
+A word write of any value clears a counter register (all four fields of ERRn).
+The fields are given below.
+
+========  =====  =============  =================================================================================
+Register  Bits   Field          Description
+========  =====  =============  =================================================================================
+CTRL      0      ENABLE         1 opens the port when STATUS.READY is 1, cleared by the core reset
+HASH      0      LINEAR         1 selects linear interleave (channel = address bits 7:6)
+HASH      6:4    GROUP_LOG2     2^GROUP_LOG2 stripes of 256 bytes a group, 0 to 6, 7 reserved (gives 128 stripes)
+STATUS    0      READY          the quiet window after the last core reset is over (section 7.1)
+STATUS    1      OPEN           ENABLE and READY
+STATUS    2      IDLE           no tag in use and the splitter empty
+PARAM     7:0    TAGS           number of tags, 128
+CREDITn   5:0    LIMIT          credits of channel N, loaded when the port opens
+ERRn      7:0    STRAY          beats of a granule whose entry was not outstanding
+ERRn      15:8   ORDER          beats out of order
+ERRn      23:16  OVERFLOW       beats lost to a full lane buffer
+ERRn      31:24  EXCESS_CREDIT  credits above the loaded limit
+========  =====  =============  =================================================================================
+
+Each ERRn field saturates at 255. A LIMIT of 0 stops the channel, and the
+requests hashed to it wait.
+
+6.3 Opening the port
+--------------------
+
+Software writes HASH and CREDITn and then sets CTRL.ENABLE, after every core
+reset. The port opens in the first cycle in which ENABLE and STATUS.READY are
+both 1. The credit counters are loaded from CREDITn.LIMIT in that cycle, and
+``xreq_ready`` can be 1 from the next cycle. A CREDITn write after the port has
+opened is stored and read back, but the counters are loaded only once after each
+core reset, and that reset returns CREDITn to 0x10. Clearing ENABLE sets
+``xreq_ready`` to 0 and nothing else. Work in flight completes, and setting
+ENABLE again reopens the port without loading the credits.
+
+7. Resets
+=========
+
+7.1 Core reset
+--------------
+
+``core_rst_n`` may fall at any time. It reaches the core and each lane through
+a two-flop synchronizer on that clock, so core_clk and every ``rx_clkN`` must
+run while it is 0, for at least four cycles. Requests and beats taken in the
+cycles before it takes effect are lost with the reset.
+
+While the core is in reset, ``xreq_ready``, ``xrsp_valid`` and every
+``creqN_valid`` are 0. Accepted requests are lost, a response in progress
+stops without ``xrsp_last``, and every register and counter takes its reset
+value. Beats and credit returns are dropped without a count. An AHB access
+waits with ``hreadyout`` at 0 until the core leaves reset and then completes,
+so a read returns the value after the reset and a write takes effect after it.
+
+After ``core_rst_n`` rises, the port keeps a quiet window, in which beats and
+credit returns are still dropped without a count and ``xreq_ready`` and every
+``creqN_valid`` stay 0. The window ends, and STATUS.READY rises, at least 512
+and at most 520 core cycles after the later of the rise of ``core_rst_n`` and
+the last beat at any lane pin. Every beat that arrives restarts the count.
+
+The first cycle after the core reset ends behaves as follows:
+
+* a request offered is not accepted, and it is accepted after the port opens,
+* an AHB access is taken and completes, and a write takes effect,
+* a credit return is dropped without a count,
+* a beat is dropped without a count and restarts the quiet window.
+
+7.2 AHB reset
+-------------
+
+``hresetn`` sampled at 0 at an hclk edge resets the AHB front end at that edge.
+It must stay 0 for at least two hclk cycles. In reset ``hreadyout`` is 1 and
+transfers are ignored. The core side of the handshake is reset through a
+synchronizer within three core cycles. Configuration, counters and traffic are
+not affected.
+
+The address, data and direction of the last transfer stay as they are through
+the reset. A write that meets ``hresetn`` therefore either writes the addressed
+register with its data or leaves it unchanged, at any phase of the reset, and
+never changes another register. A read that meets it has no effect. The master
+sees neither completed, and it can read the register to learn the result.
+
+A transfer in the first cycle after ``hresetn`` rises is taken. If a handshake
+from before the reset is still closing, that transfer waits until it has
+closed, so its data phase can be a few cycles longer.
+
+8. Port timing
+==============
+
+The port budgets of the functional mode are given below. Core and AHB budgets
+count from the mean clock arrival at the port registers, and the lane budget
+counts from the ``rx_clkN`` pin.
+
+======================================  ===========  ========================  =========================
+Ports                                   Clock        Input delay, min and max  Output delay, min and max
+======================================  ===========  ========================  =========================
+``xreq_*``, ``xrsp_*``                  core_clk     0, 400 ps                 0, 400 ps
+``creqN_*``                             core_clk     0, 490 ps                 0, 490 ps
+``rx_dataN``, ``rx_sideN``              rx_clkN      300 ps, 589 ps
+``h*``                                  hclk         0, 1.25 ns                0, 1.25 ns
+``scan_in``, ``scan_out`` (shift mode)  chain clock  0, 4 ns                   0, 4 ns
+======================================  ===========  ========================  =========================
+
+``core_rst_n`` is asynchronous and is bounded into its synchronizers.
+``scan_en`` and ``scan_mode`` are constant in each mode.
+
+9. Requests that meet
+=====================
+
+The outcome, or the freedom of order, wherever requests meet on one address or
+resource is given below.
+
+Two requests to one address
+  Each gets its own tag and sub-requests, which may go to the same channel
+  under different entries. Both responses carry the data of the address, in
+  either order.
+
+Responses of one source
+  A source has one request outstanding (section 2), so its responses come back
+  in request order. Responses of different sources come back in any order. If a
+  master breaks the rule, both responses are delivered with the same
+  ``xrsp_src`` in either order, and the bench flags the violation.
+
+Granules that collide on a channel
+  Each channel queue takes one granule of the stage a cycle, lowest granule
+  index first, and ``xreq_ready`` may fall until all are queued. A channel sends
+  in request order, then granule order. Data return in any order.
+
+Credits at zero, or a full scoreboard
+  The channel keeps its queue head until a credit returns and an entry frees.
+  Its queue fills, the stage holds the next request with a granule for that
+  channel, and ``xreq_ready`` falls for all channels. Nothing is dropped or
+  counted.
+
+Excess credits
+  The counter stays at the loaded limit, and EXCESS_CREDIT counts each dropped
+  credit. During the quiet window after a core reset, credits are dropped
+  without a count.
+
+Bank conflicts
+  They are resolved inside the port. Lane beats are never lost, and the
+  response may show cycles with ``xrsp_valid`` at 0 between its beats.
+
+Response backpressure
+  While ``xrsp_ready`` is 0, completed tags wait, and when the tags run out
+  ``xreq_ready`` falls. Lanes keep taking beats, and nothing is lost.
+
+Configuration write with traffic in flight
+  A HASH write applies to granules hashed after the core completes the write,
+  and a request hashed in that cycle may use either setting. Data stay correct
+  in both cases. CREDITn and CTRL.ENABLE act as in section 6.3.
+
+Counter events at a clear
+  An event in the cycle of a clearing write may be counted or lost, so the
+  field reads 0 or 1 after it. A saturated ERRn field stays at 255.
+
+Stray beats and bad beat order
+  They are dropped and counted as in section 5. A duplicate return of a
+  sub-request is counted STRAY when its entry is free. If the entry has been
+  given to a new sub-request by then, the duplicate is taken as the new one's
+  data, so a controller must never return a sub-request twice.
+
+Lane buffer overflow
+  A beat that finds the 64-beat buffer full is dropped and counted OVERFLOW,
+  and the next beat of its granule counts ORDER. With the lane clocks at the
+  core_clk frequency the buffer holds at most 8 beats and never overflows.
+
+Core reset or AHB reset alone
+  As in section 7. A core reset loses every outstanding request, and an AHB
+  reset loses only the transfer in progress.

@@ -1,0 +1,623 @@
+==========================
+Marinera-MPP specification
+==========================
+
+1. Design
+=========
+
+Marinera-MPP is the read port between a GPU crossbar and four DRAM channel
+controllers. It splits each crossbar request of one to four 64-byte granules
+into granule sub-requests, hashes every granule onto one of four channels,
+tracks the sub-requests while they are out, takes the returned data from four
+source-synchronous lanes, reassembles it in SRAM and returns each completed
+response on a 256-bit port. The chip holds 32 such ports. The block is one flat
+hardened level, ``marinera``, in ASAP7 at 1.125 GHz, with about 50,000 placed
+cells and 12 SRAMs.
+
+A request enters on the north edge, is registered, given a tag and hashed, and
+its granules are queued by channel. They leave on the south edge on four
+credit-based channel request lanes. Returned beats enter on the south edge,
+cross into the core clock through a lane elastic buffer, are assembled into
+256-bit rows and written into four reassembly banks in the middle of the die.
+When every granule of a tag has arrived, the tag is queued for the response
+port, its rows are read out in order and the tag is freed. The floorplan
+follows this flow in three bands, south to north.
+
+The ports, their protocols and the register map are given in the interface
+specification. The design has the parameters below.
+
+===============  =====  =================================================
+Parameter        Value  Notes
+===============  =====  =================================================
+``TAGS``         128    accepted range 96 to 128, floor 120 (section 5.2)
+``TAG_BITS``     7      ``$clog2(TAGS)``
+``SCAN_CHAINS``  16     section 8
+===============  =====  =================================================
+
+2. Units and pipeline
+=====================
+
+Every unit is one module in one file. The table lists the units and their
+storage.
+
+=======================  =======  =================================================================================================  =============================
+Module                   Clock    Function                                                                                           Storage
+=======================  =======  =================================================================================================  =============================
+``marinera``             all      top level, pins and reset synchronizer of the core                                                 none
+``mpp_splitter``         core     input register, tag allocation, four ``mpp_hash``, collision arbitration onto four channel queues  flops
+``mpp_hash``             core     channel of one granule, linear or hashed                                                           none
+``mpp_tag_table``        core     TAGS entries, free list, completion detection                                                      flops
+``mpp_scoreboard`` (x4)  core     32 entries a channel, entry to tag and granule                                                     flops
+``mpp_chreq`` (x4)       core     credit counter and output registers of one channel request lane                                    flops
+``mpp_lane_rx`` (x4)     rx_clkN  capture flops, buffer write port, 64 x 8 sideband store, Gray write pointer                        ``mpp_lane_buffer`` and flops
+``mpp_lane_drain`` (x4)  core     pointer synchronization, buffer read, beat checks, two staging rows                                flops
+``mpp_bank_ctrl``        core     bank arbitration and registered bank ports                                                         flops
+``mpp_reasm_bank`` (x4)  core     one 256-bit bank of two ``mpp_sram_256x128`` and its read register                                 2 SRAMs
+``mpp_response``         core     completion queue, row reads, output queue, response port                                           flops
+``mpp_ahb``              hclk     AHB-Lite front end and its side of the handshake                                                   flops
+``mpp_regs``             core     registers, counters, quiet window, core side of the handshake                                      flops
+=======================  =======  =================================================================================================  =============================
+
+The wrappers ``mpp_sync``, ``mpp_reset_sync``, ``mpp_clock_gate``,
+``mpp_sram_256x128`` and ``mpp_lane_buffer`` hold the synchronizers, clock gates
+and SRAMs.
+
+2.1 Request path
+----------------
+
+An accepted request is held in the input register while a tag is taken from
+the free list and the source and length are written into the tag table. In the
+next cycle four ``mpp_hash`` instances give the channel of every granule, and
+the hashed request moves to a stage register. Each cycle every channel queue
+(four entries of granule address, tag and granule index) takes at most one of
+its granules, lowest granule index first. The stage and the input register hold
+until every granule is queued.
+
+Each ``mpp_chreq`` sends the head of its queue when its credit counter is
+non-zero, its scoreboard has a free entry and the quiet window is over. It
+allocates the entry (entry to tag and granule) and registers ``creqN_valid``,
+``creqN_addr`` and ``creqN_id``.
+
+The tag table keeps for each tag the source (10 bits), the length (2 bits), a
+mask of arrived granules and a busy flag. In every cycle it takes one
+allocation, up to four granule arrivals (possibly for one tag) and one
+retirement. A tag is complete when granules 0 to ``len`` have all arrived. Up to
+four tags complete in one cycle, each exactly once. The free list is a FIFO of
+tag numbers that the reset fills with 0 to TAGS-1, and the next free tag is
+given from a register.
+
+2.2 Return path
+---------------
+
+``mpp_lane_rx`` captures the 73 data and sideband pins on every ``rx_clkN``
+edge. A valid beat is written into the lane buffer at the write pointer, its
+entry and beat number into the sideband store, and the 7-bit Gray write pointer
+advances on the same edge. A beat that finds the buffer full is dropped and
+counted in a 4-bit Gray counter.
+
+``mpp_lane_drain`` synchronizes the write pointer, reads the buffer and the
+sideband store, and checks each beat. At beat 0 it looks up the tag and granule
+in the scoreboard. They travel with the two 256-bit staging rows, each of which
+also carries its row number. A full row requests its bank write, and when the
+second row of a granule has been granted, the drain sends the tag table arrival
+and releases the scoreboard entry.
+
+The entry is not read after beat 0, but it stays busy until the arrival. This
+keeps a new sub-request from reusing it while rows of its granule are still in
+flight (DR-6). An RTL assertion checks that an entry is never allocated while
+busy and never released while free.
+
+The reassembly store has four banks of 256 rows of 256 bits. Tag t owns rows
+r = 0 to 7, and row r holds response bytes 32r to 32r+31. Beats 0 to 3 of
+granule g therefore go to row 2g and beats 4 to 7 to row 2g+1, with beat b at
+bits 64(b mod 4) upward. Row r of tag t lies in bank (t + r) mod 4 at bank row
+{t, r[2]}. Consecutive rows and consecutive tags fall in different banks, so
+one-granule traffic loads every bank equally.
+
+2.3 Bank arbitration
+--------------------
+
+Each bank serves one access a cycle. A lane with a full staging row offers its
+write with a slack of 3 minus the number of beats already in its other staging
+row. The slack is the number of cycles the write can still wait before the
+drain would have to stop. Writes to a bank are granted earliest deadline first
+(lowest slack, ties to the lowest lane). The response read takes its bank first,
+except when, for some k from 0 to 3, the bank has more than k pending writes
+with slack at most k. The write with the lowest slack then takes the bank and
+the read waits. Writes to banks that are not being read are granted in the same
+cycle, one a bank.
+
+A row becomes pending with slack 3, because the previous grant of its lane
+emptied the other staging row, and its slack falls by at most one a cycle. A
+bank has at most four pending writes, one a lane. The rule lets the read pass
+only when every pending write can still be served in time at one write a
+cycle, so no slack goes below zero and no drain ever stops. The read waits only
+when its bank holds writes close to their deadline, and then for at most four
+cycles. The drain carries an RTL assertion that it never stops with both
+staging rows full and a beat ready.
+
+The bank ports (``ce``, ``we``, address and write data) are registered in
+``mpp_bank_ctrl`` in grant order. The tag table arrival follows the grant of
+the last row write, so a response read of a row is always granted after its
+write and reads the written data.
+
+2.4 Response
+------------
+
+``mpp_response`` keeps a completion queue that takes up to four tags a cycle
+and holds up to TAGS. It picks the oldest completed tag, reads its source and
+length from the tag table, and issues the row reads 0 to 2 x len + 1 in order,
+one a cycle when granted and when the output queue has room for every read in
+flight. The tag is retired when its last row read is granted. Each bank
+captures its SRAM output in a 256-bit read register in the cycle after a read,
+and ``mpp_bank_ctrl`` passes the read register of the granted bank on. The
+output queue holds at least four rows, which covers the three cycles from grant
+to read register, and drives the response port from flops.
+
+3. Address hash
+===============
+
+The hash follows the cache interleaving step (CIAM) of the thesis "Adaptive
+Address Mapping for Load Balancing in System on Chip" (Jeju National
+University, 2024), section 4.2. There the channel bits of a transaction are
+XORed with its line number modulo the channel count, so that a vertical walk
+through an image visits the channels in turn. This design adds a fold of the
+higher group bits, so that walks at larger pitches are spread as well.
+
+For a granule at granule address G (address bits 47:6) the stripe is G[41:2]
+(address bits 47:8) and the group is the stripe shifted right by
+HASH.GROUP_LOG2. The channel is computed as follows:
+
+* linear mode (HASH.LINEAR = 1): G[1:0], which is address bits 7:6,
+* hashed mode: G[1:0] XOR group[1:0] XOR the XOR of all higher 2-bit fields of
+  the group (group[3:2], group[5:4] and so on up to group[39:38]).
+
+A group is 2^GROUP_LOG2 stripes of 256 bytes. The hash is combinational, and
+all four granules of a request are hashed in the cycle after it is accepted.
+
+The sustained workload is a column walk of one-granule requests at a 4 KB
+pitch. Linear interleave sends every request of it to one channel. With
+GROUP_LOG2 = 4 (16 stripes a group, HASH = 0x40) the group number rises by one
+with every request, and the hashed channels are given below.
+
+=======  =======  =====  ==============  ==============
+Request  Address  Group  Linear channel  Hashed channel
+=======  =======  =====  ==============  ==============
+0        0x0000   0      0               0
+1        0x1000   1      0               1
+2        0x2000   2      0               2
+3        0x3000   3      0               3
+4        0x4000   4      0               1
+5        0x5000   5      0               0
+6        0x6000   6      0               3
+7        0x7000   7      0               2
+16       0x10000  16     0               1
+=======  =======  =====  ==============  ==============
+
+Within every aligned run of four requests only group[1:0] changes, so the run
+covers all four channels and the walk loads them equally.
+
+4. Latency
+==========
+
+The architecture allows at most 18 core cycles from the rx_clk edge that
+captures a granule's last beat at the lane pins to the core_clk edge after which
+the first beat of its completed response is valid on the response port,
+without contention. Lane and core clocks have the same period, so lane cycles
+count as core cycles. The planned stage budget is given below. Where a unit's
+RTL fixes a different count, that count replaces the planned one in the table.
+
+=================================================================  =====================================  ======
+Step                                                               Unit                                   Cycles
+=================================================================  =====================================  ======
+Capture flop, then buffer write and Gray pointer update (rx_clkN)  ``mpp_lane_rx``                        2
+Pointer synchronizer, with up to one cycle of unknown phase        ``mpp_lane_drain``                     3
+Buffer read and row staging                                        ``mpp_lane_drain``                     2
+Bank write register and SRAM write                                 ``mpp_bank_ctrl``                      2
+Tag table arrival and completion                                   ``mpp_tag_table``                      2
+Completion queue and response scheduling                           ``mpp_response``                       1
+Bank read and read register                                        ``mpp_bank_ctrl``, ``mpp_reasm_bank``  2
+Output register                                                    ``mpp_response``                       1
+Total, against 18 allowed                                                                                 15
+=================================================================  =====================================  ======
+
+The measured figure comes from bench run latency, which sends single granules
+without contention and prints ``reassembly_latency_cycles``.
+
+5. Throughput and sizing
+========================
+
+5.1 Workload
+------------
+
+The port must sustain 30 bytes per core cycle on the column walk of section 3,
+hashed with HASH = 0x40. In the bench each channel model returns the first beat
+of a sub-request 200 ns (225 cycles) after it leaves the lane, with the eight
+beats back to back. The load on each resource at 30 B/cycle is given below.
+
+==================================  ============  ===============================
+Resource                            Capacity      Use at 30 B/cycle
+==================================  ============  ===============================
+Response lanes, 4 x 8 bytes a beat  32 B/cycle    94%
+Response port, 32 bytes a beat      32 B/cycle    94%
+Splitter, one request a cycle       1 a cycle     0.47 a cycle
+Channel request lane                1 a cycle     0.117 a cycle
+Bank accesses, 4 banks              4 a cycle     0.94 reads and 0.94 writes, 47%
+Tags                                128           118 (section 5.2)
+Scoreboard entries                  32 a channel  29 (section 5.3)
+Lane buffer                         64 beats      at most 8 (section 5.5)
+==================================  ============  ===============================
+
+5.2 Tags
+--------
+
+At 30 B/cycle, 30/64 = 0.469 one-granule requests are accepted a cycle, and
+each holds its tag for its lifetime L. The lifetime in the column walk is built
+up below.
+
+================================================  ======
+Part                                              Cycles
+================================================  ======
+Acceptance to the channel request pins            4
+Channel latency to the first beat                 225
+Remaining seven beats                             7
+Last beat to the first response beat (section 4)  15
+Lifetime L                                        251
+================================================  ======
+
+The walk therefore needs 0.469 x 251 = 118 tags. With two tags for the spread of
+the lifetime the floor is 120. The floor is recomputed as ceil(30 L / 64) + 2
+from the lifetime measured in bench run workload, which prints the peak tag
+occupancy beside ``bytes_per_cycle``. TAGS must lie between the floor and 128.
+At 128 tags the walk could carry 128 x 64 / 251 = 32.6 B/cycle, so the lanes
+bind before the tags. 128 tags also cover a lifetime of 273 cycles (243 ns) at
+30 B/cycle, which covers the required round trip of 240 ns. At the floor of
+120 the round trip covered is 227 ns. TAGS is 128.
+
+5.3 Scoreboards and credits
+---------------------------
+
+Each channel carries a quarter of the walk, 0.117 sub-requests a cycle. An
+entry is held from its allocation to the tag table arrival, about 244 cycles
+(1 to the pins, 225, 7, and 11 from the last beat to the arrival). A channel
+therefore holds about 29 of its 32 entries. The four scoreboards together hold
+128 entries, as many as the tags, and an entry lives shorter than its tag, so
+the tags bind first.
+
+A credit stands for one slot of the controller's request queue and comes back
+when the controller takes the sub-request out of that queue, not when the data
+return. Credits therefore do not bound the sub-requests out. With the reset
+limit of 16, a channel keeps the walk's rate for a credit loop of up to
+16 / 0.117 = 136 cycles, and a burst of one sub-request a cycle for a loop of up
+to 16 cycles.
+
+5.4 Bank accesses
+-----------------
+
+At 30 B/cycle the lanes write 0.94 rows a cycle and the response reads 0.94
+rows a cycle, 47% of the four banks' capacity. The read stream is one stream in
+order. Spread over four banks, the writes occupy the bank of the next read row
+in about 23% of cycles. If writes won every conflict, the read stream would
+settle at x = 1 - x/4, that is 0.8 rows or 25.6 B/cycle (DR-1). The response
+read therefore takes its bank first, and the deadline rule of section 2.3 lets
+a write go first only when it would otherwise stop its drain.
+
+5.5 Lane buffer occupancy
+-------------------------
+
+Because the drain never stops, it takes every beat as soon as the synchronized
+write pointer shows it. A slot is then held only while the pointers cross the
+two clocks, and at one beat a cycle the buffer holds at most the beats given
+below.
+
+=====================================================================  =====
+Part                                                                   Beats
+=====================================================================  =====
+Write pointer synchronization, with one cycle of phase                 3
+Buffer read and read pointer update                                    2
+Read pointer synchronization back to rx_clkN, with one cycle of phase  3
+Bound                                                                  8
+=====================================================================  =====
+
+The 64-beat buffer thus keeps 56 beats in hand. The drain asserts in every run
+that it never stops with a beat waiting, which gives this bound while the lane
+clock runs at the core_clk frequency. The occupancy itself is not asserted,
+because the errors run drives one lane clock 5% fast to reach the overflow
+count. The buffer can only overflow when a lane clock runs faster than
+core_clk, which the clocking excludes.
+
+5.6 Storage
+-----------
+
+The flop count of the decided storage, estimated from the unit descriptions, is
+given below. It sets the scan chain lengths and the leakage of section 10.
+
+=====================================================  ============
+Unit                                                   Flops, about
+=====================================================  ============
+Tag table and free list                                3,100
+Completion queue                                       900
+Scoreboards, 4 x 32 entries                            1,300
+Splitter, input and stage registers, channel queues    1,100
+Channel request registers and credit counters          220
+Lane drains, two staging rows each                     2,300
+Bank write registers and read registers                2,100
+Response output queue and port registers               1,350
+Registers and counters                                 400
+Lane domains, capture flops, sideband store, pointers  2,400
+AHB front end                                          90
+Total                                                  15,300
+=====================================================  ============
+
+At 0.36 um2 a scan flop this is about 5,600 um2. With about 35,000 other cells
+at an assumed average of 0.06 um2, the placed cell area is about 7,700 um2,
+within 3% of the 7,500 um2 that the floorplan of section 9 starts from.
+
+6. Clocks and crossings
+=======================
+
+The block has six clocks, all asynchronous to each other. Their SDC names are
+their port names.
+
+==========================  =================================  ======  =======================  ==============================================================================  =======================================================
+Clock                       Source                             Period  Setup, hold uncertainty  Contents                                                                        Tree targets at SS
+==========================  =================================  ======  =======================  ==============================================================================  =======================================================
+``core_clk``                chip tree                          888 ps  25 ps, 10 ps             everything not listed below, the bank SRAMs, the read side of the lane buffers  skew 80 ps, insertion 350 ps
+``rx_clk0`` to ``rx_clk3``  forwarded by channel controller N  888 ps  25 ps, 10 ps             capture flops, sideband store, write pointer, write side of the lane buffer     insertion 150 ps, spread of data-to-clock arrival 50 ps
+``hclk``                    fabric                             2.5 ns  75 ps, 10 ps             AHB front end                                                                   none of its own
+==========================  =================================  ======  =======================  ==============================================================================  =======================================================
+
+The lane clocks are mesochronous with core_clk, with an unknown phase, and are
+treated as asynchronous. Every crossing is listed below. Each is bounded by
+``set_max_delay -ignore_clock_latency`` of one destination period with
+``set_false_path -hold``.
+For a Gray pointer the bound keeps the skew between its bits under one
+sampling interval, so the sample is the old or the new count. For held data
+the bound is shorter than the two destination cycles that pass before the
+synchronized qualifier is seen.
+
+==============  ======================  ==========================================  ============================  ======
+From            To                      Signals                                     Scheme                        Bound
+==============  ======================  ==========================================  ============================  ======
+rx_clkN         core_clk                write pointer, 7 bits                       Gray, ``mpp_sync``            888 ps
+rx_clkN         core_clk                overflow counter, 4 bits                    Gray, ``mpp_sync``            888 ps
+rx_clkN         core_clk                buffer word, sideband store word            held under the write pointer  888 ps
+core_clk        rx_clkN                 read pointer, 7 bits                        Gray, ``mpp_sync``            888 ps
+``core_rst_n``  core_clk, each rx_clkN  reset                                       ``mpp_reset_sync``            888 ps
+hclk            core_clk                ``req``                                     ``mpp_sync``                  888 ps
+hclk            core_clk                ``req_write``, ``req_addr``, ``req_wdata``  held under ``req``            888 ps
+``hresetn``     core_clk                handshake reset                             ``mpp_reset_sync``            888 ps
+core_clk        hclk                    ``ack``                                     ``mpp_sync``                  2.5 ns
+core_clk        hclk                    ``ack_rdata``                               held under ``ack``            2.5 ns
+==============  ======================  ==========================================  ============================  ======
+
+The drain selects a sideband store word with a core-clock index and captures
+it in core_clk, so only the store flops to the capture form a crossing. The
+lane buffer write and read ports sit on different clocks inside the macro, and
+a word is read at least two core cycles after the write pointer that covers it
+was written. The SRAM clock pins are placed on the core_clk tree about 50 ps
+ahead of the registers that drive them, which meets the 50 ps input hold of the
+macros with few buffers.
+
+7. Resets
+=========
+
+Every register resets synchronously, because no ASAP7 scan flop has an
+asynchronous reset. The reset pins act as follows:
+
+* ``core_rst_n`` may be asserted asynchronously. Through ``mpp_reset_sync`` in
+  the core domain and one in each lane domain it resets every core and lane
+  register: configuration, counters, tags, scoreboards, queues and credits.
+* ``hresetn`` is released synchronously to hclk, as AHB requires, so the AHB
+  front end takes it directly as a synchronous reset, timed as an hclk input.
+  A synchronizer there would keep the front end in reset for two more edges with
+  ``hreadyout`` high and lose a transfer in the first cycle after the reset
+  (DR-3). It resets only the request, state, ``hreadyout`` and ``hrdata``
+  control of the front end. The core-side handshake flops of ``mpp_regs`` take
+  it through an ``mpp_reset_sync`` on core_clk. Configuration and counters
+  keep their values.
+
+The held address, write data and direction of ``mpp_ahb`` are not reset by
+``hresetn``. The core may still be sampling them when the reset arrives, and
+they must not change under it. After the reset the front end raises no new
+request until the core's ``ack`` is low, so a write that meets an AHB reset
+lands on the addressed register with its data, or not at all.
+
+No port accepts a transfer while the logic behind it is in reset. While the
+core is in reset ``xreq_ready``, ``xrsp_valid`` and every ``creqN_valid`` are 0,
+beats and credit returns are dropped, and an AHB access waits with
+``hreadyout`` low. The channel controllers are not reset with the core and
+still hold sub-requests under entries and credits that the reset has freed.
+The port therefore keeps a quiet window after the core reset. Until no drain
+has taken a beat for 512 consecutive core cycles, it stays closed and drops
+beats and credit returns without a count. STATUS.READY rises when the window
+ends. The
+port opens in the first cycle in which READY and CTRL.ENABLE are both 1, and
+the credit counters are loaded from CREDITn.LIMIT in that cycle. The core reset
+clears ENABLE, so traffic never restarts with default hash and credit settings
+(L-3). The outcome at every port is given in the interface specification,
+section 7.
+
+8. Modes and scan
+=================
+
+The block has two modes, ``func`` and ``shift``. In ``func`` mode ``scan_en``
+and ``scan_mode`` are 0. In ``shift`` mode both are 1 and the tester drives
+every clock port at 10 ns (100 MHz). ``scan_mode`` makes each ``mpp_reset_sync``
+pass its reset pin straight through, and ``scan_en`` drives the test enable of
+every clock gate.
+
+Each of the 16 chains stays inside one clock domain, so no lock-up latch is
+needed. The chains are assigned as given below. The lengths are estimates from
+section 5.6.
+
+=====================================  ===============================================  ====================
+Chain (``scan_in``, ``scan_out`` bit)  Domain                                           Flops a chain, about
+=====================================  ===============================================  ====================
+0 to 10                                core_clk                                         1,150
+11 to 14                               rx_clkN on chain 11 + N, capture flops included  600
+15                                     hclk                                             90
+=====================================  ===============================================  ====================
+
+Synchronizer flops (``sync_meta``, ``sync_out`` in ``mpp_sync`` and
+``mpp_reset_sync``) are not scanned, and no chain ends on a synchronizer's
+first stage. The RTL ties ``scan_out`` low, and the flow swaps the flops and
+stitches the chains by placement. A load of the longest chain takes about
+1,150 shift cycles, 11.5 us.
+
+9. Floorplan
+============
+
+The core is sized for 54% utilization of cells, taps and macros in the routed
+layout. The 12 macros take 12,170 um2 (eight 256x128 SRAMs of 16.72 x 84.0 um
+and four 64x64 SRAMs of 8.36 x 28.0 um). Clock tree, hold and repair buffers add
+8 to 24% to the placed cell area, and the SRAM inputs need hold buffers, so the
+first estimate takes the middle of that range:
+
+  (7,500 x 1.16 + 12,170) / 0.54 = 38,650 um2, about 224 x 172 um.
+
+That is 1.3 to 1, with the long edge south. The final outline is derived in
+the same way from the placed cell area of the first routed layout (with its
+tree, hold and repair buffers and taps), at 54% and 1.3 to 1, and is then
+locked with the sign-off limits.
+
+The die is laid out in three bands that follow the data flow, given below from
+south to north.
+
+======  ===========  =====================================================================================================================================================================================================================================
+Band    Height       Contents
+======  ===========  =====================================================================================================================================================================================================================================
+South   about 40 um  four lane slices in channel order, west to east, 56 um each, each a placement region with its ``rx`` and ``creq`` pins, capture flops, sideband store, lane buffer SRAM (pins facing the capture logic) and channel request registers
+Middle  84 um        the eight bank SRAMs in one row, as four facing pairs on a 56 um pitch (left MY, right R0), each pair's pins on a shared channel of about 18 um that holds the bank's write and read registers, bank b above lane slice b
+North   about 44 um  splitter, tag table, scoreboards and response port registers under the ``xreq`` and ``xrsp`` pins, AHB front end and registers at the west end
+======  ===========  =====================================================================================================================================================================================================================================
+
+The pins are placed as given below. Within each lane slice, ``rx_clkN`` is in
+the middle of the 73 ``rx`` pins and drives a local tree inside the slice.
+
+====================  ==============================================================================================================================================================
+Edge                  Pins, west to east or south to north
+====================  ==============================================================================================================================================================
+South                 per slice N = 0 to 3: ``creqN_valid``, ``creqN_id``, ``creqN_addr``, ``creqN_credit``, ``rx_sideN[8:0]``, ``rx_dataN[63:37]``, ``rx_clkN``, ``rx_dataN[36:0]``
+North                 ``xreq_*`` over the splitter, then ``xrsp_*``
+West, south to north  ``scan_*``, ``core_rst_n``, ``core_clk`` at the middle of the edge, ``h*``
+====================  ==============================================================================================================================================================
+
+Signals use M1 to M7. The request lanes and the row write path cross the SRAM
+row on M5 and M7, since the macros block only M1 to M4. The power grid uses the
+M1 and M2 rails, M5 and M6 straps, macro grids that tie the SRAMs' M4 straps
+from M5, and an M8 and M9 mesh whose M9 straps are the supply pins. The static
+IR drop limit is 2.5% per rail at SS.
+
+The core_clk tree is built for the block. A trunk runs from the west pin to the
+die centre, a balanced distribution feeds leaf clusters, and the clock gates sit
+at the leaves so that gated and free branches have equal depth. A gate serves 16
+to 64 flops, a few hundred in all, and every gated net is given to the tree
+builder. A stock tree of this size measured about 300 ps of insertion in LVT
+before a leaf gate adds 45 to 70 ps (DR-8), so the clock buffers and wire layers
+are chosen for insertion and a tree-only trial is run at the floorplan.
+
+10. Power
+=========
+
+Standard-cell idle power, with every clock running and no traffic, must be at
+most 15% of the power in the sustained workload. The lane clocks keep running
+while their lanes are idle, so the lane trees count in the idle power.
+
+Every register group with an enable is clocked through ``mpp_clock_gate`` in
+groups of 16 to 64 flops. Each unit has a gate above its group gates that stops
+the unit while it has no work, and the sideband store is gated by groups of
+entries. Only capture flops, synchronizers, pointers and control state run
+free. RVT is the default threshold, LVT is used where timing needs it, and
+SLVT, allowed up to 25% of cells, only on the paths that need it.
+
+All figures in this section are estimates at SS, 0.63 V and 100 C, made before
+placement. Leakage takes the worst-state scan flop of the ASAP7 SS library
+(4.8 nW in RVT, 32 nW in LVT) and, for other cells, the 7.7 nW in LVT behind
+DR-9, scaled to 1.1 nW in RVT and 49 nW in SLVT by the library's flop ratios.
+It assumes 10% of flops in LVT, and 20% of other cells in LVT and 5% in SLVT.
+A free-running flop costs about 1.0 fJ a cycle for its clock pin, its leaf wire
+and its share of the tree, which is 1.15 uW at 1.125 GHz. The traffic-dependent
+power is the 5.6 mW found in DR-9.
+
+======================================================================================  =======  =========
+Part                                                                                    Idle     Full load
+======================================================================================  =======  =========
+Leakage, 15,300 flops and 35,000 other cells                                            0.29 mW  0.29 mW
+Free-running flops, about 670 (292 capture, 158 synchronizer, 72 pointer, 150 control)  0.77 mW  0.77 mW
+Unit gates and clock trunks                                                             0.05 mW  0.05 mW
+Group gates, data path and 256-bit buses under traffic                                           5.6 mW
+Total                                                                                   1.11 mW  6.71 mW
+======================================================================================  =======  =========
+
+The estimate gives an idle share of 16.5%, above the 15% limit. The pointers
+and most control state have enables, and gating them under their unit gates
+leaves about 480 free flops and brings the share to about 13.7%. Each 1% of the
+other cells in SLVT instead of RVT adds about 17 uW of leakage, 0.2 points of
+the share, so SLVT is kept to a few percent. The project's power script
+measures the share from the bench's idle and workload runs on every placed and
+routed netlist.
+
+11. Sizes and margins
+=====================
+
+The main sizes and their margins are summarized below.
+
+====================  ==========================  ====================================================  ====================================
+Quantity              Size                        Need                                                  Margin
+====================  ==========================  ====================================================  ====================================
+Throughput            32 B/cycle (lanes)          30 B/cycle                                            6.7%
+Tags                  128                         118, floor 120                                        8 tags over the floor
+Scoreboard entries    32 a channel                29                                                    3 entries
+Lane buffer           64 beats                    8                                                     56 beats
+Latency               18 cycles                   15 planned                                            3 cycles
+Bank accesses         4 a cycle                   1.88                                                  53%
+Output queue          4 rows                      3 reads in flight at one row a cycle                  1 row
+Credits at reset      16 a channel                loop of 136 cycles at the walk's rate                 section 5.3
+Core area             38,650 um2, first estimate  54% utilization when routed                           outline from the first routed layout
+Static IR drop at SS  2.5%, 15.8 mV a rail        37 mW, 58 mA at 0.63 V (SRAMs 30 mW at their budget)  set by the grid
+Idle share            15%                         16.5%, or 13.7% with gated pointers                   estimate, section 10
+====================  ==========================  ====================================================  ====================================
+
+12. Verification
+================
+
+A Python reference model predicts every response (source, length, data) and
+every counter from the port traffic, and the self-checking testbench compares
+the RTL against it. The bench is written from the specification, independently
+of the RTL. Its runs are given below, and together they must take under 40 s
+on the RTL.
+
+============  =======================================================================================================================  =======================================================================
+Bench run     Traffic                                                                                                                  Checks
+============  =======================================================================================================================  =======================================================================
+workload      column walk of section 5.1                                                                                               ``bytes_per_cycle`` at least 30, peak tag occupancy, activity for power
+latency       single granules without contention                                                                                       ``reassembly_latency_cycles`` at most 18
+random        random lengths, addresses, sources, return order and gaps, scoreboards kept full                                         data, sources and counts against the model, DR-6
+linear        LINEAR = 1 and every GROUP_LOG2                                                                                          channel of every granule against section 3
+backpressure  ``xrsp_ready`` low in long and random stretches                                                                          no loss, tags reused, ``xreq_ready`` falls and recovers
+core_reset    core reset in mid-traffic, controllers returning old beats and credits, request and AHB access in the first cycle after  DR-2, quiet window, credit load, every later response
+ahb_reset     ``hresetn`` in mid-traffic and at every phase of a write, access in the first cycle after                                L-4, DR-3, register contents
+registers     every register and field                                                                                                 reset values, access rules, unmapped addresses, clears
+errors        stray granules, bad beat order, excess credits, overflow with one lane clock 5% fast                                     error counts and saturation
+saturate      lanes at full rate with 100 ns channel latency                                                                           L-1, no drain stop, no overflow
+idle          every clock running, no traffic                                                                                          activity for idle power
+============  =======================================================================================================================  =======================================================================
+
+In every run the bench asserts the port rules of the interface specification
+and the RTL asserts the scoreboard, tag table and drain rules of section 2.
+
+Two Murphi models are run by ``make model`` outside CI. The protocol model
+covers splitting, credits, scoreboard entries, out-of-order beats, tag
+retirement and both resets at two tags, two channels and two entries a channel,
+and treats a message that a state does not expect as an error. The pipeline
+model runs the tag table, scoreboard and staging rows cycle by cycle with the
+stalls and bypasses stated here, including the path of DR-6. Both check
+ownership of tags and entries, data placement, order within a granule and
+deadlock. Each counterexample becomes a bench case. No model result is recorded
+yet.
+
+The project's own scripts measure what sign-off does not: lane insertion and
+spread, core_clk skew and insertion, utilization and outline, pin sides and
+order, SLVT share, the idle power share, a scan shift through every chain and a
+four-state reset simulation in which no control output is unknown.
