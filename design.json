@@ -35,11 +35,25 @@
   ],
   "bench": {
     "top": "marinera_tb",
-    "files": ["tb/marinera_tb.sv"],
+    "files": ["tb/marinera_tb_pkg.sv", "tb/marinera_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "seconds": 15,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=linear",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=ahb_reset",
+      "+test=registers",
+      "+test=errors",
+      "+test=saturate",
+      "+test=idle"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/mpp_model.py",

@@ -1,0 +1,2022 @@
+// ============================================================================
+// marinera_tb.sv    Self-checking testbench of the memory port
+// ============================================================================
+
+module marinera_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import marinera_tb_pkg::*;
+
+  localparam int TAGS         = 128;
+  localparam int LANES        = 4;
+  localparam int ENTRIES      = 32;
+  localparam int SOURCES      = 1024;
+  localparam int QUIET_CYCLES = 512;
+  localparam int QUIET_LATEST = 520;
+  localparam int AHB_TIMEOUT  = 4000;
+  localparam int STALL_LIMIT  = 6000;
+  localparam int MAX_REPORTS  = 40;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  real core_period = 0.888;
+  real hclk_period = 2.5;
+
+  // Lane phases, fraction of a period
+  real rx_phase  [LANES] = '{0.13, 0.38, 0.61, 0.86};
+  real rx_period [LANES];
+
+  bit   clocks_on  = 1'b0;
+  logic core_clk   = 1'b0;
+  logic hclk       = 1'b0;
+  logic rx_clk0    = 1'b0;
+  logic rx_clk1    = 1'b0;
+  logic rx_clk2    = 1'b0;
+  logic rx_clk3    = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic hresetn    = 1'b0;
+
+  wire [LANES-1:0] rx_clk = {rx_clk3, rx_clk2, rx_clk1, rx_clk0};
+
+  initial begin
+    wait (clocks_on);
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    wait (clocks_on);
+    #(0.3);
+    forever #(hclk_period / 2.0) hclk = ~hclk;
+  end
+
+  initial begin
+    wait (clocks_on);
+    #(rx_phase[0] * core_period);
+    forever #(rx_period[0] / 2.0) rx_clk0 = ~rx_clk0;
+  end
+
+  initial begin
+    wait (clocks_on);
+    #(rx_phase[1] * core_period);
+    forever #(rx_period[1] / 2.0) rx_clk1 = ~rx_clk1;
+  end
+
+  initial begin
+    wait (clocks_on);
+    #(rx_phase[2] * core_period);
+    forever #(rx_period[2] / 2.0) rx_clk2 = ~rx_clk2;
+  end
+
+  initial begin
+    wait (clocks_on);
+    #(rx_phase[3] * core_period);
+    forever #(rx_period[3] / 2.0) rx_clk3 = ~rx_clk3;
+  end
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+
+  logic         xreq_valid = 1'b0;
+  wire          xreq_ready;
+  logic [47:0]  xreq_addr  = '0;
+  logic [1:0]   xreq_len   = '0;
+  logic [9:0]   xreq_src   = '0;
+
+  wire          xrsp_valid;
+  logic         xrsp_ready = 1'b0;
+  wire  [255:0] xrsp_data;
+  wire  [9:0]   xrsp_src;
+  wire          xrsp_last;
+
+  wire          creq_valid  [LANES];
+  wire  [41:0]  creq_addr   [LANES];
+  wire  [4:0]   creq_id     [LANES];
+  logic         creq_credit [LANES];
+  logic [63:0]  rx_data     [LANES];
+  logic [8:0]   rx_side     [LANES];
+
+  logic         hsel   = 1'b0;
+  logic [11:0]  haddr  = '0;
+  logic [1:0]   htrans = 2'b00;
+  logic         hwrite = 1'b0;
+  logic [2:0]   hsize  = 3'd2;
+  logic [31:0]  hwdata = '0;
+  wire          hready;
+  wire  [31:0]  hrdata;
+  wire          hreadyout;
+  wire          hresp;
+
+  // The port is the only slave on its bus
+  assign hready = hreadyout;
+
+  marinera dut (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .xreq_valid   (xreq_valid),
+    .xreq_ready   (xreq_ready),
+    .xreq_addr    (xreq_addr),
+    .xreq_len     (xreq_len),
+    .xreq_src     (xreq_src),
+    .xrsp_valid   (xrsp_valid),
+    .xrsp_ready   (xrsp_ready),
+    .xrsp_data    (xrsp_data),
+    .xrsp_src     (xrsp_src),
+    .xrsp_last    (xrsp_last),
+    .creq0_valid  (creq_valid[0]),
+    .creq0_addr   (creq_addr[0]),
+    .creq0_id     (creq_id[0]),
+    .creq0_credit (creq_credit[0]),
+    .creq1_valid  (creq_valid[1]),
+    .creq1_addr   (creq_addr[1]),
+    .creq1_id     (creq_id[1]),
+    .creq1_credit (creq_credit[1]),
+    .creq2_valid  (creq_valid[2]),
+    .creq2_addr   (creq_addr[2]),
+    .creq2_id     (creq_id[2]),
+    .creq2_credit (creq_credit[2]),
+    .creq3_valid  (creq_valid[3]),
+    .creq3_addr   (creq_addr[3]),
+    .creq3_id     (creq_id[3]),
+    .creq3_credit (creq_credit[3]),
+    .rx_clk0      (rx_clk0),
+    .rx_data0     (rx_data[0]),
+    .rx_side0     (rx_side[0]),
+    .rx_clk1      (rx_clk1),
+    .rx_data1     (rx_data[1]),
+    .rx_side1     (rx_side[1]),
+    .rx_clk2      (rx_clk2),
+    .rx_data2     (rx_data[2]),
+    .rx_side2     (rx_side[2]),
+    .rx_clk3      (rx_clk3),
+    .rx_data3     (rx_data[3]),
+    .rx_side3     (rx_side[3]),
+    .hclk         (hclk),
+    .hresetn      (hresetn),
+    .hsel         (hsel),
+    .haddr        (haddr),
+    .htrans       (htrans),
+    .hwrite       (hwrite),
+    .hsize        (hsize),
+    .hwdata       (hwdata),
+    .hready       (hready),
+    .hrdata       (hrdata),
+    .hreadyout    (hreadyout),
+    .hresp        (hresp),
+    .scan_en      (1'b0),
+    .scan_mode    (1'b0),
+    .scan_in      ('0),
+    .scan_out     ()
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  // Run control
+  string       test_name;
+  int          seed;
+  int          error_count;
+  bit          test_done;
+  bit          reset_done;
+  longint      core_cycle;
+  realtime     core_rise_time;
+  realtime     hclk_rise_time;
+  logic [63:0] rng_state [8];
+
+  // Random streams
+  localparam int STREAM_REQUEST  = 0;
+  localparam int STREAM_RESPONSE = 1;
+  localparam int STREAM_LANE     = 2;
+  localparam int STREAM_TEST     = 6;
+  localparam int STREAM_JUNK     = 7;
+
+  // Configuration model
+  bit          cfg_enable;
+  bit          enable_pending;
+  bit          cfg_linear;
+  logic [2:0]  cfg_group_log2;
+  logic [5:0]  cfg_credit [LANES];
+
+  // Core reset and quiet window
+  bit          in_core_reset;
+  bit          quiet_check;
+  bit          closed_check;
+  bit          port_opened;
+  bit          first_after_open;
+  longint      open_cycle;
+  realtime     reset_release_time;
+  realtime     last_beat_time;
+  realtime     enable_time;
+  realtime     open_time;
+
+  // Requests by source ID
+  bit          src_live     [SOURCES];
+  bit          src_reserved [SOURCES];
+  bit          src_lost     [SOURCES];
+  logic [41:0] src_granule  [SOURCES];
+  logic [1:0]  src_len      [SOURCES];
+  int          src_beats    [SOURCES];
+  realtime     src_capture  [SOURCES];
+  int          next_src;
+
+  typedef struct packed {
+    logic [47:0] addr;
+    logic [1:0]  len;
+  } request_t;
+
+  request_t    offer_queue [$];
+  bit          offer_active;
+  int          request_gap_percent;
+  bit          request_junk;
+
+  int          accepted_count;
+  int          completed_count;
+  int          in_flight;
+  int          peak_in_flight;
+  int          lost_count;
+  int          req_count_model;
+  int          rsp_count_model;
+  int          stall_cycles;
+
+  // Traffic generator
+  typedef enum int {
+    PATTERN_COLUMN,
+    PATTERN_RANDOM,
+    PATTERN_STRIPES,
+    PATTERN_SINGLE
+  } pattern_t;
+
+  pattern_t    traffic_pattern;
+  bit          traffic_on;
+  int          traffic_remaining;
+  logic [47:0] column_base;
+  int          column_index;
+  logic [47:0] recent_addr [8];
+
+  // Channel controller models
+  bit          sub_busy        [LANES][ENTRIES];
+  logic [41:0] sub_granule     [LANES][ENTRIES];
+  int          sub_src         [LANES][ENTRIES];
+  realtime     sub_due         [LANES][ENTRIES];
+  bit          sub_corrupt     [LANES][ENTRIES];
+  int          sub_order       [LANES][$];
+  logic [41:0] expect_granule  [LANES][$];
+  int          expect_src      [LANES][$];
+  logic [72:0] raw_beats       [LANES][$];
+  realtime     credit_due      [LANES][$];
+  int          send_id         [LANES];
+  int          send_beat       [LANES];
+  int          lane_busy       [LANES];
+  int          lane_peak_busy  [LANES];
+  int          lane_occupancy  [LANES];
+  int          lane_limit      [LANES];
+  int          lane_peak       [LANES];
+  int          credit_pending  [LANES];
+  int          excess_pending  [LANES];
+  int          corrupt_next    [LANES];
+  int          lane_granules   [LANES];
+  longint      lane_beats      [LANES];
+  longint      lane_cycles     [LANES];
+  logic [31:0] expected_errors [LANES];
+  bit          early_credit    [LANES];
+
+  real         latency_min_ns;
+  real         latency_max_ns;
+  bit          lane_reorder;
+  int          beat_gap_percent;
+  bit          lane_junk;
+  int          credit_delay_max;
+
+  // Response port
+  int          ready_percent;
+  bit          ready_hold;
+  int          open_response;
+  bit          held_beat;
+  logic [255:0] held_data;
+  logic [9:0]  held_src;
+  logic        held_last;
+  longint      response_beats;
+  bit          measure_on;
+  longint      window_beats;
+  longint      window_cycles;
+  int          latency_worst;
+  int          latency_best;
+  int          latency_samples;
+  longint      latency_total;
+
+  // AHB master
+  typedef struct packed {
+    logic        write;
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [2:0]  size;
+  } ahb_command_t;
+
+  ahb_command_t ahb_commands [$];
+  logic [31:0]  ahb_results  [$];
+  realtime      ahb_finish_time;
+
+  // ==========================================================================
+  // Utilities
+  // ==========================================================================
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= MAX_REPORTS)
+      $display("%12.3f ns  ERROR  %s", $realtime, message);
+    if (error_count == MAX_REPORTS)
+      $display("%12.3f ns  further errors are counted but not printed", $realtime);
+  endfunction
+
+  function automatic void note(string message);
+    $display("%12.3f ns  %s", $realtime, message);
+  endfunction
+
+  // Own generator, so every simulator sees the same stimulus
+  function automatic int unsigned random_value(int stream);
+    logic [63:0] state;
+    logic [63:0] product;
+    state = rng_state[stream];
+    state ^= state >> 12;
+    state ^= state << 25;
+    state ^= state >> 27;
+    rng_state[stream] = state;
+    product = state * 64'h2545_F491_4F6C_DD1D;
+    return product[63:32];
+  endfunction
+
+  function automatic int random_range(int stream, int low, int high);
+    return low + int'(random_value(stream) % 32'(high - low + 1));
+  endfunction
+
+  function automatic bit random_percent(int stream, int percent);
+    return int'(random_value(stream) % 100) < percent;
+  endfunction
+
+  function automatic logic [47:0] random_address(int stream);
+    return {random_value(stream), random_value(stream)};
+  endfunction
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(negedge core_clk);
+  endtask
+
+  task automatic wait_hclk(int cycles);
+    repeat (cycles) @(negedge hclk);
+  endtask
+
+  // ==========================================================================
+  // Request driver
+  // ==========================================================================
+
+  function automatic int free_source();
+    for (int tries = 0; tries < SOURCES; tries++) begin
+      next_src = (next_src + 1) % SOURCES;
+      if (!src_live[next_src] && !src_reserved[next_src])
+        return next_src;
+    end
+    return -1;
+  endfunction
+
+  function automatic void start_offer();
+    request_t request;
+    int       source;
+    source = free_source();
+    if (source < 0)
+      return;
+    request = offer_queue.pop_front();
+    if ($isunknown(request))
+      fail($sformatf("bench offered an unknown request %h", request));
+    src_reserved[source] = 1'b1;
+    xreq_valid   = 1'b1;
+    xreq_addr    = request.addr;
+    xreq_len     = request.len;
+    xreq_src     = 10'(source);
+    offer_active = 1'b1;
+  endfunction
+
+  function automatic void accept_request();
+    int          source;
+    logic [41:0] granule;
+    logic [1:0]  channel;
+
+    source = int'(xreq_src);
+
+    // Source ID rule
+    assert (!src_live[source])
+      else fail($sformatf("xreq_src %0d offered while its earlier request is outstanding", source));
+
+    src_reserved[source] = 1'b0;
+    src_live[source]     = 1'b1;
+    src_lost[source]     = 1'b0;
+    src_granule[source]  = xreq_addr[47:6];
+    src_len[source]      = xreq_len;
+    src_beats[source]    = 0;
+    src_capture[source]  = 0.0;
+
+    for (int index = 0; index <= int'(xreq_len); index++) begin
+      granule = xreq_addr[47:6] + 42'(index);
+      channel = hash_channel(granule, cfg_linear, cfg_group_log2);
+      expect_granule[channel].push_back(granule);
+      expect_src[channel].push_back(source);
+    end
+
+    if (port_opened && !first_after_open) begin
+      first_after_open = 1'b1;
+      if (core_cycle != open_cycle)
+        fail($sformatf("first request after the port opened was taken %0d cycles late", core_cycle - open_cycle));
+    end
+
+    accepted_count++;
+    req_count_model++;
+    in_flight++;
+    if (in_flight > peak_in_flight)
+      peak_in_flight = in_flight;
+    offer_active = 1'b0;
+    stall_cycles = 0;
+  endfunction
+
+  function automatic void port_open_event();
+    realtime window_start;
+    real     quiet;
+
+    port_opened = 1'b1;
+    quiet_check = 1'b0;
+    open_time   = $realtime;
+    open_cycle  = core_cycle;
+    first_after_open = !xreq_valid;
+
+    if (!cfg_enable && !enable_pending)
+      fail("xreq_ready rose while CTRL.ENABLE is clear");
+
+    // Quiet window length
+    window_start = (last_beat_time > reset_release_time) ? last_beat_time : reset_release_time;
+    quiet = (open_time - window_start) / core_period;
+    if (quiet < real'(QUIET_CYCLES))
+      fail($sformatf("port opened %0.1f cycles after the last beat or reset release, before the quiet window", quiet));
+    if (cfg_enable && enable_time + 16.0 * core_period < window_start + QUIET_CYCLES * core_period
+        && quiet > real'(QUIET_LATEST + 3))
+      fail($sformatf("port opened %0.1f cycles after the lanes went quiet, with ENABLE already set", quiet));
+    note($sformatf("port open, %0.1f cycles after the lanes went quiet", quiet));
+
+    // Credit load, old work gone
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_busy[lane] != 0 || lane_occupancy[lane] != 0 || credit_pending[lane] != 0)
+        fail($sformatf("lane %0d still owes beats or credits of old sub-requests when the port opens", lane));
+      lane_limit[lane] = int'(cfg_credit[lane]);
+      lane_peak[lane]  = 0;
+    end
+  endfunction
+
+  always @(negedge core_clk) begin : request_driver
+    if (!offer_active) begin
+      xreq_valid = 1'b0;
+      if (request_junk) begin
+        xreq_addr = random_address(STREAM_JUNK);
+        xreq_len  = 2'(random_value(STREAM_JUNK));
+        xreq_src  = 10'(random_value(STREAM_JUNK));
+      end
+      if (reset_done && offer_queue.size() > 0 && !random_percent(STREAM_REQUEST, request_gap_percent))
+        start_offer();
+    end
+
+    if (reset_done && $isunknown(xreq_ready))
+      fail("xreq_ready is unknown");
+
+    if (reset_done && !port_opened && !in_core_reset && xreq_ready === 1'b1)
+      port_open_event();
+
+    if ((quiet_check || closed_check) && xreq_ready === 1'b1)
+      fail("xreq_ready is high while the port must be closed");
+
+    if (xreq_valid && xreq_ready === 1'b1)
+      accept_request();
+  end
+
+  // ==========================================================================
+  // Traffic generator
+  // ==========================================================================
+
+  function automatic request_t make_request();
+    request_t    request;
+    logic [47:0] addr;
+    int          choice;
+
+    case (traffic_pattern)
+      PATTERN_COLUMN: begin
+        addr = column_base + 48'(column_index) * 48'h1000;
+        request.len = 2'd0;
+        column_index++;
+      end
+
+      PATTERN_STRIPES: begin
+        if (random_percent(STREAM_REQUEST, 75)) begin
+          addr = column_base + 48'(column_index) * 48'h100;
+          request.len = 2'd3;
+          column_index++;
+        end
+        else begin
+          addr = random_address(STREAM_REQUEST);
+          request.len = 2'd0;
+        end
+      end
+
+      PATTERN_SINGLE: begin
+        addr = column_base + 48'(random_range(STREAM_REQUEST, 0, 65535)) * 48'h40;
+        request.len = 2'd0;
+      end
+
+      default: begin
+        choice = random_range(STREAM_REQUEST, 0, 99);
+        if (choice < 10)
+          addr = recent_addr[random_range(STREAM_REQUEST, 0, 7)];
+        else if (choice < 30)
+          addr = {column_base[47:20], 12'(random_value(STREAM_REQUEST)), 2'b11, 6'd0};
+        else if (choice < 45)
+          addr = random_address(STREAM_REQUEST);
+        else if (choice < 48)
+          addr = {40'hFF_FFFF_FFFF, 2'(random_value(STREAM_REQUEST)), 6'd0};
+        else
+          addr = column_base + 48'(random_range(STREAM_REQUEST, 0, 1023)) * 48'h40;
+        request.len = 2'(random_value(STREAM_REQUEST));
+        recent_addr[random_range(STREAM_REQUEST, 0, 7)] = addr;
+      end
+    endcase
+
+    // Ignored offset bits
+    request.addr = {addr[47:6], 6'(random_value(STREAM_REQUEST))};
+    return request;
+  endfunction
+
+  always @(negedge core_clk) begin : traffic_generator
+    if (traffic_on && traffic_remaining != 0 && offer_queue.size() < 4) begin
+      offer_queue.push_back(make_request());
+      if (traffic_remaining > 0)
+        traffic_remaining--;
+    end
+  end
+
+  // ==========================================================================
+  // Response monitor
+  // ==========================================================================
+
+  function automatic void complete_request(int source);
+    src_live[source] = 1'b0;
+    in_flight--;
+    completed_count++;
+    rsp_count_model++;
+  endfunction
+
+  function automatic void take_response_beat();
+    int           source;
+    int           row;
+    int           last_row;
+    logic [255:0] expected;
+
+    source = int'(xrsp_src);
+    response_beats++;
+    stall_cycles = 0;
+
+    if (!src_live[source]) begin
+      fail($sformatf("response beat for source %0d, which has no request outstanding", source));
+      return;
+    end
+    if (src_lost[source])
+      fail($sformatf("response for source %0d, whose granule was abandoned at the lane", source));
+
+    // No interleaved responses
+    if (open_response >= 0 && open_response != source)
+      fail($sformatf("beat of source %0d inside the response of source %0d", source, open_response));
+
+    row      = src_beats[source];
+    last_row = 2 * int'(src_len[source]) + 1;
+    open_response = source;
+    expected = row_data(src_granule[source], row);
+
+    if (xrsp_data !== expected)
+      fail($sformatf("source %0d row %0d of %0d: data %h, expected %h", source, row, last_row + 1,
+                     xrsp_data, expected));
+    if (xrsp_last !== (row == last_row))
+      fail($sformatf("source %0d row %0d of %0d: xrsp_last is %b", source, row, last_row + 1, xrsp_last));
+
+    src_beats[source]++;
+    if (row == last_row || xrsp_last === 1'b1) begin
+      complete_request(source);
+      open_response = -1;
+    end
+  endfunction
+
+  function automatic void record_latency(int source);
+    realtime launch;
+    int      cycles;
+    if (src_capture[source] == 0.0)
+      return;
+    launch = $realtime - core_period / 2.0;
+    cycles = int'($ceil((launch - src_capture[source]) / core_period - 0.001));
+    latency_samples++;
+    latency_total += cycles;
+    if (cycles > latency_worst)
+      latency_worst = cycles;
+    if (cycles < latency_best)
+      latency_best = cycles;
+  endfunction
+
+  always @(negedge core_clk) begin : response_monitor
+    bit presented;
+    bit taken;
+
+    xrsp_ready = !ready_hold && random_percent(STREAM_RESPONSE, ready_percent);
+
+    if (reset_done && $isunknown(xrsp_valid))
+      fail("xrsp_valid is unknown");
+
+    // Held beat stays stable
+    if (held_beat && !in_core_reset && !quiet_check)
+      if (xrsp_valid !== 1'b1 || xrsp_data !== held_data || xrsp_src !== held_src || xrsp_last !== held_last)
+        fail("response beat changed or was withdrawn while xrsp_ready was low");
+
+    presented = xrsp_valid === 1'b1 && !held_beat;
+    if (presented && src_live[int'(xrsp_src)] && src_beats[int'(xrsp_src)] == 0)
+      record_latency(int'(xrsp_src));
+
+    if (quiet_check && xrsp_valid === 1'b1)
+      fail("xrsp_valid is high during core reset or the quiet window");
+
+    taken = xrsp_valid === 1'b1 && xrsp_ready;
+    if (taken)
+      take_response_beat();
+
+    held_beat = xrsp_valid === 1'b1 && !xrsp_ready;
+    held_data = xrsp_data;
+    held_src  = xrsp_src;
+    held_last = xrsp_last;
+
+    if (measure_on) begin
+      window_cycles++;
+      if (taken)
+        window_beats++;
+    end
+  end
+
+  always @(negedge core_clk) begin : progress_watchdog
+    if (offer_active || in_flight > lost_count)
+      stall_cycles++;
+    else
+      stall_cycles = 0;
+    if (stall_cycles == STALL_LIMIT) begin
+      fail($sformatf("no progress for %0d cycles with %0d requests outstanding", STALL_LIMIT, in_flight - lost_count));
+      finish_bench();
+    end
+  end
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    core_rise_time = $realtime;
+  end
+
+  always @(posedge hclk)
+    hclk_rise_time = $realtime;
+
+  // Flop outputs move on rising edges only
+  function automatic bit at_rising_edge(logic clock, realtime rise, real period);
+    real since;
+    since = $realtime - rise;
+    return clock === 1'b1 && (since < 0.001 || (since > period - 0.001 && since < period + 0.001));
+  endfunction
+
+  always @(xreq_ready, xrsp_valid, xrsp_data, xrsp_src, xrsp_last)
+    if (reset_done && !at_rising_edge(core_clk, core_rise_time, core_period))
+      fail("crossbar port output changed away from a core_clk rising edge");
+
+  always @(hreadyout, hrdata)
+    if (reset_done && !at_rising_edge(hclk, hclk_rise_time, hclk_period))
+      fail("AHB output changed away from an hclk rising edge");
+
+  // ==========================================================================
+  // Channel controller models
+  // ==========================================================================
+
+  function automatic void receive_sub_request(int lane, logic [41:0] granule, logic [4:0] id);
+    int          source;
+    logic [41:0] expected;
+    realtime     arrival;
+
+    arrival = $realtime + core_period / 2.0;
+    source  = -1;
+    stall_cycles = 0;
+
+    // Hashed channel and order
+    if (expect_granule[lane].size() == 0)
+      fail($sformatf("lane %0d: sub-request for granule %h with no granule expected on this channel", lane, granule));
+    else begin
+      expected = expect_granule[lane].pop_front();
+      source   = expect_src[lane].pop_front();
+      if (granule !== expected)
+        fail($sformatf("lane %0d: sub-request for granule %h, expected %h (source %0d)", lane, granule, expected, source));
+    end
+
+    if (sub_busy[lane][id])
+      fail($sformatf("lane %0d: entry %0d sent again before its beats were returned", lane, id));
+    else begin
+      lane_busy[lane]++;
+      if (lane_busy[lane] > lane_peak_busy[lane])
+        lane_peak_busy[lane] = lane_busy[lane];
+    end
+
+    if (lane_occupancy[lane] >= lane_limit[lane])
+      fail($sformatf("lane %0d: sub-request with no credit (%0d held, limit %0d)", lane, lane_occupancy[lane], lane_limit[lane]));
+    lane_occupancy[lane]++;
+    if (lane_occupancy[lane] > lane_peak[lane])
+      lane_peak[lane] = lane_occupancy[lane];
+
+    sub_busy[lane][id]    = 1'b1;
+    sub_granule[lane][id] = granule;
+    sub_src[lane][id]     = source;
+    sub_due[lane][id]     = arrival + latency_min_ns
+                          + (latency_max_ns - latency_min_ns) * real'(random_range(STREAM_LANE + lane, 0, 1000)) / 1000.0;
+    sub_corrupt[lane][id] = 1'b0;
+    sub_order[lane].push_back(int'(id));
+
+    // Beat 4 of this granule is skipped: ORDER counts beats 5, 6 and 7, and the tag never completes
+    if (corrupt_next[lane] > 0) begin
+      corrupt_next[lane]--;
+      sub_corrupt[lane][id] = 1'b1;
+      expected_errors[lane] += 32'(3) << ERR_ORDER;
+      if (source >= 0 && !src_lost[source]) begin
+        src_lost[source] = 1'b1;
+        lost_count++;
+      end
+    end
+
+    if (early_credit[lane])
+      credit_due[lane].push_back(arrival + core_period * real'(random_range(STREAM_LANE + lane, 1, credit_delay_max)));
+  endfunction
+
+  function automatic void drive_credit(int lane);
+    for (int index = credit_due[lane].size() - 1; index >= 0; index--)
+      if (credit_due[lane][index] <= $realtime) begin
+        credit_due[lane].delete(index);
+        credit_pending[lane]++;
+      end
+
+    if (credit_pending[lane] > 0) begin
+      creq_credit[lane] = 1'b1;
+      credit_pending[lane]--;
+      lane_occupancy[lane]--;
+    end
+    else if (excess_pending[lane] > 0) begin
+      creq_credit[lane] = 1'b1;
+      excess_pending[lane]--;
+    end
+    else
+      creq_credit[lane] = 1'b0;
+  endfunction
+
+  function automatic void start_next_granule(int lane);
+    int choice;
+    int ready_count;
+    int pick;
+
+    choice = -1;
+    if (!lane_reorder) begin
+      if (sub_order[lane].size() > 0 && sub_due[lane][sub_order[lane][0]] <= $realtime)
+        choice = 0;
+    end
+    else begin
+      ready_count = 0;
+      for (int index = 0; index < sub_order[lane].size(); index++)
+        if (sub_due[lane][sub_order[lane][index]] <= $realtime)
+          ready_count++;
+      if (ready_count > 0) begin
+        pick = random_range(STREAM_LANE + lane, 0, ready_count - 1);
+        for (int index = 0; index < sub_order[lane].size() && choice < 0; index++)
+          if (sub_due[lane][sub_order[lane][index]] <= $realtime) begin
+            if (pick == 0)
+              choice = index;
+            pick--;
+          end
+      end
+    end
+
+    if (choice >= 0) begin
+      send_id[lane]   = sub_order[lane][choice];
+      send_beat[lane] = 0;
+      sub_order[lane].delete(choice);
+    end
+  endfunction
+
+  function automatic void drive_idle(int lane);
+    rx_side[lane][8] = 1'b0;
+    if (lane_junk) begin
+      rx_side[lane][7:0] = 8'(random_value(STREAM_JUNK));
+      rx_data[lane]      = random_address(STREAM_JUNK) * 64'h1_0001;
+    end
+  endfunction
+
+  // Beats change on the falling edge, centred on the capture edge
+  function automatic void drive_lane(int lane);
+    logic [72:0] raw;
+    int          id;
+    int          beat;
+    realtime     capture;
+
+    capture = $realtime + rx_period[lane] / 2.0;
+    lane_cycles[lane]++;
+
+    if (send_id[lane] < 0 && raw_beats[lane].size() > 0) begin
+      raw = raw_beats[lane].pop_front();
+      rx_side[lane] = raw[72:64];
+      rx_data[lane] = raw[63:0];
+      if (raw[72]) begin
+        last_beat_time = capture;
+        lane_beats[lane]++;
+      end
+      return;
+    end
+
+    if (send_id[lane] < 0)
+      start_next_granule(lane);
+
+    if (send_id[lane] < 0 || (send_beat[lane] > 0 && random_percent(STREAM_LANE + lane, beat_gap_percent))) begin
+      drive_idle(lane);
+      return;
+    end
+
+    id   = send_id[lane];
+    beat = send_beat[lane];
+    if (sub_corrupt[lane][id] && beat == 4)
+      beat = 5;
+
+    rx_side[lane]  = {1'b1, 5'(id), 3'(beat)};
+    rx_data[lane]  = beat_data(sub_granule[lane][id], beat);
+    last_beat_time = capture;
+    lane_beats[lane]++;
+    stall_cycles = 0;
+
+    if (beat < 7) begin
+      send_beat[lane] = beat + 1;
+      return;
+    end
+
+    // Sub-request leaves the controller
+    if (sub_src[lane][id] >= 0 && src_capture[sub_src[lane][id]] < capture)
+      src_capture[sub_src[lane][id]] = capture;
+    sub_busy[lane][id] = 1'b0;
+    lane_busy[lane]--;
+    lane_granules[lane]++;
+    send_id[lane] = -1;
+    if (!early_credit[lane])
+      credit_pending[lane]++;
+  endfunction
+
+  for (genvar n = 0; n < LANES; n++) begin : g_lane
+
+    always @(creq_valid[n], creq_addr[n], creq_id[n])
+      if (reset_done && !at_rising_edge(core_clk, core_rise_time, core_period))
+        fail($sformatf("channel %0d request output changed away from a core_clk rising edge", n));
+
+    always @(negedge core_clk) begin
+      if (reset_done && $isunknown(creq_valid[n]))
+        fail($sformatf("creq%0d_valid is unknown", n));
+      if (creq_valid[n] === 1'b1) begin
+        if (quiet_check)
+          fail($sformatf("creq%0d_valid is high during core reset or the quiet window", n));
+        receive_sub_request(n, creq_addr[n], creq_id[n]);
+      end
+      drive_credit(n);
+    end
+
+    always @(negedge rx_clk[n])
+      drive_lane(n);
+
+  end
+
+  // ==========================================================================
+  // AHB-Lite master
+  // ==========================================================================
+
+  always @(negedge hclk) begin : ahb_monitor
+    if (hresetn === 1'b1 && reset_done) begin
+      if ($isunknown(hreadyout) || hresp !== 1'b0)
+        fail($sformatf("hreadyout %b hresp %b", hreadyout, hresp));
+    end
+  end
+
+  function automatic ahb_command_t ahb_command(logic write, logic [11:0] addr, logic [31:0] data, logic [2:0] size);
+    ahb_command_t command;
+    command.write = write;
+    command.addr  = addr;
+    command.data  = data;
+    command.size  = size;
+    return command;
+  endfunction
+
+  // Queued transfers, back to back. With aligned set, the first address
+  // phase goes out on the current falling edge.
+  task automatic ahb_execute(bit aligned);
+    int address_index;
+    int data_index;
+    int count;
+    int waits;
+
+    count         = ahb_commands.size();
+    address_index = 0;
+    data_index    = -1;
+    waits         = 0;
+    ahb_results.delete();
+    if (!aligned)
+      @(negedge hclk);
+
+    while (address_index < count || data_index >= 0) begin
+      if (address_index < count) begin
+        hsel   = 1'b1;
+        htrans = 2'b10;
+        haddr  = ahb_commands[address_index].addr;
+        hwrite = ahb_commands[address_index].write;
+        hsize  = ahb_commands[address_index].size;
+      end
+      else begin
+        hsel   = 1'b0;
+        htrans = 2'b00;
+        haddr  = 12'(random_value(STREAM_JUNK));
+        hwrite = 1'(random_value(STREAM_JUNK));
+      end
+
+      if (data_index >= 0 && ahb_commands[data_index].write)
+        hwdata = ahb_commands[data_index].data;
+      else
+        hwdata = random_value(STREAM_JUNK);
+
+      if (hreadyout === 1'b1) begin
+        if (data_index >= 0)
+          ahb_results.push_back(ahb_commands[data_index].write ? 32'd0 : hrdata);
+        data_index = (address_index < count) ? address_index : -1;
+        if (address_index < count)
+          address_index++;
+        waits = 0;
+      end
+      else if (++waits > AHB_TIMEOUT) begin
+        fail($sformatf("AHB transfer to %h not finished after %0d cycles", haddr, AHB_TIMEOUT));
+        hsel   = 1'b0;
+        htrans = 2'b00;
+        return;
+      end
+
+      @(negedge hclk);
+    end
+
+    hsel   = 1'b0;
+    htrans = 2'b00;
+    ahb_finish_time = $realtime - hclk_period / 2.0;
+  endtask
+
+  function automatic void model_write(logic [11:0] byte_addr, logic [31:0] data, logic [2:0] size);
+    logic [11:0] addr;
+    addr = {byte_addr[11:2], 2'b00};
+    if (size != 3'd2)
+      return;
+    case (addr)
+      REG_CTRL: begin
+        cfg_enable = data[0];
+        if (data[0])
+          enable_time = $realtime;
+      end
+      REG_HASH: begin
+        cfg_linear     = data[0];
+        cfg_group_log2 = data[6:4];
+      end
+      REG_REQ_COUNT:
+        req_count_model = 0;
+      REG_RSP_COUNT:
+        rsp_count_model = 0;
+      default: begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (addr == REG_CREDIT + 12'(4 * lane))
+            cfg_credit[lane] = data[5:0];
+          if (addr == REG_ERR + 12'(4 * lane))
+            expected_errors[lane] = '0;
+        end
+      end
+    endcase
+  endfunction
+
+  function automatic logic [31:0] model_read(logic [11:0] byte_addr);
+    logic [11:0] addr;
+    addr = {byte_addr[11:2], 2'b00};
+    case (addr)
+      REG_CTRL:      return {31'd0, cfg_enable};
+      REG_HASH:      return {25'd0, cfg_group_log2, 3'd0, cfg_linear};
+      REG_PARAM:     return 32'(TAGS);
+      REG_REQ_COUNT: return 32'(req_count_model);
+      REG_RSP_COUNT: return 32'(rsp_count_model);
+      default: begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (addr == REG_CREDIT + 12'(4 * lane))
+            return {26'd0, cfg_credit[lane]};
+          if (addr == REG_ERR + 12'(4 * lane))
+            return expected_errors[lane];
+        end
+        return '0;
+      end
+    endcase
+  endfunction
+
+  task automatic reg_write(logic [11:0] addr, logic [31:0] data, logic [2:0] size = 3'd2);
+    if (addr[11:2] == REG_CTRL[11:2] && size == 3'd2 && data[0])
+      enable_pending = 1'b1;
+    ahb_commands.delete();
+    ahb_commands.push_back(ahb_command(1'b1, addr, data, size));
+    ahb_execute(1'b0);
+    model_write(addr, data, size);
+    enable_pending = 1'b0;
+  endtask
+
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] data);
+    ahb_commands.delete();
+    ahb_commands.push_back(ahb_command(1'b0, addr, '0, 3'd2));
+    ahb_execute(1'b0);
+    data = (ahb_results.size() > 0) ? ahb_results[0] : 'x;
+  endtask
+
+  task automatic reg_check(logic [11:0] addr, logic [31:0] expected, string name);
+    logic [31:0] value;
+    reg_read(addr, value);
+    if (value !== expected)
+      fail($sformatf("%s (%h) reads %h, expected %h", name, addr, value, expected));
+  endtask
+
+  task automatic check_config(string when);
+    reg_check(REG_CTRL, model_read(REG_CTRL), {"CTRL ", when});
+    reg_check(REG_HASH, model_read(REG_HASH), {"HASH ", when});
+    for (int lane = 0; lane < LANES; lane++)
+      reg_check(REG_CREDIT + 12'(4 * lane), model_read(REG_CREDIT + 12'(4 * lane)), $sformatf("CREDIT%0d %s", lane, when));
+  endtask
+
+  task automatic check_status(bit ready, bit open, bit idle, string when);
+    reg_check(REG_STATUS, {29'd0, idle, open, ready}, {"STATUS ", when});
+  endtask
+
+  // ==========================================================================
+  // Test steps
+  // ==========================================================================
+
+  function automatic void set_lanes(real latency_min, real latency_max, bit reorder, int gap_percent, bit junk);
+    latency_min_ns   = latency_min;
+    latency_max_ns   = latency_max;
+    lane_reorder     = reorder;
+    beat_gap_percent = gap_percent;
+    lane_junk        = junk;
+  endfunction
+
+  task automatic write_credits(int limit0, int limit1, int limit2, int limit3);
+    reg_write(REG_CREDIT + 12'h0, 32'(limit0));
+    reg_write(REG_CREDIT + 12'h4, 32'(limit1));
+    reg_write(REG_CREDIT + 12'h8, 32'(limit2));
+    reg_write(REG_CREDIT + 12'hC, 32'(limit3));
+  endtask
+
+  task automatic wait_open();
+    int cycles;
+    cycles = 0;
+    while (!port_opened && cycles < 4000) begin
+      @(negedge core_clk);
+      cycles++;
+    end
+    if (!port_opened)
+      fail("port did not open");
+  endtask
+
+  task automatic open_port(logic [31:0] hash, int limit0, int limit1, int limit2, int limit3);
+    reg_write(REG_HASH, hash);
+    write_credits(limit0, limit1, limit2, limit3);
+    reg_write(REG_CTRL, 32'd1);
+    wait_open();
+  endtask
+
+  task automatic start_traffic(pattern_t pattern, int count);
+    traffic_pattern   = pattern;
+    traffic_remaining = count;
+    traffic_on        = 1'b1;
+  endtask
+
+  task automatic wait_traffic_sent();
+    while (traffic_remaining != 0 || offer_queue.size() > 0 || offer_active)
+      @(negedge core_clk);
+    traffic_on = 1'b0;
+  endtask
+
+  function automatic bit lanes_idle();
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane_busy[lane] != 0 || credit_pending[lane] != 0 || credit_due[lane].size() != 0
+          || excess_pending[lane] != 0 || raw_beats[lane].size() != 0 || send_id[lane] >= 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic drain(int timeout = 60000);
+    int cycles;
+    cycles = 0;
+    while ((traffic_on && traffic_remaining != 0) || offer_queue.size() > 0 || offer_active
+           || in_flight > lost_count || !lanes_idle()) begin
+      @(negedge core_clk);
+      if (++cycles == timeout) begin
+        fail($sformatf("traffic did not drain: %0d requests outstanding", in_flight - lost_count));
+        return;
+      end
+    end
+    traffic_on = 1'b0;
+    wait_core(16);
+  endtask
+
+  task automatic wait_completed(int count);
+    while (completed_count < count)
+      @(negedge core_clk);
+  endtask
+
+  // End-of-run register checks
+  task automatic final_checks();
+    drain();
+    check_config("at the end");
+    reg_check(REG_REQ_COUNT, 32'(req_count_model), "REQ_COUNT");
+    reg_check(REG_RSP_COUNT, 32'(rsp_count_model), "RSP_COUNT");
+    for (int lane = 0; lane < LANES; lane++)
+      reg_check(REG_ERR + 12'(4 * lane), expected_errors[lane], $sformatf("ERR%0d", lane));
+    check_status(1'b1, cfg_enable, lost_count == 0, "at the end");
+    for (int lane = 0; lane < LANES; lane++)
+      if (expect_granule[lane].size() != 0)
+        fail($sformatf("lane %0d: %0d expected sub-requests never sent", lane, expect_granule[lane].size()));
+    test_done = 1'b1;
+  endtask
+
+  function automatic void clear_lane_peaks();
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_peak[lane]      = lane_occupancy[lane];
+      lane_peak_busy[lane] = lane_busy[lane];
+    end
+  endfunction
+
+  function automatic void check_credit_peaks(string when);
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane_peak[lane] != lane_limit[lane])
+        fail($sformatf("lane %0d held at most %0d sub-requests %s, credit limit %0d", lane, lane_peak[lane], when,
+                       lane_limit[lane]));
+  endfunction
+
+  // Core reset at a random phase
+  task automatic pulse_core_reset(int hold_cycles, bit first_cycle);
+    #(real'(random_range(STREAM_TEST, 0, 887)) / 1000.0 * core_period);
+    core_rst_n    = 1'b0;
+    in_core_reset = 1'b1;
+    note("core reset asserted");
+
+    // Lost work dropped after the synchronizers
+    wait_core(6);
+    quiet_check = 1'b1;
+    port_opened = 1'b0;
+    for (int source = 0; source < SOURCES; source++) begin
+      src_live[source] = 1'b0;
+      src_lost[source] = 1'b0;
+    end
+    in_flight       = 0;
+    lost_count      = 0;
+    open_response   = -1;
+    req_count_model = 0;
+    rsp_count_model = 0;
+    cfg_enable      = 1'b0;
+    cfg_linear      = 1'b0;
+    cfg_group_log2  = 3'd0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      cfg_credit[lane]      = CREDIT_RESET;
+      expected_errors[lane] = '0;
+      expect_granule[lane].delete();
+      expect_src[lane].delete();
+    end
+
+    wait_core(hold_cycles);
+    if (first_cycle)
+      @(negedge hclk);
+    else
+      #(real'(random_range(STREAM_TEST, 0, 887)) / 1000.0 * core_period);
+    core_rst_n         = 1'b1;
+    in_core_reset      = 1'b0;
+    reset_release_time = $realtime;
+    note("core reset released");
+
+    // Busy first cycle, nothing counted
+    if (first_cycle) begin
+      excess_pending[0] += 2;
+      for (int beat = 0; beat < 8; beat++)
+        raw_beats[1].push_back({1'b1, 5'd17, 3'(beat), beat_data(42'h155_5555_5555, beat)});
+      enable_pending = 1'b1;
+      ahb_commands.delete();
+      ahb_commands.push_back(ahb_command(1'b1, REG_CTRL, 32'd1, 3'd2));
+      ahb_execute(1'b1);
+      model_write(REG_CTRL, 32'd1, 3'd2);
+      enable_pending = 1'b0;
+    end
+  endtask
+
+  task automatic power_on_reset();
+    core_rst_n = 1'b0;
+    hresetn    = 1'b0;
+    wait_core(20);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    @(negedge core_clk);
+    core_rst_n         = 1'b1;
+    reset_release_time = $realtime;
+    quiet_check        = 1'b1;
+    reset_done         = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // workload: column walk at a 4 KB pitch (DR-1, DR-4)
+  // ==========================================================================
+
+  task automatic test_workload();
+    real bytes_per_cycle;
+    real from_ns;
+    real to_ns;
+
+    set_lanes(200.0, 200.0, 1'b0, 0, 1'b0);
+    open_port(32'h40, 32, 32, 32, 32);
+
+    column_base = 48'h0005_3C00_0000;
+    start_traffic(PATTERN_COLUMN, 3200);
+
+    // Steady window
+    wait_completed(256);
+    measure_on = 1'b1;
+    from_ns    = $realtime;
+    wait_traffic_sent();
+    measure_on = 1'b0;
+    to_ns      = $realtime;
+
+    final_checks();
+
+    bytes_per_cycle = 32.0 * real'(window_beats) / real'(window_cycles);
+    note($sformatf("steady window of %0d cycles, %0d response beats", window_cycles, window_beats));
+    $display("FIGURE bytes_per_cycle %0.2f", bytes_per_cycle);
+    $display("FIGURE peak_tags %0d", peak_in_flight);
+    $display("FIGURE workload_from_ns %0.1f", from_ns);
+    $display("FIGURE workload_to_ns %0.1f", to_ns);
+  endtask
+
+  // ==========================================================================
+  // latency: one request at a time, no contention
+  // ==========================================================================
+
+  task automatic test_latency();
+    set_lanes(30.0, 90.0, 1'b0, 0, 1'b0);
+    open_port(32'h40, 16, 16, 16, 16);
+
+    column_base = 48'h0000_7A00_0000;
+    traffic_pattern = PATTERN_SINGLE;
+    latency_worst   = 0;
+    latency_best    = 1000000;
+    latency_samples = 0;
+    latency_total   = 0;
+
+    for (int index = 0; index < 48; index++) begin
+      offer_queue.push_back(make_request());
+      wait_completed(index + 1);
+      wait_core(random_range(STREAM_TEST, 1, 9));
+    end
+
+    final_checks();
+
+    if (latency_samples != 48)
+      fail($sformatf("latency measured on %0d of 48 responses", latency_samples));
+    note($sformatf("reassembly latency %0d to %0d cycles, mean %0.1f", latency_best, latency_worst,
+                   real'(latency_total) / real'(latency_samples)));
+    $display("FIGURE reassembly_latency_cycles %0d", latency_worst);
+  endtask
+
+  // ==========================================================================
+  // random: mixed lengths, collisions, reordering, full scoreboards (DR-6)
+  // ==========================================================================
+
+  task automatic response_stalls(int cycles);
+    for (int elapsed = 0; elapsed < cycles; elapsed += 100) begin
+      ready_hold = random_percent(STREAM_TEST, 30);
+      wait_core(random_range(STREAM_TEST, 10, 100));
+      ready_hold = 1'b0;
+      wait_core(100);
+    end
+  endtask
+
+  task automatic test_random();
+    logic [31:0] hashes [4] = '{32'h00, 32'h30, 32'h60, 32'h20};
+    int          full_peak [LANES] = '{0, 0, 0, 0};
+
+    set_lanes(20.0, 400.0, 1'b1, 10, 1'b1);
+    early_credit[1]     = 1'b1;
+    early_credit[3]     = 1'b1;
+    credit_delay_max    = 60;
+    request_gap_percent = 15;
+    request_junk        = 1'b1;
+    ready_percent       = 75;
+    column_base         = 48'h0000_0012_0000;
+
+    write_credits(32, 63, 20, 63);
+
+    for (int phase = 0; phase < 4; phase++) begin
+      reg_write(REG_HASH, hashes[phase]);
+      reg_write(REG_CTRL, 32'd1);
+      wait_open();
+      clear_lane_peaks();
+
+      start_traffic(PATTERN_RANDOM, 450);
+      fork
+        wait_traffic_sent();
+        response_stalls(2000);
+      join
+
+      // Hash changes only when closed and idle
+      reg_write(REG_CTRL, 32'd0);
+      drain();
+      note($sformatf("phase %0d: scoreboard peaks %0d %0d %0d %0d", phase, lane_peak_busy[0], lane_peak_busy[1],
+                     lane_peak_busy[2], lane_peak_busy[3]));
+      for (int lane = 1; lane < LANES; lane += 2)
+        if (lane_peak_busy[lane] > full_peak[lane])
+          full_peak[lane] = lane_peak_busy[lane];
+    end
+
+    // Scoreboards kept full
+    if (full_peak[1] < 30 || full_peak[3] < 30)
+      fail($sformatf("scoreboards of lanes 1 and 3 peaked at %0d and %0d entries, not kept full", full_peak[1],
+                     full_peak[3]));
+
+    reg_write(REG_CTRL, 32'd1);
+    final_checks();
+  endtask
+
+  // ==========================================================================
+  // linear: linear interleave and every GROUP_LOG2, ENABLE cleared in traffic
+  // ==========================================================================
+
+  // Accepted work only; queued offers wait
+  task automatic wait_accepted_done();
+    int cycles;
+    cycles = 0;
+    while (in_flight > lost_count || !lanes_idle()) begin
+      @(negedge core_clk);
+      if (++cycles == 40000) begin
+        fail($sformatf("accepted work did not finish: %0d requests outstanding", in_flight - lost_count));
+        return;
+      end
+    end
+  endtask
+
+  task automatic close_port();
+    reg_write(REG_CTRL, 32'd0);
+    wait_core(3);
+    closed_check = 1'b1;
+    traffic_on   = 1'b0;
+    wait_accepted_done();
+  endtask
+
+  task automatic reopen_port(logic [31:0] hash);
+    reg_write(REG_HASH, hash);
+    closed_check = 1'b0;
+    reg_write(REG_CTRL, 32'd1);
+  endtask
+
+  task automatic test_linear();
+    set_lanes(40.0, 160.0, 1'b1, 0, 1'b0);
+    column_base = 48'h00A0_0000_0000;
+
+    // Reset credits, linear mode
+    reg_write(REG_HASH, 32'h51);
+    reg_write(REG_CTRL, 32'd1);
+    wait_open();
+    clear_lane_peaks();
+    start_traffic(PATTERN_RANDOM, -1);
+    wait_core(300);
+
+    // ENABLE cleared in traffic
+    close_port();
+    wait_core(50);
+    check_status(1'b1, 1'b0, 1'b1, "with ENABLE clear");
+    check_credit_peaks("in linear mode");
+
+    // Limits stored, not loaded
+    write_credits(4, 4, 4, 4);
+    clear_lane_peaks();
+    for (int group_log2 = 0; group_log2 < 8; group_log2++) begin
+      reopen_port(32'(group_log2) << 4);
+      start_traffic(PATTERN_RANDOM, 60);
+      wait_traffic_sent();
+      close_port();
+    end
+    check_credit_peaks("after reopening");
+
+    reopen_port(32'h01);
+    start_traffic(PATTERN_RANDOM, 200);
+    final_checks();
+  endtask
+
+  // ==========================================================================
+  // backpressure: long xrsp_ready low periods, every tag in use
+  // ==========================================================================
+
+  task automatic test_backpressure();
+    set_lanes(100.0, 100.0, 1'b0, 0, 1'b0);
+    open_port(32'h40, 32, 32, 32, 32);
+    column_base = 48'h0001_0000_0000;
+
+    ready_hold = 1'b1;
+    start_traffic(PATTERN_RANDOM, 1100);
+    wait_core(1200);
+    if (peak_in_flight < TAGS)
+      fail($sformatf("only %0d requests held with the response port stalled, expected at least %0d", peak_in_flight, TAGS));
+    if (xreq_ready !== 1'b0)
+      fail("xreq_ready is high with every tag in use");
+    ready_hold = 1'b0;
+
+    ready_percent = 50;
+    for (int burst = 0; burst < 3; burst++) begin
+      wait_core(500);
+      ready_hold = 1'b1;
+      wait_core(600);
+      ready_hold = 1'b0;
+    end
+
+    wait_traffic_sent();
+    final_checks();
+    note($sformatf("peak requests held %0d", peak_in_flight));
+  endtask
+
+  // ==========================================================================
+  // core_reset: core reset alone in mid-traffic (DR-2, L-3)
+  // ==========================================================================
+
+  task automatic test_core_reset();
+    logic [31:0] value;
+    realtime     read_done;
+
+    set_lanes(200.0, 200.0, 1'b0, 0, 1'b0);
+    open_port(32'h40, 20, 20, 20, 20);
+    column_base = 48'h0003_0000_0000;
+    start_traffic(PATTERN_COLUMN, -1);
+    wait_core(900);
+    check_credit_peaks("before the first core reset");
+
+    // First reset, AHB read waiting
+    fork
+      pulse_core_reset(40, 1'b0);
+      begin
+        wait_core(10);
+        reg_read(REG_PARAM, value);
+        read_done = ahb_finish_time;
+      end
+    join
+    if (value !== 32'(TAGS))
+      fail($sformatf("PARAM read across the core reset gave %h", value));
+    if (read_done < reset_release_time)
+      fail("AHB read finished while the core was in reset");
+
+    // Reset values, port shut
+    check_config("after core reset");
+    reg_check(REG_REQ_COUNT, 32'd0, "REQ_COUNT after core reset");
+    reg_check(REG_RSP_COUNT, 32'd0, "RSP_COUNT after core reset");
+    reg_check(REG_STATUS, 32'h4, "STATUS in the quiet window");
+    value = '0;
+    while (!value[STATUS_READY])
+      reg_read(REG_STATUS, value);
+    if (value !== 32'h5)
+      fail($sformatf("STATUS reads %h when the lanes are quiet, expected 5", value));
+    closed_check = 1'b1;
+    wait_core(200);
+    for (int lane = 0; lane < LANES; lane++)
+      reg_check(REG_ERR + 12'(4 * lane), 32'd0, $sformatf("ERR%0d after beats in the quiet window", lane));
+    closed_check = 1'b0;
+
+    // New settings, then ENABLE
+    reg_write(REG_HASH, 32'h30);
+    write_credits(24, 24, 24, 24);
+    reg_write(REG_CTRL, 32'd1);
+    wait_open();
+    wait_core(900);
+    check_credit_peaks("after the first core reset");
+
+    // Second reset, busy first cycle
+    pulse_core_reset(8, 1'b1);
+    if (ahb_finish_time < reset_release_time)
+      fail("AHB write in the first cycle after the core reset finished early");
+
+    // Restart with reset settings
+    wait_open();
+    wait_core(900);
+    check_credit_peaks("after the second core reset");
+    traffic_on = 1'b0;
+    final_checks();
+  endtask
+
+  // ==========================================================================
+  // ahb_reset: AHB reset alone during a write (DR-3, L-4)
+  // ==========================================================================
+
+  task automatic interrupted_transfer(bit write, int reset_at, int hold, int target);
+    int          scratch;
+    int          edge_count;
+    bit          completed;
+    logic [5:0]  old_value;
+    logic [5:0]  new_value;
+    logic [5:0]  scratch_value;
+    logic [31:0] value;
+
+    scratch       = (target + 1) % LANES;
+    old_value     = cfg_credit[target];
+    new_value     = old_value ^ 6'(random_range(STREAM_TEST, 1, 63));
+    scratch_value = cfg_credit[scratch] ^ 6'(random_range(STREAM_TEST, 1, 63));
+    completed     = 1'b0;
+    edge_count    = 0;
+
+    @(negedge hclk);
+    while (hreadyout !== 1'b1)
+      @(negedge hclk);
+    hsel   = 1'b1;
+    htrans = 2'b10;
+    haddr  = REG_CREDIT + 12'(4 * target);
+    hwrite = write;
+    hsize  = 3'd2;
+
+    while (edge_count < reset_at) begin
+      if (edge_count >= 1 && hreadyout === 1'b1)
+        completed = 1'b1;
+      @(negedge hclk);
+      edge_count++;
+      if (edge_count == 1) begin
+        hsel   = 1'b0;
+        htrans = 2'b00;
+        hwdata = 32'(new_value);
+      end
+      else if (completed)
+        hwdata = random_value(STREAM_JUNK);
+    end
+
+    // Reset, with transfers to ignore
+    hresetn = 1'b0;
+    for (int cycle = 0; cycle < hold; cycle++) begin
+      if (cycle > 0 || reset_at > 0) begin
+        hsel   = 1'b1;
+        htrans = 2'b10;
+        hwrite = 1'b1;
+        haddr  = REG_CREDIT + 12'(4 * random_range(STREAM_JUNK, 0, 3));
+        hwdata = random_value(STREAM_JUNK);
+      end
+      @(negedge hclk);
+      if (hreadyout !== 1'b1)
+        fail("hreadyout is low during the AHB reset");
+    end
+
+    // Write and read back at once
+    hresetn = 1'b1;
+    ahb_commands.delete();
+    ahb_commands.push_back(ahb_command(1'b1, REG_CREDIT + 12'(4 * scratch), 32'(scratch_value), 3'd2));
+    ahb_commands.push_back(ahb_command(1'b0, REG_CREDIT + 12'(4 * scratch), '0, 3'd2));
+    ahb_execute(1'b1);
+    cfg_credit[scratch] = scratch_value;
+    if (ahb_results.size() != 2 || ahb_results[1] !== {26'd0, scratch_value})
+      fail($sformatf("CREDIT%0d write in the first cycle after the AHB reset reads back %h, expected %h", scratch,
+                     ahb_results.size() == 2 ? ahb_results[1] : 'x, scratch_value));
+
+    // Interrupted write whole or absent
+    reg_read(REG_CREDIT + 12'(4 * target), value);
+    if (write && value !== {26'd0, old_value} && value !== {26'd0, new_value})
+      fail($sformatf("CREDIT%0d reads %h after a write cut by the AHB reset at cycle %0d, expected %h or %h", target,
+                     value, reset_at, old_value, new_value));
+    if (!write && value !== {26'd0, old_value})
+      fail($sformatf("CREDIT%0d reads %h after a read cut by the AHB reset, expected %h", target, value, old_value));
+    cfg_credit[target] = value[5:0];
+    check_config($sformatf("after the AHB reset at cycle %0d", reset_at));
+  endtask
+
+  task automatic test_ahb_reset();
+    set_lanes(100.0, 200.0, 1'b1, 5, 1'b0);
+    open_port(32'h40, 32, 32, 32, 32);
+    column_base = 48'h0002_4000_0000;
+    start_traffic(PATTERN_RANDOM, -1);
+    wait_core(400);
+
+    for (int step = 0; step < 16; step++) begin
+      interrupted_transfer(step < 12, step < 12 ? step : 2 * (step - 12) + 1, 2 + step % 3, step % LANES);
+      wait_hclk(random_range(STREAM_TEST, 0, 5));
+    end
+
+    traffic_on = 1'b0;
+    final_checks();
+  endtask
+
+  // ==========================================================================
+  // registers: map, masks, status, counters, unmapped addresses, hsize
+  // ==========================================================================
+
+  task automatic check_all_registers(string when);
+    check_config(when);
+    reg_check(REG_PARAM, 32'(TAGS), {"PARAM ", when});
+    reg_check(REG_REQ_COUNT, 32'(req_count_model), {"REQ_COUNT ", when});
+    reg_check(REG_RSP_COUNT, 32'(rsp_count_model), {"RSP_COUNT ", when});
+    for (int lane = 0; lane < LANES; lane++)
+      reg_check(REG_ERR + 12'(4 * lane), expected_errors[lane], $sformatf("ERR%0d %s", lane, when));
+  endtask
+
+  // Address phase that is no transfer
+  task automatic ahb_non_transfer(logic select, logic [1:0] trans, logic [11:0] addr, logic [31:0] data);
+    @(negedge hclk);
+    while (hreadyout !== 1'b1)
+      @(negedge hclk);
+    hsel   = select;
+    htrans = trans;
+    haddr  = addr;
+    hwrite = 1'b1;
+    hsize  = 3'd2;
+    @(negedge hclk);
+    hsel   = 1'b0;
+    htrans = 2'b00;
+    hwdata = data;
+    wait_hclk(4);
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [11:0] unmapped [8] = '{12'h028, 12'h02C, 12'h040, 12'h07C, 12'h100, 12'h404, 12'h800, 12'hFFC};
+    realtime     started;
+
+    // Reset values
+    check_status(1'b0, 1'b0, 1'b1, "after reset");
+    check_all_registers("after reset");
+
+    // READY after the quiet window
+    value = '0;
+    while (!value[STATUS_READY]) begin
+      started = $realtime;
+      reg_read(REG_STATUS, value);
+      if (value[STATUS_READY] && ahb_finish_time < reset_release_time + QUIET_CYCLES * core_period)
+        fail("STATUS.READY set before the quiet window ended");
+      if (!value[STATUS_READY] && started > reset_release_time + (QUIET_LATEST + 4) * core_period)
+        fail("STATUS.READY still clear long after the quiet window");
+    end
+    check_status(1'b1, 1'b0, 1'b1, "when quiet");
+
+    // Read and write masks
+    reg_write(REG_HASH, 32'hFFFF_FFFF);
+    reg_check(REG_HASH, MASK_HASH, "HASH written with ones");
+    reg_write(REG_CTRL, 32'hFFFF_FFFE);
+    reg_check(REG_CTRL, 32'd0, "CTRL written with ones except ENABLE");
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_write(REG_CREDIT + 12'(4 * lane), 32'hFFFF_FFFF);
+      reg_check(REG_CREDIT + 12'(4 * lane), MASK_CREDIT, $sformatf("CREDIT%0d written with ones", lane));
+    end
+    reg_write(REG_HASH, 32'h0000_0010);
+    reg_check(REG_HASH, 32'h0000_0010, "HASH");
+
+    // Read-only registers
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_write(REG_PARAM, 32'hFFFF_FFFF);
+    check_status(1'b1, 1'b0, 1'b1, "after a write");
+    reg_check(REG_PARAM, 32'(TAGS), "PARAM after a write");
+
+    // Unmapped addresses
+    foreach (unmapped[index]) begin
+      reg_write(unmapped[index], 32'hFFFF_FFFF);
+      reg_check(unmapped[index], 32'd0, "unmapped address");
+    end
+    check_all_registers("after unmapped writes");
+
+    // Writes other than words
+    for (int size = 0; size < 4; size++)
+      if (size != 2) begin
+        reg_write(REG_CREDIT + 12'h4, 32'h0000_0005, 3'(size));
+        reg_write(REG_HASH, 32'h0000_0001, 3'(size));
+      end
+    check_all_registers("after writes other than words");
+
+    // No hsel, IDLE, BUSY
+    ahb_non_transfer(1'b0, 2'b10, REG_CREDIT, 32'h0000_0007);
+    ahb_non_transfer(1'b1, 2'b00, REG_CREDIT, 32'h0000_0007);
+    ahb_non_transfer(1'b1, 2'b01, REG_CREDIT, 32'h0000_0007);
+    check_all_registers("after bus cycles with no transfer");
+
+    // Back-to-back transfers
+    ahb_commands.delete();
+    ahb_commands.push_back(ahb_command(1'b1, REG_CREDIT + 12'h0, 32'h0000_0004, 3'd2));
+    ahb_commands.push_back(ahb_command(1'b1, REG_CREDIT + 12'h4, 32'h0000_0009, 3'd2));
+    ahb_commands.push_back(ahb_command(1'b0, REG_CREDIT + 12'h0, '0, 3'd2));
+    ahb_commands.push_back(ahb_command(1'b1, REG_CREDIT + 12'h8, 32'h0000_0002, 3'd2));
+    ahb_commands.push_back(ahb_command(1'b0, REG_CREDIT + 12'h4, '0, 3'd2));
+    ahb_commands.push_back(ahb_command(1'b1, REG_CREDIT + 12'hC, 32'h0000_0007, 3'd2));
+    ahb_commands.push_back(ahb_command(1'b0, REG_CREDIT + 12'h8, '0, 3'd2));
+    ahb_commands.push_back(ahb_command(1'b0, REG_CREDIT + 12'hC, '0, 3'd2));
+    ahb_commands.push_back(ahb_command(1'b0, REG_PARAM, '0, 3'd2));
+    ahb_execute(1'b0);
+    foreach (ahb_commands[index])
+      if (ahb_commands[index].write)
+        model_write(ahb_commands[index].addr, ahb_commands[index].data, ahb_commands[index].size);
+    if (ahb_results.size() != 9 || ahb_results[2] !== 32'h4 || ahb_results[4] !== 32'h9 || ahb_results[6] !== 32'h2
+        || ahb_results[7] !== 32'h7 || ahb_results[8] !== 32'(TAGS))
+      fail($sformatf("back-to-back transfers read %p", ahb_results));
+
+    // Byte offsets and read sizes
+    reg_write(REG_CREDIT + 12'h3, 32'h0000_002A);
+    reg_check(REG_CREDIT, 32'h0000_002A, "CREDIT0 written at byte offset 3");
+    reg_write(REG_CREDIT + 12'h1, 32'h0000_0004);
+    reg_check(REG_CREDIT + 12'h2, 32'h0000_0004, "CREDIT0 read at byte offset 2");
+    ahb_commands.delete();
+    ahb_commands.push_back(ahb_command(1'b0, REG_PARAM, '0, 3'd0));
+    ahb_commands.push_back(ahb_command(1'b0, REG_CREDIT + 12'h4, '0, 3'd1));
+    ahb_commands.push_back(ahb_command(1'b0, REG_CREDIT + 12'hC, '0, 3'd3));
+    ahb_execute(1'b0);
+    if (ahb_results.size() != 3 || ahb_results[0] !== 32'(TAGS) || ahb_results[1] !== 32'h9 || ahb_results[2] !== 32'h7)
+      fail($sformatf("reads of byte, halfword and doubleword size gave %p", ahb_results));
+
+    // Small credit limits
+    set_lanes(60.0, 60.0, 1'b0, 0, 1'b0);
+    column_base = 48'h0000_4400_0000;
+    reg_write(REG_CTRL, 32'd1);
+    wait_open();
+    check_status(1'b1, 1'b1, 1'b1, "when open");
+    start_traffic(PATTERN_SINGLE, 96);
+    drain();
+    check_credit_peaks("with small limits");
+    reg_check(REG_REQ_COUNT, 32'd96, "REQ_COUNT");
+    reg_check(REG_RSP_COUNT, 32'd96, "RSP_COUNT");
+
+    // Counters clear on any write
+    reg_write(REG_REQ_COUNT, 32'hFFFF_FFFF);
+    reg_write(REG_RSP_COUNT, 32'h1234_5678);
+    reg_check(REG_REQ_COUNT, 32'd0, "REQ_COUNT after a write");
+    reg_check(REG_RSP_COUNT, 32'd0, "RSP_COUNT after a write");
+
+    // STATUS with a request out
+    set_lanes(400.0, 400.0, 1'b0, 0, 1'b0);
+    start_traffic(PATTERN_SINGLE, 1);
+    while (in_flight == 0)
+      @(negedge core_clk);
+    check_status(1'b1, 1'b1, 1'b0, "with a request out");
+    drain();
+    check_status(1'b1, 1'b1, 1'b1, "after the request");
+
+    // ENABLE clear
+    set_lanes(50.0, 50.0, 1'b0, 0, 1'b0);
+    reg_write(REG_CTRL, 32'd0);
+    wait_core(3);
+    closed_check = 1'b1;
+    check_status(1'b1, 1'b0, 1'b1, "with ENABLE clear");
+    start_traffic(PATTERN_SINGLE, 5);
+    wait_core(100);
+    if (accepted_count != 97)
+      fail("request taken with ENABLE clear");
+    closed_check = 1'b0;
+    reg_write(REG_CTRL, 32'd1);
+    final_checks();
+  endtask
+
+  // ==========================================================================
+  // errors: stray beats, bad beat order, excess credits, saturation
+  // ==========================================================================
+
+  function automatic logic [72:0] lane_beat(int entry, int beat);
+    return {1'b1, 5'(entry), 3'(beat), beat_data(42'h3AB_CDEF_0123, beat)};
+  endfunction
+
+  task automatic test_errors();
+    logic [31:0] value;
+
+    set_lanes(60.0, 60.0, 1'b0, 0, 1'b0);
+    open_port(32'h40, 16, 16, 16, 16);
+    column_base = 48'h0006_0000_0000;
+    start_traffic(PATTERN_RANDOM, 100);
+    drain();
+
+    // Lane 0: stray granule
+    for (int beat = 0; beat < 8; beat++)
+      raw_beats[0].push_back(lane_beat(5, beat));
+    expected_errors[0] += 32'd8 << ERR_STRAY;
+
+    // Lane 1: lone and cut beats
+    raw_beats[1].push_back(lane_beat(2, 3));
+    raw_beats[1].push_back(lane_beat(7, 0));
+    raw_beats[1].push_back(lane_beat(7, 1));
+    raw_beats[1].push_back(lane_beat(8, 2));
+    raw_beats[1].push_back(lane_beat(7, 2));
+    expected_errors[1] += (32'd2 << ERR_STRAY) + (32'd3 << ERR_ORDER);
+
+    // Lane 3: excess credits
+    excess_pending[3] = 3;
+    expected_errors[3] += 32'd3 << ERR_EXCESS;
+    drain();
+    check_all_registers("after stray beats and excess credits");
+
+    // Lane 2: granule without beat 4
+    corrupt_next[2] = 1;
+    set_lanes(300.0, 300.0, 1'b0, 0, 1'b0);
+    clear_lane_peaks();
+    start_traffic(PATTERN_COLUMN, 400);
+    drain();
+    if (lost_count != 1)
+      fail("no granule was abandoned on lane 2");
+    check_credit_peaks("after excess credits");
+    check_all_registers("after a broken granule");
+
+    // Error fields clear on a write
+    for (int lane = 0; lane < LANES; lane++)
+      reg_write(REG_ERR + 12'(4 * lane), 32'd0);
+    check_all_registers("after clearing");
+
+    // Each field saturates at 255
+    for (int granule = 0; granule < 33; granule++)
+      for (int beat = 0; beat < 8; beat++)
+        raw_beats[0].push_back(lane_beat(9, beat));
+    for (int beat = 0; beat < 264; beat++)
+      raw_beats[1].push_back(lane_beat(beat % 32, 1 + beat % 7));
+    excess_pending[3] = 264;
+    expected_errors[0] = 32'd255 << ERR_STRAY;
+    expected_errors[1] = 32'd255 << ERR_ORDER;
+    expected_errors[3] = 32'd255 << ERR_EXCESS;
+    drain();
+    check_all_registers("after saturation");
+
+    for (int lane = 0; lane < LANES; lane++)
+      reg_write(REG_ERR + 12'(4 * lane), 32'd0);
+
+    // Every lane five percent fast fills its buffer. The drain's occupancy
+    // assertion is meant to fire here, so assertions are off until the
+    // buffers have emptied again.
+    $assertoff;
+    for (int lane = 0; lane < LANES; lane++) begin
+      rx_period[lane] = core_period / 1.05;
+      for (int beat = 0; beat < 2400; beat++)
+        raw_beats[lane].push_back(lane_beat(11, beat % 8));
+    end
+    drain();
+    for (int lane = 0; lane < LANES; lane++)
+      rx_period[lane] = core_period;
+    wait_core(200);
+    $asserton;
+
+    // Each lost beat breaks its granule, so ORDER counts at least as many
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_read(REG_ERR + 12'(4 * lane), value);
+      note($sformatf("fast lane %0d: STRAY %0d ORDER %0d OVERFLOW %0d", lane, value[7:0], value[15:8], value[23:16]));
+      if (value[23:16] == 8'd0 || value[31:24] != 8'd0 || value[7:0] != 8'd255
+          || (value[15:8] < value[23:16] && value[15:8] != 8'd255))
+        fail($sformatf("ERR%0d reads %h after the fast lane, expected STRAY 255, some OVERFLOW and at least as many ORDER",
+                       lane, value));
+      reg_write(REG_ERR + 12'(4 * lane), 32'd0);
+    end
+
+    // Good traffic afterwards
+    set_lanes(40.0, 120.0, 1'b1, 10, 1'b1);
+    start_traffic(PATTERN_RANDOM, 300);
+    final_checks();
+  endtask
+
+  // ==========================================================================
+  // saturate: every lane at full rate, bank conflicts, no loss (L-1)
+  // ==========================================================================
+
+  task automatic test_saturate();
+    longint beats;
+    longint cycles;
+
+    set_lanes(100.0, 100.0, 1'b0, 0, 1'b0);
+    open_port(32'h40, 32, 32, 32, 32);
+    column_base = 48'h0009_0000_0000;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_beats[lane]  = 0;
+      lane_cycles[lane] = 0;
+    end
+
+    start_traffic(PATTERN_STRIPES, 600);
+    wait_traffic_sent();
+
+    beats  = 0;
+    cycles = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      beats  += lane_beats[lane];
+      cycles += lane_cycles[lane];
+    end
+    note($sformatf("lanes carried a beat in %0.1f%% of cycles", 100.0 * real'(beats) / real'(cycles)));
+    final_checks();
+  endtask
+
+  // ==========================================================================
+  // idle: port open, clocks running, no traffic
+  // ==========================================================================
+
+  task automatic test_idle();
+    real from_ns;
+
+    set_lanes(200.0, 200.0, 1'b0, 0, 1'b0);
+    open_port(32'h40, 32, 32, 32, 32);
+    column_base = 48'h0004_0000_0000;
+    start_traffic(PATTERN_COLUMN, 16);
+    drain();
+    wait_core(100);
+
+    from_ns = $realtime;
+    wait_core(2500);
+    if (xreq_ready !== 1'b1)
+      fail("xreq_ready is low on an idle, open port");
+    $display("FIGURE idle_from_ns %0.1f", from_ns);
+    $display("FIGURE idle_to_ns %0.1f", $realtime);
+
+    final_checks();
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  function automatic void finish_bench();
+    note($sformatf("test %s: %0d requests, %0d responses, %0d response beats, %0d abandoned", test_name,
+                   accepted_count, completed_count, response_beats, lost_count));
+    note($sformatf("granules per lane %0d %0d %0d %0d, peak requests held %0d", lane_granules[0], lane_granules[1],
+                   lane_granules[2], lane_granules[3], peak_in_flight));
+    $display("FIGURE cycles %0d", core_cycle);
+    if (!test_done)
+      fail("test did not finish");
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  function automatic real time_limit_us();
+    case (test_name)
+      "workload", "random":   return 40.0;
+      default:                return 25.0;
+    endcase
+  endfunction
+
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 0.888;
+
+    for (int stream = 0; stream < 8; stream++)
+      rng_state[stream] = 64'h9E37_79B9_7F4A_7C15 * 64'(seed * 8 + stream + 1);
+
+    next_src       = 0;
+    open_response  = -1;
+    foreach (recent_addr[index])
+      recent_addr[index] = 48'(index) << 12;
+    ready_percent  = 100;
+    latency_best   = 1000000;
+    cfg_group_log2 = 3'd0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      cfg_credit[lane]  = CREDIT_RESET;
+      rx_period[lane]   = core_period;
+      lane_limit[lane]  = int'(CREDIT_RESET);
+      send_id[lane]     = -1;
+      creq_credit[lane] = 1'b0;
+      rx_side[lane]     = '0;
+      rx_data[lane]     = '0;
+      expected_errors[lane] = '0;
+    end
+
+    note($sformatf("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period));
+    clocks_on = 1'b1;
+
+    fork
+      begin
+        #(time_limit_us() * 1000.0);
+        fail($sformatf("run exceeded %0.0f us", time_limit_us()));
+        finish_bench();
+      end
+    join_none
+
+    power_on_reset();
+
+    case (test_name)
+      "workload":     test_workload();
+      "latency":      test_latency();
+      "random":       test_random();
+      "linear":       test_linear();
+      "backpressure": test_backpressure();
+      "core_reset":   test_core_reset();
+      "ahb_reset":    test_ahb_reset();
+      "registers":    test_registers();
+      "errors":       test_errors();
+      "saturate":     test_saturate();
+      "idle":         test_idle();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    finish_bench();
+  end
+
+endmodule
