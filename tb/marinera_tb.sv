@@ -1846,10 +1846,7 @@ module marinera_tb;
     for (int lane = 0; lane < LANES; lane++)
       reg_write(REG_ERR + 12'(4 * lane), 32'd0);
 
-    // Every lane five percent fast fills its buffer. The drain's occupancy
-    // assertion is meant to fire here, so assertions are off until the
-    // buffers have emptied again.
-    $assertoff;
+    // Every lane five percent fast fills its buffer
     for (int lane = 0; lane < LANES; lane++) begin
       rx_period[lane] = core_period / 1.05;
       for (int beat = 0; beat < 2400; beat++)
@@ -1859,7 +1856,6 @@ module marinera_tb;
     for (int lane = 0; lane < LANES; lane++)
       rx_period[lane] = core_period;
     wait_core(200);
-    $asserton;
 
     // Each lost beat breaks its granule, so ORDER counts at least as many
     for (int lane = 0; lane < LANES; lane++) begin
