@@ -1,0 +1,150 @@
+# ============================================================================
+# Makefile    Synthesis, layout stages and checks of marinera
+# ============================================================================
+
+DESIGN    := marinera
+BUILD_DIR := build/$(DESIGN)
+FLOW_DIR  := flow
+SDC_FUNC  := constraints/func.sdc
+
+SIGNOFF_SDC_DIR := /opt/signoff
+
+export BUILD_DIR FLOW_DIR SDC_FUNC SIGNOFF_SDC_DIR
+
+include flow/settings.mk
+include tools/tools.mk
+include tools/sim.mk
+-include model/model.mk
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.DEFAULT_GOAL := all
+
+.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place detail_place
+.PHONY: early check-floorplan check-floorplan-fails clean-layout FORCE
+
+all: detail_place
+
+# ============================================================================
+# Checkpoints
+# ============================================================================
+
+# A stage's .sum holds the hashes of its inputs and the values of its
+# settings. It is rewritten only when they change, so a stage is redone on
+# a change of content and never on a file date alone.
+define stage_sum
+$(BUILD_DIR)/$(1).sum: $(2) FORCE | $(BUILD_DIR)/logs
+	@{ sha256sum $(2); printf '%s\n' $(foreach name,$(3),$(name)=$($(name))); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+# Runs one stage with its log and run time; the log tail shows on failure
+define logged
+@echo "$(1) ..."
+@start=$$(date +%s); \
+  $(2) > $(BUILD_DIR)/logs/$(1).log 2>&1; status=$$?; \
+  echo "$(1) $$(( $$(date +%s) - start )) s, exit $$status" | tee $(BUILD_DIR)/logs/$(1).time; \
+  if [ $$status -ne 0 ]; then tail -30 $(BUILD_DIR)/logs/$(1).log; exit $$status; fi
+endef
+
+$(BUILD_DIR)/logs:
+	mkdir -p $@
+
+FORCE:
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+$(eval $(call stage_sum,synth,$(RTL_FILES) tools/synth.tcl $(SDC_FUNC) $(SIGNOFF_SDC_DIR)/sdc.tcl,))
+
+$(BUILD_DIR)/synth/synth.v: $(BUILD_DIR)/synth.sum
+	rm -rf $(BUILD_DIR)/synth
+	mkdir -p $(BUILD_DIR)/synth
+	printf '%s\n' $(RTL_FILES) > $(BUILD_DIR)/synth/files.txt
+	$(call logged,synth,$(call run_synthesis,$(BUILD_DIR)/synth,$(BUILD_DIR)/synth/files.txt,$(SDC_FUNC)))
+
+synth: $(BUILD_DIR)/synth/synth.v
+
+# ============================================================================
+# Layout stages
+# ============================================================================
+
+LAYOUT_COMMON    := $(FLOW_DIR)/load.tcl $(SDC_FUNC) $(SIGNOFF_SDC_DIR)/sdc.tcl
+FLOORPLAN_VARS   := CORE_WIDTH CORE_HEIGHT CORE_MARGIN SOUTH_BAND NORTH_BAND PAIR_CHANNEL PAIR_GAP \
+                    LANE_SRAM_EAST LANE_SRAM_SOUTH LANE_REGION_HEIGHT MACRO_HALO ROW_MIN_WIDTH TAP_DISTANCE TAP_CELL \
+                    PIN_LAYER_HOR PIN_LAYER_VER SIGNAL_LAYERS CLOCK_LAYERS
+PDN_VARS         := STRAP_M5_PITCH STRAP_M6_PITCH MESH_M8_PITCH MESH_M9_PITCH MESH_WIDTH \
+                    M8_RESISTANCE M9_RESISTANCE
+SCAN_VARS        := SCAN_CORE_CHAINS SCAN_BUFFER
+PLACE_VARS       := PLACE_DENSITY PORT_BUFFER SETUP_MARGIN
+
+# $(call layout_stage,STAGE,SCRIPT,PREVIOUS,SETTINGS)
+define layout_stage
+$(eval $(call stage_sum,$(1),$(BUILD_DIR)/$(3) $(FLOW_DIR)/$(2).tcl $(LAYOUT_COMMON),$(4) THREADS))
+$(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).sum
+	$$(call logged,$(1),INPUT_DB=$(BUILD_DIR)/$(3) NETLIST=$(BUILD_DIR)/synth/synth.v $$(call run_layout,$(FLOW_DIR)/$(2).tcl))
+endef
+
+$(eval $(call layout_stage,1_floorplan,floorplan,synth/synth.v,$(FLOORPLAN_VARS)))
+$(eval $(call layout_stage,2_pdn,pdn,1_floorplan.odb,$(PDN_VARS)))
+$(eval $(call layout_stage,3_scan_swap,scan_swap,2_pdn.odb,))
+$(eval $(call layout_stage,4_global_place,global_place,3_scan_swap.odb,$(PLACE_VARS)))
+$(eval $(call layout_stage,5_scan_stitch,scan_stitch,4_global_place.odb,$(SCAN_VARS)))
+$(eval $(call layout_stage,6_place,place,5_scan_stitch.odb,$(PLACE_VARS) SLVT_SHARE_MAX))
+$(eval $(call layout_stage,7_detail_place,detail_place,6_place.odb,$(PLACE_VARS) SLVT_SHARE_MAX))
+
+floorplan:    $(BUILD_DIR)/1_floorplan.odb
+pdn:          $(BUILD_DIR)/2_pdn.odb
+scan_swap:    $(BUILD_DIR)/3_scan_swap.odb
+global_place: $(BUILD_DIR)/4_global_place.odb
+scan_stitch:  $(BUILD_DIR)/5_scan_stitch.odb
+place:        $(BUILD_DIR)/6_place.odb
+detail_place: $(BUILD_DIR)/7_detail_place.odb
+
+clean-layout:
+	rm -f $(BUILD_DIR)/[1-7]_*.odb $(BUILD_DIR)/[1-7]_*.def $(BUILD_DIR)/[1-7]_*.sum
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+PLACED_DEF := $(BUILD_DIR)/7_detail_place.def
+
+early: $(BUILD_DIR)/7_detail_place.odb
+	$(PINNED) signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)
+
+CHECK_LEFS := $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(LEF_DIR)/fakeram_256x128.lef $(LEF_DIR)/fakeregfile_64x64.lef
+
+check-floorplan: $(BUILD_DIR)/7_detail_place.odb
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --chains $(BUILD_DIR)/reports/scan_chains.txt \
+	  $(foreach lef,$(CHECK_LEFS),--lef $(lef)) --report $(BUILD_DIR)/reports/check_floorplan.json \
+	  $(if $(wildcard signoff/pending),--pending signoff/pending)
+
+# The bad layout must be refused for the defects it was made with, so this
+# target passes only on that failure
+check-floorplan-fails: | $(BUILD_DIR)/logs
+	@mkdir -p $(BUILD_DIR)/reports
+	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def \
+	      --chains tests/cases/floorplan_bad_chains.txt $(foreach lef,$(CHECK_LEFS),--lef $(lef)) \
+	      --report $(BUILD_DIR)/reports/check_floorplan_bad.json > $(BUILD_DIR)/logs/check_floorplan_bad.log; then \
+	  cat $(BUILD_DIR)/logs/check_floorplan_bad.log; echo "check_floorplan.py passed a bad layout"; exit 1; \
+	fi
+	@for defect in "bank 1 orientation" "lane order" "chain count"; do \
+	  grep -q "^FAIL *$$defect" $(BUILD_DIR)/logs/check_floorplan_bad.log \
+	    || { cat $(BUILD_DIR)/logs/check_floorplan_bad.log; echo "missed: $$defect"; exit 1; }; \
+	done
+	@echo "check_floorplan.py refused the bad layout for its defects"
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+.PHONY: ci
+ci:
+	$(PINNED) signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	$(MAKE) detail_place
+	$(MAKE) equiv
+	$(MAKE) early
+	$(MAKE) check-floorplan check-floorplan-fails

@@ -1,0 +1,85 @@
+# ============================================================================
+# load.tcl    Views, constraints and checks shared by the stages
+# ============================================================================
+
+set lef_dir  $::env(LEF_DIR)
+set lib_dir  $::env(LIB_DIR)
+set out_dir  $::env(BUILD_DIR)
+
+set_thread_count $::env(THREADS)
+
+proc read_views {} {
+  global lef_dir
+  read_lef $lef_dir/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $lef_dir/fakeram_256x128.lef
+  read_lef $lef_dir/fakeregfile_64x64.lef
+}
+
+# Slow corner only: every stage up to detailed placement is judged at SS
+proc read_timing_views {} {
+  global lib_dir
+  foreach vt {RVT LVT SLVT} {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+      read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+    }
+  }
+  read_liberty $lib_dir/fakeram_256x128.lib
+  read_liberty $lib_dir/fakeregfile_64x64.lib
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
+}
+
+proc set_wire_values {} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_layer_rc -layer M8 -resistance $::env(M8_RESISTANCE)
+  set_layer_rc -layer M9 -resistance $::env(M9_RESISTANCE)
+  set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+}
+
+# A constraint whose query matches nothing is only a warning in the timer,
+# so the whole read is captured and any such warning stops the stage.
+proc read_constraints {sdc} {
+  tee -variable sdc_output [list read_sdc $sdc]
+  foreach line [split $sdc_output "\n"] {
+    if {[regexp -nocase {warning|error|not found} $line]} {
+      error "constraints: $line"
+    }
+  }
+}
+
+proc check_constrained {} {
+  with_output_to_variable setup_output {
+    check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+  }
+  foreach line [split $setup_output "\n"] {
+    if {[string trim $line] ne ""} {
+      error "constraints: [string trim $setup_output]"
+    }
+  }
+}
+
+# Every power and ground pin of every instance must sit on a supply net
+proc check_supplies {} {
+  set loose 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr loose
+        if {$loose <= 10} {
+          puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  if {$loose > 0} {
+    error "supply: $loose power or ground pins are unconnected"
+  }
+}
+
+proc save_stage {name} {
+  global out_dir
+  write_db  $out_dir/$name.odb
+  write_def $out_dir/$name.def
+}

@@ -1,0 +1,41 @@
+# ============================================================================
+# place.tcl    Port buffers, electrical repair and setup repair
+# ============================================================================
+
+source $::env(FLOW_DIR)/load.tcl
+
+read_db $::env(INPUT_DB)
+read_timing_views
+set_wire_values
+read_constraints $::env(SDC_FUNC)
+estimate_parasitics -placement
+
+# ============================================================================
+# Port buffers
+# ============================================================================
+
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+
+# The test pins are held by case analysis in every mode, which buffer_ports
+# skips, so they get their buffers by hand.
+foreach port {scan_en scan_mode} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) \
+    -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+}
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# Shift enable and the other held nets get their trees here too
+repair_design -case_ports
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+report_worst_slack -max
+report_tns
+
+save_stage 6_place

@@ -1,0 +1,189 @@
+# ============================================================================
+# marinera.toml    Sign-off configuration of the marinera block
+# ============================================================================
+
+include = "signoff/marinera.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/marinera/synth/synth.v"
+def   = "build/marinera/final.def"
+gds   = "build/marinera/final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ============================================================================
+# Port budgets beside the specification's
+# ============================================================================
+
+# Scan ports, against the mean arrival of each chain's clock
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+# Functional ports keep their functional budgets during shift
+[[timing.port]]
+name      = ["xreq_*", "xrsp_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = ["creq*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.490]
+output_ns = [0.0, 0.490]
+
+# The tester drives the lanes in shift, so their budget counts from the
+# mean arrival there
+[[timing.port]]
+name     = ["rx_data*", "rx_side*"]
+modes    = ["shift"]
+input_ns = [0.300, 0.589]
+
+[[timing.port]]
+name      = ["h*"]
+modes     = ["shift"]
+input_ns  = [0.0, 1.250]
+output_ns = [0.0, 1.250]
+
+# Every port, clocks included, is driven by a kit buffer and loads 4 fF
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+[[macro]]
+name = "fakeram_256x128"
+
+# The kit's model of the lane buffer has the wrong ports
+[[macro]]
+name  = "fakeregfile_64x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps the flops for scan flops and stitches the chains after placement"
+
+# ============================================================================
+# Clock domain crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["g_channel*.u_lane_rx.wptr_gray*", "g_channel*.u_lane_rx.overflow_gray*"]
+reason = "Gray write pointer and overflow count of each lane into the drain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["g_channel*.u_lane_drain.rptr_gray*"]
+reason = "Gray read pointer of each drain into its lane"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["g_channel*.u_lane_rx.g_side_group*"]
+reason = "sideband words, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb.req", "u_regs.ahb_ack"]
+reason = "four-phase request and acknowledge between the AHB front end and the registers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.req_addr*", "u_ahb.req_write", "u_ahb.req_wdata*", "u_regs.ahb_rdata*"]
+reason = "address, direction and data held stable while the request or acknowledge is up"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+reason = "outside reset into the reset synchronizers of the core and of each lane"
+
+[[crossing]]
+scheme = "reset"
+from   = ["hresetn"]
+to     = ["u_regs.u_ahb_reset_sync*"]
+reason = "hresetn into the reset synchronizer of the core side of the handshake"
+
+[[crossing]]
+scheme = "other"
+from   = ["hresetn"]
+to     = ["u_ahb.*"]
+reason = "AHB releases hresetn on an hclk edge, so the front end takes it directly as a synchronous input with the AHB budget"
+
+# In test mode the reset pins bypass the synchronizers
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["core_rst_n", "hresetn"]
+reason = "scan_mode selects the raw reset pins in every domain during shift"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["hresp"]
+reason = "hresp is always OKAY, so the port is tied low"
+
+[[allow]]
+what   = "unread_input"
+names  = ["xreq_addr[0]", "xreq_addr[1]", "xreq_addr[2]", "xreq_addr[3]", "xreq_addr[4]", "xreq_addr[5]"]
+reason = "requests are granule aligned, so address bits 5:0 are ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["haddr[0]", "haddr[1]", "htrans[0]",
+          "hwdata[7]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]",
+          "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]",
+          "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]",
+          "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "registers are whole words, a transfer needs only htrans[1], and no writable field lies above bit 6"
+
+# ============================================================================
+# Power
+# ============================================================================
+
+# Bumps on a 50 um pitch for each rail, staggered, on the M9 straps
+[power]
+sources.VDD = [
+  ["M9",  30.28, 25.0], ["M9",  73.48, 25.0], ["M9", 116.68, 25.0], ["M9", 159.88, 25.0], ["M9", 203.08, 25.0],
+  ["M9",  30.28, 75.0], ["M9",  73.48, 75.0], ["M9", 116.68, 75.0], ["M9", 159.88, 75.0], ["M9", 203.08, 75.0],
+  ["M9",  30.28, 125.0], ["M9",  73.48, 125.0], ["M9", 116.68, 125.0], ["M9", 159.88, 125.0], ["M9", 203.08, 125.0],
+]
+sources.VSS = [
+  ["M9",  48.28, 50.0], ["M9",  91.48, 50.0], ["M9", 134.68, 50.0], ["M9", 177.88, 50.0], ["M9", 221.08, 50.0],
+  ["M9",  48.28, 100.0], ["M9",  91.48, 100.0], ["M9", 134.68, 100.0], ["M9", 177.88, 100.0], ["M9", 221.08, 100.0],
+  ["M9",  48.28, 150.0], ["M9",  91.48, 150.0], ["M9", 134.68, 150.0], ["M9", 177.88, 150.0], ["M9", 221.08, 150.0],
+]
