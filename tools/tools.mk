@@ -1,0 +1,61 @@
+# ============================================================================
+# tools.mk    Tools and command lines of each flow stage
+# ============================================================================
+
+SYNTH_TOOL  := gatesyn
+LAYOUT_TOOL := laypnr
+EQUIV_TOOL  := eqcheck
+PINNED      := taskset -c $(CPUS)
+
+# Synthesis: output folder, source list, constraints
+run_synthesis = $(PINNED) $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3)
+
+# One layout stage script
+run_layout = $(PINNED) $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit $(1)
+
+# ============================================================================
+# Equivalence of the last netlist of the flow with the RTL
+# ============================================================================
+
+# The checker refuses paths through a link and inputs in its own folder, so
+# it runs in the real build folder with its inputs one level below.
+EQUIV_DIR    = $(realpath $(BUILD_DIR))/equiv
+EQUIV_LIBS   = $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+               $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_64x64.lib
+EQUIV_CLOCKS = core_clk, rx_clk0, rx_clk1, rx_clk2, rx_clk3, hclk
+EQUIV_WALL_S = 3000
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+.PHONY: equiv
+equiv: $(BUILD_DIR)/7_detail_place.odb $(BUILD_DIR)/synth/synth.v
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	cp -r $(BUILD_DIR)/synth/stages $(EQUIV_DIR)/in/stages
+	$(PINNED) $(SYNTH_TOOL) ref --top $(DESIGN) --threads $(THREADS) \
+	  $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
+	  -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(BUILD_DIR)/logs/equiv_ref.log 2>&1
+	EQUIV_NETLIST=$(EQUIV_DIR)/in/net.v INPUT_DB=$(BUILD_DIR)/7_detail_place.odb \
+	  $(call run_layout,flow/equiv_netlist.tcl) > $(BUILD_DIR)/logs/equiv_netlist.log 2>&1
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: $(DESIGN)"; \
+	  echo "verilog_design2_top: $(DESIGN)"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(EQUIV_CLOCKS)]"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "control_rule: off"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: equiv.log"; } > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(PINNED) $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; \
+	  status=$$?; tail -5 run.log; \
+	  if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, not proved"; exit 1; fi
