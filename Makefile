@@ -137,13 +137,26 @@ check-floorplan-fails: | $(BUILD_DIR)/logs
 	done
 	@echo "check_floorplan.py refused the bad layout for its defects"
 
+model-selftest:
+	python3 model/mpp_model.py selftest
+
+# ============================================================================
+# Pictures
+# ============================================================================
+
+.PHONY: picture
+picture: $(BUILD_DIR)/7_detail_place.odb
+	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=doc/images/placed.png PICTURE_WIDTH=700 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit $(FLOW_DIR)/picture.tcl > $(BUILD_DIR)/logs/picture.log 2>&1
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
 
-.PHONY: ci
+.PHONY: ci model-selftest
 ci:
-	$(PINNED) signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	$(PINNED) signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants
+	$(MAKE) model-selftest
 	$(MAKE) detail_place
 	$(MAKE) equiv
 	$(MAKE) early

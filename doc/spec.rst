@@ -476,7 +476,15 @@ first estimate takes the middle of that range:
 
   (7,500 x 1.16 + 12,170) / 0.54 = 38,650 um2, about 224 x 172 um.
 
-That is 1.3 to 1, with the long edge south. The final outline is derived in
+That is 1.3 to 1, with the long edge south. The first placement of the full
+design (run 1 in the run records) placed 9,418 um2 of cells, scan flops
+included, against the 7,500 um2 assumed above, and filled 56.0% of that core
+before any tree or hold buffer. The core was therefore sized again from the
+placed area:
+
+  (9,418 x 1.16 + 12,172) / 0.54 = 42,770 um2, that is 236 x 182 um.
+
+This is 1.30 to 1, with the long edge south. The final outline is derived in
 the same way from the placed cell area of the first routed layout (with its
 tree, hold and repair buffers and taps), at 54% and 1.3 to 1, and is then
 locked with the sign-off limits.
@@ -574,7 +582,7 @@ Latency               18 cycles                   15 planned                    
 Bank accesses         4 a cycle                   1.88                                                  53%
 Output queue          4 rows                      3 reads in flight at one row a cycle                  1 row
 Credits at reset      16 a channel                loop of 136 cycles at the walk's rate                 section 5.3
-Core area             38,650 um2, first estimate  54% utilization when routed                           outline from the first routed layout
+Core area             42,952 um2 (236 x 182 um)   54% utilization when routed                           outline from the first routed layout
 Static IR drop at SS  2.5%, 15.8 mV a rail        37 mW, 58 mA at 0.63 V (SRAMs 30 mW at their budget)  set by the grid
 Idle share            15%                         16.5%, or 13.7% with gated pointers                   estimate, section 10
 ====================  ==========================  ====================================================  ====================================

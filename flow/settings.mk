@@ -14,9 +14,10 @@ CPUS           ?= 0-7
 # Floorplan
 # ============================================================================
 
-# Core from the first estimate, 38,650 um2 at 54%, long edge south
-export CORE_WIDTH    = 224.0
-export CORE_HEIGHT   = 172.0
+# Core sized from the first placement, 42,770 um2 at 54% when routed, long
+# edge south
+export CORE_WIDTH    = 236.0
+export CORE_HEIGHT   = 182.0
 export CORE_MARGIN   = 1.08
 
 # Bands, south to north

@@ -181,6 +181,7 @@ sources.VDD = [
   ["M9",  30.28, 25.0], ["M9",  73.48, 25.0], ["M9", 116.68, 25.0], ["M9", 159.88, 25.0], ["M9", 203.08, 25.0],
   ["M9",  30.28, 75.0], ["M9",  73.48, 75.0], ["M9", 116.68, 75.0], ["M9", 159.88, 75.0], ["M9", 203.08, 75.0],
   ["M9",  30.28, 125.0], ["M9",  73.48, 125.0], ["M9", 116.68, 125.0], ["M9", 159.88, 125.0], ["M9", 203.08, 125.0],
+  ["M9",  30.28, 175.0], ["M9",  73.48, 175.0], ["M9", 116.68, 175.0], ["M9", 159.88, 175.0], ["M9", 203.08, 175.0],
 ]
 sources.VSS = [
   ["M9",  48.28, 50.0], ["M9",  91.48, 50.0], ["M9", 134.68, 50.0], ["M9", 177.88, 50.0], ["M9", 221.08, 50.0],

@@ -1,0 +1,19 @@
+=============
+Marinera runs
+=============
+
+1. Run table
+============
+
+Every run of the flow that decided something is listed below, with the
+stage it reached. Slack is at SS in the ``func`` mode, from the flow's own
+timing at that stage (ideal clocks before the clock tree). Area is the
+placed area of cells and macros. A dash means that the stage reached does
+not give the figure.
+
+===  ========  ==============  =============  ========  ======  =====  ========  =====  =========  ===========  ======================================
+Run  Commit    Stage reached   Core (um)      WNS (ps)  TNS     Hold   Overflow  DRC    Cells      Area (um2)   Record
+===  ========  ==============  =============  ========  ======  =====  ========  =====  =========  ===========  ======================================
+1    9d3379b   placement       224 x 172      +46.6     0       -      -         -      54,294     21,590       ``001-first-placement.rst``
+2    see 2     placement       236 x 182      +49.5     0       -      -         -      54,357     21,626       ``002-outline-from-placement.rst``
+===  ========  ==============  =============  ========  ======  =====  ========  =====  =========  ===========  ======================================
