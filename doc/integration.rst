@@ -5,7 +5,7 @@ Marinera-MPP integration notes
 1. Block
 ========
 
-Marinera-MPP is one flat hardened block, ``marinera``, with TAGS = 128. The
+Marinera-MPP is one flat hardened block, ``marinera``, with TAGS = 124. The
 chip places 32 of them, each between the crossbar on its north edge and four
 DRAM channel controllers across the die to its south. The ports and registers
 are given in the interface specification, and the design in the

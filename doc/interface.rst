@@ -204,7 +204,7 @@ Offset      Name       Access            Reset               Description
 0x000       CTRL       RW                0x0000_0000         port enable
 0x004       HASH       RW                0x0000_0000         hash mode and group size
 0x008       STATUS     RO                none                port state, reads 0x0000_0004 after a core reset
-0x00C       PARAM      RO                TAGS (0x0000_0080)  built size
+0x00C       PARAM      RO                TAGS (0x0000_007C)  built size
 0x010 + 4N  CREDITn    RW                0x0000_0010         credit limit of channel N
 0x020       REQ_COUNT  RO, write clears  0x0000_0000         requests accepted, wraps at 2^32
 0x024       RSP_COUNT  RO, write clears  0x0000_0000         responses completed (beat with ``xrsp_last`` accepted), wraps at 2^32
@@ -223,7 +223,7 @@ HASH      6:4    GROUP_LOG2     2^GROUP_LOG2 stripes of 256 bytes a group, 0 to 
 STATUS    0      READY          the quiet window after the last core reset is over (section 7.1)
 STATUS    1      OPEN           ENABLE and READY
 STATUS    2      IDLE           no tag in use and the splitter empty
-PARAM     7:0    TAGS           number of tags, 128
+PARAM     7:0    TAGS           number of tags, 124
 CREDITn   5:0    LIMIT          credits of channel N, loaded when the port opens
 ERRn      7:0    STRAY          beats of a granule whose entry was not outstanding
 ERRn      15:8   ORDER          beats out of order

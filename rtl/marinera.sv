@@ -3,7 +3,7 @@
 // ============================================================================
 
 module marinera #(
-  parameter int TAGS        = 128,
+  parameter int TAGS        = 124,
   parameter int SCAN_CHAINS = 16
 ) (
   input  logic                   core_clk,

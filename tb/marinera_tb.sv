@@ -9,7 +9,7 @@ module marinera_tb;
 
   import marinera_tb_pkg::*;
 
-  localparam int TAGS         = 128;
+  localparam int TAGS         = 124;
   localparam int LANES        = 4;
   localparam int ENTRIES      = 32;
   localparam int SOURCES      = 1024;
