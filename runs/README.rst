@@ -16,5 +16,5 @@ Run  Commit    Stage reached   Core (um)      WNS (ps)  TNS     Hold   Overflow 
 ===  ========  ==============  =============  ========  ======  =====  ========  =====  =========  ===========  ======================================
 1    9d3379b   placement       224 x 172      +46.6     0       -      -         -      54,294     21,590       ``001-first-placement.rst``
 2    fdccbdd   placement       236 x 182      +49.5     0       -      -         -      54,357     21,626       ``002-outline-from-placement.rst``
-3    see 3     placement       236 x 182      +43.2     0       -      -         -      54,020     21,577       ``003-tags-124.rst``
+3    a4ba5ff   placement       236 x 182      +43.2     0       -      -         -      54,020     21,577       ``003-tags-124.rst``
 ===  ========  ==============  =============  ========  ======  =====  ========  =====  =========  ===========  ======================================
