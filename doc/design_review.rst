@@ -100,7 +100,9 @@ each with its failing case, severity, fix and the test or run that covers it.
      - high
      - Deadline rule for lane writes, so the drain never stalls and the
        buffer holds at most 8 beats.
-     - bench run saturate, RTL assertion that the drain never stalls
+     - bench run saturate, RTL assertion that the drain never stalls. With
+       the response read always first, saturate stalls the drains of lanes 2
+       and 3 while workload still passes.
    * - L-2
      - Two outstanding requests with one source ID cannot be told apart by
        their responses.
