@@ -1,0 +1,164 @@
+# ============================================================================
+# checks.mk    Scan flush, reset check and idle power share
+# ============================================================================
+
+VERIF_DIR     ?= build/verif
+CHECK_DEF     ?= $(BUILD_DIR)/7_detail_place.def
+CHECK_CHAINS  ?= $(BUILD_DIR)/reports/scan_chains.txt
+CHECK_SPEF    ?=
+CHECK_THREADS ?= 4
+
+include tools/checks_sim.mk
+
+GATE_DIR     := $(VERIF_DIR)/gates
+GATE_NETLIST := $(GATE_DIR)/$(DESIGN).v
+GATE_CELLS   := $(GATE_DIR)/cells.v
+MACRO_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeregfile_64x64.sv
+GATE_SOURCES := $(GATE_CELLS) $(MACRO_MODELS) $(GATE_NETLIST)
+
+FLUSH_DIR    := $(VERIF_DIR)/scan_flush
+XCHECK_DIR   := $(VERIF_DIR)/xcheck
+POWER_DIR    := $(VERIF_DIR)/power
+
+CHECK_ENV     = FLOW_DIR=$(FLOW_DIR) BUILD_DIR=$(VERIF_DIR) THREADS=$(CHECK_THREADS)
+json_field    = $$(python3 -c 'import json; print(json.load(open("$(1)"))["$(2)"])')
+
+.PHONY: checks checks-fail scan-flush scan-flush-fails xcheck xcheck-netlist xcheck-fails
+.PHONY: power-ratio power-ratio-fails
+
+checks: scan-flush xcheck xcheck-netlist power-ratio
+
+checks-fail: scan-flush-fails xcheck-fails power-ratio-fails
+
+# ============================================================================
+# Gate netlist and cell models
+# ============================================================================
+
+$(GATE_NETLIST): $(CHECK_DEF) scripts/scan_flush.tcl
+	@mkdir -p $(@D)
+	$(CHECK_ENV) NETLIST_DEF=$(CHECK_DEF) NETLIST_OUT=$@ $(PINNED) openroad -no_init -exit scripts/scan_flush.tcl \
+	  > $(GATE_DIR)/netlist.log 2>&1 || { tail -20 $(GATE_DIR)/netlist.log; rm -f $@; exit 1; }
+
+$(GATE_CELLS): scripts/scan_flush.py
+	@mkdir -p $(@D)
+	python3 scripts/scan_flush.py models --cells $(PLATFORM_DIR)/verilog/stdcell --out $@
+
+# ============================================================================
+# Scan flush
+# ============================================================================
+
+# $(call flush_run,NETLIST,FOLDER): shift simulation of a traced netlist.
+# Flops get 10 ps of clock to output, so that no zero-delay clock buffer
+# lets a flop take its neighbour's new value on the same edge.
+flush_run = $(PINNED) $(call check_gate_sim,scan_flush_tb,$(call check_clock_to_q,0.01) $(GATE_CELLS) $(MACRO_MODELS) \
+              $(1) tb/scan_flush_tb.sv +cycles=$(call json_field,$(2)/chains.json,cycles)) > $(2)/sim.log 2>&1; \
+            python3 scripts/scan_flush.py judge --chain-file $(2)/chains.json --log $(2)/sim.log --status $$?
+
+scan-flush: $(GATE_NETLIST) $(GATE_CELLS)
+	@mkdir -p $(FLUSH_DIR)
+	python3 scripts/scan_flush.py trace --netlist $(GATE_NETLIST) --chains $(CHECK_CHAINS) --out $(FLUSH_DIR)/chains.json
+	@$(call flush_run,$(GATE_NETLIST),$(FLUSH_DIR)) > $(FLUSH_DIR)/verdict.txt; \
+	  status=$$?; cat $(FLUSH_DIR)/verdict.txt; exit $$status
+
+# A chain cut at its first flop must stop the trace, and a last flop that
+# never shifts must fail the simulation on that chain alone
+scan-flush-fails: $(GATE_NETLIST) $(GATE_CELLS)
+	@mkdir -p $(FLUSH_DIR)/cut
+	@mkdir -p $(FLUSH_DIR)/hold
+	python3 tests/cases/make_scan_broken.py --netlist $(GATE_NETLIST) --chains $(CHECK_CHAINS) --chain 3 --defect cut \
+	  --out $(FLUSH_DIR)/cut/$(DESIGN).v
+	@if python3 scripts/scan_flush.py trace --netlist $(FLUSH_DIR)/cut/$(DESIGN).v --chains $(CHECK_CHAINS) \
+	      --out $(FLUSH_DIR)/cut/chains.json > $(FLUSH_DIR)/cut/verdict.txt; then \
+	  echo "scan flush passed a cut chain"; exit 1; fi
+	@grep "^FAIL  chain 3: after 0 flops" $(FLUSH_DIR)/cut/verdict.txt \
+	  || { cat $(FLUSH_DIR)/cut/verdict.txt; echo "cut chain not found"; exit 1; }
+	python3 tests/cases/make_scan_broken.py --netlist $(GATE_NETLIST) --chains $(CHECK_CHAINS) --chain 7 --defect hold \
+	  --out $(FLUSH_DIR)/hold/$(DESIGN).v
+	python3 scripts/scan_flush.py trace --netlist $(FLUSH_DIR)/hold/$(DESIGN).v --chains $(CHECK_CHAINS) \
+	  --out $(FLUSH_DIR)/hold/chains.json > /dev/null
+	@if $(call flush_run,$(FLUSH_DIR)/hold/$(DESIGN).v,$(FLUSH_DIR)/hold) > $(FLUSH_DIR)/hold/verdict.txt; then \
+	  echo "scan flush passed a chain that does not shift"; exit 1; fi
+	@grep -E "^7 .*FAIL$$" $(FLUSH_DIR)/hold/verdict.txt && grep "^FAIL  1 of 16 chains" $(FLUSH_DIR)/hold/verdict.txt \
+	  || { cat $(FLUSH_DIR)/hold/verdict.txt; echo "held chain not found alone"; exit 1; }
+
+# ============================================================================
+# Four-state reset check
+# ============================================================================
+
+# $(call xcheck_run,RUNNER,SOURCES,FOLDER,NAME,JUDGE OPTIONS)
+xcheck_run = $(PINNED) $(call $(1),xcheck_tb,$(2) tb/xcheck_tb.sv) > $(3)/$(4).log 2>&1; \
+             python3 scripts/xcheck.py --log $(3)/$(4).log --status $$? $(5)
+
+xcheck:
+	@mkdir -p $(XCHECK_DIR)
+	@$(call xcheck_run,check_sim,$(SIM_MODELS) $(RTL_FILES),$(XCHECK_DIR),rtl) > $(XCHECK_DIR)/rtl.txt; \
+	  status=$$?; cat $(XCHECK_DIR)/rtl.txt; exit $$status
+
+# In the netlist scan_out carries the last flop of each chain, whose data
+# no reset reaches, so it is left out there
+xcheck-netlist: $(GATE_NETLIST) $(GATE_CELLS)
+	@mkdir -p $(XCHECK_DIR)
+	@$(call xcheck_run,check_gate_sim,$(GATE_SOURCES) +skip_scan_out,$(XCHECK_DIR),netlist,--scan-out skipped) \
+	  > $(XCHECK_DIR)/netlist.txt; status=$$?; cat $(XCHECK_DIR)/netlist.txt; exit $$status
+
+xcheck-fails:
+	@mkdir -p $(XCHECK_DIR)
+	@if $(call xcheck_run,check_sim,tests/cases/xcheck_stub.sv,$(XCHECK_DIR),stub) > $(XCHECK_DIR)/stub.txt; then \
+	  echo "reset check passed a top with an unreset output"; exit 1; fi
+	@grep "^FAIL  unknown after reset: xreq_ready$$" $(XCHECK_DIR)/stub.txt \
+	  || { cat $(XCHECK_DIR)/stub.txt; echo "unreset output not found"; exit 1; }
+
+# ============================================================================
+# Idle power share
+# ============================================================================
+
+POWER_NOTE = $(CHECK_DEF), $(if $(CHECK_SPEF),parasitics $(CHECK_SPEF),wires estimated from placement)
+
+# $(call power_sim,RUN,NAME,OPTIONS): one bench run on the gate netlist.
+# The simulator's own warnings go to a file of their own, so that the
+# bench's last line stays last.
+power_sim = $(PINNED) $(call check_gate_sim,$(SIM_TOP),$(GATE_SOURCES) $(SIM_BENCH) +test=$(1) +period_ns=$(SIM_PERIOD) \
+              $(3)) > $(POWER_DIR)/$(2).log 2> $(POWER_DIR)/$(2).err \
+            || { tail -5 $(POWER_DIR)/$(2).log $(POWER_DIR)/$(2).err; exit 1; }
+
+# The window's activity is the count from its start less the count from its
+# end, each taken from a full run that must pass like the first
+$(POWER_DIR)/%.saif: $(GATE_NETLIST) $(GATE_CELLS) $(SIM_BENCH) scripts/power_ratio.py
+	@mkdir -p $(POWER_DIR)
+	$(call power_sim,$*,$*)
+	python3 scripts/power_ratio.py window --log $(POWER_DIR)/$*.log --run $* > $(POWER_DIR)/$*.window
+	$(call power_sim,$*,$*_from,$(call check_activity,$(POWER_DIR)/$*_from.act,$(SIM_TOP).dut,$$(cut -d' ' -f1 $(POWER_DIR)/$*.window)))
+	$(call power_sim,$*,$*_to,$(call check_activity,$(POWER_DIR)/$*_to.act,$(SIM_TOP).dut,$$(cut -d' ' -f2 $(POWER_DIR)/$*.window)))
+	python3 scripts/power_ratio.py window --log $(POWER_DIR)/$*_from.log --run $* | cmp - $(POWER_DIR)/$*.window
+	python3 scripts/power_ratio.py window --log $(POWER_DIR)/$*_to.log --run $* | cmp - $(POWER_DIR)/$*.window
+	python3 scripts/power_ratio.py activity --window $(POWER_DIR)/$*.window --from-saif $(POWER_DIR)/$*_from.act \
+	  --to-saif $(POWER_DIR)/$*_to.act --netlist $(GATE_NETLIST) --out $@
+
+.SECONDARY: $(POWER_DIR)/idle.saif $(POWER_DIR)/workload.saif
+
+$(POWER_DIR)/%.power: $(POWER_DIR)/%.saif scripts/power_ratio.tcl $(CHECK_DEF)
+	$(CHECK_ENV) POWER_DEF=$(CHECK_DEF) POWER_SAIF=$< POWER_SPEF=$(CHECK_SPEF) $(PINNED) \
+	  openroad -no_init -exit scripts/power_ratio.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	mv $@.log $@
+
+power-ratio: $(POWER_DIR)/idle.power $(POWER_DIR)/workload.power
+	python3 scripts/power_ratio.py judge --idle $(POWER_DIR)/idle.power --workload $(POWER_DIR)/workload.power \
+	  --out $(POWER_DIR)/ratio.json --note "$(POWER_NOTE)"
+
+# A run's own activity file, which names nets and not cell pins, leaves
+# nearly every pin unannotated and must be refused; so must a missing file
+power-ratio-fails: $(GATE_NETLIST)
+	@mkdir -p $(POWER_DIR)/bad
+	@if python3 scripts/power_ratio.py activity --window tests/cases/power_window.txt \
+	      --from-saif $(POWER_DIR)/bad/missing.act --to-saif $(POWER_DIR)/bad/missing.act \
+	      --netlist $(GATE_NETLIST) --out $(POWER_DIR)/bad/missing.saif > $(POWER_DIR)/bad/missing.txt; then \
+	  echo "power ratio passed a missing activity file"; exit 1; fi
+	@grep "^FAIL  activity file .* is missing" $(POWER_DIR)/bad/missing.txt \
+	  || { cat $(POWER_DIR)/bad/missing.txt; exit 1; }
+	$(CHECK_ENV) POWER_DEF=$(CHECK_DEF) POWER_SAIF=tests/cases/power_nets_only.saif $(PINNED) \
+	  openroad -no_init -exit scripts/power_ratio.tcl > $(POWER_DIR)/bad/nets_only.power 2>&1
+	@if python3 scripts/power_ratio.py judge --idle $(POWER_DIR)/bad/nets_only.power \
+	      --workload $(POWER_DIR)/bad/nets_only.power --out $(POWER_DIR)/bad/ratio.json > $(POWER_DIR)/bad/nets_only.txt; then \
+	  echo "power ratio passed an activity file without cell pins"; exit 1; fi
+	@grep "^FAIL  idle: .* have no activity from the simulation" $(POWER_DIR)/bad/nets_only.txt \
+	  || { cat $(POWER_DIR)/bad/nets_only.txt; exit 1; }
