@@ -120,7 +120,23 @@ module mpp_bank_ctrl (
   // Bank port registers
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
+  logic       unit_clk;
+  logic       address_clk;
+  logic       request_any;
+  logic [3:0] read_in_sram;
+  logic [3:0] read_in_register;
+
+  assign request_any = rd_valid || |wr_valid;
+
+  // Unit gate, held open until the port and read tracking flops are clear
+  mpp_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (!rst_n || request_any || |bank_ce || |read_in_sram || |read_in_register),
+    .test_enable (test_enable),
+    .gated_clk   (unit_clk)
+  );
+
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       bank_ce <= '0;
       bank_we <= '0;
@@ -130,8 +146,15 @@ module mpp_bank_ctrl (
     end
   end
 
-  // Addresses
-  always_ff @(posedge clk) begin
+  // Addresses, on any request since the grants come too late for an enable
+  mpp_clock_gate u_address_gate (
+    .clk         (unit_clk),
+    .enable      (request_any),
+    .test_enable (test_enable),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     for (int b = 0; b < 4; b++) begin
       bank_addr[b] <= read_take[b] ? rd_addr : write_addr[b];
     end
@@ -139,9 +162,9 @@ module mpp_bank_ctrl (
 
   logic write_clk;
 
-  // The unit gate opens on any request, which is earlier than the grants
+  // Opens on any write request, which is earlier than the grants
   mpp_clock_gate u_write_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (|wr_valid),
     .test_enable (test_enable),
     .gated_clk   (write_clk)
@@ -174,10 +197,7 @@ module mpp_bank_ctrl (
   // Read tracking
   // ==========================================================================
 
-  logic [3:0] read_in_sram;
-  logic [3:0] read_in_register;
-
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       read_in_sram     <= '0;
       read_in_register <= '0;

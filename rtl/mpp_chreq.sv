@@ -44,6 +44,7 @@ module mpp_chreq #(
   logic       credit_taken;
   logic [5:0] credits_free;
   logic [5:0] credits_out;
+  logic       unit_clk;
   logic       lane_clk;
 
   // ==========================================================================
@@ -58,7 +59,16 @@ module mpp_chreq #(
   assign sb_alloc_tag     = queue_tag;
   assign sb_alloc_granule = queue_granule;
 
-  always_ff @(posedge clk) begin
+  // Unit gate, opened by a queued granule rather than by send, whose credit
+  // and scoreboard terms come later in the cycle
+  mpp_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (!rst_n || queue_valid || creq_valid || credit_pin || credit_load),
+    .test_enable (test_enable),
+    .gated_clk   (unit_clk)
+  );
+
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       creq_valid <= 1'b0;
     end else begin
@@ -67,7 +77,7 @@ module mpp_chreq #(
   end
 
   mpp_clock_gate u_lane_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (send),
     .test_enable (test_enable),
     .gated_clk   (lane_clk)
@@ -96,7 +106,7 @@ module mpp_chreq #(
   assign credit_taken  = credit_return && credits_out != '0;
   assign excess_credit = credit_return && credits_out == '0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       credits_free <= '0;
       credits_out  <= '0;

@@ -71,12 +71,58 @@ module mpp_lane_drain #(
   );
 
   // ==========================================================================
+  // Clock gates
+  // ==========================================================================
+
+  logic       unit_clk;
+  logic       read_clk;
+  logic       check_clk;
+  logic       stage_clk;
+  logic       beat_ready;
+  logic       beat_valid;
+  logic       wr_work;
+  logic       check_work;
+  logic       overflow_new;
+
+  // Every enable is an OR of flops and short compares. The request and
+  // arrival pulses keep their groups open for the edge that clears them.
+  assign wr_work    = beat_valid || wr_valid || arrive_valid;
+  assign check_work = beat_valid || stray_beat || order_error || overflow_new || overflow_beat;
+
+  mpp_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (!rst_n || beat_ready || wr_work || check_work),
+    .test_enable (test_enable),
+    .gated_clk   (unit_clk)
+  );
+
+  mpp_clock_gate u_read_gate (
+    .clk         (unit_clk),
+    .enable      (!rst_n || beat_ready || beat_valid),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  mpp_clock_gate u_check_gate (
+    .clk         (unit_clk),
+    .enable      (!rst_n || check_work),
+    .test_enable (test_enable),
+    .gated_clk   (check_clk)
+  );
+
+  mpp_clock_gate u_stage_gate (
+    .clk         (unit_clk),
+    .enable      (!rst_n || wr_work),
+    .test_enable (test_enable),
+    .gated_clk   (stage_clk)
+  );
+
+  // ==========================================================================
   // Buffer read
   // ==========================================================================
 
   logic [6:0] read_ptr;
   logic [6:0] read_next;
-  logic       beat_ready;
   logic       read_fire;
 
   // Read enable and addresses
@@ -86,7 +132,7 @@ module mpp_lane_drain #(
   assign buf_raddr  = read_ptr[5:0];
   assign side_index = read_ptr[5:0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     if (!rst_n) begin
       read_ptr  <= '0;
       rptr_gray <= '0;
@@ -100,11 +146,10 @@ module mpp_lane_drain #(
   // Beat register
   // ==========================================================================
 
-  logic       beat_valid;
   logic [4:0] beat_entry;
   logic [2:0] beat_number;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
     end else begin
@@ -114,7 +159,7 @@ module mpp_lane_drain #(
 
   // Sampled on a read only. Between reads side_index can point at the entry
   // that the lane is writing.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     if (read_fire) begin
       {beat_entry, beat_number} <= side_word;
     end
@@ -167,7 +212,7 @@ module mpp_lane_drain #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge check_clk) begin
     if (!rst_n) begin
       granule_active <= 1'b0;
       granule_kept   <= 1'b0;
@@ -180,7 +225,7 @@ module mpp_lane_drain #(
   end
 
   // Granule context
-  always_ff @(posedge clk) begin
+  always_ff @(posedge check_clk) begin
     if (beat_start) begin
       granule_entry <= beat_entry;
       granule_tag   <= sb_lookup_tag;
@@ -189,7 +234,7 @@ module mpp_lane_drain #(
   end
 
   // Error pulses
-  always_ff @(posedge clk) begin
+  always_ff @(posedge check_clk) begin
     if (!rst_n) begin
       stray_beat  <= 1'b0;
       order_error <= 1'b0;
@@ -235,7 +280,7 @@ module mpp_lane_drain #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (!rst_n) begin
       row_pending <= 2'b00;
       fill_row    <= 1'b0;
@@ -251,7 +296,7 @@ module mpp_lane_drain #(
   // row still takes, and not at all while both rows wait
   assign fill_beats = (active_next && kept_next) ? expect_next[1:0] : 2'd0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (!rst_n) begin
       wr_slack <= 2'd3;
     end else if (&pending_next) begin
@@ -265,7 +310,6 @@ module mpp_lane_drain #(
   // Staging rows
   // ==========================================================================
 
-  logic              drain_clk;
   row_header_t       new_header;
   row_header_t [1:0] row_header;
   logic [1:0][255:0] row_data;
@@ -277,20 +321,13 @@ module mpp_lane_drain #(
   assign new_header.half    = beat_number[2];
   assign new_header.entry   = granule_entry;
 
-  mpp_clock_gate u_drain_gate (
-    .clk         (clk),
-    .enable      (beat_valid),
-    .test_enable (test_enable),
-    .gated_clk   (drain_clk)
-  );
-
   for (genvar r = 0; r < 2; r++) begin : g_row
 
     logic        header_clk;
     row_header_t header;
 
     mpp_clock_gate u_header_gate (
-      .clk         (drain_clk),
+      .clk         (unit_clk),
       .enable      (row_complete && fill_row == 1'(r)),
       .test_enable (test_enable),
       .gated_clk   (header_clk)
@@ -310,8 +347,8 @@ module mpp_lane_drain #(
       logic [63:0] slot_data;
 
       mpp_clock_gate u_slot_gate (
-        .clk         (drain_clk),
-        .enable      (fill_row == 1'(r) && beat_number[1:0] == 2'(s)),
+        .clk         (unit_clk),
+        .enable      (beat_valid && fill_row == 1'(r) && beat_number[1:0] == 2'(s)),
         .test_enable (test_enable),
         .gated_clk   (slot_clk)
       );
@@ -335,7 +372,7 @@ module mpp_lane_drain #(
   // Request registers, loaded with the row offered next
   assign offer_is_new = row_complete && fill_row == offer_next;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (!rst_n) begin
       wr_valid <= 1'b0;
     end else begin
@@ -343,7 +380,7 @@ module mpp_lane_drain #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     wr_bank <= offer_is_new ? new_header.bank : row_header[offer_next].bank;
     wr_addr <= offer_is_new ? {new_header.tag, new_header.granule[1]}
                             : {row_header[offer_next].tag, row_header[offer_next].granule[1]};
@@ -356,7 +393,7 @@ module mpp_lane_drain #(
   // Arrival and release
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (!rst_n) begin
       arrive_valid <= 1'b0;
     end else begin
@@ -364,7 +401,7 @@ module mpp_lane_drain #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     arrive_tag     <= row_header[offer_row].tag;
     arrive_granule <= row_header[offer_row].granule;
     sb_release_id  <= row_header[offer_row].entry;
@@ -377,12 +414,11 @@ module mpp_lane_drain #(
   // ==========================================================================
 
   logic [3:0] overflow_count;
-  logic       overflow_new;
 
   // One pulse per Gray step
   assign overflow_new = (overflow_sync != (overflow_count ^ (overflow_count >> 1)));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge check_clk) begin
     if (!rst_n) begin
       overflow_count <= '0;
       overflow_beat  <= 1'b0;

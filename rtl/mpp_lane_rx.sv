@@ -74,9 +74,21 @@ module mpp_lane_rx (
   assign beat_lost   = rst_n && capture_side[8] && buffer_full;
   assign write_next  = write_ptr + 7'd1;
 
+  // Unit gate
+  logic unit_clk;
+
+  // Opens on the captured valid bit alone, which is a flop, so the full
+  // test stays off the enable path
+  mpp_clock_gate u_unit_gate (
+    .clk         (rx_clk),
+    .enable      (!rst_n || capture_side[8]),
+    .test_enable (test_enable),
+    .gated_clk   (unit_clk)
+  );
+
   // The Gray pointer moves on the edge that writes the buffer and the
   // sideband store, never earlier, so the drain cannot read ahead of them
-  always_ff @(posedge rx_clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       write_ptr <= '0;
       wptr_gray <= '0;
@@ -102,7 +114,7 @@ module mpp_lane_rx (
   // Gray increment
   assign lost_next = lost_count + 4'd1;
 
-  always_ff @(posedge rx_clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       overflow_gray <= '0;
     end else if (beat_lost) begin
@@ -118,7 +130,7 @@ module mpp_lane_rx (
   logic [GROUPS-1:0][GROUP_ENTRIES-1:0][7:0] side_store;
 
   mpp_clock_gate u_store_gate (
-    .clk         (rx_clk),
+    .clk         (unit_clk),
     .enable      (beat_write),
     .test_enable (test_enable),
     .gated_clk   (store_clk)

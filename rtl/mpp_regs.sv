@@ -77,10 +77,23 @@ module mpp_regs #(
 
   assign handshake_rst_n = rst_n && ahb_rst_n;
 
+  // Handshake and quiet window gate
+  logic window_clk;
+  logic lanes_ready;
+  logic credits_loaded;
+
+  mpp_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (!handshake_rst_n || handshake_wait != '1 || req_sync || ahb_ack
+                  || !lanes_ready || credit_load),
+    .test_enable (test_enable),
+    .gated_clk   (window_clk)
+  );
+
   // After either reset the handshake waits 15 cycles before it serves a
   // request. A request that the front end withdrew around the reset has then
   // left the synchronizer, so it is never served a second time.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge window_clk) begin
     if (!handshake_rst_n) begin
       handshake_wait <= '0;
       ahb_ack        <= 1'b0;
@@ -264,12 +277,10 @@ module mpp_regs #(
   // ==========================================================================
 
   logic [8:0] idle_count;
-  logic       lanes_ready;
-  logic       credits_loaded;
 
   // READY rises after 512 consecutive cycles without a lane beat and stays
   // up until the next core reset
-  always_ff @(posedge clk) begin
+  always_ff @(posedge window_clk) begin
     if (!rst_n) begin
       idle_count     <= '0;
       lanes_ready    <= 1'b0;

@@ -37,8 +37,10 @@ module mpp_response #(
   localparam int SKID_ROWS    = 4;
   localparam int OUTPUT_ROWS  = SKID_ROWS + 1;
   localparam int ROW_BITS     = 1 + 10 + 256;
+  localparam int OUT_BITS     = ROW_BITS - 1;
   localparam int SLICE_BITS   = 54;
   localparam int SLICES       = (ROW_BITS + SLICE_BITS - 1) / SLICE_BITS;
+  localparam int OUT_SLICES   = (OUT_BITS + SLICE_BITS - 1) / SLICE_BITS;
 
   function automatic logic [TAG_BITS-1:0] wrap(input logic [TAG_BITS:0] position);
     if (position >= (TAG_BITS+1)'(TAGS)) begin
@@ -49,10 +51,48 @@ module mpp_response #(
   endfunction
 
   // ==========================================================================
+  // Clock gates
+  // ==========================================================================
+
+  logic                unit_clk;
+  logic                tag_clk;
+  logic                read_clk;
+  logic                tag_work;
+  logic                read_work;
+  logic [2:0]          credit;
+  logic                queue_empty;
+  logic                current_active;
+
+  // Reads are outstanding until the credit is back to its reset value. The
+  // done pulse is the only state that can outlast them by a cycle.
+  assign tag_work  = current_active || retire_valid || !queue_empty || |complete_valid;
+  assign read_work = current_active || credit != 3'(OUTPUT_ROWS) || rsp_done;
+
+  mpp_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (!rst_n || tag_work || read_work),
+    .test_enable (test_enable),
+    .gated_clk   (unit_clk)
+  );
+
+  mpp_clock_gate u_tag_gate (
+    .clk         (unit_clk),
+    .enable      (!rst_n || tag_work),
+    .test_enable (test_enable),
+    .gated_clk   (tag_clk)
+  );
+
+  mpp_clock_gate u_read_gate (
+    .clk         (unit_clk),
+    .enable      (!rst_n || read_work),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  // ==========================================================================
   // Current tag
   // ==========================================================================
 
-  logic                current_active;
   logic [TAG_BITS-1:0] current_tag;
   logic [TAG_BITS-1:0] current_next;
   logic [2:0]          current_row;
@@ -61,8 +101,6 @@ module mpp_response #(
   logic                current_free;
   logic                last_row;
   logic                issue;
-  logic [2:0]          credit;
-  logic                queue_empty;
   logic                take;
 
   // Row read request
@@ -77,7 +115,7 @@ module mpp_response #(
 
   // The next tag is loaded on the edge that grants the last row, so reads
   // of consecutive tags follow without a gap
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tag_clk) begin
     if (!rst_n) begin
       current_active <= 1'b0;
       current_tag    <= '0;
@@ -96,12 +134,12 @@ module mpp_response #(
 
   // Row 0 is never the last row, so the length is taken from a register
   // that follows the info lookup a cycle late, off the grant path
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tag_clk) begin
     current_len <= info_len;
   end
 
   // Retirement
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tag_clk) begin
     if (!rst_n) begin
       retire_valid <= 1'b0;
     end else begin
@@ -109,7 +147,7 @@ module mpp_response #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tag_clk) begin
     retire_tag <= current_tag;
   end
 
@@ -187,7 +225,7 @@ module mpp_response #(
   assign head_step     = wrap({1'b0, queue_head} + 1'b1);
   assign count_written = queue_count + COUNT_BITS'(write_count);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tag_clk) begin
     if (!rst_n) begin
       queue_head  <= '0;
       queue_tail  <= '0;
@@ -203,7 +241,7 @@ module mpp_response #(
   logic queue_clk;
 
   mpp_clock_gate u_queue_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (|complete_valid),
     .test_enable (test_enable),
     .gated_clk   (queue_clk)
@@ -249,7 +287,7 @@ module mpp_response #(
   assign accept = xrsp_valid && xrsp_ready;
 
   // Credit
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     if (!rst_n) begin
       credit <= 3'(OUTPUT_ROWS);
     end else begin
@@ -259,7 +297,7 @@ module mpp_response #(
 
   // Source and last flag follow each read to its data, a fixed three
   // cycles behind the grant
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     flight <= {flight[READ_LATENCY-2:0], {last_row, info_src}};
   end
 
@@ -279,7 +317,7 @@ module mpp_response #(
   logic                               out_load;
   logic                               out_fill;
   logic [ROW_BITS-1:0]                out_next;
-  logic [ROW_BITS-1:0]                out_row;
+  logic [OUT_BITS-1:0]                out_row;
   logic                               output_clk;
 
   assign out_load   = !xrsp_valid || xrsp_ready;
@@ -289,7 +327,7 @@ module mpp_response #(
   assign skid_push  = rd_data_valid && !(out_load && skid_empty);
   assign out_next   = skid_empty ? incoming : skid_entry[skid_head];
 
-  assign {xrsp_last, xrsp_src, xrsp_data} = out_row;
+  assign {xrsp_src, xrsp_data} = out_row;
 
   // Skid pointers
   logic [2:0] count_loaded;
@@ -298,14 +336,20 @@ module mpp_response #(
   assign count_loaded = skid_empty ? 3'd0 : skid_count - 3'(!rd_data_valid);
   assign count_held   = skid_count + 3'(rd_data_valid);
 
-  always_ff @(posedge clk) begin
+  // The last flag has a flop of its own with a reset, apart from the data
+  // slices, so that every control output is known after reset
+  always_ff @(posedge read_clk) begin
     if (!rst_n) begin
       xrsp_valid <= 1'b0;
+      xrsp_last  <= 1'b0;
       skid_head  <= '0;
       skid_tail  <= '0;
       skid_count <= '0;
     end else begin
       xrsp_valid <= out_load ? (!skid_empty || rd_data_valid) : 1'b1;
+      if (out_fill) begin
+        xrsp_last <= out_next[ROW_BITS-1];
+      end
       skid_head  <= skid_head + 2'(skid_pop);
       skid_tail  <= skid_tail + 2'(skid_push);
       skid_count <= out_load ? count_loaded : count_held;
@@ -313,7 +357,7 @@ module mpp_response #(
   end
 
   // Last beat taken
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     if (!rst_n) begin
       rsp_done <= 1'b0;
     end else begin
@@ -322,17 +366,17 @@ module mpp_response #(
   end
 
   mpp_clock_gate u_output_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (rd_data_valid || !skid_empty),
     .test_enable (test_enable),
     .gated_clk   (output_clk)
   );
 
   // Output register
-  for (genvar s = 0; s < SLICES; s++) begin : g_out_slice
+  for (genvar s = 0; s < OUT_SLICES; s++) begin : g_out_slice
 
     localparam int LOW   = s * SLICE_BITS;
-    localparam int WIDTH = (ROW_BITS - LOW < SLICE_BITS) ? ROW_BITS - LOW : SLICE_BITS;
+    localparam int WIDTH = (OUT_BITS - LOW < SLICE_BITS) ? OUT_BITS - LOW : SLICE_BITS;
 
     logic             slice_clk;
     logic [WIDTH-1:0] slice_bits;

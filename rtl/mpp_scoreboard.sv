@@ -40,9 +40,11 @@ module mpp_scoreboard #(
   logic [ENTRIES-1:0][TAG_BITS-1:0] tag;
   logic [ENTRIES-1:0][1:0]          granule;
 
+  // Stays open while every entry is taken, so that the search runs again
+  // on the edge after a release
   mpp_clock_gate u_unit_gate (
     .clk         (clk),
-    .enable      (!rst_n || alloc || release_valid),
+    .enable      (!rst_n || alloc || release_valid || !free_valid),
     .test_enable (test_enable),
     .gated_clk   (unit_clk)
   );
@@ -124,7 +126,7 @@ module mpp_scoreboard #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       free_valid <= 1'b1;
       free_id    <= '0;

@@ -80,31 +80,38 @@ module mpp_splitter #(
 
   assign buffer_count_next = buffer_count + 2'(accept) - 2'(move);
 
+  // Unit gate
+  mpp_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (!rst_n || accept || !splitter_idle),
+    .test_enable (test_enable),
+    .gated_clk   (unit_clk)
+  );
+
   // The ready flop looks one cycle ahead, so the buffer holds two requests:
-  // one that may be accepted while the other waits for the stage
+  // one that may be accepted while the other waits for the stage. It runs
+  // on the free clock because the port can open while the unit is stopped.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      xreq_ready       <= 1'b0;
+      xreq_ready <= 1'b0;
+    end else begin
+      xreq_ready <= port_open && tag_free_valid && buffer_count_next != 2'd2;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (!rst_n) begin
       req_accepted     <= 1'b0;
       buffer_count     <= '0;
       buffer_write_ptr <= 1'b0;
       buffer_read_ptr  <= 1'b0;
     end else begin
-      xreq_ready       <= port_open && tag_free_valid && buffer_count_next != 2'd2;
       req_accepted     <= accept;
       buffer_count     <= buffer_count_next;
       buffer_write_ptr <= buffer_write_ptr ^ accept;
       buffer_read_ptr  <= buffer_read_ptr ^ move;
     end
   end
-
-  // Unit gate
-  mpp_clock_gate u_unit_gate (
-    .clk         (clk),
-    .enable      (accept || buffer_count != '0 || stage_pending != '0),
-    .test_enable (test_enable),
-    .gated_clk   (unit_clk)
-  );
 
   for (genvar k = 0; k < 2; k++) begin : g_buffer
     logic                entry_clk;
@@ -163,7 +170,7 @@ module mpp_splitter #(
   assign stage_left = stage_pending & ~stage_pushed;
   assign move       = buffer_count != '0 && stage_left == '0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       stage_pending <= '0;
     end else if (move) begin
@@ -228,7 +235,7 @@ module mpp_splitter #(
     logic [3:0][TAG_BITS-1:0]  entry_tag;
     logic [3:0][1:0]           entry_granule;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (!rst_n) begin
         count     <= '0;
         write_ptr <= '0;

@@ -55,8 +55,20 @@ module mpp_tag_table #(
   logic [3:0][TAG_BITS-1:0] arrival_tag;
   logic [3:0][1:0]          arrival_granule;
   logic                     arrival_clk;
+  logic                     unit_clk;
+  logic                     offer_valid;
 
-  always_ff @(posedge clk) begin
+  // Unit gate. It stays open while no tag is offered, so that the search
+  // picks up a tag retired meanwhile.
+  mpp_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (!rst_n || tag_alloc || alloc_pending || |arrive_valid || |arrival_valid
+                  || |complete_valid || retire_valid || !offer_valid),
+    .test_enable (test_enable),
+    .gated_clk   (unit_clk)
+  );
+
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       alloc_pending <= 1'b0;
       arrival_valid <= '0;
@@ -68,7 +80,7 @@ module mpp_tag_table #(
 
   // Allocation, written into the entry one cycle later
   mpp_clock_gate u_pending_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (tag_alloc),
     .test_enable (test_enable),
     .gated_clk   (pending_clk)
@@ -82,7 +94,7 @@ module mpp_tag_table #(
 
   // Arrivals
   mpp_clock_gate u_arrival_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (|arrive_valid),
     .test_enable (test_enable),
     .gated_clk   (arrival_clk)
@@ -126,7 +138,7 @@ module mpp_tag_table #(
   logic entry_clk;
 
   mpp_clock_gate u_entry_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (!rst_n || alloc_pending || |arrival_valid || retire_valid),
     .test_enable (test_enable),
     .gated_clk   (entry_clk)
@@ -217,7 +229,7 @@ module mpp_tag_table #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       complete_valid <= '0;
     end else begin
@@ -226,7 +238,7 @@ module mpp_tag_table #(
   end
 
   mpp_clock_gate u_complete_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (|arrival_valid),
     .test_enable (test_enable),
     .gated_clk   (complete_clk)
@@ -243,7 +255,6 @@ module mpp_tag_table #(
   logic [TAG_BITS:0]   free_count;
   logic [TAG_BITS:0]   count_kept;
   logic [TAG_BITS:0]   count_taken;
-  logic                offer_valid;
   logic [SPACE-1:0]    taken;
   logic [2*SPACE-1:1]  node_valid;
   logic [TAG_BITS-1:0] node_index [2*SPACE];
@@ -284,7 +295,7 @@ module mpp_tag_table #(
   // xreq_ready is a flop and is set from tag_free_valid a cycle ahead, so
   // tag_free_valid means that a tag is left for the next cycle even after an
   // allocation in this one. It is low while fewer than two tags are free.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       free_count     <= (TAG_BITS + 1)'(TAGS);
       tag_free_valid <= 1'b1;
