@@ -40,7 +40,11 @@ module mpp_ahb (
   logic [1:0] settle;
   logic       take;
   logic       launch;
+  logic       raise;
   logic       done;
+  logic [9:0] phase_addr;
+  logic       phase_write;
+  logic [31:0] phase_wdata;
   logic       unit_clk;
   logic       hold_clk;
   logic       read_clk;
@@ -66,6 +70,9 @@ module mpp_ahb (
   // two cycles
   assign launch = settle[1] && !ack_sync;
   assign done   = state == WAIT_ACK && ack_sync;
+
+  // Edge on which req rises
+  assign raise = launch && ((state == IDLE && take && !hwrite) || state == WRITE_DATA || state == SEND);
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
@@ -122,20 +129,31 @@ module mpp_ahb (
 
   mpp_clock_gate u_hold_gate (
     .clk         (unit_clk),
-    .enable      (take || state == WRITE_DATA),
+    .enable      (take || state == WRITE_DATA || state == SEND),
     .test_enable (test_enable),
     .gated_clk   (hold_clk)
   );
 
-  // Not reset, because the core may still be sampling them when hresetn
-  // arrives
+  // Address and data phases
   always_ff @(posedge hold_clk) begin
     if (take) begin
-      req_addr  <= haddr[11:2];
-      req_write <= hwrite;
+      phase_addr  <= haddr[11:2];
+      phase_write <= hwrite;
     end
     if (state == WRITE_DATA) begin
-      req_wdata <= hwdata;
+      phase_wdata <= hwdata;
+    end
+  end
+
+  // The held transfer changes only on the edge that raises req, which
+  // waits for the core's ack to be low. A transfer taken right after
+  // hresetn therefore never changes what the core of an interrupted
+  // request may still sample. Not reset, for the same reason.
+  always_ff @(posedge hold_clk) begin
+    if (raise) begin
+      req_addr  <= (state == IDLE) ? haddr[11:2] : phase_addr;
+      req_write <= (state == IDLE) ? hwrite : phase_write;
+      req_wdata <= (state == WRITE_DATA) ? hwdata : phase_wdata;
     end
   end
 
