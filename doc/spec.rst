@@ -608,10 +608,12 @@ Idle share            15%                         16.5%, or 13.7% with gated poi
 12. Verification
 ================
 
-A Python reference model predicts every response (source, length, data) and
-every counter from the port traffic, and the self-checking testbench compares
-the RTL against it. The bench is written from the specification, independently
-of the RTL. Its runs are given below, and together they must take under 40 s
+The Python reference model (hash, split order, row map, returned data and the
+column walk estimate) and the self-checking testbench follow the same rules of
+this specification. The bench computes every expected response (source,
+length, data) and counter itself from the port traffic, and the reference
+model checks the hash against the vectors it wrote into ``tests/cases``. The
+bench is written from the specification, independently of the RTL. Its runs are given below, and together they must take under 40 s
 on the RTL.
 
 ============  =======================================================================================================================  =======================================================================
@@ -640,8 +642,30 @@ and treats a message that a state does not expect as an error. The pipeline
 model runs the tag table, scoreboard and staging rows cycle by cycle with the
 stalls and bypasses stated here, including the path of DR-6. Both check
 ownership of tags and entries, data placement, order within a granule and
-deadlock. Each counterexample becomes a bench case. No model result is recorded
-yet.
+deadlock. Both pass (the protocol model in 7.7 million states and the pipeline
+model in 0.56 million), and six planted faults each give a counterexample. The
+models settled the rules below, which this specification adopts.
+
+* A credit belongs to its channel, not to a scoreboard entry. A controller may
+  return it before or after the data, and treats an entry as free once it has
+  sent the last beat of that entry's granule.
+* The quiet window after a core reset must also cover the controllers
+  returning or dropping every sub-request and credit from before the reset.
+* The AHB front end moves a transfer into its held address, data and direction
+  registers only on the edge that raises its request, once the core's
+  acknowledge is low, and hresetn does not reset them. A write cut off by
+  hresetn is therefore performed once, to the addressed register, or not at
+  all.
+* After either reset the core side of the handshake serves no request for 15
+  core cycles, so a request withdrawn by hresetn is never served twice.
+* An AHB write that waits across a core reset is performed after the reset.
+
+The counterexamples of the planted faults map to bench runs as follows: an
+early scoreboard release and a missing same-cycle bypass to random and
+saturate, a short quiet window to core_reset, and the three AHB handshake
+faults to ahb_reset. The bench has no run of its own for each, and the runs
+named were not shown to fail on the planted faults, since the faults exist
+only in the models.
 
 The project's own scripts measure what sign-off does not: lane insertion and
 spread, core_clk skew and insertion, utilization and outline, pin sides and

@@ -87,17 +87,16 @@ def queue_order(requests, group_log2, linear):
 # ----------------------------------------------------------------------------
 
 def beat_data(granule_addr, beat):
-    """Data of one beat: m = (((granule << 3) | beat) + 1) * MIX mod 2**64, then m ^ (m >> 29).
+    """Data of one beat, as the testbench's channel models return it: ((granule << 3) | beat) * MIX mod 2**64.
 
-    Both steps are bijections on 64 bits, so every (granule, beat) pair has
-    its own word and a beat that lands in the wrong place is always seen.
+    The multiplier is odd, so every (granule, beat) pair has its own word and
+    a beat that lands in the wrong place is always seen.
     """
     if not 0 <= granule_addr < (1 << GRANULE_BITS):
         raise ValueError(f"granule address {granule_addr:#x} is wider than 42 bits")
     if not 0 <= beat < BEATS:
         raise ValueError(f"beat {beat} is outside 0..7")
-    mixed = ((((granule_addr << 3) | beat) + 1) * MIX) & MASK64
-    return mixed ^ (mixed >> 29)
+    return (((granule_addr << 3) | beat) * MIX) & MASK64
 
 
 def response_rows(addr, length):
@@ -303,9 +302,9 @@ def selftest():
     check([(i, g) for i, g, _ in order[0]] == [(0, 1), (0, 3)], f"channel 0 order {order[0]}")
 
     # Beat data, pinned so that the bench copy can be compared
-    check(beat_data(0, 0) == 0x9E3779BD8EF1B1DE, f"beat_data(0, 0) = {beat_data(0, 0):#x}")
-    check(beat_data(1, 0) == 0x8FF3478106046096, f"beat_data(1, 0) = {beat_data(1, 0):#x}")
-    check(beat_data((1 << 42) - 1, 7) == 0x4F82A0027C150000,
+    check(beat_data(0, 1) == 0x9E3779B97F4A7C15, f"beat_data(0, 1) = {beat_data(0, 1):#x}")
+    check(beat_data(1, 0) == 0xF1BBCDCBFA53E0A8, f"beat_data(1, 0) = {beat_data(1, 0):#x}")
+    check(beat_data((1 << 42) - 1, 7) == 0xB14B264680B583EB,
           f"beat_data(max, 7) = {beat_data((1 << 42) - 1, 7):#x}")
     words = {beat_data(g, b) for g in range(4096) for b in range(BEATS)}
     check(len(words) == 4096 * BEATS, "beat_data repeats a word")
