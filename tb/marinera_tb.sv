@@ -640,18 +640,20 @@ module marinera_tb;
       if (xrsp_valid !== 1'b1 || xrsp_data !== held_data || xrsp_src !== held_src || xrsp_last !== held_last)
         fail("response beat changed or was withdrawn while xrsp_ready was low");
 
-    presented = xrsp_valid === 1'b1 && !held_beat;
+    // Outputs are judged only once the reset has acted, since a netlist can
+    // start from any state
+    presented = reset_done && xrsp_valid === 1'b1 && !held_beat;
     if (presented && src_live[int'(xrsp_src)] && src_beats[int'(xrsp_src)] == 0)
       record_latency(int'(xrsp_src));
 
     if (quiet_check && xrsp_valid === 1'b1)
       fail("xrsp_valid is high during core reset or the quiet window");
 
-    taken = xrsp_valid === 1'b1 && xrsp_ready;
+    taken = reset_done && xrsp_valid === 1'b1 && xrsp_ready;
     if (taken)
       take_response_beat();
 
-    held_beat = xrsp_valid === 1'b1 && !xrsp_ready;
+    held_beat = reset_done && xrsp_valid === 1'b1 && !xrsp_ready;
     held_data = xrsp_data;
     held_src  = xrsp_src;
     held_last = xrsp_last;
@@ -883,7 +885,7 @@ module marinera_tb;
     always @(negedge core_clk) begin
       if (reset_done && $isunknown(creq_valid[n]))
         fail($sformatf("creq%0d_valid is unknown", n));
-      if (creq_valid[n] === 1'b1) begin
+      if (reset_done && creq_valid[n] === 1'b1) begin
         if (quiet_check)
           fail($sformatf("creq%0d_valid is high during core reset or the quiet window", n));
         receive_sub_request(n, creq_addr[n], creq_id[n]);
