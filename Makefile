@@ -20,10 +20,10 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 .DEFAULT_GOAL := all
 
-.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place detail_place
+.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place detail_place cts groute route eco gds
 .PHONY: early check-floorplan check-floorplan-fails clean-layout FORCE
 
-all: detail_place
+all: gds
 
 # ============================================================================
 # Checkpoints
@@ -78,6 +78,12 @@ PDN_VARS         := STRAP_M5_PITCH STRAP_M6_PITCH MESH_M8_PITCH MESH_M9_PITCH ME
                     M8_RESISTANCE M9_RESISTANCE
 SCAN_VARS        := SCAN_CORE_CHAINS SCAN_BUFFER
 PLACE_VARS       := PLACE_DENSITY PORT_BUFFER SETUP_MARGIN
+CTS_VARS         := CLOCK_TRUNK_BUFFER CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_LANE_ROOT_BUFFER CLOCK_WIRE_LAYER \
+                    CLOCK_GATE_CELL CLOCK_GATE_DEPTH CLOCK_STAND_IN_BUFFER CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER CLOCK_ROOT_TRIM_FANOUT \
+                    CLOCK_PAD_BUFFER CLOCK_PAD_STEP \
+                    SRAM_CLOCK_LEAD SRAM_CLOCK_REACH MACRO_HALO SETUP_MARGIN HOLD_MARGIN
+ROUTE_VARS       := ROUTE_LAYER_ADJUSTMENT SLEW_MARGIN SETUP_MARGIN HOLD_MARGIN
+FINAL_VARS       := FILL_CELLS SIGNAL_LAYERS
 
 # $(call layout_stage,STAGE,SCRIPT,PREVIOUS,SETTINGS)
 define layout_stage
@@ -93,6 +99,10 @@ $(eval $(call layout_stage,4_global_place,global_place,3_scan_swap.odb,$(PLACE_V
 $(eval $(call layout_stage,5_scan_stitch,scan_stitch,4_global_place.odb,$(SCAN_VARS)))
 $(eval $(call layout_stage,6_place,place,5_scan_stitch.odb,$(PLACE_VARS) SLVT_SHARE_MAX))
 $(eval $(call layout_stage,7_detail_place,detail_place,6_place.odb,$(PLACE_VARS) SLVT_SHARE_MAX))
+$(eval $(call layout_stage,8_cts,cts,7_detail_place.odb,$(CTS_VARS)))
+$(eval $(call layout_stage,9_groute,global_route,8_cts.odb,$(ROUTE_VARS)))
+$(eval $(call layout_stage,10_route,detail_route,9_groute.odb,$(FINAL_VARS)))
+$(eval $(call layout_stage,11_eco,eco,10_route.odb,$(FINAL_VARS) ECO_HOLD_MARGIN))
 
 floorplan:    $(BUILD_DIR)/1_floorplan.odb
 pdn:          $(BUILD_DIR)/2_pdn.odb
@@ -101,9 +111,32 @@ global_place: $(BUILD_DIR)/4_global_place.odb
 scan_stitch:  $(BUILD_DIR)/5_scan_stitch.odb
 place:        $(BUILD_DIR)/6_place.odb
 detail_place: $(BUILD_DIR)/7_detail_place.odb
+cts:          $(BUILD_DIR)/8_cts.odb
+groute:       $(BUILD_DIR)/9_groute.odb
+route:        $(BUILD_DIR)/10_route.odb
+eco:          $(BUILD_DIR)/11_eco.odb
 
 clean-layout:
-	rm -f $(BUILD_DIR)/[1-7]_*.odb $(BUILD_DIR)/[1-7]_*.def $(BUILD_DIR)/[1-7]_*.sum
+	rm -f $(BUILD_DIR)/[1-9]_*.odb $(BUILD_DIR)/[1-9]_*.def $(BUILD_DIR)/[1-9]_*.sum
+	rm -f $(BUILD_DIR)/1[01]_*.odb $(BUILD_DIR)/1[01]_*.def $(BUILD_DIR)/1[01]_*.sum
+	rm -f $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.gds
+
+# ============================================================================
+# Final views
+# ============================================================================
+
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: $(BUILD_DIR)/11_eco.odb ;
+
+GDS_LEFS  := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(LEF_DIR)/fakeram_256x128.lef $(LEF_DIR)/fakeregfile_64x64.lef
+GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(FLOW_DIR)/merge_gds.py
+	$(call logged,12_gds,$(PINNED) klayout -zz -rd DEF_FILE=$(BUILD_DIR)/final.def -rd GDS_FILE=$@ \
+	  -rd TECH_FILE=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd "LEF_FILES=$(GDS_LEFS)" -rd "CELL_GDS_FILES=$(GDS_CELLS)" \
+	  -rd "ALLOW_EMPTY=$(GDS_ALLOW_EMPTY)" -rd TOP_NAME=$(DESIGN) -r $(FLOW_DIR)/merge_gds.py)
+
+gds: $(BUILD_DIR)/final.gds
 
 # ============================================================================
 # Checks
@@ -117,8 +150,10 @@ early: $(BUILD_DIR)/7_detail_place.odb
 CHECK_LEFS := $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
               $(LEF_DIR)/fakeram_256x128.lef $(LEF_DIR)/fakeregfile_64x64.lef
 
+FLOORPLAN_DEF ?= $(PLACED_DEF)
+
 check-floorplan: $(BUILD_DIR)/7_detail_place.odb
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --chains $(BUILD_DIR)/reports/scan_chains.txt \
+	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --chains $(BUILD_DIR)/reports/scan_chains.txt \
 	  $(foreach lef,$(CHECK_LEFS),--lef $(lef)) --report $(BUILD_DIR)/reports/check_floorplan.json \
 	  $(if $(wildcard signoff/pending),--pending signoff/pending)
 
@@ -136,6 +171,36 @@ check-floorplan-fails: | $(BUILD_DIR)/logs
 	    || { cat $(BUILD_DIR)/logs/check_floorplan_bad.log; echo "missed: $$defect"; exit 1; }; \
 	done
 	@echo "check_floorplan.py refused the bad layout for its defects"
+
+# Clock figures of the latest tree at SS and FF, from the arrivals that the
+# router's timer gives
+CLOCK_DB ?= $(lastword $(wildcard $(BUILD_DIR)/8_cts.odb $(BUILD_DIR)/final.odb))
+
+.PHONY: clock-report clock-report-fails
+clock-report: | $(BUILD_DIR)/logs
+	@test -n "$(CLOCK_DB)" || { echo "clock report: no clock tree built yet"; exit 1; }
+	@mkdir -p $(BUILD_DIR)/reports
+	@for corner in SS FF; do \
+	  INPUT_DB=$(CLOCK_DB) CORNER=$$corner CLOCK_RAW=$(BUILD_DIR)/reports/clock_$$corner.txt \
+	    $(call run_layout,scripts/clock_report.tcl) > $(BUILD_DIR)/logs/clock_report_$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/logs/clock_report_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/clock_report.py --report SS $(BUILD_DIR)/reports/clock_SS.txt \
+	  --report FF $(BUILD_DIR)/reports/clock_FF.txt --json $(BUILD_DIR)/reports/clock_report.json
+
+# The bad reports must be refused for the lane 2 spread at SS and the
+# unparsable FF line, so this target passes only on that failure
+clock-report-fails: | $(BUILD_DIR)/logs
+	@mkdir -p $(BUILD_DIR)/reports
+	@if python3 scripts/clock_report.py --report SS tests/cases/clock_bad_SS.txt --report FF tests/cases/clock_bad_FF.txt \
+	      --json $(BUILD_DIR)/reports/clock_report_bad.json > $(BUILD_DIR)/logs/clock_report_bad.log; then \
+	  cat $(BUILD_DIR)/logs/clock_report_bad.log; echo "clock_report.py passed bad reports"; exit 1; \
+	fi
+	@for defect in "SS  rx_clk2 spread" "FF  .*unparsable line"; do \
+	  grep -q "^FAIL  $$defect" $(BUILD_DIR)/logs/clock_report_bad.log \
+	    || { cat $(BUILD_DIR)/logs/clock_report_bad.log; echo "missed: $$defect"; exit 1; }; \
+	done
+	@echo "clock_report.py refused the bad reports for their defects"
 
 model-selftest:
 	python3 model/mpp_model.py selftest
@@ -161,3 +226,41 @@ ci:
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-floorplan check-floorplan-fails
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# The whole sign-off of the routed block, then the project's own checks on
+# the same layout. Both run to the end, and either failing fails the target.
+SIGNOFF_CORES ?= 12
+SIGNOFF_OUT   := build/signoff/$(DESIGN)
+OWN_DIR       := build/own_checks
+OWN_CHECKS    := scan-flush xcheck xcheck-netlist clock-report check-floorplan power-ratio flat-timing
+
+.PHONY: signoff own-checks flat-timing
+signoff: gds
+	@status=0; \
+	  signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) || status=1; \
+	  $(MAKE) own-checks || status=1; \
+	  exit $$status
+
+own-checks: $(BUILD_DIR)/final.def
+	@mkdir -p $(OWN_DIR)
+	@status=0; \
+	  for check in $(OWN_CHECKS); do \
+	    if $(MAKE) $$check CHECK_DEF=$(BUILD_DIR)/final.def VERIF_DIR=$(OWN_DIR) FLOORPLAN_DEF=$(BUILD_DIR)/final.def \
+	         CLOCK_DB=$(BUILD_DIR)/final.odb \
+	         $(if $(wildcard $(SIGNOFF_OUT)/parasitics/SS.spef),CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef) \
+	         > $(OWN_DIR)/$$check.log 2>&1; then \
+	      echo "PASS  $$check"; \
+	    else \
+	      echo "FAIL  $$check, see $(OWN_DIR)/$$check.log"; status=1; \
+	    fi; \
+	  done | tee $(OWN_DIR)/summary.txt; \
+	  ! grep -q '^FAIL' $(OWN_DIR)/summary.txt
+
+# marinera is one flat level, so timing across a hierarchy has nothing to
+# judge
+flat-timing:
+	@echo "flat timing: one flat level, no hierarchy to time across"

@@ -18,16 +18,26 @@ proc read_views {} {
   read_lef $lef_dir/fakeregfile_64x64.lef
 }
 
-# Slow corner only: every stage up to detailed placement is judged at SS
-proc read_timing_views {} {
-  global lib_dir
-  foreach vt {RVT LVT SLVT} {
-    foreach group {SEQ INVBUF SIMPLE AO OA} {
-      read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
-    }
+# Stages up to detailed placement are judged at SS alone. With several
+# corners each gets its own cell views, and the typical-only SRAM views
+# serve all of them.
+set lib_dates {SEQ 220123 INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120}
+
+proc read_timing_views {{corners SS}} {
+  global lib_dir lib_dates
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
   }
-  read_liberty $lib_dir/fakeram_256x128.lib
-  read_liberty $lib_dir/fakeregfile_64x64.lib
+  foreach corner $corners {
+    set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt {RVT LVT SLVT} {
+      dict for {group date} $lib_dates {
+        read_liberty {*}$scene [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib*]
+      }
+    }
+    read_liberty {*}$scene $lib_dir/fakeram_256x128.lib
+    read_liberty {*}$scene $lib_dir/fakeregfile_64x64.lib
+  }
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
 }
 
@@ -39,10 +49,21 @@ proc set_wire_values {} {
 }
 
 # A constraint whose query matches nothing is only a warning in the timer,
-# so the whole read is captured and any such warning stops the stage.
+# so the whole read is captured and any such warning stops the stage. The
+# kit's FF view of the RVT XNOR2 and XOR2 cells has arcs that the SS view
+# lacks, which the timer reports while it links two corners during the
+# read. The tool's own words for that are listed in KNOWN_WARNINGS.
 proc read_constraints {sdc} {
   tee -variable sdc_output [list read_sdc $sdc]
+  set patterns [expr {[info exists ::env(KNOWN_WARNINGS)] ? $::env(KNOWN_WARNINGS) : {}}]
   foreach line [split $sdc_output "\n"] {
+    set known 0
+    foreach pattern $patterns {
+      if {[string match $pattern $line]} {
+        set known 1
+      }
+    }
+    if {$known} continue
     if {[regexp -nocase {warning|error|not found} $line]} {
       error "constraints: $line"
     }

@@ -71,8 +71,81 @@ export SCAN_BUFFER      = BUFx4_ASAP7_75t_R
 # ============================================================================
 
 export PLACE_DENSITY   = 0.60
+# Clock nets that reach no register (the trunk, span and column nets) take
+# M6 and M7, whose resistance is about 12 ohm/um against 20 on M4
 export SIGNAL_LAYERS   = M2-M7
-export CLOCK_LAYERS    = M4-M7
+export CLOCK_LAYERS    = M6-M7
 export PORT_BUFFER     = BUFx4_ASAP7_75t_R
 export SETUP_MARGIN    = 0
 export SLVT_SHARE_MAX  = 25
+
+# ============================================================================
+# Clock trees
+# ============================================================================
+
+# Trunk, span and column buffers of core_clk, and the cells the builder may
+# use below them. BUFx24 has a weak input stage and came out slower than
+# BUFx16f on every trunk net. The clock cells are SLVT, which took the
+# insertion delay at SS from 520 to 352 ps for about 1,900 cells.
+export CLOCK_TRUNK_BUFFER     = BUFx16f_ASAP7_75t_SL
+export CLOCK_ROOT_BUFFER      = BUFx12f_ASAP7_75t_SL
+export CLOCK_BUFFERS          = BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+export CLOCK_LANE_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
+export CLOCK_WIRE_LAYER       = M5
+
+# Leaf gates and their stand-ins on branches with fewer gates
+export CLOCK_GATE_CELL        = ICGx5_ASAP7_75t_SL
+export CLOCK_GATE_DEPTH       = 2
+export CLOCK_STAND_IN_BUFFER  = BUFx6f_ASAP7_75t_SL
+
+# Sink clusters, at most the fanout limit of the constraints, and the
+# largest fanout of a builder's root buffer that is taken out again
+export CLOCK_CLUSTER_SIZE     = 32
+export CLOCK_CLUSTER_DIAMETER = 50
+export CLOCK_ROOT_TRIM_FANOUT = 4
+
+# Early core_clk leaves get chains of this buffer, each taken as this many
+# ps (a BUFx4 stage measured 20 to 25 ps, so the count is rounded down)
+export CLOCK_PAD_BUFFER       = BUFx4_ASAP7_75t_SL
+export CLOCK_PAD_STEP         = 25
+
+# SRAM clocks lead their registers by this much (ps), from a net within reach (um)
+export SRAM_CLOCK_LEAD        = 50
+export SRAM_CLOCK_REACH       = 40
+
+# Repair after the tree, ps
+export HOLD_MARGIN            = 10
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Share of each layer's tracks held back from global routing. Half of M2
+# overflowed at the lane 2 buffer's pin face and in the gap between lane 1's
+# buffer and the bank row, where M4 and M6 carry the pin access, while the
+# detailed route of that same layout closed without a violation. M4 also
+# takes the escapes of the lane pins along the south edge, and M3 the lane
+# signals north out of the lane regions, where 0.1 and 0.15 held back each
+# left one track short.
+export ROUTE_LAYER_ADJUSTMENT = M2 0.2 M3 0.1 M4 0.05 M5 0.15 M6 0.1 M7 0.15
+
+# Slew kept in hand by repair on the global routes, percent
+export SLEW_MARGIN = 10
+
+# Each flavour's rows take fillers of their own implant
+export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+
+# ============================================================================
+# ECO on the routed block
+# ============================================================================
+
+# Hold slack aimed for on the extracted block, ps. Sign-off read a scan
+# path at FF 9 ps worse than the flow's own extraction (run 6).
+export ECO_HOLD_MARGIN = 15
+
+# ============================================================================
+# GDS
+# ============================================================================
+
+# The SRAM abstracts have no layout and stay empty cells
+export GDS_ALLOW_EMPTY = fakeram_.*|fakeregfile_.*

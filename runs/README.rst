@@ -7,9 +7,13 @@ Marinera runs
 
 Every run of the flow that decided something is listed below, with the
 stage it reached. Slack is at SS in the ``func`` mode, from the flow's own
-timing at that stage (ideal clocks before the clock tree). Area is the
-placed area of cells and macros. A dash means that the stage reached does
-not give the figure.
+timing at that stage (ideal clocks before the clock tree). Routed runs give
+the flow's slack on the extracted block at SS and FF together, hold
+included. Area is the placed area of cells and macros. A dash means that
+the stage reached does not give the figure. Runs 4 to 8 were made with
+working versions of the layout scripts that commit "Carry the flow through
+clock trees, routing and GDS" lands; their records give the settings that
+differed.
 
 ===  ========  ==============  =============  ========  ======  =====  ========  =====  =========  ===========  ======================================
 Run  Commit    Stage reached   Core (um)      WNS (ps)  TNS     Hold   Overflow  DRC    Cells      Area (um2)   Record
@@ -17,4 +21,9 @@ Run  Commit    Stage reached   Core (um)      WNS (ps)  TNS     Hold   Overflow 
 1    9d3379b   placement       224 x 172      +46.6     0       -      -         -      54,294     21,590       ``001-first-placement.rst``
 2    fdccbdd   placement       236 x 182      +49.5     0       -      -         -      54,357     21,626       ``002-outline-from-placement.rst``
 3    a4ba5ff   placement       236 x 182      +43.2     0       -      -         -      54,020     21,577       ``003-tags-124.rst``
+4    wip         tree trial      236 x 182      -         -       -      -         -      54,020     21,577       ``004-clock-tree-trial.rst``
+5    wip         routed          236 x 182      +51.5     0       +0.5   201       0      67,653     23,019       ``005-first-route.rst``
+6    wip         routed          236 x 182      +42.4     0       +5.1   0         0      63,868     22,664       ``006-second-route.rst``
+7    wip         routed, ECO     236 x 182      +25.5     0       +15.1  0         0      64,503     22,734       ``007-slvt-clock-eco.rst``
+8    wip         routed, ECO     236 x 182      +67.7     0       +15.0  0         0      68,742     23,122       ``008-leaf-balance.rst``
 ===  ========  ==============  =============  ========  ======  =====  ========  =====  =========  ===========  ======================================

@@ -5,10 +5,14 @@
 include = "signoff/marinera.limits.toml"
 design  = "design.json"
 
+# The layout folder; -D layout=FOLDER judges a saved copy of a run
+[vars]
+layout = "build/marinera"
+
 [files]
-synth = "build/marinera/synth/synth.v"
-def   = "build/marinera/final.def"
-gds   = "build/marinera/final.gds"
+synth = "$layout/synth/synth.v"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
 
 # ============================================================================
 # Modes
