@@ -21,9 +21,9 @@ Run  Commit    Stage reached   Core (um)      WNS (ps)  TNS     Hold   Overflow 
 1    9d3379b   placement       224 x 172      +46.6     0       -      -         -      54,294     21,590       ``001-first-placement.rst``
 2    fdccbdd   placement       236 x 182      +49.5     0       -      -         -      54,357     21,626       ``002-outline-from-placement.rst``
 3    a4ba5ff   placement       236 x 182      +43.2     0       -      -         -      54,020     21,577       ``003-tags-124.rst``
-4    wip         tree trial      236 x 182      -         -       -      -         -      54,020     21,577       ``004-clock-tree-trial.rst``
-5    wip         routed          236 x 182      +51.5     0       +0.5   201       0      67,653     23,019       ``005-first-route.rst``
-6    wip         routed          236 x 182      +42.4     0       +5.1   0         0      63,868     22,664       ``006-second-route.rst``
-7    wip         routed, ECO     236 x 182      +25.5     0       +15.1  0         0      64,503     22,734       ``007-slvt-clock-eco.rst``
-8    wip         routed, ECO     236 x 182      +67.7     0       +15.0  0         0      68,742     23,122       ``008-leaf-balance.rst``
+4    wip       tree trial      236 x 182      -         -       -      -         -      54,020     21,577       ``004-clock-tree-trial.rst``
+5    wip       routed          236 x 182      +51.5     0       +0.5   201       0      67,653     23,019       ``005-first-route.rst``
+6    wip       routed          236 x 182      +42.4     0       +5.1   0         0      63,868     22,664       ``006-second-route.rst``
+7    wip       routed, ECO     236 x 182      +25.5     0       +15.1  0         0      64,503     22,734       ``007-slvt-clock-eco.rst``
+8    wip       routed, ECO     236 x 182      +67.7     0       +15.0  0         0      68,742     23,122       ``008-leaf-balance.rst``
 ===  ========  ==============  =============  ========  ======  =====  ========  =====  =========  ===========  ======================================
