@@ -14,7 +14,8 @@ export BUILD_DIR FLOW_DIR SDC_FUNC SIGNOFF_SDC_DIR
 include flow/settings.mk
 include tools/tools.mk
 include tools/sim.mk
--include model/model.mk
+include model/model.mk
+include scripts/checks.mk
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -202,9 +203,6 @@ clock-report-fails: | $(BUILD_DIR)/logs
 	done
 	@echo "clock_report.py refused the bad reports for their defects"
 
-model-selftest:
-	python3 model/mpp_model.py selftest
-
 # ============================================================================
 # Pictures
 # ============================================================================
@@ -218,10 +216,10 @@ picture: $(BUILD_DIR)/7_detail_place.odb
 # Continuous integration
 # ============================================================================
 
-.PHONY: ci model-selftest
+.PHONY: ci
 ci:
-	$(PINNED) signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants
-	$(MAKE) model-selftest
+	$(PINNED) signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage
+	$(MAKE) model-vectors
 	$(MAKE) detail_place
 	$(MAKE) equiv
 	$(MAKE) early

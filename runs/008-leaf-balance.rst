@@ -68,6 +68,26 @@ ECO covers it only just.
 The stages took 148 s (tree), 72 s (global route), 49 s (detailed
 route), 53 s (ECO) and 128 s (GDS merge) on 8 threads.
 
+Sign-off's clock check (``--only clocks``) was run on both blocks. The
+leaf balance took core_clk port skew at SS from 80.2 to 56.7 ps, and it
+now passes at TT (43.0) and FF (36.1); the clock-pin slew limit at TT
+passes too (23.1 ps, 9 pins over 60 ps in run 7). The lane port skew still
+fails at every corner in func mode:
+
+::
+
+  fail port_skew/func/SS/core_clk: 0.056741 ns (at most 0.0444),
+    g_channel[3].u_chreq.creq_id[1]$_DFF_P_/CLK at 0.2418, mean 0.2986; 212 of 608 port registers over
+  fail port_skew/func/SS/rx_clk0: 0.12163 ns (at most 0.0444),
+    g_channel[0].u_lane_rx.capture_data[14]$_DFF_P_/CLK at 0.08081, mean 0.2024; 73 of 74 port registers over
+
+The port registers of core_clk are the last to be padded, since every
+chain is rounded down, so they stay up to one step and their leaf's own
+spread short of the mean. The lane's capture flops sit 120 ps ahead of a
+mean that the 512 sideband store flops behind three gates set. Meeting
+both this check and the 150 ps of the specification needs the store
+closer to the capture flops, which the tree alone cannot give.
+
 Still failing against the specification at SS: core_clk insertion (402
 against 350 ps) and skew (93 against 80 ps), and lane insertion over all
 lane registers (236 to 248 against 150 ps), which the sideband store

@@ -179,16 +179,46 @@ reason = "registers are whole words, a transfer needs only htrans[1], and no wri
 # Power
 # ============================================================================
 
-# Bumps on a 50 um pitch for each rail, staggered, on the M9 straps
+# Bumps on a 50 um pitch for each rail, staggered, each a 16 um pad on one
+# M9 strap. A pad feeds its strap over its whole width, so each bump is five
+# feed points 4 um apart along the strap.
 [power]
 sources.VDD = [
-  ["M9",  30.28, 25.0], ["M9",  73.48, 25.0], ["M9", 116.68, 25.0], ["M9", 159.88, 25.0], ["M9", 203.08, 25.0],
-  ["M9",  30.28, 75.0], ["M9",  73.48, 75.0], ["M9", 116.68, 75.0], ["M9", 159.88, 75.0], ["M9", 203.08, 75.0],
-  ["M9",  30.28, 125.0], ["M9",  73.48, 125.0], ["M9", 116.68, 125.0], ["M9", 159.88, 125.0], ["M9", 203.08, 125.0],
-  ["M9",  30.28, 175.0], ["M9",  73.48, 175.0], ["M9", 116.68, 175.0], ["M9", 159.88, 175.0], ["M9", 203.08, 175.0],
+  ["M9",  30.28,  17.0], ["M9",  30.28,  21.0], ["M9",  30.28,  25.0], ["M9",  30.28,  29.0], ["M9",  30.28,  33.0],
+  ["M9",  73.48,  17.0], ["M9",  73.48,  21.0], ["M9",  73.48,  25.0], ["M9",  73.48,  29.0], ["M9",  73.48,  33.0],
+  ["M9", 116.68,  17.0], ["M9", 116.68,  21.0], ["M9", 116.68,  25.0], ["M9", 116.68,  29.0], ["M9", 116.68,  33.0],
+  ["M9", 159.88,  17.0], ["M9", 159.88,  21.0], ["M9", 159.88,  25.0], ["M9", 159.88,  29.0], ["M9", 159.88,  33.0],
+  ["M9", 203.08,  17.0], ["M9", 203.08,  21.0], ["M9", 203.08,  25.0], ["M9", 203.08,  29.0], ["M9", 203.08,  33.0],
+  ["M9",  30.28,  67.0], ["M9",  30.28,  71.0], ["M9",  30.28,  75.0], ["M9",  30.28,  79.0], ["M9",  30.28,  83.0],
+  ["M9",  73.48,  67.0], ["M9",  73.48,  71.0], ["M9",  73.48,  75.0], ["M9",  73.48,  79.0], ["M9",  73.48,  83.0],
+  ["M9", 116.68,  67.0], ["M9", 116.68,  71.0], ["M9", 116.68,  75.0], ["M9", 116.68,  79.0], ["M9", 116.68,  83.0],
+  ["M9", 159.88,  67.0], ["M9", 159.88,  71.0], ["M9", 159.88,  75.0], ["M9", 159.88,  79.0], ["M9", 159.88,  83.0],
+  ["M9", 203.08,  67.0], ["M9", 203.08,  71.0], ["M9", 203.08,  75.0], ["M9", 203.08,  79.0], ["M9", 203.08,  83.0],
+  ["M9",  30.28, 117.0], ["M9",  30.28, 121.0], ["M9",  30.28, 125.0], ["M9",  30.28, 129.0], ["M9",  30.28, 133.0],
+  ["M9",  73.48, 117.0], ["M9",  73.48, 121.0], ["M9",  73.48, 125.0], ["M9",  73.48, 129.0], ["M9",  73.48, 133.0],
+  ["M9", 116.68, 117.0], ["M9", 116.68, 121.0], ["M9", 116.68, 125.0], ["M9", 116.68, 129.0], ["M9", 116.68, 133.0],
+  ["M9", 159.88, 117.0], ["M9", 159.88, 121.0], ["M9", 159.88, 125.0], ["M9", 159.88, 129.0], ["M9", 159.88, 133.0],
+  ["M9", 203.08, 117.0], ["M9", 203.08, 121.0], ["M9", 203.08, 125.0], ["M9", 203.08, 129.0], ["M9", 203.08, 133.0],
+  ["M9",  30.28, 167.0], ["M9",  30.28, 171.0], ["M9",  30.28, 175.0], ["M9",  30.28, 179.0], ["M9",  30.28, 183.0],
+  ["M9",  73.48, 167.0], ["M9",  73.48, 171.0], ["M9",  73.48, 175.0], ["M9",  73.48, 179.0], ["M9",  73.48, 183.0],
+  ["M9", 116.68, 167.0], ["M9", 116.68, 171.0], ["M9", 116.68, 175.0], ["M9", 116.68, 179.0], ["M9", 116.68, 183.0],
+  ["M9", 159.88, 167.0], ["M9", 159.88, 171.0], ["M9", 159.88, 175.0], ["M9", 159.88, 179.0], ["M9", 159.88, 183.0],
+  ["M9", 203.08, 167.0], ["M9", 203.08, 171.0], ["M9", 203.08, 175.0], ["M9", 203.08, 179.0], ["M9", 203.08, 183.0],
 ]
 sources.VSS = [
-  ["M9",  48.28, 50.0], ["M9",  91.48, 50.0], ["M9", 134.68, 50.0], ["M9", 177.88, 50.0], ["M9", 221.08, 50.0],
-  ["M9",  48.28, 100.0], ["M9",  91.48, 100.0], ["M9", 134.68, 100.0], ["M9", 177.88, 100.0], ["M9", 221.08, 100.0],
-  ["M9",  48.28, 150.0], ["M9",  91.48, 150.0], ["M9", 134.68, 150.0], ["M9", 177.88, 150.0], ["M9", 221.08, 150.0],
+  ["M9",  48.28,  42.0], ["M9",  48.28,  46.0], ["M9",  48.28,  50.0], ["M9",  48.28,  54.0], ["M9",  48.28,  58.0],
+  ["M9",  91.48,  42.0], ["M9",  91.48,  46.0], ["M9",  91.48,  50.0], ["M9",  91.48,  54.0], ["M9",  91.48,  58.0],
+  ["M9", 134.68,  42.0], ["M9", 134.68,  46.0], ["M9", 134.68,  50.0], ["M9", 134.68,  54.0], ["M9", 134.68,  58.0],
+  ["M9", 177.88,  42.0], ["M9", 177.88,  46.0], ["M9", 177.88,  50.0], ["M9", 177.88,  54.0], ["M9", 177.88,  58.0],
+  ["M9", 221.08,  42.0], ["M9", 221.08,  46.0], ["M9", 221.08,  50.0], ["M9", 221.08,  54.0], ["M9", 221.08,  58.0],
+  ["M9",  48.28,  92.0], ["M9",  48.28,  96.0], ["M9",  48.28, 100.0], ["M9",  48.28, 104.0], ["M9",  48.28, 108.0],
+  ["M9",  91.48,  92.0], ["M9",  91.48,  96.0], ["M9",  91.48, 100.0], ["M9",  91.48, 104.0], ["M9",  91.48, 108.0],
+  ["M9", 134.68,  92.0], ["M9", 134.68,  96.0], ["M9", 134.68, 100.0], ["M9", 134.68, 104.0], ["M9", 134.68, 108.0],
+  ["M9", 177.88,  92.0], ["M9", 177.88,  96.0], ["M9", 177.88, 100.0], ["M9", 177.88, 104.0], ["M9", 177.88, 108.0],
+  ["M9", 221.08,  92.0], ["M9", 221.08,  96.0], ["M9", 221.08, 100.0], ["M9", 221.08, 104.0], ["M9", 221.08, 108.0],
+  ["M9",  48.28, 142.0], ["M9",  48.28, 146.0], ["M9",  48.28, 150.0], ["M9",  48.28, 154.0], ["M9",  48.28, 158.0],
+  ["M9",  91.48, 142.0], ["M9",  91.48, 146.0], ["M9",  91.48, 150.0], ["M9",  91.48, 154.0], ["M9",  91.48, 158.0],
+  ["M9", 134.68, 142.0], ["M9", 134.68, 146.0], ["M9", 134.68, 150.0], ["M9", 134.68, 154.0], ["M9", 134.68, 158.0],
+  ["M9", 177.88, 142.0], ["M9", 177.88, 146.0], ["M9", 177.88, 150.0], ["M9", 177.88, 154.0], ["M9", 177.88, 158.0],
+  ["M9", 221.08, 142.0], ["M9", 221.08, 146.0], ["M9", 221.08, 150.0], ["M9", 221.08, 154.0], ["M9", 221.08, 158.0],
 ]
