@@ -208,8 +208,8 @@ clock-report-fails: | $(BUILD_DIR)/logs
 # ============================================================================
 
 .PHONY: picture
-picture: $(BUILD_DIR)/7_detail_place.odb
-	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=doc/images/placed.png PICTURE_WIDTH=700 QT_QPA_PLATFORM=offscreen \
+picture: $(BUILD_DIR)/final.def
+	PICTURE_DEF=$(BUILD_DIR)/final.def PICTURE_PNG=doc/images/routed.png PICTURE_WIDTH=560 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit $(FLOW_DIR)/picture.tcl > $(BUILD_DIR)/logs/picture.log 2>&1
 
 # ============================================================================

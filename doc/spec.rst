@@ -504,8 +504,11 @@ placed area:
 
 This is 1.30 to 1, with the long edge south. The final outline is derived in
 the same way from the placed cell area of the first routed layout (with its
-tree, hold and repair buffers and taps), at 54% and 1.3 to 1, and is then
-locked with the sign-off limits.
+tree, hold and repair buffers and taps), at 54% and 1.3 to 1. The first
+routed layout (run 9) holds 10,794 um2 of cells and 12,172 um2 of macros,
+53.8% of this core, which gives (10,794 + 12,172) / 0.54 = 42,530 um2, within
+1% of the core. The outline is therefore kept as the final one: a core of
+236 x 182 um (42,944 um2) inside a die of 238.16 x 184.16 um (43,860 um2).
 
 The die is laid out in three bands that follow the data flow, given below from
 south to north.

@@ -26,4 +26,5 @@ Run  Commit    Stage reached   Core (um)      WNS (ps)  TNS     Hold   Overflow 
 6    wip       routed          236 x 182      +42.4     0       +5.1   0         0      63,868     22,664       ``006-second-route.rst``
 7    wip       routed, ECO     236 x 182      +25.5     0       +15.1  0         0      64,503     22,734       ``007-slvt-clock-eco.rst``
 8    wip       routed, ECO     236 x 182      +67.7     0       +15.0  0         0      68,742     23,122       ``008-leaf-balance.rst``
+9    e134c9f   signoff         236 x 182      +44.1     0       +14.3  0         0      68,999     22,966       ``009-first-signoff.rst``
 ===  ========  ==============  =============  ========  ======  =====  ========  =====  =========  ===========  ======================================
