@@ -46,6 +46,7 @@ Lane insertion over all its registers  236 to 248 ps        150 ps
 Lane data-to-clock spread at SS        11 to 19 ps          50 ps
 SLVT share of cells                    29.7%                25%
 IR drop at SS, VDD and VSS             10.0%, 17.6%         2.5%
+Idle over full-load cell power         18.27%               15%
 =====================================  ===================  ==================
 
 Three causes stand behind the misses. The lane trees carry the sideband
@@ -59,7 +60,10 @@ against another; the leaf balance took skew from about 150 to 93 ps for
 and M9 straps are thin, so the drop accumulates along the straps; the
 worst point is lane 3's buffer SRAM on the east edge, 28 um from the
 nearest bump. SLVT came from the clock cells and hold buffers of the tree
-and ECO stages.
+and ECO stages. They also raise the idle power: leakage at SS is 1.46 mW
+of the 3.50 mW idle figure (0.30 mW on run 5's layout), and the idle clock
+tree 2.70 mW, against 19.14 mW at full load. The own scan flush and both
+four-state reset runs passed on this layout.
 
 The next steps are: take the lane unit gate out from above the sideband
 store gates, and pad the capture flops to the lane mean within 150 ps;
