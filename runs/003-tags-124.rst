@@ -1,6 +1,6 @@
-=====================
+======================
 Run 3, TAGS set to 124
-=====================
+======================
 
 The throughput floor on the tag count was taken from the workload run at
 three sizes, each built with only the default of TAGS changed.

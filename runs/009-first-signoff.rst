@@ -1,6 +1,6 @@
-==========================
+===========================
 Run 9, first whole sign-off
-==========================
+===========================
 
 Run 9 is run 8 with one change: the nets that the clock stage creates get
 their own suffix. Run 8's final netlist gave a leaf-balance buffer and its
