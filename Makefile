@@ -217,13 +217,16 @@ picture: $(BUILD_DIR)/final.def
 # ============================================================================
 
 .PHONY: ci
+CI_STEPS := model-vectors detail_place equiv early check-floorplan check-floorplan-fails
+
+# Every step runs even after one fails, so that a run reports all of them
 ci:
-	$(PINNED) signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage
-	$(MAKE) model-vectors
-	$(MAKE) detail_place
-	$(MAKE) equiv
-	$(MAKE) early
-	$(MAKE) check-floorplan check-floorplan-fails
+	@status=0; \
+	  $(PINNED) signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage || status=1; \
+	  for step in $(CI_STEPS); do \
+	    if $(MAKE) $$step; then echo "ci: PASS  $$step"; else echo "ci: FAIL  $$step"; status=1; fi; \
+	  done; \
+	  exit $$status
 
 # ============================================================================
 # Sign-off
