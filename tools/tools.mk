@@ -63,3 +63,13 @@ equiv: $(BUILD_DIR)/7_detail_place.odb $(BUILD_DIR)/synth/synth.v
 	cd $(EQUIV_DIR) && $(PINNED) $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -5 run.log; \
 	  if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, not proved"; exit 1; fi
+
+# ============================================================================
+# Tools present
+# ============================================================================
+
+.PHONY: tools-present
+tools-present:
+	@for command in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(EQUIV_TOOL) poppy; do \
+	  command -v $$command > /dev/null || { echo "tools: $$command is not installed"; exit 1; }; \
+	done
