@@ -221,6 +221,7 @@ CI_STEPS := model-vectors detail_place equiv early check-floorplan check-floorpl
 
 # Every step runs even after one fails, so that a run reports all of them
 ci:
+	@$(MAKE) tools-present
 	@status=0; \
 	  $(PINNED) signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage || status=1; \
 	  for step in $(CI_STEPS); do \
