@@ -123,3 +123,16 @@ each with its failing case, severity, fix and the test or run that covers it.
      - high
      - The held address, data and direction are not reset by ``hresetn``.
      - bench run ahb_reset, sweeping the reset phase
+   * - C-1
+     - Routed clock trees of run 9. Lane registers behind three gate levels
+       (unit, store, group) arrive 236 to 248 ps after the lane clock pin at
+       SS, against 150 ps, and 120 ps after the capture flops. Core
+       registers behind three levels in the tag table, response queue and
+       output register, and bank write data arrive up to 402 ps, against
+       350 ps, with 93 ps of skew.
+     - high
+     - Lane gates hang on the lane clock itself (one level) and the flops
+       ahead of them get a stand-in buffer. No core register is more than
+       two gate levels deep. Each former third-level gate takes the enable
+       of the gate it lost as part of its own.
+     - clock script on every clock tree, sign-off port skew

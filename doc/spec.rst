@@ -554,10 +554,13 @@ most 15% of the power in the sustained workload. The lane clocks keep running
 while their lanes are idle, so the lane trees count in the idle power.
 
 Every register group with an enable is clocked through ``mpp_clock_gate`` in
-groups of 16 to 64 flops. Each unit has a gate above its group gates that stops
-the unit while it has no work, and the sideband store is gated by groups of
-entries. Only capture flops, synchronizers, pointers and control state run
-free. RVT is the default threshold, LVT is used where timing needs it, and
+groups of 16 to 64 flops. Each core unit has a gate above its group gates that
+stops the unit while it has no work. In a lane, the pointer flops sit behind a
+unit gate and the sideband store behind 16 group gates, each of which opens only
+for a write to its four entries. Both kinds of lane gate hang directly on the
+lane clock, so that every lane register is at most one gate level deep and the
+lane's insertion delay stays within 150 ps. Only capture flops, synchronizers,
+pointers and control state run free. RVT is the default threshold, LVT is used where timing needs it, and
 SLVT, allowed up to 25% of cells, only on the paths that need it.
 
 All figures in this section are estimates at SS, 0.63 V and 100 C, made before

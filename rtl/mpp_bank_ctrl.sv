@@ -160,15 +160,8 @@ module mpp_bank_ctrl (
     end
   end
 
-  logic write_clk;
-
-  // Opens on any write request, which is earlier than the grants
-  mpp_clock_gate u_write_gate (
-    .clk         (unit_clk),
-    .enable      (|wr_valid),
-    .test_enable (test_enable),
-    .gated_clk   (write_clk)
-  );
+  // The slice gates hang on the unit clock and open on a granted write,
+  // so that no write data flop is more than two gate levels deep
 
   // Write data registers
   for (genvar b = 0; b < 4; b++) begin : g_bank
@@ -178,8 +171,8 @@ module mpp_bank_ctrl (
       logic [63:0] slice_data;
 
       mpp_clock_gate u_slice_gate (
-        .clk         (write_clk),
-        .enable      (write_take[b]),
+        .clk         (unit_clk),
+        .enable      (|wr_valid && write_take[b]),
         .test_enable (test_enable),
         .gated_clk   (slice_clk)
       );

@@ -126,15 +126,9 @@ module mpp_lane_rx (
   // Sideband store
   // ==========================================================================
 
-  logic                                      store_clk;
+  // The group gates sit on the lane clock itself, one level deep like the
+  // unit gate, which keeps the lane's insertion delay within its budget
   logic [GROUPS-1:0][GROUP_ENTRIES-1:0][7:0] side_store;
-
-  mpp_clock_gate u_store_gate (
-    .clk         (unit_clk),
-    .enable      (beat_write),
-    .test_enable (test_enable),
-    .gated_clk   (store_clk)
-  );
 
   // Entry groups
   for (genvar g = 0; g < GROUPS; g++) begin : g_side_group
@@ -143,8 +137,8 @@ module mpp_lane_rx (
     logic [GROUP_ENTRIES-1:0][7:0] group_entry;
 
     mpp_clock_gate u_group_gate (
-      .clk         (store_clk),
-      .enable      (write_ptr[5:2] == 4'(g)),
+      .clk         (rx_clk),
+      .enable      (beat_write && write_ptr[5:2] == 4'(g)),
       .test_enable (test_enable),
       .gated_clk   (group_clk)
     );

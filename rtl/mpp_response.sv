@@ -237,16 +237,9 @@ module mpp_response #(
     end
   end
 
-  // Queue storage
-  logic queue_clk;
-
-  mpp_clock_gate u_queue_gate (
-    .clk         (unit_clk),
-    .enable      (|complete_valid),
-    .test_enable (test_enable),
-    .gated_clk   (queue_clk)
-  );
-
+  // Queue storage. Each group gate hangs on the unit clock and opens only
+  // in a cycle with a completion, so that no queue flop is more than two
+  // gate levels deep.
   for (genvar g = 0; g < QUEUE_GROUPS; g++) begin : g_queue_group
 
     localparam int FIRST   = g * QUEUE_GROUP;
@@ -256,8 +249,8 @@ module mpp_response #(
     logic [ENTRIES-1:0][TAG_BITS-1:0] group_entry;
 
     mpp_clock_gate u_group_gate (
-      .clk         (queue_clk),
-      .enable      (|entry_load[FIRST +: ENTRIES]),
+      .clk         (unit_clk),
+      .enable      (|complete_valid && |entry_load[FIRST +: ENTRIES]),
       .test_enable (test_enable),
       .gated_clk   (group_clk)
     );
@@ -318,7 +311,7 @@ module mpp_response #(
   logic                               out_fill;
   logic [ROW_BITS-1:0]                out_next;
   logic [OUT_BITS-1:0]                out_row;
-  logic                               output_clk;
+  logic                               output_active;
 
   assign out_load   = !xrsp_valid || xrsp_ready;
   assign skid_empty = (skid_count == 3'd0);
@@ -365,12 +358,9 @@ module mpp_response #(
     end
   end
 
-  mpp_clock_gate u_output_gate (
-    .clk         (unit_clk),
-    .enable      (rd_data_valid || !skid_empty),
-    .test_enable (test_enable),
-    .gated_clk   (output_clk)
-  );
+  // The output and skid slice gates hang on the unit clock, two gate
+  // levels deep like the rest of the unit
+  assign output_active = rd_data_valid || !skid_empty;
 
   // Output register
   for (genvar s = 0; s < OUT_SLICES; s++) begin : g_out_slice
@@ -382,8 +372,8 @@ module mpp_response #(
     logic [WIDTH-1:0] slice_bits;
 
     mpp_clock_gate u_slice_gate (
-      .clk         (output_clk),
-      .enable      (out_fill),
+      .clk         (unit_clk),
+      .enable      (output_active && out_fill),
       .test_enable (test_enable),
       .gated_clk   (slice_clk)
     );
@@ -409,8 +399,8 @@ module mpp_response #(
       logic [WIDTH-1:0] slice_bits;
 
       mpp_clock_gate u_slice_gate (
-        .clk         (output_clk),
-        .enable      (rd_data_valid && skid_tail == 2'(e)),
+        .clk         (unit_clk),
+        .enable      (output_active && rd_data_valid && skid_tail == 2'(e)),
         .test_enable (test_enable),
         .gated_clk   (slice_clk)
       );

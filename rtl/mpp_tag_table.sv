@@ -135,14 +135,12 @@ module mpp_tag_table #(
   end
 
   // Unit gate
-  logic entry_clk;
+  // Each group gate hangs on the unit clock and opens only in a cycle that
+  // writes some entry, so that no entry flop is more than two gate levels
+  // deep
+  logic entry_active;
 
-  mpp_clock_gate u_entry_gate (
-    .clk         (unit_clk),
-    .enable      (!rst_n || alloc_pending || |arrival_valid || retire_valid),
-    .test_enable (test_enable),
-    .gated_clk   (entry_clk)
-  );
+  assign entry_active = !rst_n || alloc_pending || |arrival_valid || retire_valid;
 
   // Two tags a group
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
@@ -152,8 +150,8 @@ module mpp_tag_table #(
     logic group_clk;
 
     mpp_clock_gate u_gate (
-      .clk         (entry_clk),
-      .enable      (!rst_n || |entry_write[LAST:FIRST]),
+      .clk         (unit_clk),
+      .enable      (entry_active && (!rst_n || |entry_write[LAST:FIRST])),
       .test_enable (test_enable),
       .gated_clk   (group_clk)
     );
