@@ -141,20 +141,16 @@ set pin_y     [expr {([$bterm_box yMin] + [$bterm_box yMax]) / 2.0 / $dbu}]
 set trunk     $::env(CLOCK_TRUNK_BUFFER)
 
 # Trunk from the west pin through the first channel to the middle of the
-# die, then one span buffer over each half
+# die, which drives the four columns. A span buffer over each half cost a
+# stage of about 30 ps at SS (run 9) for wires of at most 81 um.
 set trunk_net  [buffer_stage $trunk core_clk_trunk_0 [lindex $channels 0] $pin_y $clock_net]
 set middle_x   [expr {([lindex $channels 1] + [lindex $channels 2]) / 2}]
 set centre_net [buffer_stage $trunk core_clk_trunk_1 $middle_x $span_y $trunk_net]
 
 set columns {}
-foreach half {0 1} {
-  set first  [lindex $channels [expr {2 * $half}]]
-  set second [lindex $channels [expr {2 * $half + 1}]]
-  set span_net [buffer_stage $trunk core_clk_span_$half [expr {($first + $second) / 2}] $span_y $centre_net]
-  foreach column_x [list $first $second] {
-    set column [llength $columns]
-    lappend columns [list $column_x [buffer_stage $trunk core_clk_column_$column $column_x $pin_y $span_net]]
-  }
+foreach column_x $channels {
+  set column [llength $columns]
+  lappend columns [list $column_x [buffer_stage $trunk core_clk_column_$column $column_x $pin_y $centre_net]]
 }
 
 # Each former load of the pin goes to its nearest column
@@ -292,8 +288,11 @@ puts "clock tree: $stand_ins stand-in buffers for missing gates"
 # ============================================================================
 
 # Each lane clock, and hclk, gets one strong buffer just inside its pin,
-# from which the builder spreads a flat tree over its region
-set core_box [$block getCoreArea]
+# from which the builder spreads a flat tree over its region. Lane flops
+# ahead of the group gates (capture flops, synchronizers) get a stand-in
+# buffer, so that the capture flops arrive with the lane's mean.
+set core_box   [$block getCoreArea]
+set lane_depth $::env(CLOCK_LANE_GATE_DEPTH)
 foreach clock {rx_clk0 rx_clk1 rx_clk2 rx_clk3 hclk} {
   set net [port_net $clock]
   set bterm_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
@@ -311,6 +310,11 @@ foreach clock {rx_clk0 rx_clk1 rx_clk2 rx_clk3 hclk} {
   [$root findITerm A] connect $net
   [$root findITerm Y] connect $root_net
   dict for {below depth} [clock_nets_below $root_net] {
+    set flops [flops_on $below]
+    if {$clock ne "hclk" && [llength $flops] && $depth < $lane_depth} {
+      set name [string map {\\ "" [ _ ] _ . _ $ _} [$below getName]]
+      lappend tree_nets [stand_in_stages $below $flops [expr {$lane_depth - $depth}] $name]
+    }
     lappend tree_nets $below
   }
 }
@@ -370,9 +374,9 @@ estimate_parasitics -placement
 # early gets a chain of small buffers ahead of it, in whole steps that stay
 # short of the clock's mean, so no leaf is pushed past it. The lane trees
 # are left alone, since their capture flops would then pass 150 ps.
-proc leaf_arrivals {clock} {
+proc leaf_arrivals {pins} {
   set leaves {}
-  foreach pin [all_registers -clock $clock -clock_pins] {
+  foreach pin $pins {
     set cell [get_property $pin instance]
     if {[get_property $cell is_macro] || [get_property $cell is_memory]} continue
     set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
@@ -381,37 +385,64 @@ proc leaf_arrivals {clock} {
   return $leaves
 }
 
-set step   [expr {double($::env(CLOCK_PAD_STEP))}]
-set pads   0
-set target ""
-for {set round 0} {$round < 2} {incr round} {
-  estimate_parasitics -placement
-  set leaves [leaf_arrivals core_clk]
-  if {$target eq ""} {
-    set times [concat {*}[dict values $leaves]]
-    set target [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  }
-  set padded 0
-  dict for {driver times} $leaves {
-    set mean  [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    set count [expr {int(($target - $mean) / $step)}]
-    if {$count <= 0} continue
-    set inst  [get_property [get_pins $driver] instance]
-    set input [get_pins -of_objects $inst -filter "direction == input && name != ENA && name != SE"]
-    set box   [[$block findInst [string map {[ \\[ ] \\]} [get_full_name $inst]]] getBBox]
-    set x     [expr {[$box xMin] / double($dbu)}]
-    set y     [expr {[$box yMin] / double($dbu)}]
-    for {set stage 0} {$stage < $count} {incr stage} {
-      insert_buffer -load_pins $input -buffer_cell $::env(CLOCK_PAD_BUFFER) -location [list $x $y] \
-        -buffer_name core_clk_pad -net_name core_clk_pad
-      incr pads
-    }
-    incr padded
-  }
-  puts [format "clock tree: round %d, core_clk mean %.1f ps, %d leaves padded" $round $target $padded]
-  detailed_placement
-  if {!$padded} break
+proc mean_of {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
+
+# Pads the leaf drivers of the given clock pins whose flops arrive a whole
+# step or more ahead of the target, which is the mean over those pins unless
+# given
+proc pad_leaves {label pins target} {
+  global block dbu step pads
+  for {set round 0} {$round < 2} {incr round} {
+    estimate_parasitics -placement
+    set leaves [leaf_arrivals $pins]
+    if {$target eq ""} {
+      set target [mean_of [concat {*}[dict values $leaves]]]
+    }
+    set padded 0
+    dict for {driver times} $leaves {
+      set count [expr {int(($target - [mean_of $times]) / $step)}]
+      if {$count <= 0} continue
+      set inst  [get_property [get_pins $driver] instance]
+      set input [get_pins -of_objects $inst -filter "direction == input && name != ENA && name != SE"]
+      set box   [[$block findInst [string map {[ \\[ ] \\]} [get_full_name $inst]]] getBBox]
+      set x     [expr {[$box xMin] / double($dbu)}]
+      set y     [expr {[$box yMin] / double($dbu)}]
+      for {set stage 0} {$stage < $count} {incr stage} {
+        insert_buffer -load_pins $input -buffer_cell $::env(CLOCK_PAD_BUFFER) -location [list $x $y] \
+          -buffer_name core_clk_pad -net_name core_clk_pad
+        incr pads
+      }
+      incr padded
+    }
+    puts [format "clock tree: %s round %d, target %.1f ps, %d leaves padded" $label $round $target $padded]
+    detailed_placement
+    if {!$padded} break
+  }
+}
+
+set step [expr {double($::env(CLOCK_PAD_STEP))}]
+set pads 0
+pad_leaves core_clk [all_registers -clock core_clk -clock_pins] ""
+
+# Sign-off takes the mean over the port registers alone, and the early
+# request lane registers then fell more than 5% of the period behind it
+# (run 9), so their leaves are padded once more towards that mean
+set port_cells {}
+foreach cell [concat \
+    [get_fanout -from [get_ports $::env(CORE_PORT_INPUTS) -filter "direction == input"] -endpoints_only -only_cells] \
+    [get_fanin -to [get_ports $::env(CORE_PORT_OUTPUTS) -filter "direction == output"] -startpoints_only -only_cells]] {
+  dict set port_cells [get_full_name $cell] 1
+}
+set port_pins {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  if {[dict exists $port_cells [get_full_name [get_property $pin instance]]]} {
+    lappend port_pins $pin
+  }
+}
+puts "clock tree: [llength $port_pins] core_clk port registers"
+pad_leaves ports $port_pins ""
 puts "clock tree: $pads pad buffers"
 mark_clock_nets
 estimate_parasitics -placement

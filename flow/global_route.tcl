@@ -22,20 +22,21 @@ foreach {layer share} $::env(ROUTE_LAYER_ADJUSTMENT) {
 file mkdir $out_dir/reports
 
 # The router accepts a route that still overflows, so the total of its
-# final congestion table is read and must be zero
-proc route_without_overflow {} {
+# final congestion table is read
+proc route_overflow {} {
   global out_dir
   tee -variable route_output [list global_route -congestion_report_file $out_dir/reports/congestion.rpt -verbose]
   if {![regexp {Final congestion report:.*\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s*\d+ /\s*(\d+)} $route_output -> overflow]} {
     error "global route: no total in the final congestion report"
   }
   puts "global route overflow: $overflow"
-  if {$overflow > 0} {
-    error "global route: $overflow tracks of overflow"
-  }
+  return $overflow
 }
 
-route_without_overflow
+# The first route only gives the wires for repair, and is routed again in
+# full after it, where no overflow may remain. Run 10 left one track over
+# at the lane 3 pins before repair and none after it.
+route_overflow
 
 estimate_parasitics -global_routing
 report_worst_slack -max
@@ -57,8 +58,11 @@ detailed_placement
 global_route -end_incremental
 
 # The incremental route after repair can leave overflow of its own, so the
-# design is routed again in full and checked once more
-route_without_overflow
+# design is routed again in full, and this route must not overflow
+set overflow [route_overflow]
+if {$overflow > 0} {
+  error "global route: $overflow tracks of overflow"
+}
 
 # ============================================================================
 # Antennas

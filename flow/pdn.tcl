@@ -28,11 +28,14 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $::env(STRAP_M5_PITCH) -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(STRAP_M6_PITCH) -offset 0.513
-# M6 and M8 both run east to west, so sparse M7 straps under the M9 pins
-# join them
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch $::env(MESH_M9_PITCH) -offset 4.0
-add_pdn_stripe -grid core -layer M8 -width $::env(MESH_WIDTH) -spacing 2.0 -pitch $::env(MESH_M8_PITCH) -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width $::env(MESH_WIDTH) -spacing 2.0 -pitch $::env(MESH_M9_PITCH) -offset 4.0
+# M6 and M8 both run east to west, and M7 straps under the M9 straps join
+# them. Run 9 dropped up to 62 mV in the lane band with the mesh at a
+# 21.6 um pitch, most of it sideways in M8 and M9 between the bumps, so the
+# mesh is three times as dense. The M8 and M9 straps keep their centres,
+# which the bump feed points lie on, and stay under the kit's 2 um width.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch $::env(STRAP_M7_PITCH) -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width $::env(MESH_WIDTH) -spacing 1.8 -pitch $::env(MESH_M8_PITCH) -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width $::env(MESH_WIDTH) -spacing 1.8 -pitch $::env(MESH_M9_PITCH) -offset 4.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -48,12 +51,17 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # SRAM grids
 # ============================================================================
 
-# The SRAMs carry their supply on M4 straps, which the M5 straps above them
-# pick up. Both orientations of the bank pairs are covered.
+# The SRAMs carry their supply on M4 straps. Each lane buffer draws about
+# 8 mW on 8 um of width, which the core's M5 straps, two over it, could not
+# carry (run 9: 53 mV at lane 3's buffer), so the SRAMs get M5 straps of
+# their own on a fine pitch, joined to the M6 straps above. Both
+# orientations of the bank pairs are covered.
 define_pdn_grid -name sram -voltage_domains CORE -macro \
   -cells {fakeram_256x128 fakeregfile_64x64} \
   -halo [lrepeat 4 $::env(MACRO_HALO)]
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.42 -pitch $::env(SRAM_M5_PITCH) -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 

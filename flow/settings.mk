@@ -53,9 +53,11 @@ export PIN_LAYER_VER = M5
 # Strap widths and pitches in um; M8 and M9 resistance in kohm/um
 export STRAP_M5_PITCH  = 5.4
 export STRAP_M6_PITCH  = 5.4
-export MESH_M8_PITCH   = 21.6
-export MESH_M9_PITCH   = 21.6
-export MESH_WIDTH      = 1.6
+export STRAP_M7_PITCH  = 7.2
+export MESH_M8_PITCH   = 7.2
+export MESH_M9_PITCH   = 7.2
+export MESH_WIDTH      = 1.8
+export SRAM_M5_PITCH   = 1.08
 export M8_RESISTANCE   = 8.4e-3
 export M9_RESISTANCE   = 8.9e-3
 
@@ -96,6 +98,7 @@ export CLOCK_WIRE_LAYER       = M5
 # Leaf gates and their stand-ins on branches with fewer gates
 export CLOCK_GATE_CELL        = ICGx5_ASAP7_75t_SL
 export CLOCK_GATE_DEPTH       = 2
+export CLOCK_LANE_GATE_DEPTH  = 1
 export CLOCK_STAND_IN_BUFFER  = BUFx6f_ASAP7_75t_SL
 
 # Sink clusters, at most the fanout limit of the constraints, and the
@@ -108,6 +111,11 @@ export CLOCK_ROOT_TRIM_FANOUT = 4
 # ps (a BUFx4 stage measured 20 to 25 ps, so the count is rounded down)
 export CLOCK_PAD_BUFFER       = BUFx4_ASAP7_75t_SL
 export CLOCK_PAD_STEP         = 25
+
+# Ports with budgets on core_clk, whose registers are balanced among
+# themselves
+export CORE_PORT_INPUTS       = xreq_* creq*
+export CORE_PORT_OUTPUTS      = xrsp_* creq*
 
 # SRAM clocks lead their registers by this much (ps), from a net within reach (um)
 export SRAM_CLOCK_LEAD        = 50
@@ -126,8 +134,9 @@ export HOLD_MARGIN            = 10
 # detailed route of that same layout closed without a violation. M4 also
 # takes the escapes of the lane pins along the south edge, and M3 the lane
 # signals north out of the lane regions, where 0.1 and 0.15 held back each
-# left one track short.
-export ROUTE_LAYER_ADJUSTMENT = M2 0.2 M3 0.1 M4 0.05 M5 0.15 M6 0.1 M7 0.15
+# left one track short. The M7 supply straps take 15% of its tracks since
+# run 10, so M7 holds back only 5% more.
+export ROUTE_LAYER_ADJUSTMENT = M2 0.2 M3 0.1 M4 0.05 M5 0.15 M6 0.1 M7 0.05
 
 # Slew kept in hand by repair on the global routes, percent
 export SLEW_MARGIN = 10
