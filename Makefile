@@ -167,7 +167,7 @@ check-floorplan-fails: | $(BUILD_DIR)/logs
 	      --report $(BUILD_DIR)/reports/check_floorplan_bad.json > $(BUILD_DIR)/logs/check_floorplan_bad.log; then \
 	  cat $(BUILD_DIR)/logs/check_floorplan_bad.log; echo "check_floorplan.py passed a bad layout"; exit 1; \
 	fi
-	@for defect in "bank 1 orientation" "lane order" "chain count"; do \
+	@for defect in "bank 1 orientation" "lane order" "chain count" "SLVT share"; do \
 	  grep -q "^FAIL *$$defect" $(BUILD_DIR)/logs/check_floorplan_bad.log \
 	    || { cat $(BUILD_DIR)/logs/check_floorplan_bad.log; echo "missed: $$defect"; exit 1; }; \
 	done
@@ -236,6 +236,7 @@ ci:
 # The whole sign-off of the routed block, then the project's own checks on
 # the same layout. Both run to the end, and either failing fails the target.
 SIGNOFF_CORES ?= 12
+SIGNOFF_FLAGS ?=
 SIGNOFF_OUT   := build/signoff/$(DESIGN)
 OWN_DIR       := build/own_checks
 OWN_CHECKS    := scan-flush xcheck xcheck-netlist clock-report check-floorplan power-ratio flat-timing
@@ -243,7 +244,7 @@ OWN_CHECKS    := scan-flush xcheck xcheck-netlist clock-report check-floorplan p
 .PHONY: signoff own-checks flat-timing
 signoff: gds
 	@status=0; \
-	  signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) || status=1; \
+	  signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) own-checks || status=1; \
 	  exit $$status
 

@@ -429,8 +429,9 @@ def check_scan(layout, chains, findings):
                 open_inputs.discard(inst)
     findings.check("scan inputs", not open_inputs, f"{len(open_inputs)} scan flops with an open SI")
 
-    plain_count = sum(1 for entry in layout["components"].values() if not entry[0].startswith(("TAP", "fake", "FILLER", "DECAP")))
-    slvt = sum(1 for entry in layout["components"].values() if entry[0].endswith("_ASAP7_75t_SL"))
+    logic_cells = [entry[0] for entry in layout["components"].values() if not entry[0].startswith(("TAP", "fake", "FILLER", "DECAP"))]
+    plain_count = len(logic_cells)
+    slvt = sum(1 for master in logic_cells if master.endswith("_ASAP7_75t_SL"))
     share = 100.0 * slvt / plain_count if plain_count else 0.0
     findings.figures["slvt_pct"] = round(share, 2)
     findings.check("SLVT share", share <= 25.0, f"{share:.1f}% of {plain_count} cells, at most 25%")

@@ -4,8 +4,10 @@
 # ============================================================================
 
 # The layout follows the floorplan of the flow but for bank 1, whose pair
-# is turned the wrong way, lanes 1 and 2, whose pins are swapped, and the
-# hclk chain, which is missing from the chain table.
+# is turned the wrong way, lanes 1 and 2, whose pins are swapped, the hclk
+# chain, which is missing from the chain table, and the scan flops of the
+# lane and hclk chains, which are SLVT and make up more than 25% of the
+# cells. Two SLVT fillers stand beside them, which the share leaves out.
 
 import os
 
@@ -47,11 +49,14 @@ for lane in range(4):
 # One scan flop for each chain, one synchronizer flop and a tap
 chain_clocks = ["core_clk"] * 11 + [f"rx_clk{lane}" for lane in range(4)] + ["hclk"]
 for chain in range(16):
-    components.append((f"u_unit{chain}.state[0]$_DFF_P_", "SDFHx1_ASAP7_75t_R", 80.0 + chain, 150.0, "N"))
+    flavour = "R" if chain_clocks[chain] == "core_clk" else "SL"
+    components.append((f"u_unit{chain}.state[0]$_DFF_P_", f"SDFHx1_ASAP7_75t_{flavour}", 80.0 + chain, 150.0, "N"))
     nets.append((f"scan_in_net_{chain}", [("PIN", f"scan_in[{chain}]"), (f"u_unit{chain}.state[0]$_DFF_P_", "SI")]))
     nets.append((f"scan_out_net_{chain}", [("PIN", f"scan_out[{chain}]"), (f"u_unit{chain}.state[0]$_DFF_P_", "QN")]))
 components.append(("u_core_reset_sync.sync_meta$_DFF_P_", "DFFHQNx1_ASAP7_75t_R", 20.0, 150.0, "N"))
 components.append(("TAP_0", "TAPCELL_ASAP7_75t_R", MARGIN, MARGIN, "N"))
+components.append(("FILLER_0", "FILLER_ASAP7_75t_SL", 100.0, 150.0, "N"))
+components.append(("FILLER_1", "FILLER_ASAP7_75t_SL", 100.216, 150.0, "N"))
 
 # Pins: lanes on the south edge, with lanes 1 and 2 swapped
 def south_row(names, x0, x1):
