@@ -248,7 +248,8 @@ module marinera_tb;
     PATTERN_COLUMN,
     PATTERN_RANDOM,
     PATTERN_STRIPES,
-    PATTERN_SINGLE
+    PATTERN_SINGLE,
+    PATTERN_LOCKSTEP
   } pattern_t;
 
   pattern_t    traffic_pattern;
@@ -284,6 +285,7 @@ module marinera_tb;
   longint      lane_cycles     [LANES];
   logic [31:0] expected_errors [LANES];
   bit          early_credit    [LANES];
+  bit          lanes_held;
 
   real         latency_min_ns;
   real         latency_max_ns;
@@ -505,6 +507,7 @@ module marinera_tb;
   function automatic request_t make_request();
     request_t    request;
     logic [47:0] addr;
+    logic [1:0]  channel;
     int          choice;
 
     case (traffic_pattern)
@@ -529,6 +532,16 @@ module marinera_tb;
       PATTERN_SINGLE: begin
         addr = column_base + 48'(random_range(STREAM_REQUEST, 0, 65535)) * 48'h40;
         request.len = 2'd0;
+      end
+
+      // Blocks of 16 requests, four a channel in channel order. With tags
+      // taken in order, granule k of every channel has a tag of k mod 4.
+      PATTERN_LOCKSTEP: begin
+        addr = column_base + 48'(column_index) * 48'h1000;
+        channel = hash_channel(addr[47:6], cfg_linear, cfg_group_log2);
+        addr[7:6] = channel ^ 2'(column_index / 4);
+        request.len = 2'd0;
+        column_index++;
       end
 
       default: begin
@@ -841,7 +854,7 @@ module marinera_tb;
       return;
     end
 
-    if (send_id[lane] < 0)
+    if (send_id[lane] < 0 && !lanes_held)
       start_next_granule(lane);
 
     if (send_id[lane] < 0 || (send_beat[lane] > 0 && random_percent(STREAM_LANE + lane, beat_gap_percent))) begin
@@ -1810,9 +1823,11 @@ module marinera_tb;
     raw_beats[1].push_back(lane_beat(7, 2));
     expected_errors[1] += (32'd2 << ERR_STRAY) + (32'd3 << ERR_ORDER);
 
-    // Lane 3: excess credits
-    excess_pending[3] = 3;
-    expected_errors[3] += 32'd3 << ERR_EXCESS;
+    // Excess credits on every lane
+    for (int lane = 0; lane < LANES; lane++) begin
+      excess_pending[lane] = 3;
+      expected_errors[lane] += 32'd3 << ERR_EXCESS;
+    end
     drain();
     check_all_registers("after stray beats and excess credits");
 
@@ -1886,7 +1901,24 @@ module marinera_tb;
 
     set_lanes(100.0, 100.0, 1'b0, 0, 1'b0);
     open_port(32'h40, 32, 32, 32, 32);
-    column_base = 48'h0009_0000_0000;
+
+    // Four row writes on one bank
+    // The lanes hold their returns until every sub-request is out and then
+    // start together, so four rows and the read stream meet on one bank.
+    lanes_held  = 1'b1;
+    column_base = 48'h000B_0000_0000;
+    start_traffic(PATTERN_LOCKSTEP, TAGS);
+    wait_traffic_sent();
+    for (int lane = 0; lane < LANES; lane++)
+      while (expect_granule[lane].size() != 0)
+        @(negedge core_clk);
+    wait_core(20);
+    lanes_held = 1'b0;
+    drain();
+
+    // Stripes at full rate
+    column_base  = 48'h0009_0000_0000;
+    column_index = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       lane_beats[lane]  = 0;
       lane_cycles[lane] = 0;
