@@ -75,20 +75,22 @@ LAYOUT_COMMON    := $(FLOW_DIR)/load.tcl $(SDC_FUNC) $(SIGNOFF_SDC_DIR)/sdc.tcl
 FLOORPLAN_VARS   := CORE_WIDTH CORE_HEIGHT CORE_MARGIN SOUTH_BAND NORTH_BAND PAIR_CHANNEL PAIR_GAP \
                     LANE_SRAM_EAST LANE_SRAM_SOUTH LANE_REGION_HEIGHT MACRO_HALO ROW_MIN_WIDTH TAP_DISTANCE TAP_CELL \
                     PIN_LAYER_HOR PIN_LAYER_VER SIGNAL_LAYERS CLOCK_LAYERS
-PDN_VARS         := STRAP_M5_PITCH STRAP_M6_PITCH MESH_M8_PITCH MESH_M9_PITCH MESH_WIDTH \
-                    M8_RESISTANCE M9_RESISTANCE
+PDN_VARS         := STRAP_M5_PITCH STRAP_M6_PITCH STRAP_M7_PITCH MESH_M8_PITCH MESH_M9_PITCH MESH_WIDTH \
+                    SRAM_M5_PITCH M8_RESISTANCE M9_RESISTANCE
 SCAN_VARS        := SCAN_CORE_CHAINS SCAN_BUFFER
 PLACE_VARS       := PLACE_DENSITY PORT_BUFFER SETUP_MARGIN
-CTS_VARS         := CLOCK_TRUNK_BUFFER CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_LANE_ROOT_BUFFER CLOCK_WIRE_LAYER \
-                    CLOCK_GATE_CELL CLOCK_GATE_DEPTH CLOCK_STAND_IN_BUFFER CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER CLOCK_ROOT_TRIM_FANOUT \
-                    CLOCK_PAD_BUFFER CLOCK_PAD_STEP \
+CTS_VARS         := CLOCK_TRUNK_BUFFER CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_LANE_ROOT_BUFFER CLOCK_LANE_TREE_ROOT_BUFFER \
+                    CLOCK_LANE_BUFFERS CLOCK_WIRE_LAYER CLOCK_GATE_CELL CLOCK_LANE_GATE_CELL CLOCK_GATE_DEPTH \
+                    CLOCK_LANE_GATE_DEPTH CLOCK_STAND_IN_BUFFER CLOCK_LANE_STAND_IN_BUFFER CLOCK_CLUSTER_SIZE \
+                    CLOCK_CLUSTER_DIAMETER CLOCK_ROOT_TRIM_FANOUT CLOCK_PAD_BUFFER CLOCK_PAD_STEP \
+                    CORE_PORT_INPUTS CORE_PORT_OUTPUTS CLOCK_PORT_PAD_MARGIN \
                     SRAM_CLOCK_LEAD SRAM_CLOCK_REACH MACRO_HALO SETUP_MARGIN HOLD_MARGIN
 ROUTE_VARS       := ROUTE_LAYER_ADJUSTMENT SLEW_MARGIN SETUP_MARGIN HOLD_MARGIN
 FINAL_VARS       := FILL_CELLS SIGNAL_LAYERS
 
-# $(call layout_stage,STAGE,SCRIPT,PREVIOUS,SETTINGS)
+# $(call layout_stage,STAGE,SCRIPT,PREVIOUS,SETTINGS[,SOURCED])
 define layout_stage
-$(eval $(call stage_sum,$(1),$(BUILD_DIR)/$(3) $(FLOW_DIR)/$(2).tcl $(LAYOUT_COMMON),$(4) THREADS))
+$(eval $(call stage_sum,$(1),$(BUILD_DIR)/$(3) $(FLOW_DIR)/$(2).tcl $(LAYOUT_COMMON)$(if $(5), $(5)),$(4) THREADS))
 $(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).sum
 	$$(call logged,$(1),INPUT_DB=$(BUILD_DIR)/$(3) NETLIST=$(BUILD_DIR)/synth/synth.v $$(call run_layout,$(FLOW_DIR)/$(2).tcl))
 endef
@@ -100,10 +102,10 @@ $(eval $(call layout_stage,4_global_place,global_place,3_scan_swap.odb,$(PLACE_V
 $(eval $(call layout_stage,5_scan_stitch,scan_stitch,4_global_place.odb,$(SCAN_VARS)))
 $(eval $(call layout_stage,6_place,place,5_scan_stitch.odb,$(PLACE_VARS) SLVT_SHARE_MAX))
 $(eval $(call layout_stage,7_detail_place,detail_place,6_place.odb,$(PLACE_VARS) SLVT_SHARE_MAX))
-$(eval $(call layout_stage,8_cts,cts,7_detail_place.odb,$(CTS_VARS)))
+$(eval $(call layout_stage,8_cts,cts,7_detail_place.odb,$(CTS_VARS),$(FLOW_DIR)/clock_balance.tcl))
 $(eval $(call layout_stage,9_groute,global_route,8_cts.odb,$(ROUTE_VARS)))
 $(eval $(call layout_stage,10_route,detail_route,9_groute.odb,$(FINAL_VARS)))
-$(eval $(call layout_stage,11_eco,eco,10_route.odb,$(FINAL_VARS) ECO_HOLD_MARGIN))
+$(eval $(call layout_stage,11_eco,eco,10_route.odb,$(FINAL_VARS) ECO_HOLD_MARGIN ECO_SETUP_MARGIN SLEW_MARGIN CORE_PORT_INPUTS CORE_PORT_OUTPUTS CLOCK_PORT_PAD_MARGIN CLOCK_PAD_BUFFER CLOCK_PAD_STEP,$(FLOW_DIR)/clock_balance.tcl))
 
 floorplan:    $(BUILD_DIR)/1_floorplan.odb
 pdn:          $(BUILD_DIR)/2_pdn.odb

@@ -94,10 +94,18 @@ if {[llength $sram_pins] != 32} {
 # The RTL instantiates the smallest gate. A group gate drives up to 64
 # flops, so every gate takes a stronger and faster cell with about the same
 # clock pin load, which spares the builder a level of buffers under it.
-set gate_master [$db findMaster $::env(CLOCK_GATE_CELL)]
+# Lane gates sit right on a lane clock pin's net and take the lane cell.
+set lane_clocks {rx_clk0 rx_clk1 rx_clk2 rx_clk3}
 foreach inst [$block getInsts] {
-  if {[is_gate $inst] && [[$inst getMaster] getName] ne $::env(CLOCK_GATE_CELL)} {
-    $inst swapMaster $gate_master
+  if {![is_gate $inst]} continue
+  set master $::env(CLOCK_GATE_CELL)
+  foreach bterm [[[$inst findITerm CLK] getNet] getBTerms] {
+    if {[$bterm getName] in $lane_clocks} {
+      set master $::env(CLOCK_LANE_GATE_CELL)
+    }
+  }
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst swapMaster [$db findMaster $master]
   }
 }
 
@@ -217,11 +225,10 @@ proc flops_on {net} {
 # fewer gates get a buffer in place of each missing gate, so that every
 # branch passes the same number of cells before its leaves.
 set leaf_depth $::env(CLOCK_GATE_DEPTH)
-set stand_in   $::env(CLOCK_STAND_IN_BUFFER)
 set stand_ins  0
 
-proc stand_in_stages {net flops count name} {
-  global stand_in stand_ins
+proc stand_in_stages {net flops count name stand_in} {
+  global stand_ins
   set sum_x 0
   set sum_y 0
   foreach iterm $flops {
@@ -276,7 +283,8 @@ dict for {net depth} [clock_nets_below $clock_net] {
       dict lappend bands [expr {$depth == 0 ? [band_of $iterm] : 0}] $iterm
     }
     dict for {band members} $bands {
-      lappend tree_nets [stand_in_stages $net $members [expr {$leaf_depth - $depth}] ${name}_band${band}]
+      lappend tree_nets [stand_in_stages $net $members [expr {$leaf_depth - $depth}] ${name}_band${band} \
+                           $::env(CLOCK_STAND_IN_BUFFER)]
     }
   }
   lappend tree_nets $net
@@ -293,6 +301,7 @@ puts "clock tree: $stand_ins stand-in buffers for missing gates"
 # buffer, so that the capture flops arrive with the lane's mean.
 set core_box   [$block getCoreArea]
 set lane_depth $::env(CLOCK_LANE_GATE_DEPTH)
+set lane_nets  {}
 foreach clock {rx_clk0 rx_clk1 rx_clk2 rx_clk3 hclk} {
   set net [port_net $clock]
   set bterm_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
@@ -311,11 +320,16 @@ foreach clock {rx_clk0 rx_clk1 rx_clk2 rx_clk3 hclk} {
   [$root findITerm Y] connect $root_net
   dict for {below depth} [clock_nets_below $root_net] {
     set flops [flops_on $below]
-    if {$clock ne "hclk" && [llength $flops] && $depth < $lane_depth} {
-      set name [string map {\\ "" [ _ ] _ . _ $ _} [$below getName]]
-      lappend tree_nets [stand_in_stages $below $flops [expr {$lane_depth - $depth}] $name]
+    if {$clock eq "hclk"} {
+      lappend tree_nets $below
+      continue
     }
-    lappend tree_nets $below
+    if {[llength $flops] && $depth < $lane_depth} {
+      set name [string map {\\ "" [ _ ] _ . _ $ _} [$below getName]]
+      lappend lane_nets [stand_in_stages $below $flops [expr {$lane_depth - $depth}] $name \
+                           $::env(CLOCK_LANE_STAND_IN_BUFFER)]
+    }
+    lappend lane_nets $below
   }
 }
 
@@ -326,12 +340,22 @@ foreach clock {rx_clk0 rx_clk1 rx_clk2 rx_clk3 hclk} {
 detailed_placement
 estimate_parasitics -placement
 
+# The core and hclk trees take LVT cells, the lane trees SLVT. Run 9's
+# SLVT core tree leaked 1.18 mW of the 3.50 mW idle power at SS.
 clock_tree_synthesis \
   -clk_nets [lmap net $tree_nets {$net getName}] \
   -buf_list $::env(CLOCK_BUFFERS) \
   -root_buf $::env(CLOCK_ROOT_BUFFER) \
   -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER)
+
+clock_tree_synthesis \
+  -clk_nets [lmap net $lane_nets {$net getName}] \
+  -buf_list $::env(CLOCK_LANE_BUFFERS) \
+  -root_buf $::env(CLOCK_LANE_TREE_ROOT_BUFFER) \
+  -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER)
+set tree_nets [concat $tree_nets $lane_nets]
 
 # The builder starts every listed net with a root buffer of its own. Where
 # that buffer drives only a few leaves, the net's own driver, a strong cell
@@ -374,75 +398,11 @@ estimate_parasitics -placement
 # early gets a chain of small buffers ahead of it, in whole steps that stay
 # short of the clock's mean, so no leaf is pushed past it. The lane trees
 # are left alone, since their capture flops would then pass 150 ps.
-proc leaf_arrivals {pins} {
-  set leaves {}
-  foreach pin $pins {
-    set cell [get_property $pin instance]
-    if {[get_property $cell is_macro] || [get_property $cell is_memory]} continue
-    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    dict lappend leaves [get_full_name $driver] [get_property $pin arrival_max_rise]
-  }
-  return $leaves
-}
+source $::env(FLOW_DIR)/clock_balance.tcl
 
-proc mean_of {values} {
-  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
-}
+set pads [pad_leaves core_clk [all_registers -clock core_clk -clock_pins] "" 2 \
+            {estimate_parasitics -placement} core_clk_pad]
 
-# Pads the leaf drivers of the given clock pins whose flops arrive a whole
-# step or more ahead of the target, which is the mean over those pins unless
-# given
-proc pad_leaves {label pins target} {
-  global block dbu step pads
-  for {set round 0} {$round < 2} {incr round} {
-    estimate_parasitics -placement
-    set leaves [leaf_arrivals $pins]
-    if {$target eq ""} {
-      set target [mean_of [concat {*}[dict values $leaves]]]
-    }
-    set padded 0
-    dict for {driver times} $leaves {
-      set count [expr {int(($target - [mean_of $times]) / $step)}]
-      if {$count <= 0} continue
-      set inst  [get_property [get_pins $driver] instance]
-      set input [get_pins -of_objects $inst -filter "direction == input && name != ENA && name != SE"]
-      set box   [[$block findInst [string map {[ \\[ ] \\]} [get_full_name $inst]]] getBBox]
-      set x     [expr {[$box xMin] / double($dbu)}]
-      set y     [expr {[$box yMin] / double($dbu)}]
-      for {set stage 0} {$stage < $count} {incr stage} {
-        insert_buffer -load_pins $input -buffer_cell $::env(CLOCK_PAD_BUFFER) -location [list $x $y] \
-          -buffer_name core_clk_pad -net_name core_clk_pad
-        incr pads
-      }
-      incr padded
-    }
-    puts [format "clock tree: %s round %d, target %.1f ps, %d leaves padded" $label $round $target $padded]
-    detailed_placement
-    if {!$padded} break
-  }
-}
-
-set step [expr {double($::env(CLOCK_PAD_STEP))}]
-set pads 0
-pad_leaves core_clk [all_registers -clock core_clk -clock_pins] ""
-
-# Sign-off takes the mean over the port registers alone, and the early
-# request lane registers then fell more than 5% of the period behind it
-# (run 9), so their leaves are padded once more towards that mean
-set port_cells {}
-foreach cell [concat \
-    [get_fanout -from [get_ports $::env(CORE_PORT_INPUTS) -filter "direction == input"] -endpoints_only -only_cells] \
-    [get_fanin -to [get_ports $::env(CORE_PORT_OUTPUTS) -filter "direction == output"] -startpoints_only -only_cells]] {
-  dict set port_cells [get_full_name $cell] 1
-}
-set port_pins {}
-foreach pin [all_registers -clock core_clk -clock_pins] {
-  if {[dict exists $port_cells [get_full_name [get_property $pin instance]]]} {
-    lappend port_pins $pin
-  }
-}
-puts "clock tree: [llength $port_pins] core_clk port registers"
-pad_leaves ports $port_pins ""
 puts "clock tree: $pads pad buffers"
 mark_clock_nets
 estimate_parasitics -placement

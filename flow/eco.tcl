@@ -22,17 +22,56 @@ report_worst_slack -min
 # Repair
 # ============================================================================
 
-# Sign-off extracts the routed block afresh and read hold a few ps worse
-# than the flow at FF, so the repair here aims past zero by a margin of
-# its own. Fillers make way for the new cells and come back after.
+# Fillers make way for the new cells and come back after
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-repair_timing -setup -setup_margin 0
+
+# Sign-off holds every core_clk port register within 5% of the period of
+# the mean arrival over all core_clk registers. The latest port registers
+# (response slices, the splitter's request buffer, scan chain ends) came
+# out 68 ps past that mean (run 10), and routing moved them by up to 50 ps
+# against the tree stage's estimate (run 11). So on the extracted routes
+# every earlier leaf is padded up to a margin short of the latest port
+# register, which raises the mean towards it.
+source $::env(FLOW_DIR)/clock_balance.tcl
+set block      [ord::get_db_block]
+set dbu        [$block getDbUnitsPerMicron]
+set port_pins  [port_clock_pins core_clk $::env(CORE_PORT_INPUTS) $::env(CORE_PORT_OUTPUTS)]
+set latest     [tcl::mathfunc::max {*}[lmap pin $port_pins {get_property $pin arrival_max_rise}]]
+set clock_pins [all_registers -clock core_clk -clock_pins]
+set pads       [pad_leaves core_clk $clock_pins [expr {$latest - $::env(CLOCK_PORT_PAD_MARGIN)}] 1 {} core_clk_eco_pad]
+puts "eco: $pads pad buffers, latest of [llength $port_pins] port registers at [format %.1f $latest] ps"
+
 detailed_placement
 global_route -end_incremental
 
 lassign [split $::env(SIGNAL_LAYERS) -] bottom top
+detailed_route \
+  -bottom_routing_layer $bottom \
+  -top_routing_layer $top \
+  -output_drc $out_dir/reports/eco_pads_drc.rpt \
+  -verbose 1
+
+# Timing repair on the routes of the pads. Port budgets count from the mean
+# arrival, which the pads moved, so the constraints are read again.
+# Sign-off extracts the routed block afresh and read hold a few ps worse
+# than the flow at FF, and setup 12 ps worse at SS (run 10), so both
+# repairs aim past zero by margins of their own. The shift enable nets sit under case analysis and are repaired for
+# slew here too, since sign-off found 34 clock gate SE pins at 342 ps
+# against 320 on run 10's routes.
+read_constraints $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $rules -for_timing
+report_worst_slack -max
+report_worst_slack -min
+
+global_route -start_incremental
+repair_design -case_ports -slew_margin $::env(SLEW_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+detailed_placement
+global_route -end_incremental
+
 detailed_route \
   -bottom_routing_layer $bottom \
   -top_routing_layer $top \

@@ -85,21 +85,27 @@ export SLVT_SHARE_MAX  = 25
 # Clock trees
 # ============================================================================
 
-# Trunk, span and column buffers of core_clk, and the cells the builder may
-# use below them. BUFx24 has a weak input stage and came out slower than
-# BUFx16f on every trunk net. The clock cells are SLVT, which took the
-# insertion delay at SS from 520 to 352 ps for about 1,900 cells.
-export CLOCK_TRUNK_BUFFER     = BUFx16f_ASAP7_75t_SL
-export CLOCK_ROOT_BUFFER      = BUFx12f_ASAP7_75t_SL
-export CLOCK_BUFFERS          = BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
-export CLOCK_LANE_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
-export CLOCK_WIRE_LAYER       = M5
+# Trunk and column buffers of core_clk, and the cells the builder may use
+# below them. BUFx24 has a weak input stage and came out slower than
+# BUFx16f on every trunk net. SLVT clock cells took the insertion delay at
+# SS from 520 to 352 ps, but leaked 1.18 mW of the 3.50 mW idle power in
+# run 9, so below the trunk the core and hclk trees are LVT. The lane trees
+# are small and stay SLVT for their 150 ps insertion budget.
+export CLOCK_TRUNK_BUFFER          = BUFx16f_ASAP7_75t_SL
+export CLOCK_ROOT_BUFFER           = BUFx12f_ASAP7_75t_L
+export CLOCK_BUFFERS               = BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+export CLOCK_LANE_ROOT_BUFFER      = BUFx16f_ASAP7_75t_SL
+export CLOCK_LANE_TREE_ROOT_BUFFER = BUFx12f_ASAP7_75t_SL
+export CLOCK_LANE_BUFFERS          = BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+export CLOCK_WIRE_LAYER            = M5
 
 # Leaf gates and their stand-ins on branches with fewer gates
-export CLOCK_GATE_CELL        = ICGx5_ASAP7_75t_SL
-export CLOCK_GATE_DEPTH       = 2
-export CLOCK_LANE_GATE_DEPTH  = 1
-export CLOCK_STAND_IN_BUFFER  = BUFx6f_ASAP7_75t_SL
+export CLOCK_GATE_CELL             = ICGx5_ASAP7_75t_L
+export CLOCK_LANE_GATE_CELL        = ICGx5_ASAP7_75t_SL
+export CLOCK_GATE_DEPTH            = 2
+export CLOCK_LANE_GATE_DEPTH       = 1
+export CLOCK_STAND_IN_BUFFER       = BUFx6f_ASAP7_75t_L
+export CLOCK_LANE_STAND_IN_BUFFER  = BUFx6f_ASAP7_75t_SL
 
 # Sink clusters, at most the fanout limit of the constraints, and the
 # largest fanout of a builder's root buffer that is taken out again
@@ -108,14 +114,17 @@ export CLOCK_CLUSTER_DIAMETER = 50
 export CLOCK_ROOT_TRIM_FANOUT = 4
 
 # Early core_clk leaves get chains of this buffer, each taken as this many
-# ps (a BUFx4 stage measured 20 to 25 ps, so the count is rounded down)
-export CLOCK_PAD_BUFFER       = BUFx4_ASAP7_75t_SL
-export CLOCK_PAD_STEP         = 25
+# ps (an SLVT BUFx4 stage measured 20 to 25 ps, and LVT is taken as about a
+# quarter slower, so the count is rounded down)
+export CLOCK_PAD_BUFFER       = BUFx4_ASAP7_75t_L
+export CLOCK_PAD_STEP         = 30
 
-# Ports with budgets on core_clk, whose registers are balanced among
-# themselves
-export CORE_PORT_INPUTS       = xreq_* creq*
-export CORE_PORT_OUTPUTS      = xrsp_* creq*
+# Ports with budgets on core_clk. The ECO pads every earlier core_clk leaf
+# up to this margin (ps) short of the latest of their registers. Sign-off
+# also counts the first and last flops of the scan chains.
+export CORE_PORT_INPUTS       = xreq_* creq* scan_in*
+export CORE_PORT_OUTPUTS      = xrsp_* creq* scan_out*
+export CLOCK_PORT_PAD_MARGIN  = 15
 
 # SRAM clocks lead their registers by this much (ps), from a net within reach (um)
 export SRAM_CLOCK_LEAD        = 50
@@ -148,9 +157,11 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t
 # ECO on the routed block
 # ============================================================================
 
-# Hold slack aimed for on the extracted block, ps. Sign-off read a scan
-# path at FF 9 ps worse than the flow's own extraction (run 6).
-export ECO_HOLD_MARGIN = 15
+# Hold and setup slack aimed for on the extracted block, ps. Sign-off read
+# a scan path at FF 9 ps worse than the flow's own extraction (run 6), and
+# setup at SS 12 ps worse (run 10).
+export ECO_HOLD_MARGIN  = 15
+export ECO_SETUP_MARGIN = 15
 
 # ============================================================================
 # GDS
