@@ -123,8 +123,9 @@ not on any chain. The SDC of each mode is part of the hand-off.
 9. Power
 ========
 
-The supply pins are the M9 straps of the block's M8 and M9 mesh, and the chip
-grid must connect to every one of them. Signals stay on M1 to M7. The block
+The supply pins are the M9 straps of the block's M8 and M9 mesh, 1.8 um wide
+on a 7.2 um pitch for each rail, and the chip grid must connect to every one of
+them. Signals stay on M1 to M7. The block
 keeps its static IR drop within 2.5% per rail at SS, measured from its M9
 straps, with 3 mW for each 256x128 SRAM and 1.5 mW for each 64x64 SRAM. The
 drop of the chip grid to those straps adds to this share. The estimated full

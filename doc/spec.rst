@@ -534,9 +534,12 @@ West, south to north  ``scan_*``, ``core_rst_n``, ``core_clk`` at the middle of 
 
 Signals use M1 to M7. The request lanes and the row write path cross the SRAM
 row on M5 and M7, since the macros block only M1 to M4. The power grid uses the
-M1 and M2 rails, M5 and M6 straps, macro grids that tie the SRAMs' M4 straps
-from M5, and an M8 and M9 mesh whose M9 straps are the supply pins. The static
-IR drop limit is 2.5% per rail at SS.
+M1 and M2 rails, M5 and M6 straps on a 5.4 um pitch, macro grids that tie the
+SRAMs' M4 straps from M5 straps on a 1.08 um pitch, M7 straps on a 7.2 um
+pitch, and an M8 and M9 mesh of 1.8 um straps on a 7.2 um pitch whose M9
+straps are the supply pins. The static IR drop limit is 2.5% per rail at SS.
+Each lane buffer SRAM draws about 8 mW on 8.4 um of width in the sign-off
+power estimate, which is why its grid is the finest.
 
 The core_clk tree is built for the block. A trunk runs from the west pin to the
 die centre, a balanced distribution feeds leaf clusters, and the clock gates sit
