@@ -56,9 +56,7 @@ detailed_route \
 # arrival, which the pads moved, so the constraints are read again.
 # Sign-off extracts the routed block afresh and read hold a few ps worse
 # than the flow at FF, and setup 12 ps worse at SS (run 10), so both
-# repairs aim past zero by margins of their own. The shift enable nets sit under case analysis and are repaired for
-# slew here too, since sign-off found 34 clock gate SE pins at 342 ps
-# against 320 on run 10's routes.
+# repairs aim past zero by margins of their own.
 read_constraints $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $rules -for_timing
@@ -67,6 +65,18 @@ report_worst_slack -min
 
 global_route -start_incremental
 repair_design -case_ports -slew_margin $::env(SLEW_MARGIN)
+
+# The timer gives no slew on a net that case analysis holds constant, so
+# the shift and test enable nets are repaired with their case analysis
+# lifted. Sign-off still judges their slew, and found 40 clock gate SE
+# pins at 358 ps against 320 ps behind one inverter with 188 um of wire
+# (run 11).
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin $::env(SLEW_MARGIN)
+read_constraints $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $rules -for_timing
+
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 detailed_placement

@@ -158,9 +158,11 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t
 # ============================================================================
 
 # Hold and setup slack aimed for on the extracted block, ps. Sign-off read
-# a scan path at FF 9 ps worse than the flow's own extraction (run 6), and
-# setup at SS 12 ps worse (run 10).
-export ECO_HOLD_MARGIN  = 15
+# a scan path at FF 9 ps worse than the flow's own extraction (run 6), but
+# only 1 to 4 ps worse in runs 10 and 11, and setup at SS 12 ps worse (run
+# 10). A hold margin of 15 ps took 5,475 hold buffers after the ECO's leaf
+# pads and 54.2% utilization (run 11), and 10 ps took 3,450 and 53.9%.
+export ECO_HOLD_MARGIN  = 10
 export ECO_SETUP_MARGIN = 15
 
 # ============================================================================
