@@ -135,17 +135,21 @@ standard cells.
 10. Hand-off
 ============
 
-The views below are produced by ``make handoff``, all from one full run.
+The views below are produced by ``make handoff`` in ``build/marinera/handoff``,
+all from the layout of one full run.
 
-===============  ==================================================
+===============  ===========================================================================
 View             Contents
-===============  ==================================================
-GDS              routed block, merged with the macros
-LEF              abstract with pins, blockages and M9 supply straps
-Liberty          timing model at the slow and fast corners
-Netlist          routed Verilog netlist with scan chains
-SPEF             extracted parasitics at each corner
+===============  ===========================================================================
+GDS              routed block; the SRAMs are empty cells that take their own layouts
+LEF              abstract with pins, full blockages and the M9 supply straps as pins
+Liberty          timing model at SS, TT and FF, each written in a session of its own
+Netlist          routed Verilog netlist with scan chains, without fillers and taps
+SPEF             extracted parasitics; the kit has one set of RC rules for every corner
 SDC              constraints of the ``func`` and ``shift`` modes
-Lane pin order   pin order and positions of the four lanes
-Timing abstract  port timing and clock insertion for chip timing
-===============  ==================================================
+===============  ===========================================================================
+
+The timing models are written from the ``func`` constraints without the
+driving cell of the inputs, which the model would otherwise add into every
+arc from an input. Path exceptions with ``-through`` or ``-to`` are left out
+of the models, so the models can be tighter than the block.

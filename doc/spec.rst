@@ -549,6 +549,18 @@ builder. A stock tree of this size measured about 300 ps of insertion in LVT
 before a leaf gate adds 45 to 70 ps (DR-8), so the clock buffers and wire layers
 are chosen for insertion and a tree-only trial is run at the floorplan.
 
+As built, the trunk is two SLVT buffers to the die centre, which drives one
+column buffer in each bank pair's pin channel. Below the columns the tree
+builder makes a tree for each gated net in LVT, and a flop behind fewer than
+two gates gets a stand-in buffer for each missing gate. Early leaves are padded
+with small buffers towards the mean arrival at the tree stage. Sign-off holds
+the registers of every port path, the first and last flops of the scan chains
+among them, to within 5% of the period of the mean over all core_clk
+registers, so the ECO stage pads every earlier leaf on the extracted routes up
+to 15 ps short of the latest port register. The lane trees are SLVT, with one
+strong buffer at each lane clock pin, the group gates right below it and one
+stand-in buffer for the capture flops and synchronizers.
+
 10. Power
 =========
 
@@ -564,7 +576,9 @@ for a write to its four entries. Both kinds of lane gate hang directly on the
 lane clock, so that every lane register is at most one gate level deep and the
 lane's insertion delay stays within 150 ps. Only capture flops, synchronizers,
 pointers and control state run free. RVT is the default threshold, LVT is used where timing needs it, and
-SLVT, allowed up to 25% of cells, only on the paths that need it.
+SLVT, allowed up to 25% of cells, only on the paths that need it. The core
+clock tree is LVT below its trunk, because an SLVT tree leaked 1.18 mW of
+3.50 mW in idle at SS (run 9), and only the small lane trees are SLVT.
 
 All figures in this section are estimates at SS, 0.63 V and 100 C, made before
 placement. Leakage takes the worst-state scan flop of the ASAP7 SS library
