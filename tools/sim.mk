@@ -19,14 +19,18 @@ SIM_RUNS = python3 -c 'import json; [print(a.replace("+", "").replace(" ", ","),
            for a in json.load(open("$(SIM_DESIGN)"))["bench"]["plusargs"]]'
 
 # Runs every entry with the command in $(1), logs into $(2), and fails at the
-# end if any run's last line is not BENCH PASS
+# end if any run exits non-zero, reports a failed assertion, or does not end
+# on BENCH PASS. Poppy exits 1 on an error or a failed assertion; a
+# Verilator run reports a failed assertion and goes on.
 define sim_all_runs
 @mkdir -p $(2)
 @$(SIM_RUNS) | { failed=0; \
   while IFS='	' read -r name args; do \
     /usr/bin/time -f %e -o $(2)/$$name.time $(1) $$args +period_ns=$(SIM_PERIOD) > $(2)/$$name.log 2>&1; \
+    status=$$?; \
     last=$$(grep -v '^- ' $(2)/$$name.log | tail -n 1); \
-    if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(2)/$$name.log; then result=PASS; \
+    if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(2)/$$name.log \
+       && ! grep -q 'Assertion failed' $(2)/$$name.log; then result=PASS; \
     else result=FAIL; failed=1; fi; \
     printf '%-4s  %-22s  %6s s  %s\n' $$result $$name "$$(tail -n 1 $(2)/$$name.time)" \
       "$$(grep '^FIGURE' $(2)/$$name.log | grep -v 'FIGURE cycles' | cut -d' ' -f2- | tr '\n' ' ')"; \
@@ -67,3 +71,32 @@ sim-verilator: $(SIM_VERILATOR_BIN)
 
 sim-clean:
 	rm -rf $(SIM_BUILD)
+
+# ============================================================================
+# The run judge, seen to refuse bad runs
+# ============================================================================
+
+# Two stand-in simulators end every run on BENCH PASS, one with exit 1 and
+# one after a failed assertion, and every run must be refused
+SIM_STAND_IN_EXIT      = sh -c 'echo BENCH PASS; exit 1' stand_in
+SIM_STAND_IN_ASSERTION = sh -c 'echo "Assertion failed in marinera_tb.dut: stand-in"; echo BENCH PASS' stand_in
+
+.PHONY: sim-judge-fails
+sim-judge-fails:
+	@mkdir -p $(SIM_BUILD)
+	@for stand_in in exit assertion; do \
+	  if $(MAKE) -s sim-judge-stand-in-$$stand_in > $(SIM_BUILD)/judge_$$stand_in.txt 2>&1; then \
+	    cat $(SIM_BUILD)/judge_$$stand_in.txt; echo "the run judge passed a stand-in run ($$stand_in)"; exit 1; \
+	  fi; \
+	  if grep -q '^PASS' $(SIM_BUILD)/judge_$$stand_in.txt; then \
+	    cat $(SIM_BUILD)/judge_$$stand_in.txt; echo "the run judge passed a run ($$stand_in)"; exit 1; \
+	  fi; \
+	done
+	@echo "the run judge refused every stand-in run"
+
+.PHONY: sim-judge-stand-in-exit sim-judge-stand-in-assertion
+sim-judge-stand-in-exit:
+	$(call sim_all_runs,$(SIM_STAND_IN_EXIT),$(SIM_BUILD)/judge/exit)
+
+sim-judge-stand-in-assertion:
+	$(call sim_all_runs,$(SIM_STAND_IN_ASSERTION),$(SIM_BUILD)/judge/assertion)
