@@ -7,9 +7,10 @@ source $::env(FLOW_DIR)/load.tcl
 read_views
 read_def $::env(PICTURE_DEF)
 
-# Supply straps hidden, so that cells and macros show
+# Signal wires and supply straps hidden, so that macros and clock wiring show
 save_image -width $::env(PICTURE_WIDTH) \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} \
   -display_option {Misc/Instances/Names false} \
   $::env(PICTURE_PNG)
