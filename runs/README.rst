@@ -9,7 +9,8 @@ Every run of the flow that decided something is listed below, with the
 stage it reached. Slack is at SS in the ``func`` mode, from the flow's own
 timing at that stage (ideal clocks before the clock tree). Routed runs give
 the flow's slack on the extracted block at SS and FF together, hold
-included. Area is the placed area of cells and macros. A dash means that
+included, and runs that reached sign-off give sign-off's setup slack at SS
+and hold slack at FF. Area is the placed area of cells and macros. A dash means that
 the stage reached does not give the figure. Runs 4 to 8 were made with
 working versions of the layout scripts that commit "Carry the flow through
 clock trees, routing and GDS" lands; their records give the settings that
@@ -27,4 +28,7 @@ Run  Commit    Stage reached   Core (um)      WNS (ps)  TNS     Hold   Overflow 
 7    wip       routed, ECO     236 x 182      +25.5     0       +15.1  0         0      64,503     22,734       ``007-slvt-clock-eco.rst``
 8    wip       routed, ECO     236 x 182      +67.7     0       +15.0  0         0      68,742     23,122       ``008-leaf-balance.rst``
 9    e134c9f   signoff         236 x 182      +44.1     0       +14.3  0         0      68,999     22,966       ``009-first-signoff.rst``
+10   070fbf0   signoff         236 x 182      +28.3     0       +11.3  0         0      66,924     22,769       ``010-gate-depth-and-mesh.rst``
+11   f713067   signoff         236 x 182      +17.8     0       +13.5  0         0      71,004     23,145       ``011-lvt-tree-and-routed-padding.rst``
+12   e0e040d   signoff         236 x 182      +18.8     0       +8.6   0         0      68,982     22,991       ``012-signoff-pass.rst``
 ===  ========  ==============  =============  ========  ======  =====  ========  =====  =========  ===========  ======================================

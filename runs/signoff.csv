@@ -7,16 +7,16 @@ marinera,bench_peak_tags,125
 marinera,bench_reassembly_latency_cycles,13
 marinera,bench_workload_from_ns,1167.7
 marinera,bench_workload_to_ns,6356.3
-marinera,cell_area_um2,10973
+marinera,cell_area_um2,10818.7
 marinera,core_area_um2,42943.6
 marinera,die_area_um2,43859.5
 marinera,excepted_endpoints,4118
 marinera,exceptions,26
-marinera,hold_slack_ns,0.013475
+marinera,hold_slack_ns,0.008564
 marinera,max_delays_ns,26.776
 marinera,period_ns,0.888
-marinera,power_mw,98.3668
-marinera,setup_slack_ns,0.017848
+marinera,power_mw,98.2687
+marinera,setup_slack_ns,0.018844
 marinera,synth_cells,49728
 marinera,timed_endpoints,63105
-marinera,wire_length_um,694952
+marinera,wire_length_um,692299
