@@ -1,24 +1,50 @@
 # ============================================================================
-# handoff.mk    Hand-off views of the routed block and their checks
+# handoff.mk    Hand-off views of the routed block
 # ============================================================================
 
-HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_DIR    := $(BUILD_DIR)/handoff
+HANDOFF_WORK   := $(BUILD_DIR)/handoff_work
+HANDOFF_CORNER := SS
+RUN            ?=
+HANDOFF_COMMIT := $(shell git rev-parse HEAD 2> /dev/null)
+
+HANDOFF_VIEWS := $(DESIGN).gds $(DESIGN).v $(DESIGN).lef $(DESIGN)_SS.lib $(DESIGN)_TT.lib $(DESIGN)_FF.lib \
+                 $(DESIGN)_SS.spef $(DESIGN)_FF.spef func.sdc shift.sdc
 
 .PHONY: handoff
+
+# ============================================================================
+# Views
+# ============================================================================
+
 handoff: $(BUILD_DIR)/final.gds | $(BUILD_DIR)/logs
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)
-	grep -v '^set_driving_cell' $(SDC_FUNC) > $(HANDOFF_DIR)/model.sdc
-	for corner in SS TT FF; do \
-	  INPUT_DB=$(BUILD_DIR)/final.odb CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) MODEL_SDC=$(HANDOFF_DIR)/model.sdc \
-	    $(call run_layout,$(FLOW_DIR)/handoff.tcl) > $(BUILD_DIR)/logs/handoff_$$corner.log 2>&1 \
-	    || { tail -20 $(BUILD_DIR)/logs/handoff_$$corner.log; exit 1; }; \
+	@test -n "$(RUN)" || { echo "handoff: name the run of the layout, make handoff RUN=N"; exit 1; }
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+
+	grep -v '^set_driving_cell' $(SDC_FUNC) > $(HANDOFF_WORK)/model.sdc
+	$(call logged,handoff_timing_SS,$(call handoff_session,model,SS))
+	$(call logged,handoff_timing_TT,$(call handoff_session,model,TT))
+	$(call logged,handoff_timing_FF,$(call handoff_session,model,FF))
+	mv $(HANDOFF_WORK)/$(DESIGN)_SS.spef $(HANDOFF_WORK)/$(DESIGN)_FF.spef $(HANDOFF_DIR)/
+
+	$(call logged,handoff_sdc_func,$(call handoff_session,constraints,$(HANDOFF_CORNER),MODE=func MODE_SDC=constraints/func.sdc))
+	$(call logged,handoff_sdc_shift,$(call handoff_session,constraints,$(HANDOFF_CORNER),MODE=shift MODE_SDC=constraints/shift.sdc))
+	for mode in func shift; do \
+	  python3 scripts/handoff_views.py sdc --source constraints/$$mode.sdc --written $(HANDOFF_WORK)/$$mode.sdc \
+	    --mode $$mode --corner $(HANDOFF_CORNER) --run $(RUN) --commit $(HANDOFF_COMMIT) --out $(HANDOFF_DIR)/$$mode.sdc \
+	    || exit 1; \
 	done
-	rm $(HANDOFF_DIR)/model.sdc
+
 	cp $(BUILD_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
 	cp $(BUILD_DIR)/final.v $(HANDOFF_DIR)/$(DESIGN).v
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
-	@for view in $(DESIGN).gds $(DESIGN).v $(DESIGN).lef $(DESIGN).spef $(DESIGN)_SS.lib $(DESIGN)_TT.lib $(DESIGN)_FF.lib func.sdc shift.sdc; do \
+
+	@for view in $(HANDOFF_VIEWS); do \
 	  test -s $(HANDOFF_DIR)/$$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
 	done
-	@echo "handoff: views in $(HANDOFF_DIR)"
+	@echo "handoff: views of run $(RUN) at $(HANDOFF_COMMIT) in $(HANDOFF_DIR)"
+
+# $(call handoff_session,STEP,CORNER[,SETTINGS]): one session of the
+# layout tool on the routed block
+handoff_session = $(3) INPUT_DB=$(BUILD_DIR)/final.odb HANDOFF_STEP=$(1) CORNER=$(2) HANDOFF_DIR=$(HANDOFF_DIR) \
+                  HANDOFF_WORK=$(HANDOFF_WORK) MODEL_SDC=$(HANDOFF_WORK)/model.sdc $(call run_layout,$(FLOW_DIR)/handoff.tcl)
