@@ -1,5 +1,5 @@
 # ============================================================================
-# handoff.mk    Hand-off views of the routed block
+# handoff.mk    Hand-off views of the routed block and their checks
 # ============================================================================
 
 HANDOFF_DIR    := $(BUILD_DIR)/handoff
@@ -9,9 +9,11 @@ RUN            ?=
 HANDOFF_COMMIT := $(shell git rev-parse HEAD 2> /dev/null)
 
 HANDOFF_VIEWS := $(DESIGN).gds $(DESIGN).v $(DESIGN).lef $(DESIGN)_SS.lib $(DESIGN)_TT.lib $(DESIGN)_FF.lib \
-                 $(DESIGN)_SS.spef $(DESIGN)_FF.spef func.sdc shift.sdc
+                 $(DESIGN)_SS.spef $(DESIGN)_FF.spef func.sdc shift.sdc lane_pins.txt
 
-.PHONY: handoff
+LANE_DEF ?= $(PLACED_DEF)
+
+.PHONY: handoff check-lane-pins check-lane-pins-fails
 
 # ============================================================================
 # Views
@@ -38,6 +40,10 @@ handoff: $(BUILD_DIR)/final.gds | $(BUILD_DIR)/logs
 
 	cp $(BUILD_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
 	cp $(BUILD_DIR)/final.v $(HANDOFF_DIR)/$(DESIGN).v
+	python3 scripts/lane_pins.py write --def $(BUILD_DIR)/final.def --out $(HANDOFF_DIR)/lane_pins.txt \
+	  --run $(RUN) --commit $(HANDOFF_COMMIT)
+	python3 scripts/lane_pins.py check --view $(HANDOFF_DIR)/lane_pins.txt > $(HANDOFF_WORK)/lane_pins.txt \
+	  || { cat $(HANDOFF_WORK)/lane_pins.txt; exit 1; }
 
 	@for view in $(HANDOFF_VIEWS); do \
 	  test -s $(HANDOFF_DIR)/$$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
@@ -48,3 +54,26 @@ handoff: $(BUILD_DIR)/final.gds | $(BUILD_DIR)/logs
 # layout tool on the routed block
 handoff_session = $(3) INPUT_DB=$(BUILD_DIR)/final.odb HANDOFF_STEP=$(1) CORNER=$(2) HANDOFF_DIR=$(HANDOFF_DIR) \
                   HANDOFF_WORK=$(HANDOFF_WORK) MODEL_SDC=$(HANDOFF_WORK)/model.sdc $(call run_layout,$(FLOW_DIR)/handoff.tcl)
+
+# ============================================================================
+# Lane pin order
+# ============================================================================
+
+check-lane-pins: $(BUILD_DIR)/7_detail_place.odb
+	@mkdir -p $(BUILD_DIR)/reports
+	python3 scripts/lane_pins.py write --def $(LANE_DEF) --out $(BUILD_DIR)/reports/lane_pins.txt
+	python3 scripts/lane_pins.py check --view $(BUILD_DIR)/reports/lane_pins.txt
+
+# Lanes 1 and 2 swapped and rx_clk3 among the request pins must both be
+# refused
+check-lane-pins-fails: | $(BUILD_DIR)/logs
+	@mkdir -p $(BUILD_DIR)/reports
+	@python3 scripts/lane_pins.py write --def tests/cases/lane_pins_bad.def --out $(BUILD_DIR)/reports/lane_pins_bad.txt
+	@if python3 scripts/lane_pins.py check --view $(BUILD_DIR)/reports/lane_pins_bad.txt > $(BUILD_DIR)/logs/lane_pins_bad.log; then \
+	  cat $(BUILD_DIR)/logs/lane_pins_bad.log; echo "lane pin check passed a bad order"; exit 1; \
+	fi
+	@for defect in "lane order" "rx_clk3 place"; do \
+	  grep -q "^FAIL  $$defect" $(BUILD_DIR)/logs/lane_pins_bad.log \
+	    || { cat $(BUILD_DIR)/logs/lane_pins_bad.log; echo "missed: $$defect"; exit 1; }; \
+	done
+	@echo "lane pin check refused the bad order for its defects"
