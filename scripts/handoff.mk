@@ -13,7 +13,7 @@ HANDOFF_VIEWS := $(DESIGN).gds $(DESIGN).v $(DESIGN).lef $(DESIGN)_SS.lib $(DESI
 
 LANE_DEF ?= $(PLACED_DEF)
 
-.PHONY: handoff check-lane-pins check-lane-pins-fails
+.PHONY: handoff handoff-views handoff-views-fails check-lane-pins check-lane-pins-fails
 
 # ============================================================================
 # Views
@@ -45,6 +45,7 @@ handoff: $(BUILD_DIR)/final.gds | $(BUILD_DIR)/logs
 	python3 scripts/lane_pins.py check --view $(HANDOFF_DIR)/lane_pins.txt > $(HANDOFF_WORK)/lane_pins.txt \
 	  || { cat $(HANDOFF_WORK)/lane_pins.txt; exit 1; }
 
+	@$(MAKE) --no-print-directory handoff-views
 	@for view in $(HANDOFF_VIEWS); do \
 	  test -s $(HANDOFF_DIR)/$$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
 	done
@@ -54,6 +55,39 @@ handoff: $(BUILD_DIR)/final.gds | $(BUILD_DIR)/logs
 # layout tool on the routed block
 handoff_session = $(3) INPUT_DB=$(BUILD_DIR)/final.odb HANDOFF_STEP=$(1) CORNER=$(2) HANDOFF_DIR=$(HANDOFF_DIR) \
                   HANDOFF_WORK=$(HANDOFF_WORK) MODEL_SDC=$(HANDOFF_WORK)/model.sdc $(call run_layout,$(FLOW_DIR)/handoff.tcl)
+
+# ============================================================================
+# Checks of the views
+# ============================================================================
+
+# What an integrator checks on receipt: the pins and arcs of each timing
+# model, and one port list across every view
+handoff-views:
+	@for corner in SS TT FF; do \
+	  python3 scripts/handoff_views.py model --lib $(HANDOFF_DIR)/$(DESIGN)_$$corner.lib --sdc $(HANDOFF_DIR)/func.sdc \
+	    --netlist $(HANDOFF_DIR)/$(DESIGN).v --model-sdc $(HANDOFF_WORK)/model_$$corner.sdc \
+	    > $(HANDOFF_WORK)/model_$$corner.txt || { cat $(HANDOFF_WORK)/model_$$corner.txt; exit 1; }; \
+	  tail -1 $(HANDOFF_WORK)/model_$$corner.txt | sed "s/^/timing model $$corner: /"; \
+	done
+	@python3 scripts/handoff_views.py match --lef $(HANDOFF_DIR)/$(DESIGN).lef --netlist $(HANDOFF_DIR)/$(DESIGN).v \
+	  $(foreach corner,SS TT FF,--lib $(HANDOFF_DIR)/$(DESIGN)_$(corner).lib) \
+	  --sdc $(HANDOFF_DIR)/func.sdc --sdc $(HANDOFF_DIR)/shift.sdc > $(HANDOFF_WORK)/match.txt \
+	  || { cat $(HANDOFF_WORK)/match.txt; exit 1; }
+	@tail -1 $(HANDOFF_WORK)/match.txt | sed "s/^/view ports: /"
+
+# A LEF without rx_clk2 must be refused against the other views
+handoff-views-fails:
+	@mkdir -p $(HANDOFF_WORK)/pin_removed
+	python3 tests/cases/make_view_pin_removed.py --lef $(HANDOFF_DIR)/$(DESIGN).lef --pin rx_clk2 \
+	  --out $(HANDOFF_WORK)/pin_removed/$(DESIGN).lef
+	@if python3 scripts/handoff_views.py match --lef $(HANDOFF_WORK)/pin_removed/$(DESIGN).lef \
+	      --netlist $(HANDOFF_DIR)/$(DESIGN).v --lib $(HANDOFF_DIR)/$(DESIGN)_SS.lib \
+	      --sdc $(HANDOFF_DIR)/func.sdc --sdc $(HANDOFF_DIR)/shift.sdc > $(HANDOFF_WORK)/pin_removed/match.txt; then \
+	  cat $(HANDOFF_WORK)/pin_removed/match.txt; echo "view check passed a LEF without rx_clk2"; exit 1; \
+	fi
+	@grep -q "^FAIL  LEF ports .*missing: \['rx_clk2'\]" $(HANDOFF_WORK)/pin_removed/match.txt \
+	  || { cat $(HANDOFF_WORK)/pin_removed/match.txt; echo "missed: rx_clk2"; exit 1; }
+	@echo "view check refused the LEF without rx_clk2"
 
 # ============================================================================
 # Lane pin order

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# handoff_views.py    Hand-off constraints of each mode
+# handoff_views.py    Hand-off constraints and view checks
 # ============================================================================
 
 import argparse
@@ -11,6 +11,47 @@ import sys
 EXCEPTIONS = ("set_case_analysis", "set_false_path", "set_max_delay", "set_min_delay", "set_multicycle_path",
               "set_clock_groups", "set_disable_timing")
 HELPER_WORDS = ("source", "at_mean_arrival", "mean_clock_arrival", "clock_arrival")
+INTERFACES = [("crossbar", r"xre[qs]_|xrsp_"), ("channel request", r"creq\d_"), ("lanes", r"rx_"), ("AHB", r"h")]
+
+
+class Unreadable(Exception):
+    pass
+
+
+class Verdict:
+    def __init__(self):
+        self.failed = 0
+        self.passed = 0
+
+    def check(self, name, passed, detail):
+        if passed:
+            self.passed += 1
+            print(f"pass  {name:<28} {detail}")
+        else:
+            self.failed += 1
+            print(f"FAIL  {name:<28} {detail}")
+
+    def finish(self):
+        print(f"{self.passed} passed, {self.failed} failed")
+        return 1 if self.failed else 0
+
+
+def base_and_bit(name):
+    match = re.fullmatch(r"(.+)\[(\d+)\]", name)
+    return (match.group(1), int(match.group(2))) if match else (name, None)
+
+
+def named(kind, statement):
+    names = []
+    for braced, bare in re.findall(rf"\[{kind} (?:\{{([^}}]*)\}}|([^\]\s]+))\]", statement):
+        names += (braced or bare).split()
+    return names
+
+
+def sdc_statements(path):
+    with open(path) as handle:
+        text = handle.read().replace("\\\n", " ")
+    return [line.strip() for line in text.splitlines()]
 
 
 # ============================================================================
@@ -75,8 +116,315 @@ def write_sdc(args):
     return 0
 
 
+# ============================================================================
+# Readers of the views
+# ============================================================================
+
+def read_liberty(path, cell_name):
+    pins = {}
+    stack = []
+    timing = None
+    direction_of_bus = None
+    in_cell = False
+    found = False
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            header = re.match(r'\s*(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{', line)
+            if header:
+                group, name = header.groups()
+                stack.append((group, name))
+                if group == "cell":
+                    in_cell = name == cell_name
+                    found = found or in_cell
+                elif in_cell and group == "bus":
+                    direction_of_bus = None
+                elif in_cell and group == "pin" and len(stack) >= 2:
+                    pins[name] = {"direction": direction_of_bus if stack[-2][0] == "bus" else None,
+                                  "clock": False, "arcs": []}
+                elif in_cell and group == "timing":
+                    timing = {"type": None, "related": None}
+                continue
+            attribute = re.match(r'\s*(\w+)\s*:\s*"?([^";]*)"?\s*;', line)
+            if attribute and in_cell and stack:
+                key, value = attribute.groups()
+                group, name = stack[-1]
+                if group == "bus" and key == "direction":
+                    direction_of_bus = value
+                elif group == "pin" and key == "direction":
+                    pins[name]["direction"] = value
+                elif group == "pin" and key == "clock":
+                    pins[name]["clock"] = value == "true"
+                elif group == "timing" and key == "timing_type":
+                    timing["type"] = value
+                elif group == "timing" and key == "related_pin":
+                    timing["related"] = value
+            closes = line.count("}") - line.count("{") if not header else 0
+            for _ in range(max(closes, 0)):
+                if not stack:
+                    raise Unreadable(f"{path}:{number}: unbalanced braces")
+                group, name = stack.pop()
+                if group == "timing" and in_cell and timing is not None:
+                    owner = next((item for item in reversed(stack) if item[0] == "pin"), None)
+                    if owner:
+                        pins[owner[1]]["arcs"].append((timing["type"], timing["related"]))
+                    timing = None
+                elif group == "cell":
+                    in_cell = False
+    if not found:
+        raise Unreadable(f"{path}: no cell {cell_name}")
+    if stack:
+        raise Unreadable(f"{path}: ends inside {stack[-1][0]}")
+    return pins
+
+
+def read_netlist(path, module):
+    ports = {}
+    connected = {}
+    drivers = {}
+    text = open(path).read()
+    start = re.search(rf"^module {re.escape(module)}\s*\(", text, re.M)
+    if not start:
+        raise Unreadable(f"{path}: no module {module}")
+    end = text.find("endmodule", start.end())
+    body = text[start.end():end]
+    for direction, msb, lsb, name in re.findall(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", body, re.M):
+        if msb:
+            ports[name] = (direction, set(range(min(int(msb), int(lsb)), max(int(msb), int(lsb)) + 1)))
+        else:
+            ports[name] = (direction, {None})
+    if not ports:
+        raise Unreadable(f"{path}: module {module} declares no ports")
+
+    # Connections by instance: the port bits that reach a cell, and the
+    # cell that drives each net through its Y or L or H pin
+    for master, instance, pins in re.findall(r"^\s*(\w+)\s+(\S+)\s*\((.*?)\);", body, re.M | re.S):
+        if master in ("input", "output", "inout", "wire", "assign"):
+            continue
+        links = dict(re.findall(r"\.(\w+)\(([^()]*?)\)", pins))
+        for pin, net in links.items():
+            net = net.strip().replace("\\", "").replace(" ", "")
+            connected[net] = connected.get(net, 0) + 1
+            if pin in ("Y", "L", "H"):
+                drivers[net] = (master, links.get("A", "").strip())
+    return ports, connected, drivers
+
+
+def read_lef(path, macro):
+    ports = {}
+    supplies = {}
+    current = None
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                inside = words[1] == macro
+            elif inside and words[:1] == ["PIN"]:
+                current = {"name": words[1], "direction": None, "use": "SIGNAL"}
+            elif inside and current and words[:1] == ["DIRECTION"]:
+                current["direction"] = words[1].rstrip(";").lower()
+            elif inside and current and words[:1] == ["USE"]:
+                current["use"] = words[1].rstrip(";")
+            elif inside and current and words[:2] == ["END", current["name"]]:
+                base, bit = base_and_bit(current["name"])
+                if current["use"] in ("POWER", "GROUND"):
+                    supplies[current["name"]] = current["use"]
+                else:
+                    entry = ports.setdefault(base, (current["direction"], set()))
+                    if entry[0] != current["direction"]:
+                        raise Unreadable(f"{path}: bus {base} mixes directions")
+                    entry[1].add(bit)
+                current = None
+    if not ports:
+        raise Unreadable(f"{path}: no pins of macro {macro}")
+    return ports, supplies
+
+
+def sdc_ports(statements):
+    directions = {}
+    conflicts = []
+    clocks = {}
+    for statement in statements:
+        if not statement or statement.startswith("#"):
+            continue
+        command = statement.split()[0]
+        names = named("get_ports", statement)
+        if command in ("create_clock", "set_driving_cell", "set_input_delay", "set_case_analysis"):
+            side = "input"
+        elif command in ("set_load", "set_output_delay"):
+            side = "output"
+        else:
+            continue
+        if command == "create_clock":
+            clock = re.search(r"-name (\S+)", statement)
+            if clock and names:
+                clocks[clock.group(1)] = names[0]
+        for name in names:
+            if directions.get(name, side) != side:
+                conflicts.append(name)
+            directions[name] = side
+    ports = {}
+    for name, side in directions.items():
+        base, bit = base_and_bit(name)
+        ports.setdefault(base, (side, set()))[1].add(bit)
+    return ports, clocks, conflicts
+
+
+def liberty_ports(pins):
+    ports = {}
+    for name, pin in pins.items():
+        base, bit = base_and_bit(name)
+        ports.setdefault(base, (pin["direction"], set()))[1].add(bit)
+    return ports
+
+
+# ============================================================================
+# Timing model check
+# ============================================================================
+
+def port_clocks(statements):
+    own = {}
+    for statement in statements:
+        words = statement.split()
+        if not words or words[0] not in ("set_input_delay", "set_output_delay"):
+            continue
+        clock = re.search(r"-clock (\[get_clocks [^\]]*\])", statement)
+        for name in named("get_ports", statement):
+            if clock:
+                own.setdefault(name, set()).update(named("get_clocks", clock.group(1)))
+    return own
+
+
+def constant_output(net, connected, drivers, depth=6):
+    while depth and net in drivers:
+        master, source = drivers[net]
+        if master.startswith("TIE"):
+            return True
+        if not master.startswith(("BUF", "INV")):
+            return False
+        net, depth = source, depth - 1
+    return False
+
+
+def check_model(args):
+    verdict = Verdict()
+    try:
+        pins = read_liberty(args.lib, args.design)
+        statements = sdc_statements(args.sdc)
+        ports, connected, drivers = read_netlist(args.netlist, args.design)
+        model_statements = sdc_statements(args.model_sdc)
+    except (OSError, Unreadable) as problem:
+        verdict.check("readable", False, str(problem))
+        return 1
+    own = port_clocks(statements)
+    clock_ports = sdc_ports(statements)[1]
+    clock_of_port = {port: clock for clock, port in clock_ports.items()}
+
+    # Clock pins with their tree delays
+    for clock, port in sorted(clock_ports.items()):
+        pin = pins.get(port)
+        types = {arc[0] for arc in pin["arcs"]} if pin else set()
+        verdict.check(f"clock {port}", bool(pin) and pin["clock"] and {"min_clock_tree_path", "max_clock_tree_path"} <= types,
+                      "clock pin with its tree delays" if pin else "missing")
+
+    # Port arcs of each interface against the port's own clock
+    crossings = []
+    for interface, pattern in INTERFACES:
+        names = sorted(name for name in pins if re.match(pattern, name) and name not in clock_of_port)
+        missing, idle = [], []
+        for name in names:
+            pin = pins[name]
+            clocks = own.get(name, set())
+            related = {clock_ports.get(clock) for clock in clocks}
+            if pin["direction"] == "input":
+                wanted = {(kind, port) for kind in ("setup_rising", "hold_rising") for port in related}
+                unused = connected.get(name, 0) == 0
+            else:
+                wanted = {("rising_edge", port) for port in related}
+                unused = constant_output(name, connected, drivers)
+            if unused and not pin["arcs"]:
+                idle.append(name)
+            elif not clocks or not wanted <= set(pin["arcs"]):
+                missing.append(name)
+            for kind, port in sorted(set(pin["arcs"]) - wanted, key=str):
+                if port and port not in related and kind in ("setup_rising", "hold_rising", "rising_edge"):
+                    crossings.append(f"{name} {kind} to {port}")
+        verdict.check(f"{interface} arcs", bool(names) and not missing,
+                      f"{len(names) - len(missing) - len(idle)} of {len(names)} pins with arcs to their own clock, "
+                      f"{len(idle)} unused or constant" + (f", missing: {missing[:6]}" if missing else ""))
+        if idle:
+            print(f"note  {interface} pins without arcs (no load, or tied): {compress(idle)}")
+    for crossing in crossings:
+        print(f"note  arc to another clock: {crossing}")
+
+    # Exceptions that the model leaves out
+    for statement in model_statements:
+        words = statement.split()
+        if words and words[0] in EXCEPTIONS and ("-to" in words or "-through" in words):
+            print(f"note  left out of the model: {' '.join(words)}")
+    return verdict.finish()
+
+
+def compress(names):
+    groups = {}
+    for name in names:
+        base, bit = base_and_bit(name)
+        groups.setdefault(base, []).append(bit)
+    return ", ".join(base if bits == [None] else f"{base}[{','.join(str(bit) for bit in sorted(bits))}]"
+                     for base, bits in groups.items())
+
+
+# ============================================================================
+# Views against each other
+# ============================================================================
+
+def width(bits):
+    return "1 bit" if bits == {None} else f"[{max(bits)}:{min(bits)}], {len(bits)} bits"
+
+
+def check_match(args):
+    verdict = Verdict()
+    views = {}
+    try:
+        lef_ports, supplies = read_lef(args.lef, args.design)
+        views["LEF"] = lef_ports
+        views["netlist"] = {name: (direction, bits) for name, (direction, bits) in read_netlist(args.netlist, args.design)[0].items()}
+        for path in args.lib:
+            views[os.path.basename(path)] = liberty_ports(read_liberty(path, args.design))
+        for path in args.sdc:
+            ports, clocks, conflicts = sdc_ports(sdc_statements(path))
+            verdict.check(f"{os.path.basename(path)} directions", not conflicts,
+                          "each port used one way" + (f", both ways: {conflicts[:5]}" if conflicts else ""))
+            views[os.path.basename(path)] = ports
+    except (OSError, Unreadable) as problem:
+        verdict.check("readable", False, str(problem))
+        return 1
+
+    verdict.check("LEF supplies", supplies == {"VDD": "POWER", "VSS": "GROUND"}, f"{supplies}")
+    names = sorted(set().union(*views.values()))
+    reference = views["LEF"]
+    for view, ports in views.items():
+        absent = [name for name in names if name not in ports]
+        differ = []
+        for name in names:
+            if name in ports and name in reference and ports[name] != reference[name]:
+                mine, theirs = ports[name], reference[name]
+                differ.append(f"{name} {mine[0]} {width(mine[1])} against LEF {theirs[0]} {width(theirs[1])}")
+            elif name in ports and name not in reference:
+                differ.append(f"{name} not in the LEF")
+        for name, (direction, bits) in ports.items():
+            if None not in bits and len(bits) != max(bits) - min(bits) + 1:
+                differ.append(f"{name} has gaps in [{max(bits)}:{min(bits)}]")
+        bits = sum(len(entry[1]) for entry in ports.values())
+        verdict.check(f"{view} ports", not absent and not differ,
+                      f"{len(ports)} ports, {bits} bits" + (f", missing: {absent[:6]}" if absent else "")
+                      + (f", differ: {differ[:6]}" if differ else ""))
+    return verdict.finish()
+
+
+
 def main():
-    parser = argparse.ArgumentParser(description="hand-off constraints")
+    parser = argparse.ArgumentParser(description="hand-off constraints and view checks")
     parser.add_argument("--design", default="marinera")
     commands = parser.add_subparsers(dest="command", required=True)
 
@@ -84,8 +432,19 @@ def main():
     for name in ("source", "written", "mode", "corner", "run", "commit", "out"):
         sdc.add_argument(f"--{name}", required=True)
 
+    model = commands.add_parser("model", help="pins and arcs of a timing model")
+    for name in ("lib", "sdc", "netlist", "model-sdc"):
+        model.add_argument(f"--{name}", required=True)
+
+    match = commands.add_parser("match", help="ports of the views against each other")
+    match.add_argument("--lef", required=True)
+    match.add_argument("--netlist", required=True)
+    match.add_argument("--lib", action="append", required=True)
+    match.add_argument("--sdc", action="append", required=True)
+
     args = parser.parse_args()
-    return write_sdc(args)
+    handlers = {"sdc": write_sdc, "model": check_model, "match": check_match}
+    return handlers[args.command](args)
 
 
 if __name__ == "__main__":
