@@ -13,14 +13,18 @@ HANDOFF_VIEWS := $(DESIGN).gds $(DESIGN).v $(DESIGN).lef $(DESIGN)_SS.lib $(DESI
 
 LANE_DEF ?= $(PLACED_DEF)
 
-.PHONY: handoff handoff-views handoff-views-fails check-lane-pins check-lane-pins-fails
+.PHONY: handoff handoff-views handoff-views-fails handoff-manifest-fails check-lane-pins check-lane-pins-fails
 
 # ============================================================================
 # Views
 # ============================================================================
 
+# Every view comes from the routed block of one run and is stamped with
+# the commit, so the work tree must match HEAD for the whole run
 handoff: $(BUILD_DIR)/final.gds | $(BUILD_DIR)/logs
 	@test -n "$(RUN)" || { echo "handoff: name the run of the layout, make handoff RUN=N"; exit 1; }
+	@test -z "$$(git status --porcelain --untracked-files=no)" \
+	  || { git status --short --untracked-files=no; echo "handoff: tracked files differ from HEAD"; exit 1; }
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 
@@ -46,9 +50,10 @@ handoff: $(BUILD_DIR)/final.gds | $(BUILD_DIR)/logs
 	  || { cat $(HANDOFF_WORK)/lane_pins.txt; exit 1; }
 
 	@$(MAKE) --no-print-directory handoff-views
-	@for view in $(HANDOFF_VIEWS); do \
-	  test -s $(HANDOFF_DIR)/$$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
-	done
+	python3 scripts/handoff_views.py manifest-write --dir $(HANDOFF_DIR) --views $(HANDOFF_VIEWS) \
+	  --run $(RUN) --commit $(HANDOFF_COMMIT)
+	python3 scripts/handoff_views.py manifest-verify --dir $(HANDOFF_DIR) --views $(HANDOFF_VIEWS) \
+	  > $(HANDOFF_WORK)/manifest.txt || { cat $(HANDOFF_WORK)/manifest.txt; exit 1; }
 	@echo "handoff: views of run $(RUN) at $(HANDOFF_COMMIT) in $(HANDOFF_DIR)"
 
 # $(call handoff_session,STEP,CORNER[,SETTINGS]): one session of the
@@ -88,6 +93,25 @@ handoff-views-fails:
 	@grep -q "^FAIL  LEF ports .*missing: \['rx_clk2'\]" $(HANDOFF_WORK)/pin_removed/match.txt \
 	  || { cat $(HANDOFF_WORK)/pin_removed/match.txt; echo "missed: rx_clk2"; exit 1; }
 	@echo "view check refused the LEF without rx_clk2"
+
+# A manifest of another commit and an emptied view must both be refused
+handoff-manifest-fails: | $(BUILD_DIR)/logs
+	@rm -rf $(BUILD_DIR)/manifest_case
+	@mkdir -p $(BUILD_DIR)/manifest_case
+	@echo "module marinera ();" > $(BUILD_DIR)/manifest_case/$(DESIGN).v
+	@echo "VERSION 5.8 ;" > $(BUILD_DIR)/manifest_case/$(DESIGN).lef
+	@python3 scripts/handoff_views.py manifest-write --dir $(BUILD_DIR)/manifest_case --views $(DESIGN).v $(DESIGN).lef \
+	  --run 0 --commit 0000000000000000000000000000000000000000 > /dev/null
+	@: > $(BUILD_DIR)/manifest_case/$(DESIGN).lef
+	@if python3 scripts/handoff_views.py manifest-verify --dir $(BUILD_DIR)/manifest_case --views $(DESIGN).v $(DESIGN).lef \
+	      > $(BUILD_DIR)/logs/manifest_bad.log; then \
+	  cat $(BUILD_DIR)/logs/manifest_bad.log; echo "manifest check passed a bad manifest"; exit 1; \
+	fi
+	@for defect in "commit  *manifest 0000" "view $(DESIGN).lef *missing or empty"; do \
+	  grep -q "^FAIL  $$defect" $(BUILD_DIR)/logs/manifest_bad.log \
+	    || { cat $(BUILD_DIR)/logs/manifest_bad.log; echo "missed: $$defect"; exit 1; }; \
+	done
+	@echo "manifest check refused the other commit and the empty view"
 
 # ============================================================================
 # Lane pin order

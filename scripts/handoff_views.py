@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 # ============================================================================
-# handoff_views.py    Hand-off constraints and view checks
+# handoff_views.py    Hand-off constraints, view checks and manifest
 # ============================================================================
 
 import argparse
+import hashlib
 import os
 import re
+import subprocess
 import sys
 
 EXCEPTIONS = ("set_case_analysis", "set_false_path", "set_max_delay", "set_min_delay", "set_multicycle_path",
@@ -422,9 +424,86 @@ def check_match(args):
     return verdict.finish()
 
 
+# ============================================================================
+# Manifest
+# ============================================================================
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 22), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def git(*words):
+    return subprocess.run(["git", *words], capture_output=True, text=True, check=True).stdout.strip()
+
+
+def write_manifest(args):
+    rows = []
+    for view in args.views:
+        path = os.path.join(args.dir, view)
+        if not os.path.isfile(path) or os.path.getsize(path) == 0:
+            print(f"FAIL  view {view:<22} missing or empty")
+            return 1
+        rows.append((view, str(os.path.getsize(path)), sha256(path)))
+    with open(os.path.join(args.dir, "MANIFEST"), "w") as handle:
+        handle.write(f"# Hand-off views of {args.design}, written by make handoff\n")
+        handle.write(f"run     {args.run}\ncommit  {args.commit}\n")
+        handle.write(f"{'view':<24}{'bytes':>12}  sha256\n")
+        for view, size, digest in rows:
+            handle.write(f"{view:<24}{size:>12}  {digest}\n")
+    print(f"manifest: {len(rows)} views, run {args.run}, commit {args.commit}")
+    return 0
+
+
+def verify_manifest(args):
+    verdict = Verdict()
+    path = os.path.join(args.dir, "MANIFEST")
+    fields = {}
+    listed = {}
+    try:
+        with open(path) as handle:
+            lines = [line.split() for line in handle if line.strip() and not line.startswith("#")]
+        for words in lines:
+            if words[0] in ("run", "commit") and len(words) == 2:
+                fields[words[0]] = words[1]
+            elif words == ["view", "bytes", "sha256"]:
+                continue
+            elif len(words) == 3 and words[1].isdigit():
+                listed[words[0]] = (int(words[1]), words[2])
+            else:
+                raise Unreadable(f"{path}: cannot read '{' '.join(words)}'")
+    except (OSError, Unreadable) as problem:
+        verdict.check("readable", False, str(problem))
+        return verdict.finish()
+
+    verdict.check("run", bool(fields.get("run")), f"run {fields.get('run')}")
+    try:
+        head = git("rev-parse", "HEAD")
+        changed = git("status", "--porcelain", "--untracked-files=no")
+    except (OSError, subprocess.CalledProcessError) as problem:
+        verdict.check("commit", False, f"git: {problem}")
+        return verdict.finish()
+    verdict.check("commit", fields.get("commit") == head, f"manifest {fields.get('commit')}, checkout {head}")
+    verdict.check("clean tree", not changed, "tracked files as committed" if not changed
+                  else f"changed: {' '.join(changed.split())[:120]}")
+    for view in args.views:
+        file = os.path.join(args.dir, view)
+        size = os.path.getsize(file) if os.path.isfile(file) else 0
+        if view not in listed:
+            verdict.check(f"view {view}", False, "not in the manifest")
+        elif size == 0:
+            verdict.check(f"view {view}", False, "missing or empty")
+        else:
+            same = (size, sha256(file)) == listed[view]
+            verdict.check(f"view {view}", same, f"{size} bytes" + ("" if same else ", differs from the manifest"))
+    return verdict.finish()
+
 
 def main():
-    parser = argparse.ArgumentParser(description="hand-off constraints and view checks")
+    parser = argparse.ArgumentParser(description="hand-off constraints, view checks and manifest")
     parser.add_argument("--design", default="marinera")
     commands = parser.add_subparsers(dest="command", required=True)
 
@@ -442,8 +521,17 @@ def main():
     match.add_argument("--lib", action="append", required=True)
     match.add_argument("--sdc", action="append", required=True)
 
+    for name in ("write", "verify"):
+        manifest = commands.add_parser(f"manifest-{name}")
+        manifest.add_argument("--dir", required=True)
+        manifest.add_argument("--views", nargs="+", required=True)
+        if name == "write":
+            manifest.add_argument("--run", required=True)
+            manifest.add_argument("--commit", required=True)
+
     args = parser.parse_args()
-    handlers = {"sdc": write_sdc, "model": check_model, "match": check_match}
+    handlers = {"sdc": write_sdc, "model": check_model, "match": check_match,
+                "manifest-write": write_manifest, "manifest-verify": verify_manifest}
     return handlers[args.command](args)
 
 
