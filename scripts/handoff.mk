@@ -32,10 +32,10 @@ handoff: $(BUILD_DIR)/final.gds | $(BUILD_DIR)/logs
 	$(call logged,handoff_timing_SS,$(call handoff_session,model,SS))
 	$(call logged,handoff_timing_TT,$(call handoff_session,model,TT))
 	$(call logged,handoff_timing_FF,$(call handoff_session,model,FF))
-	mv $(HANDOFF_WORK)/$(DESIGN)_SS.spef $(HANDOFF_WORK)/$(DESIGN)_FF.spef $(HANDOFF_DIR)/
 
 	$(call logged,handoff_sdc_func,$(call handoff_session,constraints,$(HANDOFF_CORNER),MODE=func MODE_SDC=constraints/func.sdc))
 	$(call logged,handoff_sdc_shift,$(call handoff_session,constraints,$(HANDOFF_CORNER),MODE=shift MODE_SDC=constraints/shift.sdc))
+	mv $(HANDOFF_WORK)/$(DESIGN)_SS.spef $(HANDOFF_WORK)/$(DESIGN)_FF.spef $(HANDOFF_DIR)/
 	for mode in func shift; do \
 	  python3 scripts/handoff_views.py sdc --source constraints/$$mode.sdc --written $(HANDOFF_WORK)/$$mode.sdc \
 	    --mode $$mode --corner $(HANDOFF_CORNER) --run $(RUN) --commit $(HANDOFF_COMMIT) --out $(HANDOFF_DIR)/$$mode.sdc \
