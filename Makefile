@@ -221,7 +221,7 @@ picture: $(BUILD_DIR)/final.def
 
 .PHONY: ci
 CI_STEPS := sim-judge-fails model-vectors detail_place equiv early check-floorplan check-floorplan-fails \
-            check-lane-pins check-lane-pins-fails handoff-manifest-fails
+            check-lane-pins check-lane-pins-fails handoff-sdc-fails handoff-manifest-fails
 
 # Every step runs even after one fails, so that a run reports all of them
 ci:

@@ -13,7 +13,8 @@ HANDOFF_VIEWS := $(DESIGN).gds $(DESIGN).v $(DESIGN).lef $(DESIGN)_SS.lib $(DESI
 
 LANE_DEF ?= $(PLACED_DEF)
 
-.PHONY: handoff handoff-views handoff-views-fails handoff-manifest-fails check-lane-pins check-lane-pins-fails
+.PHONY: handoff handoff-views handoff-views-fails handoff-model-fails handoff-sdc-fails handoff-manifest-fails
+.PHONY: check-lane-pins check-lane-pins-fails
 
 # ============================================================================
 # Views
@@ -93,6 +94,35 @@ handoff-views-fails:
 	@grep -q "^FAIL  LEF ports .*missing: \['rx_clk2'\]" $(HANDOFF_WORK)/pin_removed/match.txt \
 	  || { cat $(HANDOFF_WORK)/pin_removed/match.txt; echo "missed: rx_clk2"; exit 1; }
 	@echo "view check refused the LEF without rx_clk2"
+
+# A model without the arcs of rx_data1[5] and without the clock attribute
+# of rx_clk2 must be refused for both
+handoff-model-fails:
+	@mkdir -p $(HANDOFF_WORK)/arc_removed
+	python3 tests/cases/make_model_arc_removed.py --lib $(HANDOFF_DIR)/$(DESIGN)_SS.lib --data-pin 'rx_data1[5]' \
+	  --clock-pin rx_clk2 --out $(HANDOFF_WORK)/arc_removed/$(DESIGN)_SS.lib
+	@if python3 scripts/handoff_views.py model --lib $(HANDOFF_WORK)/arc_removed/$(DESIGN)_SS.lib \
+	      --sdc $(HANDOFF_DIR)/func.sdc --netlist $(HANDOFF_DIR)/$(DESIGN).v --model-sdc $(HANDOFF_WORK)/model_SS.sdc \
+	      > $(HANDOFF_WORK)/arc_removed/model.txt; then \
+	  cat $(HANDOFF_WORK)/arc_removed/model.txt; echo "model check passed a model with defects"; exit 1; \
+	fi
+	@for defect in "clock rx_clk2 *not a clock" "lanes arcs .*missing: \['rx_data1\[5\]'\]"; do \
+	  grep -q "^FAIL  $$defect" $(HANDOFF_WORK)/arc_removed/model.txt \
+	    || { cat $(HANDOFF_WORK)/arc_removed/model.txt; echo "missed: $$defect"; exit 1; }; \
+	done
+	@echo "model check refused the model for its defects"
+
+# The source constraints still source the sign-off helper, so written
+# out as they stand they must be refused
+handoff-sdc-fails: | $(BUILD_DIR)/logs
+	@mkdir -p $(BUILD_DIR)/reports
+	@if python3 scripts/handoff_views.py sdc --source $(SDC_FUNC) --written $(SDC_FUNC) --mode func --corner SS \
+	      --run 0 --commit 0 --out $(BUILD_DIR)/reports/func_unresolved.sdc > $(BUILD_DIR)/logs/handoff_sdc_bad.log; then \
+	  cat $(BUILD_DIR)/logs/handoff_sdc_bad.log; echo "hand-off constraints kept the helper"; exit 1; \
+	fi
+	@grep -q "^FAIL  stands alone .*source /opt/signoff/sdc.tcl" $(BUILD_DIR)/logs/handoff_sdc_bad.log \
+	  || { cat $(BUILD_DIR)/logs/handoff_sdc_bad.log; echo "missed: the sourced helper"; exit 1; }
+	@echo "hand-off constraints refused the source that loads the helper"
 
 # A manifest of another commit and an emptied view must both be refused
 handoff-manifest-fails: | $(BUILD_DIR)/logs

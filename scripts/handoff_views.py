@@ -326,8 +326,10 @@ def check_model(args):
     for clock, port in sorted(clock_ports.items()):
         pin = pins.get(port)
         types = {arc[0] for arc in pin["arcs"]} if pin else set()
-        verdict.check(f"clock {port}", bool(pin) and pin["clock"] and {"min_clock_tree_path", "max_clock_tree_path"} <= types,
-                      "clock pin with its tree delays" if pin else "missing")
+        tree = {"min_clock_tree_path", "max_clock_tree_path"} <= types
+        flaws = ["missing"] if not pin else [flaw for flaw, bad in (("not a clock", not pin["clock"]),
+                                                                    ("no tree delays", not tree)) if bad]
+        verdict.check(f"clock {port}", not flaws, ", ".join(flaws) or "clock pin with its tree delays")
 
     # Port arcs of each interface against the port's own clock
     crossings = []
