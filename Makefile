@@ -241,7 +241,7 @@ SIGNOFF_CORES ?= 12
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT   := build/signoff/$(DESIGN)
 OWN_DIR       := build/own_checks
-OWN_CHECKS    := scan-flush xcheck xcheck-netlist clock-report check-floorplan power-ratio flat-timing
+OWN_CHECKS    := scan-flush xcheck xcheck-netlist clock-report check-floorplan power-ratio
 
 # ============================================================================
 # Hand-off views
@@ -268,7 +268,7 @@ handoff: $(BUILD_DIR)/final.gds | $(BUILD_DIR)/logs
 	done
 	@echo "handoff: views in $(HANDOFF_DIR)"
 
-.PHONY: signoff own-checks flat-timing
+.PHONY: signoff own-checks
 signoff: gds
 	@status=0; \
 	  signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
@@ -289,8 +289,3 @@ own-checks: $(BUILD_DIR)/final.def
 	    fi; \
 	  done | tee $(OWN_DIR)/summary.txt; \
 	  ! grep -q '^FAIL' $(OWN_DIR)/summary.txt
-
-# marinera is one flat level, so timing across a hierarchy has nothing to
-# judge
-flat-timing:
-	@echo "flat timing: one flat level, no hierarchy to time across"
