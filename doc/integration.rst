@@ -17,13 +17,16 @@ specification.
 The clocks and their sources are given below. All of them are asynchronous to
 each other, and the block synchronizes every crossing itself.
 
-==========================  ===============================================  ====================  ===================================================================================
+==========================  ===============================================  ====================  ===================================================================
 Pin                         Source                                           Frequency             Notes
-==========================  ===============================================  ====================  ===================================================================================
-``core_clk``                chip clock tree                                  1.125 GHz             the block's own tree adds at most 350 ps of insertion, given in the timing abstract
+==========================  ===============================================  ====================  ===================================================================
+``core_clk``                chip clock tree                                  1.125 GHz             434.2 ps of insertion at SS to the latest register (run 12)
 ``rx_clk0`` to ``rx_clk3``  forwarded by channel controller N with its lane  1.125 GHz, any phase  center-aligned to the lane data
 ``hclk``                    fabric                                           400 MHz               AHB-Lite
-==========================  ===============================================  ====================  ===================================================================================
+==========================  ===============================================  ====================  ===================================================================
+
+The core_clk insertion misses the specification's target of 350 ps and is
+open on the sign-off pending list.
 
 The core_clk and every ``rx_clkN`` must run for at least four cycles while
 ``core_rst_n`` is 0, and hclk for at least two while ``hresetn`` is 0, because
@@ -33,7 +36,7 @@ every register resets synchronously.
 =======
 
 The pins are placed on three edges, as given below. The exact positions are
-in the LEF and the lane pin order view.
+in the LEF and in the lane pin order view written by ``make handoff``.
 
 =====  =================================================================================================================
 Edge   Pins
@@ -128,9 +131,9 @@ on a 7.2 um pitch for each rail, and the chip grid must connect to every one of
 them. Signals stay on M1 to M7. The block
 keeps its static IR drop within 2.5% per rail at SS, measured from its M9
 straps, with 3 mW for each 256x128 SRAM and 1.5 mW for each 64x64 SRAM. The
-drop of the chip grid to those straps adds to this share. The estimated full
-load is about 37 mW at SS, of which 30 mW is the SRAM budget and 6.7 mW the
-standard cells.
+drop of the chip grid to those straps adds to this share. In run 12 the
+sign-off power at SS on the workload is 98.3 mW, of which 82.0 mW is
+counted for the SRAMs, and the drop is 2.35% on VDD and 2.09% on VSS.
 
 10. Hand-off
 ============
