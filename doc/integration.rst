@@ -5,11 +5,13 @@ Marinera-MPP integration notes
 1. Block
 ========
 
-Marinera-MPP is one flat hardened block, ``marinera``, with TAGS = 124. The
-chip places 32 of them, each between the crossbar on its north edge and four
-DRAM channel controllers across the die to its south. The ports and registers
-are given in the interface specification, and the design in the
-specification.
+Marinera-MPP is one flat hardened block, ``marinera``, with TAGS = 124, in
+ASAP7 on a die of 238.16 x 184.16 um. The chip places 32 of them, each between
+the crossbar on its north edge and four DRAM channel controllers across the die
+to its south. The ports and registers are given in the interface
+specification, and the design in the specification. Every measured figure in
+these notes comes from run 12, the whole sign-off of the routed block at
+commit e0e040d, and its own checks on the same layout.
 
 2. Clocks
 =========
@@ -17,57 +19,168 @@ specification.
 The clocks and their sources are given below. All of them are asynchronous to
 each other, and the block synchronizes every crossing itself.
 
-==========================  ===============================================  ====================  ===================================================================
+==========================  ===============================================  ====================  ===============================
 Pin                         Source                                           Frequency             Notes
-==========================  ===============================================  ====================  ===================================================================
-``core_clk``                chip clock tree                                  1.125 GHz             434.2 ps of insertion at SS to the latest register (run 12)
+==========================  ===============================================  ====================  ===============================
+``core_clk``                chip clock tree                                  1.125 GHz             pin at the middle of the west edge
 ``rx_clk0`` to ``rx_clk3``  forwarded by channel controller N with its lane  1.125 GHz, any phase  center-aligned to the lane data
 ``hclk``                    fabric                                           400 MHz               AHB-Lite
-==========================  ===============================================  ====================  ===================================================================
+==========================  ===============================================  ====================  ===============================
 
-The core_clk insertion misses the specification's target of 350 ps and is
-open on the sign-off pending list.
+The clock figures of the routed block are given below. Insertion is the
+arrival at the latest register of the clock, and skew is the spread over all of
+its registers. The mean arrival at the port registers is the point from which
+the port budgets of section 4 count, so the chip tree must clock its own
+registers at the crossbar, channel and AHB interfaces at that time.
+
+======================  ======  ==================  =============  ===============================  ==============================  =======
+Clock                   Corner  Insertion           Skew           Mean arrival at port registers   Port register skew (sign-off)   Run
+======================  ======  ==================  =============  ===============================  ==============================  =======
+``core_clk``            SS      434.2 ps            57.1 ps        397.7 ps                         40.0 ps, 606 registers          12
+``core_clk``            TT      not measured        not measured   300.1 ps                         26.7 ps                         12
+``core_clk``            FF      268.7 ps            38.1 ps        247.2 ps                         20.2 ps                         12
+``rx_clk0``             SS      135.8 ps            13.1 ps        114.5 ps                         21.4 ps, 74 registers           12
+``rx_clk1``             SS      137.2 ps            11.4 ps        117.3 ps                         19.5 ps                         12
+``rx_clk2``             SS      136.9 ps            13.3 ps        114.7 ps                         23.3 ps                         12
+``rx_clk3``             SS      141.0 ps            16.3 ps        117.8 ps                         23.6 ps                         12
+``rx_clk0`` to ``3``    FF      79.8 to 83.3 ps     6.6 to 9.1 ps  70.7 to 72.6 ps                  not listed                      12
+``hclk``                SS      not measured        not measured   123.2 ps                         79.3 ps, 74 registers           12
+======================  ======  ==================  =============  ===============================  ==============================  =======
+
+For a lane clock the skew column gives the spread of the data-to-clock arrival
+over the 73 capture flops, which the specification limits to 50 ps. The limits
+of the specification are 350 ps of core_clk insertion and 80 ps of skew, and
+150 ps of lane insertion, all at SS. The core_clk insertion is over its
+target (section 12).
 
 The core_clk and every ``rx_clkN`` must run for at least four cycles while
 ``core_rst_n`` is 0, and hclk for at least two while ``hresetn`` is 0, because
-every register resets synchronously.
+every register resets synchronously. Each ``rx_clkN`` must run whenever the
+block is out of reset, also while its lane carries no beats.
 
 3. Pins
 =======
 
 The pins are placed on three edges, as given below. The exact positions are
-in the LEF and in the lane pin order view written by ``make handoff``.
+in the LEF and in the lane pin order view written by ``make handoff``, which
+lists every pin of each lane, west to east, with its edge, position, layer
+and lane.
 
-=====  =================================================================================================================
+=====  ==============================================================================================
 Edge   Pins
-=====  =================================================================================================================
-South  channel request and response lanes, lane 0 at the west end to lane 3 at the east end, each in its own 56 um slice
-North  ``xreq_*`` over the splitter, then ``xrsp_*`` to the east
-West   ``scan_*``, ``core_rst_n``, ``core_clk`` at the middle of the edge and the AHB-Lite pins, south to north
+=====  ==============================================================================================
+South  the four lanes in channel order, lane 0 at the west end, on M5
+North  ``xreq_*`` and ``xrsp_*``, on M5
+West   ``scan_*`` in the south band, ``core_clk`` and ``core_rst_n`` at mid height, ``h*`` in the north band, on M4
 East   none
-=====  =================================================================================================================
+=====  ==============================================================================================
 
-Within the slice of lane N the pins run west to east as ``creqN_valid``,
-``creqN_id``, ``creqN_addr``, ``creqN_credit``, ``rx_sideN[8:0]``,
-``rx_dataN[63:37]``, ``rx_clkN``, ``rx_dataN[36:0]``. The forwarded clock
-therefore sits in the middle of its 73 data and sideband pins. Route each lane
-from its controller as a matched group, so that the center alignment of the
-data to ``rx_clkN`` holds at the pins.
+Within lane N the 73 data and sideband pins and the forwarded clock form one
+group on a 0.096 um pitch. From west to east the group holds ``rx_dataN[0]``
+to ``rx_dataN[35]``, ``rx_clkN``, ``rx_dataN[36]`` to ``rx_dataN[63]`` and
+``rx_sideN[0]`` to ``rx_sideN[8]``, so the forwarded clock has 36 pins to its
+west and 37 to its east. The channel request pins of the lane (``creqN_valid``,
+``creqN_id``, ``creqN_addr`` and ``creqN_credit``) lie east of the group, in
+the order that the view gives. The positions along the south edge, measured
+from the south-west corner of the die, are given below.
+
+====  ======================  ==============  ======================  ===
+Lane  Data and sideband (um)  rx_clkN (um)    Channel request (um)    Run
+====  ======================  ==============  ======================  ===
+0     28.908 to 35.916        32.364          54.444 to 59.052        12
+1     87.948 to 94.956        91.404          96.012 to 117.996       12
+2     146.892 to 153.900      150.348         155.052 to 159.660      12
+3     205.932 to 212.940      209.388         213.996 to 218.604      12
+====  ======================  ==============  ======================  ===
+
+Route each lane from its controller as a matched group. The 73 data and
+sideband wires and ``rx_clkN`` must have the same length, layers and via
+count, so that the data stays centered on the forwarded clock at the pins.
+The block's budget counts from its pins, where data and sideband must be valid
+from 300 ps before to 300 ps after each rising edge of ``rx_clkN``. Any
+mismatch of the group outside the block comes out of that window. The lane
+tree inside the block then holds the capture flops to the spread given in
+section 2.
 
 4. Port budgets
 ===============
 
-The block is timed with the budgets below, and the chip must meet them. The
-interface specification, section 8, gives them as input and output delays.
+The block is timed with the budgets below, and the chip must meet them. Each
+figure is an input or output delay outside the block, in ps. Core and AHB
+budgets count from the mean clock arrival at the port registers (section 2).
+The lane budget counts from the ``rx_clkN`` pin in the ``func`` mode, and from
+the mean arrival at the capture flops in the ``shift`` mode, where the tester
+drives the lanes.
 
-* crossbar ports, 400 ps of input and output delay outside the block,
-* channel request lanes and credit returns, 490 ps of input and output delay,
-  because the controllers sit across the die,
-* response lanes, data and sideband valid from 300 ps before to 300 ps after
-  each ``rx_clkN`` edge at the pins,
-* AHB-Lite, 1.25 ns in and out.
+======================================================  ===========  ================  ================  ================  ================
+Ports                                                   Clock        func input        func output       shift input       shift output
+======================================================  ===========  ================  ================  ================  ================
+``xreq_*``, ``xrsp_*``                                  core_clk     0 to 400          0 to 400          0 to 400          0 to 400
+``creqN_valid``, ``creqN_addr``, ``creqN_id``           core_clk                       0 to 490                            0 to 490
+``creqN_credit``                                        core_clk     0 to 490                            0 to 490
+``rx_dataN``, ``rx_sideN``                              rx_clkN      300 to 589                          300 to 589
+``h*``, ``hresetn`` included                            hclk         0 to 1,250        0 to 1,250        0 to 1,250        0 to 1,250
+``scan_in[k]``, ``scan_out[k]``                         chain clock  0 to 400          0 to 400          0 to 3,000        0 to 3,000
+======================================================  ===========  ================  ================  ================  ================
 
-5. Channel controllers
+The clocks of the two modes are given below. Every input is driven by a
+BUFx4_ASAP7_75t_R and every output loads 4 fF in both modes.
+
+==========================  ========  ===========  ========================
+Clock                       func      shift        Setup, hold uncertainty
+==========================  ========  ===========  ========================
+``core_clk``, ``rx_clkN``   888 ps    10 ns        25 ps, 10 ps
+``hclk``                    2.5 ns    10 ns        75 ps, 10 ps
+==========================  ========  ===========  ========================
+
+``core_rst_n`` has no port budget. It is asynchronous, and the block bounds
+its path from the pin into every reset synchronizer to 888 ps, with no hold
+check. The chip only has to assert it for the time given in section 2.
+``scan_en`` and ``scan_mode`` are constant in each mode.
+
+5. Resets
+=========
+
+Both resets are held at 0 at power-on, with every clock running for the times
+given in section 2. They are independent and can be released in either order.
+``hresetn`` must be released on an hclk edge, as AHB requires, and
+``core_rst_n`` may be released at any time.
+
+After ``core_rst_n`` rises the port keeps a quiet window. It drops every beat
+and credit return without a count until no drain has taken a beat for 512
+consecutive core cycles (455 ns), and only then sets STATUS.READY. Every beat
+restarts the count, and READY rises at most 520 core cycles after the later
+of the reset release and the last beat at the lane pins. ``xreq_ready`` and
+every ``creqN_valid`` stay 0 in the window, and AHB accesses are served.
+
+A core reset during operation loses every accepted request, may cut a
+response short without ``xrsp_last``, and resets every register and counter.
+An AHB access in progress waits until the core leaves reset and then
+completes. An AHB reset alone affects only the transfer in progress, and
+traffic goes on. The outcomes at every port are given in the interface
+specification, section 7.
+
+6. Programming
+==============
+
+After every core reset, software programs the port in the order below. Each
+access takes about five hclk wait states.
+
+1. HASH (for example 0x40, hashed with 16 stripes a group).
+2. CREDIT0 to CREDIT3, each the depth of its controller's request queue.
+3. CTRL.ENABLE = 1. This can be written during the quiet window.
+4. Wait for STATUS.OPEN.
+
+The port opens in the first cycle in which ENABLE and READY are both 1. The
+credit counters are loaded from CREDITn.LIMIT in that cycle, and
+``xreq_ready`` can rise in the next. The counters are loaded once after each
+core reset, so a later CREDITn write is stored but has no effect until the
+next core reset, which restores 0x10. Clearing CTRL.ENABLE stops new requests
+only. Queued sub-requests are still sent and accepted requests complete, and
+setting ENABLE again reopens the port without loading the credits. A LIMIT of
+0 stops its channel.
+
+7. Channel controllers
 ======================
 
 Each controller must follow the lane rules of the interface specification,
@@ -82,28 +195,14 @@ sections 4 and 5. In particular it must:
 
 The controllers are not reset with the port. After a core reset of the port,
 a controller must return or drop every sub-request that it still holds, and
-return or drop its credits, within the port's quiet window. The port drops
-everything that arrives until no beat has arrived on any lane for 512 core
-cycles (455 ns), and only then opens. Once all lanes have been idle that long,
-no beat or credit of an old sub-request may arrive, because it would be taken as
-the data or credit of a new one. The controller's own queue must be empty by
-then, so that LIMIT credits are free when the port opens.
+return or drop its credits, within the port's quiet window. Once all lanes
+have been quiet for the window, no beat or credit of an old sub-request may
+arrive. Before the port opens such a beat is counted STRAY and such a credit
+EXCESS_CREDIT, and after it opens they would be taken as the data or credit of
+a new sub-request. The controller's own queue must be empty by then, so that
+LIMIT credits are free when the port opens.
 
-6. Programming
-==============
-
-After every core reset, software programs the port in this order:
-
-1. HASH (for example 0x40, hashed with 16 stripes a group),
-2. CREDIT0 to CREDIT3,
-3. CTRL.ENABLE = 1,
-4. wait for STATUS.OPEN.
-
-The credit counters are loaded when the port opens, so a later CREDITn write
-has no effect until the next core reset, which restores 0x10. Clearing
-CTRL.ENABLE stops new requests only.
-
-7. Source IDs
+8. Source IDs
 =============
 
 ``xreq_src`` identifies one outstanding request. The crossbar must not reuse a
@@ -112,7 +211,7 @@ accepted. Responses come back in any order. A core reset loses every
 outstanding request and may cut a response short, so the crossbar treats every
 source ID as free after it.
 
-8. Scan
+9. Scan
 =======
 
 The block has 16 scan chains, each inside one clock domain, on ``scan_in[k]``
@@ -121,21 +220,66 @@ and ``scan_out[k]``. Chains 0 to 10 are on core_clk, chain 11 + N on
 functional mode ``scan_en`` and ``scan_mode`` are 0. In shift mode both are 1
 and the tester drives every clock at 100 MHz. ``scan_mode`` passes
 ``core_rst_n`` straight to the core and lane registers. Synchronizer flops are
-not on any chain. The SDC of each mode is part of the hand-off.
+not on any chain.
 
-9. Power
-========
+10. Power
+=========
 
 The supply pins are the M9 straps of the block's M8 and M9 mesh, 1.8 um wide
 on a 7.2 um pitch for each rail, and the chip grid must connect to every one of
-them. Signals stay on M1 to M7. The block
-keeps its static IR drop within 2.5% per rail at SS, measured from its M9
-straps, with 3 mW for each 256x128 SRAM and 1.5 mW for each 64x64 SRAM. The
-drop of the chip grid to those straps adds to this share. In run 12 the
-sign-off power at SS on the workload is 98.3 mW, of which 82.0 mW is
-counted for the SRAMs, and the drop is 2.35% on VDD and 2.09% on VSS.
+them. Signals stay on M1 to M7.
 
-10. Hand-off
+The power of the routed block at SS is given below. The standard-cell figures
+come from the idle power share check, which takes the activity of the
+workload and idle bench runs on the routed netlist with its extracted
+parasitics. The sign-off figure comes from sign-off's own power check on the
+workload run. The kit's SRAM views are stand-ins whose power hardly follows
+activity, so the SRAM figures are budgets rather than measurements, and the
+chip must use the power of its own SRAMs in their place.
+
+==========================================================  ===============  ===========  ===
+Part                                                        Workload         Idle         Run
+==========================================================  ===============  ===========  ===
+Standard cells                                              17.33 mW         2.43 mW      12
+Standard cells, clock nets                                  5.97 mW          1.70 mW      12
+Standard cells, leakage                                     0.50 mW          0.56 mW      12
+SRAMs, the specification's budget (8 x 3 mW, 4 x 1.5 mW)    30 mW            not given    none
+Whole block, sign-off (SRAMs counted at 82.0 mW)            98.3 mW          not run      12
+==========================================================  ===============  ===========  ===
+
+Idle power is 14.03% of the full-load standard-cell power, against the
+specification's limit of 15%. The lane clocks keep running while their lanes
+are idle, so the lane trees count in the idle figure.
+
+The static IR drop of the block is limited to 2.5% per rail at SS (15.75 mV
+at 0.63 V). The block's own drop is given below.
+
+====  ====================  ====================================================  ===
+Rail  Drop at SS            Worst point                                           Run
+====  ====================  ====================================================  ===
+VDD   2.35%, 14.8 mV        lane 3 buffer SRAM, (230.98, 20.4) um                 12
+VSS   2.09%, 13.2 mV        lane 3 buffer SRAM, (230.98, 20.4) um                 12
+====  ====================  ====================================================  ===
+
+VDD sets the block's share, 2.35 of the 2.5 points, at the lane buffer SRAM in
+the south-east corner, where the lane SRAMs draw the most power for their
+width. The figure is static, with the SRAMs at their budget and ideal supplies
+at the feed points below. The drop of the chip grid and bumps to those points
+adds to it.
+
+Each rail is fed by bumps on a 50 um pitch, staggered between the rails. Each
+bump is a 16 um pad on one M9 strap and is taken as five points 4 um apart
+along the strap. The pad centres are given below, and the chip must feed the
+straps at these places, or more densely, for the figure to hold.
+
+====  =============================================  ==========================
+Rail  x (um)                                         y (um)
+====  =============================================  ==========================
+VDD   30.28, 73.48, 116.68, 159.88, 203.08           25, 75, 125, 175
+VSS   48.28, 91.48, 134.68, 177.88, 221.08           50, 100, 150
+====  =============================================  ==========================
+
+11. Hand-off
 ============
 
 The views below are produced by ``make handoff`` in ``build/marinera/handoff``,
@@ -146,6 +290,7 @@ View             Contents
 ===============  ===========================================================================
 GDS              routed block; the SRAMs are empty cells that take their own layouts
 LEF              abstract with pins, full blockages and the M9 supply straps as pins
+Lane pin order   every lane pin, west to east, with edge, position, layer and lane
 Liberty          timing model at SS, TT and FF, each written in a session of its own
 Netlist          routed Verilog netlist with scan chains, without fillers and taps
 SPEF             extracted parasitics; the kit has one set of RC rules for every corner
@@ -154,5 +299,43 @@ SDC              constraints of the ``func`` and ``shift`` modes
 
 The timing models are written from the ``func`` constraints without the
 driving cell of the inputs, which the model would otherwise add into every
-arc from an input. Path exceptions with ``-through`` or ``-to`` are left out
-of the models, so the models can be tighter than the block.
+arc from an input. They hold no ``shift`` mode, so test-mode timing at the
+chip uses the ``shift`` constraints. Paths through the SRAMs are estimates,
+because the SRAM views are typical only and are derated by 10% instead.
+
+The timer leaves out every exception given with ``-through`` or ``-to`` when it
+writes a model. In the ``func`` constraints these are the bounds and hold
+exclusions between clocks (``-from`` a clock ``-to`` a clock) and the bound on
+``hresetn`` into core_clk. The exceptions on ``core_rst_n`` are given with
+``-from`` alone and stay in the model. The crossings between clocks lie wholly
+inside the block, so the model holds no arc for them and loses nothing there.
+One boundary path is affected:
+
+* ``hresetn`` into the reset synchronizer of the core side of the AHB
+  handshake, on core_clk. The block bounds it to 2,138 ps (the AHB budget of
+  1,250 ps and one core period), ignoring clock latency, with no hold check.
+  The model times it as an ordinary path from hclk to core_clk, with setup and
+  hold, so it is tighter than the block and can show a false failure. The chip
+  must bound this path, from its ``hresetn`` source into the block's core_clk
+  registers, by a maximum delay of 2,138 ps that ignores clock latency, and
+  exclude it from hold checks, as the block's ``func`` constraints do.
+
+12. Open items
+==============
+
+The sign-off pending list holds the item below, which stays open until a run
+meets it.
+
+==============================  ======================================================================================
+Item                            Reason
+==============================  ======================================================================================
+core_clk insertion at SS        Over the 350 ps target (section 2), with the best figure 402.1 ps in run 9. Three
+                                different trees missed it in runs 9 to 12. In run 12 the trunk and a column take about
+                                140 ps at SS and each of the two gate levels with its builder buffers about 55 ps.
+                                Sign-off then holds every port register within 44.4 ps of the mean arrival, so the
+                                earlier leaves are padded up to 15 ps short of the latest port register, which sets the
+                                insertion.
+==============================  ======================================================================================
+
+Until it closes, the chip tree must allow for the mean arrival at the port
+registers given in section 2 rather than for the target.
