@@ -303,16 +303,19 @@ The port budgets of the functional mode are given below. Core and AHB budgets
 count from the mean clock arrival at the port registers, and the lane budget
 counts from the ``rx_clkN`` pin.
 
-======================================  ===========  ========================  =========================
-Ports                                   Clock        Input delay, min and max  Output delay, min and max
-======================================  ===========  ========================  =========================
-``xreq_*``, ``xrsp_*``                  core_clk     0, 400 ps                 0, 400 ps
-``creqN_*``                             core_clk     0, 490 ps                 0, 490 ps
-``rx_dataN``, ``rx_sideN``              rx_clkN      300 ps, 589 ps
-``h*``                                  hclk         0, 1.25 ns                0, 1.25 ns
-``scan_in``, ``scan_out`` (shift mode)  chain clock  0, 4 ns                   0, 4 ns
-======================================  ===========  ========================  =========================
+==========================  ===========  ========================  =========================
+Ports                       Clock        Input delay, min and max  Output delay, min and max
+==========================  ===========  ========================  =========================
+``xreq_*``, ``xrsp_*``      core_clk     0, 400 ps                 0, 400 ps
+``creqN_*``                 core_clk     0, 490 ps                 0, 490 ps
+``rx_dataN``, ``rx_sideN``  rx_clkN      300 ps, 589 ps
+``h*``                      hclk         0, 1.25 ns                0, 1.25 ns
+``scan_in``, ``scan_out``   chain clock  0, 400 ps                 0, 400 ps
+==========================  ===========  ========================  =========================
 
+In the ``shift`` mode every clock runs at 10 ns, the scan ports have 3 ns of
+input and output delay, and the other ports keep the budgets above, except
+that the lane budget counts from the mean arrival at the capture flops.
 ``core_rst_n`` is asynchronous and is bounded into its synchronizers.
 ``scan_en`` and ``scan_mode`` are constant in each mode.
 
