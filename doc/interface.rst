@@ -336,10 +336,38 @@ Responses of one source
   master breaks the rule, both responses are delivered with the same
   ``xrsp_src`` in either order, and the bench flags the violation.
 
+Granules of one request
+  The granules of a request may come back on different lanes in any order, and
+  up to four of them may complete in one cycle. The request completes once,
+  when the bank write of the last row of its last granule is granted, and its
+  response is sent once, with its beats in order.
+
+Reuse of a tag
+  A tag is freed when the read of the last row of its response is granted, and
+  a new request can take it two cycles later, while the old response is still
+  leaving the output queue. The two never mix, since every row read carries
+  its own source and last flag. No port shows the tag.
+
 Granules that collide on a channel
-  Each channel queue takes one granule of the stage a cycle, lowest granule
-  index first, and ``xreq_ready`` may fall until all are queued. A channel sends
-  in request order, then granule order. Data return in any order.
+  Every granule of a request is hashed in one cycle, with one setting, when the
+  request moves from the input register to the hash stage. Each channel queue
+  takes one granule of the stage a cycle, lowest granule index first, and
+  ``xreq_ready`` may fall until all are queued. A channel sends in request
+  order, then granule order. Data return in any order.
+
+Reuse of a scoreboard entry
+  An entry is released when the bank write of the second row of its granule
+  is granted, after all eight beats have been taken from the lane, and
+  ``creqN_id`` can carry it for a new sub-request from then on. A release and an allocation
+  never meet on one entry. Beats are matched to the sub-request that holds the
+  entry when their beat 0 is checked.
+
+Credit return and a new sub-request
+  A credit sampled at a core_clk edge can be spent by a sub-request whose
+  ``creqN_valid`` rises at the second edge after it. A credit return and a
+  sub-request in the same cycle both count. A credit belongs to its channel and
+  not to an entry, so it may come back before or after the data of any
+  sub-request.
 
 Credits at zero, or a full scoreboard
   The channel keeps its queue head until a credit returns and an entry frees.
@@ -348,9 +376,18 @@ Credits at zero, or a full scoreboard
   counted.
 
 Excess credits
-  The counter stays at the loaded limit, and EXCESS_CREDIT counts each dropped
-  credit. During the quiet window after a core reset, credits are dropped
-  without a count.
+  A credit return that finds no sub-request outstanding on its channel is
+  dropped and counted in EXCESS_CREDIT, so the counter never exceeds the
+  loaded limit.
+
+Returns from before a core reset
+  During the quiet window, beats and credit returns are dropped without a
+  count. After STATUS.READY rises they are checked as usual, whether the port
+  is open or not. Until the credits are loaded no sub-request is outstanding,
+  so a beat is counted STRAY or ORDER, and a credit return, also one in the
+  cycle in which the port opens, is counted EXCESS_CREDIT. Once the port is
+  open they would be taken as the data or credit of a new sub-request, which
+  is why the controllers must finish within the window.
 
 Bank conflicts
   They are resolved inside the port. Lane beats are never lost, and the
@@ -361,13 +398,27 @@ Response backpressure
   ``xreq_ready`` falls. Lanes keep taking beats, and nothing is lost.
 
 Configuration write with traffic in flight
-  A HASH write applies to granules hashed after the core completes the write,
-  and a request hashed in that cycle may use either setting. Data stay correct
-  in both cases. CREDITn and CTRL.ENABLE act as in section 6.3.
+  A HASH write applies to requests that move into the hash stage after the
+  core performs the write, and a request that moves in that cycle uses the
+  previous setting. The cycle is not visible at the AHB port, so a request
+  near the write may use either setting, and its data stay correct in both
+  cases. A CREDITn write is stored at once. One that the core performs in the
+  cycle in which the port opens is stored, and the previous LIMIT is loaded.
+  After a CTRL.ENABLE clear, ``xreq_ready`` falls one cycle after the core
+  performs the write, and a request accepted before it falls is served like
+  any other.
+
+Register reads with traffic in flight
+  A read returns the register as it stands in the core cycle in which the
+  core performs the access, between the address phase and the completion of
+  the transfer. Counters and STATUS may include or leave out events near the
+  read.
 
 Counter events at a clear
-  An event in the cycle of a clearing write may be counted or lost, so the
-  field reads 0 or 1 after it. A saturated ERRn field stays at 255.
+  An event in the core cycle of a clearing write is counted, so the field
+  reads 1 after it. Because that cycle is not visible at the AHB port, an event
+  near the write may be counted or cleared, and the field reads 0 or 1. A
+  saturated ERRn field stays at 255 until it is cleared.
 
 Stray beats and bad beat order
   They are dropped and counted as in section 5. A duplicate return of a
@@ -376,10 +427,24 @@ Stray beats and bad beat order
   data, so a controller must never return a sub-request twice.
 
 Lane buffer overflow
-  A beat that finds the 64-beat buffer full is dropped and counted OVERFLOW,
-  and the next beat of its granule counts ORDER. With the lane clocks at the
+  A beat that finds the 64-beat buffer full is dropped and counted OVERFLOW.
+  Its granule is then out of order, so every later beat of the granule counts
+  ORDER, the granule is abandoned as in section 5, and its request is not
+  answered before the next core reset. If the lost beat is beat 7, the next
+  granule on the lane is abandoned as well. With the lane clocks at the
   core_clk frequency the buffer holds at most 8 beats and never overflows.
 
-Core reset or AHB reset alone
-  As in section 7. A core reset loses every outstanding request, and an AHB
-  reset loses only the transfer in progress.
+Core reset in traffic
+  As in section 7.1. Every accepted request is lost, a response in progress
+  stops without ``xrsp_last``, and an AHB access waits and completes after
+  the reset.
+
+AHB reset in traffic
+  As in section 7.2. Only the transfer in progress is affected, and traffic,
+  configuration and counters go on.
+
+Both resets at once
+  Each reset acts as in its own section. A transfer cut by ``hresetn`` while
+  the core is in reset is not performed, because the front end withdraws its
+  request before the core can serve it. The core side of the handshake serves
+  no request until 15 core cycles after the later of the two releases.
