@@ -33,24 +33,26 @@ its registers. The mean arrival at the port registers is the point from which
 the port budgets of section 4 count, so the chip tree must clock its own
 registers at the crossbar, channel and AHB interfaces at that time.
 
-======================  ======  ==================  =============  ===============================  ==============================  =======
-Clock                   Corner  Insertion           Skew           Mean arrival at port registers   Port register skew (sign-off)   Run
-======================  ======  ==================  =============  ===============================  ==============================  =======
-``core_clk``            SS      434.2 ps            57.1 ps        397.7 ps                         40.0 ps, 606 registers          12
-``core_clk``            TT      not measured        not measured   300.1 ps                         26.7 ps                         12
-``core_clk``            FF      268.7 ps            38.1 ps        247.2 ps                         20.2 ps                         12
-``rx_clk0``             SS      135.8 ps            13.1 ps        114.5 ps                         21.4 ps, 74 registers           12
-``rx_clk1``             SS      137.2 ps            11.4 ps        117.3 ps                         19.5 ps                         12
-``rx_clk2``             SS      136.9 ps            13.3 ps        114.7 ps                         23.3 ps                         12
-``rx_clk3``             SS      141.0 ps            16.3 ps        117.8 ps                         23.6 ps                         12
-``rx_clk0`` to ``3``    FF      79.8 to 83.3 ps     6.6 to 9.1 ps  70.7 to 72.6 ps                  not listed                      12
-``hclk``                SS      not measured        not measured   123.2 ps                         79.3 ps, 74 registers           12
-======================  ======  ==================  =============  ===============================  ==============================  =======
+==========================  ======  ==================  =============  ===============================  ==============================  ===
+Clock                       Corner  Insertion           Skew           Mean arrival at port registers   Port register skew (sign-off)   Run
+==========================  ======  ==================  =============  ===============================  ==============================  ===
+``core_clk``                SS      434.2 ps            57.1 ps        397.7 ps                         40.0 ps, 606 registers          12
+``core_clk``                TT      not measured        not measured   300.1 ps                         26.7 ps                         12
+``core_clk``                FF      268.7 ps            38.1 ps        247.2 ps                         20.2 ps                         12
+``rx_clk0``                 SS      135.8 ps            13.1 ps        114.5 ps                         21.4 ps, 74 registers           12
+``rx_clk1``                 SS      137.2 ps            11.4 ps        117.3 ps                         19.5 ps                         12
+``rx_clk2``                 SS      136.9 ps            13.3 ps        114.7 ps                         23.3 ps                         12
+``rx_clk3``                 SS      141.0 ps            16.3 ps        117.8 ps                         23.6 ps                         12
+``rx_clk0`` to ``rx_clk3``  FF      79.8 to 83.3 ps     6.6 to 9.1 ps  70.7 to 72.6 ps                  7.8 to 11.0 ps                  12
+``hclk``                    SS      not measured        not measured   123.2 ps                         79.3 ps, 74 registers           12
+``hclk``                    FF      not measured        not measured   72.6 ps                          45.4 ps                         12
+==========================  ======  ==================  =============  ===============================  ==============================  ===
 
 For a lane clock the skew column gives the spread of the data-to-clock arrival
 over the 73 capture flops, which the specification limits to 50 ps. The limits
 of the specification are 350 ps of core_clk insertion and 80 ps of skew, and
-150 ps of lane insertion, all at SS. The core_clk insertion is over its
+150 ps of lane insertion, all at SS. Sign-off holds the port registers of each
+clock within 44.4 ps of their mean arrival (125 ps for hclk). The core_clk insertion is over its
 target (section 12).
 
 The core_clk and every ``rx_clkN`` must run for at least four cycles while
@@ -288,12 +290,12 @@ all from the layout of one full run.
 ===============  ===========================================================================
 View             Contents
 ===============  ===========================================================================
-GDS              routed block; the SRAMs are empty cells that take their own layouts
+GDS              routed block, with the SRAMs as empty cells that take their own layouts
 LEF              abstract with pins, full blockages and the M9 supply straps as pins
 Lane pin order   every lane pin, west to east, with edge, position, layer and lane
 Liberty          timing model at SS, TT and FF, each written in a session of its own
 Netlist          routed Verilog netlist with scan chains, without fillers and taps
-SPEF             extracted parasitics; the kit has one set of RC rules for every corner
+SPEF             extracted parasitics, from the kit's one set of RC rules for every corner
 SDC              constraints of the ``func`` and ``shift`` modes
 ===============  ===========================================================================
 
