@@ -358,9 +358,9 @@ Granules that collide on a channel
 Reuse of a scoreboard entry
   An entry is released when the bank write of the second row of its granule
   is granted, after all eight beats have been taken from the lane, and
-  ``creqN_id`` can carry it for a new sub-request from then on. A release and an allocation
-  never meet on one entry. Beats are matched to the sub-request that holds the
-  entry when their beat 0 is checked.
+  ``creqN_id`` can carry it for a new sub-request from then on. A release and
+  an allocation never meet on one entry. Beats are matched to the sub-request
+  that holds the entry when their beat 0 is checked.
 
 Credit return and a new sub-request
   A credit sampled at a core_clk edge can be spent by a sub-request whose
