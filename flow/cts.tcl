@@ -110,12 +110,15 @@ foreach inst [$block getInsts] {
 }
 
 # ============================================================================
-# core_clk trunk and columns
+# core_clk trunk, columns and band taps
 # ============================================================================
 
 # Buffers stand only in rows, so the distribution follows the floorplan:
-# the pin channels of the four bank pairs carry one column each, and the
-# row just north of the SRAMs carries the span between them.
+# the pin channels of the four bank pairs carry one column each, and each
+# column feeds taps in every band, so that the north and south bands with
+# the port registers are reached as early as the middle one. Run 12's
+# columns ran to the band edges and reached the north band two builder
+# stages later.
 set pairs [lsort -integer -index 0 [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
   set box [$inst getBBox]
@@ -128,7 +131,9 @@ foreach {left right} $pairs {
 if {[llength $channels] != 4} {
   error "clock tree: found [llength $channels] bank channels, not 4"
 }
-set span_y [expr {[lindex $pairs 0 2] / double($dbu) + $::env(MACRO_HALO) + 1}]
+set span_y      [expr {[lindex $pairs 0 2] / double($dbu) + $::env(MACRO_HALO) + 1}]
+set sram_bottom [expr {[lindex $pairs 0 3] / double($dbu)}]
+set sram_top    [expr {[lindex $pairs 0 2] / double($dbu)}]
 
 set clock_net   [port_net core_clk]
 set clock_loads [loads_of $clock_net]
@@ -147,35 +152,187 @@ proc buffer_stage {master name x y input} {
 set bterm_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set pin_y     [expr {([$bterm_box yMin] + [$bterm_box yMax]) / 2.0 / $dbu}]
 set trunk     $::env(CLOCK_TRUNK_BUFFER)
+set core_box  [$block getCoreArea]
+set core_y0   [expr {[$core_box yMin] / double($dbu)}]
+set core_y1   [expr {[$core_box yMax] / double($dbu)}]
 
 # Trunk from the west pin through the first channel to the middle of the
-# die, which drives the four columns. A span buffer over each half cost a
-# stage of about 30 ps at SS (run 9) for wires of at most 81 um.
+# die, which drives the four columns
 set trunk_net  [buffer_stage $trunk core_clk_trunk_0 [lindex $channels 0] $pin_y $clock_net]
 set middle_x   [expr {([lindex $channels 1] + [lindex $channels 2]) / 2}]
 set centre_net [buffer_stage $trunk core_clk_trunk_1 $middle_x $span_y $trunk_net]
 
-set columns {}
+# The south taps stand above the lane regions, the north ones in the
+# middle of the north band. There a column has a tap on each side of its
+# channel. In the middle band only the channel has rows, and the column
+# has a tap in each third of it.
+set south_y    [expr {($core_y0 + $::env(LANE_REGION_HEIGHT) + $sram_bottom) / 2}]
+set north_y    [expr {($sram_top + $core_y1) / 2}]
+set tap_offset [expr {([lindex $channels 1] - [lindex $channels 0]) / 4}]
+set third      [expr {($sram_top - $sram_bottom) / 3}]
+set taps {}
+set column 0
 foreach column_x $channels {
-  set column [llength $columns]
-  lappend columns [list $column_x [buffer_stage $trunk core_clk_column_$column $column_x $pin_y $centre_net]]
+  set column_net [buffer_stage $trunk core_clk_column_$column $column_x $pin_y $centre_net]
+  foreach {band index x y} [list \
+      0 0 [expr {$column_x - $tap_offset}] $south_y \
+      0 1 [expr {$column_x + $tap_offset}] $south_y \
+      1 0 $column_x [expr {$sram_bottom + $third / 2}] \
+      1 1 $column_x [expr {$sram_bottom + 3 * $third / 2}] \
+      1 2 $column_x [expr {$sram_bottom + 5 * $third / 2}] \
+      2 0 [expr {$column_x - $tap_offset}] $north_y \
+      2 1 [expr {$column_x + $tap_offset}] $north_y] {
+    dict set taps "$column $band $index" \
+      [buffer_stage $::env(CLOCK_TAP_BUFFER) core_clk_tap_${column}_${band}_$index $x $y $column_net]
+  }
+  incr column
 }
 
-# Each former load of the pin goes to its nearest column
-foreach iterm $clock_loads {
-  lassign [centre_of $iterm] x y
-  set best ""
-  set best_distance 1e9
-  foreach column $columns {
-    lassign $column column_x column_net
-    set distance [expr {abs($x - $column_x)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $column_net
+proc region_of {x y} {
+  global channels sram_bottom sram_top third
+  set column 0
+  set best 1e9
+  for {set index 0} {$index < [llength $channels]} {incr index} {
+    set distance [expr {abs($x - [lindex $channels $index])}]
+    if {$distance < $best} {
+      set best $distance
+      set column $index
     }
   }
-  $iterm connect $best
+  set band [expr {$y < $sram_bottom ? 0 : ($y > $sram_top ? 2 : 1)}]
+  if {$band == 1} {
+    set index [expr {min(2, int(($y - $sram_bottom) / $third))}]
+  } else {
+    set index [expr {$x > [lindex $channels $column] ? 1 : 0}]
+  }
+  list $column $band $index
 }
+
+proc tap_of {x y} {
+  global taps
+  dict get $taps [region_of $x $y]
+}
+
+# Each former load of the pin goes to the tap of its region
+foreach iterm $clock_loads {
+  $iterm connect [tap_of {*}[centre_of $iterm]]
+}
+
+# ============================================================================
+# Gates split by region
+# ============================================================================
+
+proc is_gate_output {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [is_gate [$iterm getInst]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc move_to_centre {inst members} {
+  global dbu
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    set sum_x [expr {$sum_x + [lindex $member 1]}]
+    set sum_y [expr {$sum_y + [lindex $member 2]}]
+  }
+  set x [expr {$sum_x / [llength $members]}]
+  set y [expr {$sum_y / [llength $members]}]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  list $x $y
+}
+
+# Loads of a net, by region and row, in parts of at most the given size
+# along x
+proc parts_of {loads limit} {
+  set regions {}
+  foreach iterm $loads {
+    lassign [centre_of $iterm] x y
+    set row [expr {int($y / $::env(CLOCK_PART_HEIGHT))}]
+    dict lappend regions [concat [region_of $x $y] $row] [list $iterm $x $y]
+  }
+  set parts {}
+  dict for {region members} $regions {
+    set members [lsort -real -index 1 $members]
+    set count [llength $members]
+    set size [expr {($count + (($count + $limit - 1) / $limit) - 1) / (($count + $limit - 1) / $limit)}]
+    for {set first 0} {$first < $count} {incr first $size} {
+      lappend parts [lrange $members $first [expr {$first + $size - 1}]]
+    }
+  }
+  return $parts
+}
+
+# A gate whose loads lie in several regions, or that has more loads than
+# the limit, gets a copy for each part, next to its loads. The copies share
+# the enable and test enable nets.
+set copies 0
+proc split_gate {gate limit to_tap} {
+  global block copies
+  set output [[$gate findITerm GCLK] getNet]
+  set index 0
+  foreach part [parts_of [loads_of $output] $limit] {
+    if {$index == 0} {
+      set cell $gate
+    } else {
+      set name "[$gate getName]_part$index"
+      set cell [odb::dbInst_create $block [$gate getMaster] $name]
+      foreach pin {CLK ENA SE} {
+        [$cell findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [new_net [string map {\\ "" [ _ ] _ . _ $ _} $name]]
+      [$cell findITerm GCLK] connect $net
+      foreach member $part {
+        [lindex $member 0] disconnect
+        [lindex $member 0] connect $net
+      }
+      incr copies
+    }
+    lassign [move_to_centre $cell $part] x y
+    if {$to_tap} {
+      set clock_pin [$cell findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect [tap_of $x $y]
+    }
+    incr index
+  }
+}
+
+# Group gates first, by their flops, then the gates on the taps by their
+# loads, which the group gate copies have joined
+set tap_nets [dict values $taps]
+set top_gates {}
+set group_gates {}
+foreach inst [$block getInsts] {
+  if {![is_gate $inst]} continue
+  set clock [[$inst findITerm CLK] getNet]
+  if {$clock in $tap_nets} {
+    lappend top_gates $inst
+  } elseif {[is_gate_output $clock]} {
+    lappend group_gates $inst
+  }
+}
+foreach gate $group_gates {
+  split_gate $gate $::env(CLOCK_LEAF_FLOPS) 0
+}
+foreach gate $top_gates {
+  set unit_gate 0
+  foreach iterm [loads_of [[$gate findITerm GCLK] getNet]] {
+    if {[is_gate [$iterm getInst]]} {
+      set unit_gate 1
+    }
+  }
+  if {$unit_gate} {
+    split_gate $gate $::env(CLOCK_GATE_FANOUT) 1
+  } else {
+    split_gate $gate $::env(CLOCK_LEAF_FLOPS) 1
+  }
+}
+puts "clock tree: [llength $top_gates] tap gates, [llength $group_gates] group gates, $copies copies"
 
 # ============================================================================
 # Equal gate depth
@@ -254,40 +411,21 @@ proc stand_in_stages {net flops count name stand_in} {
   return $driven
 }
 
-# A column spans the die, so its free flops get one chain of stand-ins for
-# each band of the floorplan, next to the flops they drive
-set sram_bottom [expr {[lindex $pairs 0 3] / double($dbu)}]
-set sram_top    [expr {[lindex $pairs 0 2] / double($dbu)}]
-set band_edges  [list $sram_bottom [expr {($sram_bottom + $sram_top) / 2}] $sram_top]
-
-proc band_of {iterm} {
-  global band_edges
-  set y [lindex [centre_of $iterm] 1]
-  set band 0
-  foreach edge $band_edges {
-    if {$y > $edge} {
-      incr band
-    }
-  }
-  return $band
-}
-
+# Free flops get their stand-ins in small groups next to them, each group
+# a load like a group gate. Every leaf cell then drives at most a few dozen
+# flops close by, and drives them itself, since a builder stage under it
+# cost more than the load it took off.
 set tree_nets {}
 dict for {net depth} [clock_nets_below $clock_net] {
-  set name [string map {\\ "" [ _ ] _ . _ $ _} [$net getName]]
-  if {[regexp {^core_clk(_trunk|_span|$)} $name]} continue
   set flops [flops_on $net]
-  if {[llength $flops] && $depth < $leaf_depth} {
-    set bands {}
-    foreach iterm $flops {
-      dict lappend bands [expr {$depth == 0 ? [band_of $iterm] : 0}] $iterm
-    }
-    dict for {band members} $bands {
-      lappend tree_nets [stand_in_stages $net $members [expr {$leaf_depth - $depth}] ${name}_band${band} \
-                           $::env(CLOCK_STAND_IN_BUFFER)]
-    }
+  if {![llength $flops] || $depth >= $leaf_depth} continue
+  set name [string map {\\ "" [ _ ] _ . _ $ _} [$net getName]]
+  set index 0
+  foreach part [parts_of $flops $::env(CLOCK_STAND_IN_FLOPS)] {
+    stand_in_stages $net [lmap member $part {lindex $member 0}] [expr {$leaf_depth - $depth}] \
+      ${name}_group$index $::env(CLOCK_STAND_IN_BUFFER)
+    incr index
   }
-  lappend tree_nets $net
 }
 puts "clock tree: $stand_ins stand-in buffers for missing gates"
 
@@ -340,8 +478,8 @@ foreach clock {rx_clk0 rx_clk1 rx_clk2 rx_clk3 hclk} {
 detailed_placement
 estimate_parasitics -placement
 
-# The core and hclk trees take LVT cells, the lane trees SLVT. Run 9's
-# SLVT core tree leaked 1.18 mW of the 3.50 mW idle power at SS.
+# The builder makes the hclk tree in LVT and the lane trees in SLVT. Run
+# 9's SLVT core tree leaked 1.18 mW of the 3.50 mW idle power at SS.
 clock_tree_synthesis \
   -clk_nets [lmap net $tree_nets {$net getName}] \
   -buf_list $::env(CLOCK_BUFFERS) \
@@ -445,10 +583,10 @@ proc driving_flops {sram clock} {
   dict keys $clocks
 }
 
-# Each SRAM clock pin joins the ungated net of its own clock whose arrival
-# lies nearest the SRAM lead ahead of the mean arrival at its registers,
-# among the nets driven within reach. Where the registers around an SRAM
-# are all gated, the reach is doubled once.
+# A lane clock pin of an SRAM joins the ungated net of its clock whose
+# arrival lies nearest the SRAM lead ahead of the mean arrival at its
+# registers, among the nets driven within reach. Where the registers
+# around an SRAM are all gated, the reach is doubled once.
 set lead  $::env(SRAM_CLOCK_LEAD)
 set reach $::env(SRAM_CLOCK_REACH)
 set sram_report {}
@@ -468,24 +606,32 @@ foreach {iterm root} $sram_pins {
   set pin_box [$iterm getBBox]
   set sram_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
   set sram_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  # A core_clk SRAM gets a buffer of its own at its pin, fed from the tap
+  # of its region, since the taps arrive about one stage ahead of the leaf
+  # gates
   set best ""
-  for {set limit $reach} {$best eq "" && $limit <= 2 * $reach} {set limit [expr {2 * $limit}]} {
-    set best_error 1e9
-    dict for {net depth} [clock_nets_below $root] {
-      if {$depth > 0 || [regexp {^core_clk(_trunk|_span|$)} [$net getName]]} continue
-      set driver ""
-      foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} {
-          set driver $other
+  if {$clock eq "core_clk"} {
+    set name [string map {\\ "" [ _ ] _ . _ $ _} [$sram getName]]_clock
+    set best [buffer_stage $::env(CLOCK_STAND_IN_BUFFER) $name $sram_x $sram_y [tap_of $sram_x $sram_y]]
+  } else {
+    for {set limit $reach} {$best eq "" && $limit <= 2 * $reach} {set limit [expr {2 * $limit}]} {
+      set best_error 1e9
+      dict for {net depth} [clock_nets_below $root] {
+        if {$depth > 0} continue
+        set driver ""
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver $other
+          }
         }
-      }
-      if {$driver eq ""} continue
-      lassign [centre_of $driver] x y
-      if {abs($x - $sram_x) + abs($y - $sram_y) > $limit} continue
-      set error [expr {abs([arrival [get_pins "[[$driver getInst] getName]/Y"]] - $target)}]
-      if {$error < $best_error} {
-        set best_error $error
-        set best $net
+        if {$driver eq ""} continue
+        lassign [centre_of $driver] x y
+        if {abs($x - $sram_x) + abs($y - $sram_y) > $limit} continue
+        set error [expr {abs([arrival [get_pins "[[$driver getInst] getName]/Y"]] - $target)}]
+        if {$error < $best_error} {
+          set best_error $error
+          set best $net
+        }
       }
     }
   }

@@ -99,6 +99,15 @@ export CLOCK_LANE_TREE_ROOT_BUFFER = BUFx12f_ASAP7_75t_SL
 export CLOCK_LANE_BUFFERS          = BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
 export CLOCK_WIRE_LAYER            = M5
 
+# Band taps, and the split of the gates: a unit gate part drives at most
+# this many gates or stand-ins, a group gate part or a stand-in at most
+# this many flops, each within one tap region and one row of this height (um)
+export CLOCK_TAP_BUFFER            = BUFx16f_ASAP7_75t_SL
+export CLOCK_GATE_FANOUT           = 6
+export CLOCK_LEAF_FLOPS            = 32
+export CLOCK_STAND_IN_FLOPS        = 32
+export CLOCK_PART_HEIGHT           = 30
+
 # Leaf gates and their stand-ins on branches with fewer gates
 export CLOCK_GATE_CELL             = ICGx5_ASAP7_75t_L
 export CLOCK_LANE_GATE_CELL        = ICGx5_ASAP7_75t_SL
@@ -111,7 +120,7 @@ export CLOCK_LANE_STAND_IN_BUFFER  = BUFx6f_ASAP7_75t_SL
 # largest fanout of a builder's root buffer that is taken out again
 export CLOCK_CLUSTER_SIZE     = 32
 export CLOCK_CLUSTER_DIAMETER = 50
-export CLOCK_ROOT_TRIM_FANOUT = 4
+export CLOCK_ROOT_TRIM_FANOUT = 8
 
 # Early core_clk leaves get chains of this buffer, each taken as this many
 # ps (an SLVT BUFx4 stage measured 20 to 25 ps, and LVT is taken as about a
