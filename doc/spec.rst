@@ -541,25 +541,72 @@ straps are the supply pins. The static IR drop limit is 2.5% per rail at SS.
 Each lane buffer SRAM draws about 8 mW on 8.4 um of width in the sign-off
 power estimate, which is why its grid is the finest.
 
-The core_clk tree is built for the block. A trunk runs from the west pin to the
-die centre, a balanced distribution feeds leaf clusters, and the clock gates sit
-at the leaves so that gated and free branches have equal depth. A gate serves 16
-to 64 flops, a few hundred in all, and every gated net is given to the tree
-builder. A stock tree of this size measured about 300 ps of insertion in LVT
-before a leaf gate adds 45 to 70 ps (DR-8), so the clock buffers and wire layers
-are chosen for insertion and a tree-only trial is run at the floorplan.
+9.1 Clock distribution
+----------------------
 
-As built, the trunk is two SLVT buffers to the die centre, which drives one
-column buffer in each bank pair's pin channel. Below the columns the tree
-builder makes a tree for each gated net in LVT, and a flop behind fewer than
-two gates gets a stand-in buffer for each missing gate. Early leaves are padded
-with small buffers towards the mean arrival at the tree stage. Sign-off holds
-the registers of every port path, the first and last flops of the scan chains
-among them, to within 5% of the period of the mean over all core_clk
-registers, so the ECO stage pads every earlier leaf on the extracted routes up
-to 15 ps short of the latest port register. The lane trees are SLVT, with one
-strong buffer at each lane clock pin, the group gates right below it and one
-stand-in buffer for the capture flops and synchronizers.
+The core_clk distribution is built by the flow rather than by the tree builder,
+because a stock tree of this size measured about 300 ps of insertion in LVT
+before a leaf gate added 45 to 70 ps (DR-8). The target is 350 ps of insertion
+at SS and 80 ps of skew. Sign-off also holds the registers of every port path,
+the first and last flops of the scan chains among them, to within 5% of the
+period (44.4 ps) of the mean arrival over all core_clk registers.
+
+Runs 9 to 12 used a trunk to the die centre, one column buffer in each bank
+pair's pin channel, and a builder tree under every gated net. Each unit gate
+then drove group gates and flops spread over up to 100 um, and the builder put
+three to five buffer stages under it. The latest registers, in the north band
+under the splitter and tag table, arrived at about 480 ps at the tree stage and
+434 ps on the routed block of run 12. Padding the early leaves up to them cost
+1,600 pad buffers and 3,450 hold buffers.
+
+The distribution below brings every register to two cells below a tap in its
+own part of the die. A tap is a strong buffer in one of the three bands, and
+each gate on a tap is split into parts that each drive only the loads in the
+tap's region and in one 30 um row. Each part is a copy of the gate with the same
+enable and test enable nets, placed at the centre of its loads. No builder
+stage is used below a tap, since each leaf cell drives at most 32 flops close
+by.
+
+=======================================  ============================================  ===========================  ==================
+Stage                                    Cells                                         Loads of one cell            Arrival at SS (ps)
+=======================================  ============================================  ===========================  ==================
+Pin and wire to the first trunk buffer   none                                          1                            20
+Trunk to the die centre                  two BUFx16f SLVT, in channel 0 and north      4 columns                    89
+                                         of the SRAM row
+Column, in each bank pair's channel      BUFx16f SLVT at mid height                    7 taps                       145 to 150
+Band taps of a column                    BUFx16f SLVT: two in the south band, three    up to about 30 parts         185 to 205
+                                         in the channel, two in the north band
+Unit gate part, or first stand-in        ICGx5 LVT, or BUFx6f LVT for free flops       up to 6 parts or stand-ins   230 to 270
+Group gate part, or second stand-in      ICGx5 LVT, or BUFx6f LVT                      up to 32 flops               270 to 330
+Register clock pin                       flop                                                                       255 to 335, mean 292
+SRAM clock pin                           own BUFx6f LVT at the pin, fed from the tap   1 SRAM                       55 to 75 ahead of
+                                                                                                                    its registers
+=======================================  ============================================  ===========================  ==================
+
+The arrivals are the late arrivals of the tree stage of run 13, from
+placement wire estimates with the 5% derate. The clock report takes the middle
+of early and late arrival, which gave 306 ps of insertion at the tree stage and
+299 ps on the routed block of run 13. The budget asks for at most 320 ps at
+the tree stage, which leaves 30 ps for routing. Run 11 saw its latest port
+register move by about 50 ps between the two, but that move came from the
+builder's leaf stages, which this distribution does not have. Flops behind
+fewer than two gates get one stand-in buffer for each missing gate, in groups
+of at most 32 next to them, so that gated and free registers pass the same
+number of cells. Early leaves are padded towards the mean at the tree stage,
+and the ECO stage pads every leaf on the extracted routes up to 15 ps short of
+the latest port register, which sign-off's port skew requires.
+
+Two other structures were considered. One level of clock gating, with each
+group gate taking the AND of its unit and group enables, would remove one gate
+stage, but every group gate's clock pin and the wiring to it would then run in
+idle. For the 245 group gates that is an estimated 0.6 to 0.8 mW at SS, against
+0.17 mW left under the 15% idle share in run 12 (2.43 of 2.60 mW). Wider trunk
+wires would only shorten the trunk and columns, which took 145 of run 12's
+480 ps.
+
+The lane trees are SLVT, with one strong buffer at each lane clock pin, the
+group gates right below it and one stand-in buffer for the capture flops and
+synchronizers. The tree builder makes the lane and hclk trees.
 
 10. Power
 =========
