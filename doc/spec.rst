@@ -516,20 +516,22 @@ south to north.
 ======  ===========  =====================================================================================================================================================================================================================================
 Band    Height       Contents
 ======  ===========  =====================================================================================================================================================================================================================================
-South   about 40 um  four lane slices in channel order, west to east, 56 um each, each a placement region with its ``rx`` and ``creq`` pins, capture flops, sideband store, lane buffer SRAM (pins facing the capture logic) and channel request registers
+South   about 40 um  four lane slices in channel order, west to east, 59 um each (a quarter of the core width), each a placement region with its ``rx`` and ``creq`` pins, capture flops, sideband store, lane buffer SRAM (pins facing the capture logic) and channel request registers
 Middle  84 um        the eight bank SRAMs in one row, as four facing pairs on a 56 um pitch (left MY, right R0), each pair's pins on a shared channel of about 18 um that holds the bank's write and read registers, bank b above lane slice b
 North   about 44 um  splitter, tag table, scoreboards and response port registers under the ``xreq`` and ``xrsp`` pins, AHB front end and registers at the west end
 ======  ===========  =====================================================================================================================================================================================================================================
 
 The pins are placed as given below. Within each lane slice, ``rx_clkN`` is in
-the middle of the 73 ``rx`` pins and drives a local tree inside the slice.
+the middle of the 73 ``rx`` pins and drives a local tree inside the slice. The
+lane pin order view written by ``make handoff`` gives the position and layer of
+every lane pin.
 
 ====================  ==============================================================================================================================================================
 Edge                  Pins, west to east or south to north
 ====================  ==============================================================================================================================================================
-South                 per slice N = 0 to 3: ``creqN_valid``, ``creqN_id``, ``creqN_addr``, ``creqN_credit``, ``rx_sideN[8:0]``, ``rx_dataN[63:37]``, ``rx_clkN``, ``rx_dataN[36:0]``
-North                 ``xreq_*`` over the splitter, then ``xrsp_*``
-West, south to north  ``scan_*``, ``core_rst_n``, ``core_clk`` at the middle of the edge, ``h*``
+South                 per slice N = 0 to 3, in the west 60% of the slice: ``rx_dataN[0]`` to ``rx_dataN[35]``, ``rx_clkN``, ``rx_dataN[36]`` to ``rx_dataN[63]``, ``rx_sideN[0]`` to ``rx_sideN[8]``; in the east 40%: the ``creqN_*`` pins, in the order the pin placer gives
+North                 ``xreq_*`` and ``xrsp_*`` along the whole edge, in the order the pin placer gives
+West, south to north  ``scan_*`` in the south band, ``core_clk`` and ``core_rst_n`` together at the middle of the edge, ``h*`` in the north band
 ====================  ==============================================================================================================================================================
 
 Signals use M1 to M7. The request lanes and the row write path cross the SRAM
