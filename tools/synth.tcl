@@ -49,7 +49,9 @@ foreach line [split [read $list_file] "\n"] {
 }
 close $list_file
 
-read_rtl -top marinera {*}$sources
+# Assertions build no logic. Their pass actions write variables of their
+# own, which synthesis refuses unless assertions are dropped.
+read_rtl -top marinera -ignore_assertions {*}$sources
 link_design marinera
 read_sdc -read_dir $sdc_dir $sdc_file
 

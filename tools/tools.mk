@@ -47,7 +47,7 @@ equiv: $(BUILD_DIR)/7_detail_place.odb $(BUILD_DIR)/synth/synth.v
 	mkdir -p $(EQUIV_DIR)/in
 	cp -r $(BUILD_DIR)/synth/stages $(EQUIV_DIR)/in/stages
 	$(PINNED) $(SYNTH_TOOL) ref --top $(DESIGN) --threads $(THREADS) \
-	  $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
+	  $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out --ignore-assertions \
 	  -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(BUILD_DIR)/logs/equiv_ref.log 2>&1
 	EQUIV_NETLIST=$(EQUIV_DIR)/in/net.v INPUT_DB=$(BUILD_DIR)/7_detail_place.odb \
 	  $(call run_layout,flow/equiv_netlist.tcl) > $(BUILD_DIR)/logs/equiv_netlist.log 2>&1
