@@ -432,8 +432,15 @@ module mpp_lane_drain #(
   // Assertions
   // ==========================================================================
 
+  // The pass action marks the first edge in reset. The reset synchronizer
+  // can give rst_n high at the first edges, before any register is reset.
+  bit reset_seen = 1'b0;
+
+  first_reset : assert property (@(posedge clk) 1'b1)
+    if (rst_n !== 1'b1) reset_seen = 1'b1;
+
   drain_never_stalls : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !beat_ready || target_free
   ) else $error("lane drain stalled with both staging rows full");
 

@@ -418,13 +418,20 @@ module mpp_response #(
   // Assertions
   // ==========================================================================
 
+  // The pass action marks the first edge in reset. The reset synchronizer
+  // can give rst_n high at the first edges, before any register is reset.
+  bit reset_seen = 1'b0;
+
+  first_reset : assert property (@(posedge clk) 1'b1)
+    if (rst_n !== 1'b1) reset_seen = 1'b1;
+
   output_queue_bound : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(skid_push && !skid_pop && skid_count == 3'(SKID_ROWS))
   ) else $error("response output queue overflow");
 
   read_return : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     rd_data_valid == $past(issue, READ_LATENCY)
   ) else $error("read data out of step with its grant");
 

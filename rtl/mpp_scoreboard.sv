@@ -140,8 +140,15 @@ module mpp_scoreboard #(
   // Checks
   // ==========================================================================
 
+  // The pass action marks the first edge in reset. The reset synchronizer
+  // can give rst_n high at the first edges, before any register is reset.
+  bit reset_seen = 1'b0;
+
+  first_reset : assert property (@(posedge clk) 1'b1)
+    if (rst_n !== 1'b1) reset_seen = 1'b1;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       if (alloc) begin
         assert (free_valid && alloc_id == free_id && !busy[alloc_id])
           else $error("scoreboard: entry %0d allocated while busy", alloc_id);

@@ -227,6 +227,13 @@ module mpp_splitter #(
     end
   end
 
+  // The pass action marks the first edge in reset. The reset synchronizer
+  // can give rst_n high at the first edges, before any register is reset.
+  bit reset_seen = 1'b0;
+
+  first_reset : assert property (@(posedge clk) 1'b1)
+    if (rst_n !== 1'b1) reset_seen = 1'b1;
+
   for (genvar c = 0; c < 4; c++) begin : g_queue
     logic [2:0]                count;
     logic [1:0]                write_ptr;
@@ -280,7 +287,7 @@ module mpp_splitter #(
     end
 
     always_ff @(posedge clk) begin
-      if (rst_n && queue_pop[c]) begin
+      if (rst_n && reset_seen && queue_pop[c]) begin
         assert (count != '0)
           else $error("splitter: pop of empty queue %0d", c);
       end

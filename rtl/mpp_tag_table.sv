@@ -320,8 +320,15 @@ module mpp_tag_table #(
   // Checks
   // ==========================================================================
 
+  // The pass action marks the first edge in reset. The reset synchronizer
+  // can give rst_n high at the first edges, before any register is reset.
+  bit reset_seen = 1'b0;
+
+  first_reset : assert property (@(posedge clk) 1'b1)
+    if (rst_n !== 1'b1) reset_seen = 1'b1;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       if (tag_alloc) begin
         assert (offer_valid && !busy[tag_free] && !(alloc_pending && pending_tag == tag_free))
           else $error("tag table: tag %0d allocated while busy", tag_free);
