@@ -19,6 +19,10 @@ module marinera_tb;
   localparam int STALL_LIMIT  = 6000;
   localparam int MAX_REPORTS  = 40;
 
+  // A row is valid on the port at the earliest three cycles after the grant
+  // of its read, and the tag retires with the grant of its last row read
+  localparam int READ_TO_PORT = 3;
+
   // ==========================================================================
   // Clocks and resets
   // ==========================================================================
@@ -243,6 +247,11 @@ module marinera_tb;
   int          rsp_count_model;
   int          stall_cycles;
 
+  // Tags in use, from acceptance to the grant of the last row read
+  longint      tag_taken   [$];
+  longint      tag_retired [$];
+  bit          retire_at_last_beat;
+
   // Traffic generator
   typedef enum int {
     PATTERN_COLUMN,
@@ -436,6 +445,7 @@ module marinera_tb;
 
     accepted_count++;
     req_count_model++;
+    tag_taken.push_back(core_cycle);
     in_flight++;
     if (in_flight > peak_in_flight)
       peak_in_flight = in_flight;
@@ -658,11 +668,15 @@ module marinera_tb;
     presented = reset_done && xrsp_valid === 1'b1 && !held_beat;
     if (presented && src_live[int'(xrsp_src)] && src_beats[int'(xrsp_src)] == 0)
       record_latency(int'(xrsp_src));
+    if (presented && xrsp_last === 1'b1 && !retire_at_last_beat)
+      tag_retired.push_back(core_cycle - READ_TO_PORT);
 
     if (quiet_check && xrsp_valid === 1'b1)
       fail("xrsp_valid is high during core reset or the quiet window");
 
     taken = reset_done && xrsp_valid === 1'b1 && xrsp_ready;
+    if (taken && xrsp_last === 1'b1 && retire_at_last_beat)
+      tag_retired.push_back(core_cycle);
     if (taken)
       take_response_beat();
 
@@ -1168,6 +1182,34 @@ module marinera_tb;
     test_done = 1'b1;
   endtask
 
+  // Largest number of tags in use at once. A tag retires before the
+  // acceptance that takes it again, so retirements go first in a cycle.
+  function automatic int peak_tags_in_use();
+    int taken;
+    int retired;
+    int in_use;
+    int peak;
+    tag_taken.sort();
+    tag_retired.sort();
+    taken   = 0;
+    retired = 0;
+    in_use  = 0;
+    peak    = 0;
+    while (taken < tag_taken.size()) begin
+      if (retired < tag_retired.size() && tag_retired[retired] <= tag_taken[taken]) begin
+        retired++;
+        in_use--;
+      end
+      else begin
+        taken++;
+        in_use++;
+        if (in_use > peak)
+          peak = in_use;
+      end
+    end
+    return peak;
+  endfunction
+
   function automatic void clear_lane_peaks();
     for (int lane = 0; lane < LANES; lane++) begin
       lane_peak[lane]      = lane_occupancy[lane];
@@ -1200,6 +1242,8 @@ module marinera_tb;
     in_flight       = 0;
     lost_count      = 0;
     open_response   = -1;
+    tag_taken.delete();
+    tag_retired.delete();
     req_count_model = 0;
     rsp_count_model = 0;
     cfg_enable      = 1'b0;
@@ -1255,6 +1299,7 @@ module marinera_tb;
 
   task automatic test_workload();
     real bytes_per_cycle;
+    int  peak_tags;
     real from_ns;
     real to_ns;
 
@@ -1275,9 +1320,12 @@ module marinera_tb;
     final_checks();
 
     bytes_per_cycle = 32.0 * real'(window_beats) / real'(window_cycles);
+    peak_tags       = peak_tags_in_use();
     note($sformatf("steady window of %0d cycles, %0d response beats", window_cycles, window_beats));
+    if (peak_tags > TAGS)
+      fail($sformatf("%0d tags in use at once, more than the %0d built", peak_tags, TAGS));
     $display("FIGURE bytes_per_cycle %0.2f", bytes_per_cycle);
-    $display("FIGURE peak_tags %0d", peak_in_flight);
+    $display("FIGURE peak_tags %0d", peak_tags);
     $display("FIGURE workload_from_ns %0.1f", from_ns);
     $display("FIGURE workload_to_ns %0.1f", to_ns);
   endtask
@@ -1996,6 +2044,7 @@ module marinera_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 0.888;
+    retire_at_last_beat = $test$plusargs("retire_at_last_beat");
 
     for (int stream = 0; stream < 8; stream++)
       rng_state[stream] = 64'h9E37_79B9_7F4A_7C15 * 64'(seed * 8 + stream + 1);
