@@ -43,6 +43,7 @@ module marinera_tb;
   logic rx_clk3    = 1'b0;
   logic core_rst_n = 1'b0;
   logic hresetn    = 1'b0;
+  logic scan_mode  = 1'b0;
 
   wire [LANES-1:0] rx_clk = {rx_clk3, rx_clk2, rx_clk1, rx_clk0};
 
@@ -172,7 +173,7 @@ module marinera_tb;
     .hreadyout    (hreadyout),
     .hresp        (hresp),
     .scan_en      (1'b0),
-    .scan_mode    (1'b0),
+    .scan_mode    (scan_mode),
     .scan_in      ('0),
     .scan_out     ()
   );
@@ -251,6 +252,7 @@ module marinera_tb;
   longint      tag_taken   [$];
   longint      tag_retired [$];
   bit          retire_at_last_beat;
+  bit          scan_mode_tied_low;
 
   // Traffic generator
   typedef enum int {
@@ -1225,14 +1227,8 @@ module marinera_tb;
   endfunction
 
   // Core reset at a random phase
-  task automatic pulse_core_reset(int hold_cycles, bit first_cycle);
-    #(real'(random_range(STREAM_TEST, 0, 887)) / 1000.0 * core_period);
-    core_rst_n    = 1'b0;
-    in_core_reset = 1'b1;
-    note("core reset asserted");
-
-    // Lost work dropped after the synchronizers
-    wait_core(6);
+  // Work, counters and settings that a core reset clears
+  function automatic void forget_core_state();
     quiet_check = 1'b1;
     port_opened = 1'b0;
     for (int source = 0; source < SOURCES; source++) begin
@@ -1255,6 +1251,17 @@ module marinera_tb;
       expect_granule[lane].delete();
       expect_src[lane].delete();
     end
+  endfunction
+
+  task automatic pulse_core_reset(int hold_cycles, bit first_cycle);
+    #(real'(random_range(STREAM_TEST, 0, 887)) / 1000.0 * core_period);
+    core_rst_n    = 1'b0;
+    in_core_reset = 1'b1;
+    note("core reset asserted");
+
+    // Lost work dropped after the synchronizers
+    wait_core(6);
+    forget_core_state();
 
     wait_core(hold_cycles);
     if (first_cycle)
@@ -1578,7 +1585,42 @@ module marinera_tb;
     wait_core(900);
     check_credit_peaks("after the second core reset");
     traffic_on = 1'b0;
+    drain();
+
+    scan_mode_reset();
+    open_port(32'h40, 16, 16, 16, 16);
+    start_traffic(PATTERN_COLUMN, 200);
     final_checks();
+  endtask
+
+  // In scan mode the reset pin acts on the core at the next core_clk edge,
+  // where the synchronizer of the functional mode takes two more. The port
+  // is open and idle, so xreq_ready is 1 until the reset acts.
+  task automatic scan_mode_reset();
+    wait_core(20);
+    if (xreq_ready !== 1'b1)
+      fail("xreq_ready is low on an idle, open port before the scan mode reset");
+    scan_mode = !scan_mode_tied_low;
+    wait_core(4);
+
+    core_rst_n    = 1'b0;
+    in_core_reset = 1'b1;
+    note("core reset asserted with scan_mode set");
+    @(negedge core_clk);
+    if (xreq_ready !== 1'b0)
+      fail("xreq_ready is still high one core_clk edge after core_rst_n fell with scan_mode set");
+
+    wait_core(6);
+    forget_core_state();
+    wait_core(10);
+    core_rst_n         = 1'b1;
+    in_core_reset      = 1'b0;
+    reset_release_time = $realtime;
+    note("core reset released with scan_mode set");
+
+    // Functional mode again, the synchronizers hold the released pin by now
+    wait_core(20);
+    scan_mode = 1'b0;
   endtask
 
   // ==========================================================================
@@ -2045,6 +2087,7 @@ module marinera_tb;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 0.888;
     retire_at_last_beat = $test$plusargs("retire_at_last_beat");
+    scan_mode_tied_low  = $test$plusargs("scan_mode_tied_low");
 
     for (int stream = 0; stream < 8; stream++)
       rng_state[stream] = 64'h9E37_79B9_7F4A_7C15 * 64'(seed * 8 + stream + 1);
