@@ -226,6 +226,7 @@ module marinera_tb;
   logic [41:0] src_granule  [SOURCES];
   logic [1:0]  src_len      [SOURCES];
   int          src_beats    [SOURCES];
+  int          src_tag      [SOURCES];
   realtime     src_capture  [SOURCES];
   int          next_src;
 
@@ -240,6 +241,7 @@ module marinera_tb;
   bit          request_junk;
 
   int          accepted_count;
+  int          reset_accepts;
   int          completed_count;
   int          in_flight;
   int          peak_in_flight;
@@ -260,7 +262,8 @@ module marinera_tb;
     PATTERN_RANDOM,
     PATTERN_STRIPES,
     PATTERN_SINGLE,
-    PATTERN_LOCKSTEP
+    PATTERN_LOCKSTEP,
+    PATTERN_BANK_CLASS
   } pattern_t;
 
   pattern_t    traffic_pattern;
@@ -269,6 +272,7 @@ module marinera_tb;
   logic [47:0] column_base;
   int          column_index;
   logic [47:0] recent_addr [8];
+  int          class_count [4];
 
   // Channel controller models
   bit          sub_busy        [LANES][ENTRIES];
@@ -297,6 +301,7 @@ module marinera_tb;
   logic [31:0] expected_errors [LANES];
   bit          early_credit    [LANES];
   bit          lanes_held;
+  bit          class_order;
 
   real         latency_min_ns;
   real         latency_max_ns;
@@ -431,6 +436,7 @@ module marinera_tb;
     src_len[source]      = xreq_len;
     src_beats[source]    = 0;
     src_capture[source]  = 0.0;
+    src_tag[source]      = (reset_accepts < TAGS) ? reset_accepts : -1;
 
     for (int index = 0; index <= int'(xreq_len); index++) begin
       granule = xreq_addr[47:6] + 42'(index);
@@ -446,6 +452,7 @@ module marinera_tb;
     end
 
     accepted_count++;
+    reset_accepts++;
     req_count_model++;
     tag_taken.push_back(core_cycle);
     in_flight++;
@@ -520,7 +527,9 @@ module marinera_tb;
     request_t    request;
     logic [47:0] addr;
     logic [1:0]  channel;
+    logic [1:0]  lane_pick;
     int          choice;
+    int          tag_class;
 
     case (traffic_pattern)
       PATTERN_COLUMN: begin
@@ -552,6 +561,20 @@ module marinera_tb;
         addr = column_base + 48'(column_index) * 48'h1000;
         channel = hash_channel(addr[47:6], cfg_linear, cfg_group_log2);
         addr[7:6] = channel ^ 2'(column_index / 4);
+        request.len = 2'd0;
+        column_index++;
+      end
+
+      // Tags of each class (tag mod 4) spread evenly over the channels. The
+      // reset fills the free list with 0 to TAGS-1, so the first TAGS
+      // requests after it take their own index as tag.
+      PATTERN_BANK_CLASS: begin
+        tag_class = column_index % 4;
+        lane_pick = 2'(class_count[tag_class]);
+        class_count[tag_class]++;
+        addr = column_base + 48'(column_index) * 48'h1000;
+        channel = hash_channel(addr[47:6], cfg_linear, cfg_group_log2);
+        addr[7:6] = channel ^ lane_pick;
         request.len = 2'd0;
         column_index++;
       end
@@ -808,13 +831,25 @@ module marinera_tb;
       creq_credit[lane] = 1'b0;
   endfunction
 
+  function automatic int return_class(int lane, int id);
+    int source;
+    source = sub_src[lane][id];
+    return (source >= 0 && src_tag[source] >= 0) ? src_tag[source] % 4 : 4;
+  endfunction
+
   function automatic void start_next_granule(int lane);
     int choice;
     int ready_count;
     int pick;
 
     choice = -1;
-    if (!lane_reorder) begin
+    if (class_order) begin
+      for (int index = 0; index < sub_order[lane].size(); index++)
+        if (sub_due[lane][sub_order[lane][index]] <= $realtime
+            && (choice < 0 || return_class(lane, sub_order[lane][index]) < return_class(lane, sub_order[lane][choice])))
+          choice = index;
+    end
+    else if (!lane_reorder) begin
       if (sub_order[lane].size() > 0 && sub_due[lane][sub_order[lane][0]] <= $realtime)
         choice = 0;
     end
@@ -1229,6 +1264,7 @@ module marinera_tb;
   // Core reset at a random phase
   // Work, counters and settings that a core reset clears
   function automatic void forget_core_state();
+    reset_accepts = 0;
     quiet_check = 1'b1;
     port_opened = 1'b0;
     for (int source = 0; source < SOURCES; source++) begin
@@ -1985,12 +2021,41 @@ module marinera_tb;
   // saturate: every lane at full rate, bank conflicts, no loss (L-1)
   // ==========================================================================
 
+  // Row r of tag t lies in bank (t + r) mod 4, so rows of tags of one class
+  // (t mod 4) use two banks, and the read stream of such tags alternates
+  // between the same two. Every lane holds a quarter of each class and,
+  // once all sub-requests are out, returns them a class at a time at full
+  // rate. Four lanes and the read stream then meet on two banks for about
+  // 64 cycles a class. A write served after its deadline stops its drain,
+  // the stops add up within the burst, and the lane buffer overflows.
+  task automatic bank_class_burst(logic [47:0] base);
+    set_lanes(20.0, 20.0, 1'b0, 0, 1'b0);
+    class_order  = 1'b1;
+    lanes_held   = 1'b1;
+    class_count  = '{0, 0, 0, 0};
+    column_base  = base;
+    column_index = 0;
+    start_traffic(PATTERN_BANK_CLASS, TAGS);
+    wait_traffic_sent();
+    for (int lane = 0; lane < LANES; lane++)
+      while (expect_granule[lane].size() != 0)
+        @(negedge core_clk);
+    wait_core(40);
+    lanes_held = 1'b0;
+    drain();
+    class_order = 1'b0;
+    set_lanes(100.0, 100.0, 1'b0, 0, 1'b0);
+  endtask
+
   task automatic test_saturate();
     longint beats;
     longint cycles;
 
     set_lanes(100.0, 100.0, 1'b0, 0, 1'b0);
     open_port(32'h40, 32, 32, 32, 32);
+
+    // Rows of one tag class at a time, with the tags of the reset
+    bank_class_burst(48'h000C_0000_0000);
 
     // Four row writes on one bank
     // The lanes hold their returns until every sub-request is out and then
