@@ -309,6 +309,14 @@ module marinera_tb;
   int          beat_gap_percent;
   bit          lane_junk;
   int          credit_delay_max;
+  bit          late_credit     [LANES];
+  int          credit_late_max;
+  int          late_returns;
+  int          early_returns;
+  realtime     entry_freed     [LANES][ENTRIES];
+  real         reuse_best      [LANES];
+  realtime     src_first_last  [SOURCES];
+  int          same_edge_count;
 
   // Response port
   int          ready_percent;
@@ -436,6 +444,7 @@ module marinera_tb;
     src_len[source]      = xreq_len;
     src_beats[source]    = 0;
     src_capture[source]  = 0.0;
+    src_first_last[source] = 0.0;
     src_tag[source]      = (reset_accepts < TAGS) ? reset_accepts : -1;
 
     for (int index = 0; index <= int'(xreq_len); index++) begin
@@ -653,6 +662,8 @@ module marinera_tb;
       fail($sformatf("source %0d row %0d of %0d: xrsp_last is %b", source, row, last_row + 1, xrsp_last));
 
     src_beats[source]++;
+    if ((row == last_row || xrsp_last === 1'b1) && src_len[source] != 2'd0 && src_first_last[source] == src_capture[source])
+      same_edge_count++;
     if (row == last_row || xrsp_last === 1'b1) begin
       complete_request(source);
       open_response = -1;
@@ -787,6 +798,9 @@ module marinera_tb;
     lane_occupancy[lane]++;
     if (lane_occupancy[lane] > lane_peak[lane])
       lane_peak[lane] = lane_occupancy[lane];
+
+    if (entry_freed[lane][id] > 0.0 && (arrival - entry_freed[lane][id]) / core_period < reuse_best[lane])
+      reuse_best[lane] = (arrival - entry_freed[lane][id]) / core_period;
 
     sub_busy[lane][id]    = 1'b1;
     sub_granule[lane][id] = granule;
@@ -932,12 +946,22 @@ module marinera_tb;
     // Sub-request leaves the controller
     if (sub_src[lane][id] >= 0 && src_capture[sub_src[lane][id]] < capture)
       src_capture[sub_src[lane][id]] = capture;
+    if (sub_src[lane][id] >= 0 && (src_first_last[sub_src[lane][id]] == 0.0
+                                   || src_first_last[sub_src[lane][id]] > capture))
+      src_first_last[sub_src[lane][id]] = capture;
     sub_busy[lane][id] = 1'b0;
+    entry_freed[lane][id] = capture;
     lane_busy[lane]--;
     lane_granules[lane]++;
     send_id[lane] = -1;
-    if (!early_credit[lane])
+    if (late_credit[lane]) begin
+      credit_due[lane].push_back(capture + core_period * real'(random_range(STREAM_LANE + lane, 1, credit_late_max)));
+      late_returns++;
+    end
+    else if (!early_credit[lane])
       credit_pending[lane]++;
+    else
+      early_returns++;
   endfunction
 
   for (genvar n = 0; n < LANES; n++) begin : g_lane
@@ -2117,6 +2141,385 @@ module marinera_tb;
   endtask
 
   // ==========================================================================
+  // case: directed runs of the Murphi counterexamples (tests/cases)
+  // ==========================================================================
+
+  string case_path;
+  string case_values [string];
+  bit    case_used   [string];
+
+  // One setting a line, a key and its values, '#' starts a comment
+  function automatic void read_case();
+    int    file;
+    string line;
+    string key;
+    int    split;
+
+    file = $fopen(case_path, "r");
+    if (file == 0) begin
+      fail($sformatf("case file %s cannot be read", case_path));
+      return;
+    end
+    while ($fgets(line, file) > 0) begin
+      for (int index = 0; index < line.len(); index++)
+        if (line[index] == "#") begin
+          line = line.substr(0, index - 1);
+          break;
+        end
+      while (line.len() > 0 && (line[line.len() - 1] inside {" ", "\t", "\n", "\r"}))
+        line = line.substr(0, line.len() - 2);
+      while (line.len() > 0 && (line[0] inside {" ", "\t"}))
+        line = line.substr(1, line.len() - 1);
+      if (line.len() == 0)
+        continue;
+      split = 0;
+      while (split < line.len() && !(line[split] inside {" ", "\t"}))
+        split++;
+      key = line.substr(0, split - 1);
+      while (split < line.len() && (line[split] inside {" ", "\t"}))
+        split++;
+      if (case_values.exists(key))
+        fail($sformatf("case file %s sets %s twice", case_path, key));
+      case_values[key] = (split < line.len()) ? line.substr(split, line.len() - 1) : "";
+    end
+    $fclose(file);
+  endfunction
+
+  function automatic string case_text(string key);
+    if (!case_values.exists(key)) begin
+      fail($sformatf("case file %s has no %s", case_path, key));
+      return "";
+    end
+    case_used[key] = 1'b1;
+    return case_values[key];
+  endfunction
+
+  function automatic int case_int(string key);
+    int value;
+    if ($sscanf(case_text(key), "%d", value) != 1)
+      fail($sformatf("case file %s: %s is not a number", case_path, key));
+    return value;
+  endfunction
+
+  function automatic real case_real(string key);
+    real value;
+    if ($sscanf(case_text(key), "%f", value) != 1)
+      fail($sformatf("case file %s: %s is not a number", case_path, key));
+    return value;
+  endfunction
+
+  // Numbers separated by blanks
+  function automatic void case_list(string key, ref int values [$]);
+    string text;
+    int    value;
+    int    start;
+    values.delete();
+    text  = {case_text(key), " "};
+    start = -1;
+    for (int index = 0; index < text.len(); index++) begin
+      if (!(text[index] inside {" ", "\t"}) && start < 0)
+        start = index;
+      else if ((text[index] inside {" ", "\t"}) && start >= 0) begin
+        if ($sscanf(text.substr(start, index - 1), "%d", value) == 1)
+          values.push_back(value);
+        else
+          fail($sformatf("case file %s: %s holds %s", case_path, key, text.substr(start, index - 1)));
+        start = -1;
+      end
+    end
+    if (values.size() == 0)
+      fail($sformatf("case file %s: %s is empty", case_path, key));
+  endfunction
+
+  function automatic void check_case_keys();
+    foreach (case_values[key])
+      if (!case_used.exists(key))
+        fail($sformatf("case file %s: unknown key %s", case_path, key));
+  endfunction
+
+  // One-granule request on a channel, linear mode
+  function automatic void offer_on_channel(logic [47:0] base, int index, int channel, logic [1:0] len = 2'd0);
+    request_t request;
+    request.addr = base + 48'(index) * 48'h400 + 48'(channel) * 48'h40;
+    request.len  = len;
+    offer_queue.push_back(request);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // early_release: every entry of one channel busy, granules returned back
+  // to back, bank writes held back by the other lanes
+  // --------------------------------------------------------------------------
+
+  task automatic case_scoreboard_reuse();
+    int channel;
+    int requests;
+    int reuse_within;
+
+    channel      = case_int("channel");
+    requests     = case_int("requests");
+    reuse_within = case_int("reuse_within");
+    set_lanes(case_real("latency_ns"), case_real("latency_ns"), 1'b0, 0, 1'b0);
+    open_port(32'h01, 63, 63, 63, 63);
+    clear_lane_peaks();
+
+    // Three requests in four on the channel
+    for (int index = 0; index < requests; index++)
+      offer_on_channel(48'h0021_0000_0000, index, (index % 4 == 3) ? (channel + 1 + index / 4 % 3) % 4 : channel);
+    drain();
+
+    // The port frees an entry at the tag table arrival, a few cycles after
+    // the last beat, so the controller holds at most all but those
+    note($sformatf("channel %0d: %0d sub-requests held at most, an entry sent again %0.1f cycles after its last beat",
+                   channel, lane_peak_busy[channel], reuse_best[channel]));
+    if (lane_peak_busy[channel] < ENTRIES - 2)
+      fail($sformatf("channel %0d held at most %0d sub-requests, fewer than %0d", channel, lane_peak_busy[channel],
+                     ENTRIES - 2));
+    if (reuse_best[channel] > real'(reuse_within))
+      fail($sformatf("no entry of channel %0d was sent again within %0d cycles of its last beat", channel, reuse_within));
+    $display("FIGURE entry_reuse_cycles %0.1f", reuse_best[channel]);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // no_bypass: the granules of one request end on one lane clock edge
+  // --------------------------------------------------------------------------
+
+  task automatic case_same_cycle_arrival();
+    int requests;
+    int same_edge_min;
+    int channel;
+
+    requests      = case_int("requests");
+    same_edge_min = case_int("same_edge_min");
+    void'(case_text("phases"));
+    set_lanes(case_real("latency_ns"), case_real("latency_ns"), 1'b0, 0, 1'b0);
+    open_port(32'h01, 32, 32, 32, 32);
+
+    // Two granules on channels 0 and 1, or 2 and 3, then four granules
+    for (int index = 0; index < requests; index++) begin
+      channel = (index % 3 == 2) ? 0 : 2 * (index % 3);
+      offer_on_channel(48'h0022_0000_0000, index, channel, (index % 3 == 2) ? 2'd3 : 2'd1);
+    end
+    drain();
+
+    note($sformatf("%0d of %0d requests ended every granule on one lane clock edge", same_edge_count, requests));
+    if (same_edge_count < same_edge_min)
+      fail($sformatf("%0d requests ended their granules on one edge, fewer than %0d", same_edge_count, same_edge_min));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // short_window: credits of sub-requests from before a core reset return
+  // after the port has opened
+  // --------------------------------------------------------------------------
+
+  task automatic case_core_reset_late_credit();
+    int lane;
+    int limit;
+    int late;
+
+    lane  = case_int("lane");
+    limit = case_int("limit");
+    late  = case_int("late_credits");
+    set_lanes(100.0, 100.0, 1'b0, 0, 1'b0);
+    open_port(32'h40, limit, limit, limit, limit);
+    column_base = 48'h0023_0000_0000;
+    start_traffic(PATTERN_COLUMN, -1);
+    wait_core(400);
+    traffic_remaining = 0;
+    wait_traffic_sent();
+
+    // Old sub-requests in the controllers across the reset
+    pulse_core_reset(20, 1'b0);
+    drain();
+    open_port(32'h40, limit, limit, limit, limit);
+
+    // Late credits, counters full at the limit
+    wait_core(10);
+    excess_pending[lane] = late;
+    expected_errors[lane] += 32'(late) << ERR_EXCESS;
+    wait_core(10);
+
+    clear_lane_peaks();
+    column_index = 0;
+    start_traffic(PATTERN_COLUMN, 200);
+    drain();
+    check_credit_peaks("after the late credits");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // held_at_address, held_reset: a CREDITn write cut by hresetn, a HASH
+  // write in the first cycle after the release
+  // --------------------------------------------------------------------------
+
+  task automatic cut_write_then_hash(int target, int reset_at, int hold);
+    int          edge_count;
+    logic [5:0]  old_value;
+    logic [5:0]  new_value;
+    logic [31:0] hash;
+    logic [31:0] value;
+
+    old_value  = cfg_credit[target];
+    new_value  = old_value ^ 6'(random_range(STREAM_TEST, 1, 63));
+    hash       = {25'd0, 3'(random_range(STREAM_TEST, 0, 6)), 4'd0};
+    edge_count = 0;
+
+    @(negedge hclk);
+    while (hreadyout !== 1'b1)
+      @(negedge hclk);
+    hsel   = 1'b1;
+    htrans = 2'b10;
+    haddr  = REG_CREDIT + 12'(4 * target);
+    hwrite = 1'b1;
+    hsize  = 3'd2;
+    while (edge_count < reset_at) begin
+      @(negedge hclk);
+      edge_count++;
+      if (edge_count == 1) begin
+        hsel   = 1'b0;
+        htrans = 2'b00;
+        hwdata = 32'(new_value);
+      end
+    end
+
+    hresetn = 1'b0;
+    wait_hclk(hold);
+    hresetn = 1'b1;
+    ahb_commands.delete();
+    ahb_commands.push_back(ahb_command(1'b1, REG_HASH, hash, 3'd2));
+    ahb_execute(1'b1);
+    model_write(REG_HASH, hash, 3'd2);
+
+    reg_check(REG_CTRL, 32'd1, $sformatf("CTRL after a CREDIT%0d write cut at cycle %0d", target, reset_at));
+    reg_check(REG_HASH, hash, $sformatf("HASH written in the first cycle after a cut at cycle %0d", reset_at));
+    reg_read(REG_CREDIT + 12'(4 * target), value);
+    if (value !== {26'd0, old_value} && value !== {26'd0, new_value})
+      fail($sformatf("CREDIT%0d reads %h after a write cut at cycle %0d, expected %h or %h", target, value, reset_at,
+                     old_value, new_value));
+    cfg_credit[target] = value[5:0];
+    check_config($sformatf("after a write cut at cycle %0d", reset_at));
+  endtask
+
+  task automatic case_ahb_reset_mid_write();
+    int reset_at [$];
+    int target;
+    int hold;
+
+    target = case_int("target");
+    hold   = case_int("hold");
+    case_list("reset_at", reset_at);
+    open_port(32'h40, 16, 16, 16, 16);
+    foreach (reset_at[index]) begin
+      cut_write_then_hash(target, reset_at[index], hold);
+      wait_hclk(random_range(STREAM_TEST, 0, 5));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // no_wait_low: a REQ_COUNT clear acknowledged, hresetn at once, requests
+  // taken just after
+  // --------------------------------------------------------------------------
+
+  task automatic case_ahb_reset_after_ack();
+    int rounds;
+    int requests;
+
+    rounds   = case_int("rounds");
+    requests = case_int("requests");
+    set_lanes(40.0, 40.0, 1'b0, 0, 1'b0);
+    open_port(32'h40, 16, 16, 16, 16);
+    column_base = 48'h0024_0000_0000;
+    start_traffic(PATTERN_COLUMN, 20);
+    drain();
+
+    for (int round = 0; round < rounds; round++) begin
+      reg_write(REG_REQ_COUNT, 32'd0);
+      hresetn = 1'b0;
+      wait_hclk(2);
+      hresetn = 1'b1;
+      start_traffic(PATTERN_COLUMN, requests);
+      drain();
+      reg_check(REG_REQ_COUNT, 32'(requests), $sformatf("REQ_COUNT after a clear, an AHB reset and %0d requests",
+                                                         requests));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // First version of the handshake: an access in the first cycle after an
+  // AHB reset with no transfer in flight
+  // --------------------------------------------------------------------------
+
+  task automatic case_ahb_access_after_reset();
+    int          hold [$];
+    int          target;
+    logic [31:0] value;
+
+    case_list("hold", hold);
+    open_port(32'h40, 16, 16, 16, 16);
+    foreach (hold[index]) begin
+      target = index % LANES;
+      value  = 32'(random_range(STREAM_TEST, 1, 63));
+      wait_hclk(20);
+      hresetn = 1'b0;
+      wait_hclk(hold[index]);
+      hresetn = 1'b1;
+      ahb_commands.delete();
+      ahb_commands.push_back(ahb_command(1'b1, REG_CREDIT + 12'(4 * target), value, 3'd2));
+      ahb_commands.push_back(ahb_command(1'b0, REG_CREDIT + 12'(4 * target), '0, 3'd2));
+      ahb_execute(1'b1);
+      cfg_credit[target] = value[5:0];
+      if (ahb_results.size() != 2 || ahb_results[1] !== value)
+        fail($sformatf("access in the first cycle after an AHB reset of %0d cycles read back %p, expected %h",
+                       hold[index], ahb_results, value));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // First version of the credits: credits before the data and long after it
+  // --------------------------------------------------------------------------
+
+  task automatic case_credit_early_late();
+    int early [$];
+    int returns_min;
+
+    case_list("early_lanes", early);
+    credit_delay_max = case_int("early_max");
+    credit_late_max  = case_int("late_max");
+    returns_min      = case_int("returns_min");
+    for (int lane = 0; lane < LANES; lane++)
+      late_credit[lane] = 1'b1;
+    foreach (early[index]) begin
+      early_credit[early[index]] = 1'b1;
+      late_credit[early[index]]  = 1'b0;
+    end
+    set_lanes(20.0, 200.0, 1'b1, 10, 1'b0);
+    open_port(32'h40, 8, 8, 8, 8);
+    column_base = 48'h0025_0000_0000;
+    start_traffic(PATTERN_RANDOM, case_int("requests"));
+    drain();
+
+    note($sformatf("%0d credits returned before the data, %0d after it", early_returns, late_returns));
+    if (early_returns < returns_min || late_returns < returns_min)
+      fail($sformatf("%0d early and %0d late credits, fewer than %0d of each", early_returns, late_returns, returns_min));
+  endtask
+
+  task automatic test_case();
+    string scenario;
+    scenario = case_text("scenario");
+    note($sformatf("case %s, scenario %s", case_path, scenario));
+    case (scenario)
+      "scoreboard_reuse":       case_scoreboard_reuse();
+      "same_cycle_arrival":     case_same_cycle_arrival();
+      "core_reset_late_credit": case_core_reset_late_credit();
+      "ahb_reset_mid_write":    case_ahb_reset_mid_write();
+      "ahb_reset_after_ack":    case_ahb_reset_after_ack();
+      "ahb_access_after_reset": case_ahb_access_after_reset();
+      "credit_early_late":      case_credit_early_late();
+      default:                  fail($sformatf("case file %s: unknown scenario %s", case_path, scenario));
+    endcase
+    check_case_keys();
+    final_checks();
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -2154,6 +2557,15 @@ module marinera_tb;
     retire_at_last_beat = $test$plusargs("retire_at_last_beat");
     scan_mode_tied_low  = $test$plusargs("scan_mode_tied_low");
 
+    // A directed case sets its lane phases before the clocks start
+    if ($value$plusargs("case=%s", case_path)) begin
+      test_name = "case";
+      read_case();
+      if (case_values.exists("phases")
+          && $sscanf(case_text("phases"), "%f %f %f %f", rx_phase[0], rx_phase[1], rx_phase[2], rx_phase[3]) != 4)
+        fail($sformatf("case file %s: phases needs four values", case_path));
+    end
+
     for (int stream = 0; stream < 8; stream++)
       rng_state[stream] = 64'h9E37_79B9_7F4A_7C15 * 64'(seed * 8 + stream + 1);
 
@@ -2173,6 +2585,7 @@ module marinera_tb;
       rx_side[lane]     = '0;
       rx_data[lane]     = '0;
       expected_errors[lane] = '0;
+      reuse_best[lane]      = 1.0e9;
     end
 
     note($sformatf("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period));
@@ -2200,6 +2613,7 @@ module marinera_tb;
       "errors":       test_errors();
       "saturate":     test_saturate();
       "idle":         test_idle();
+      "case":         test_case();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
