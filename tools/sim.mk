@@ -18,13 +18,17 @@ SIM_SOURCES := $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH)
 SIM_RUNS = python3 -c 'import json; [print(a.replace("+", "").replace(" ", ","), a, sep="\t") \
            for a in json.load(open("$(SIM_DESIGN)"))["bench"]["plusargs"]]'
 
+# The directed cases of tests/cases, one line a case as above
+SIM_CASES = for file in tests/cases/model_*.txt; do printf '%s\t+case=%s\n' "$$(basename $$file .txt)" "$$file"; done
+
 # Runs every entry with the command in $(1), logs into $(2), and fails at the
 # end if any run exits non-zero, reports a failed assertion, or does not end
 # on BENCH PASS. Poppy exits 1 on an error or a failed assertion; a
-# Verilator run reports a failed assertion and goes on.
+# Verilator run reports a failed assertion and goes on. $(3) lists the runs,
+# the bench runs of the design by default.
 define sim_all_runs
 @mkdir -p $(2)
-@$(SIM_RUNS) | { failed=0; \
+@$(or $(3),$(SIM_RUNS)) | { failed=0; \
   while IFS='	' read -r name args; do \
     /usr/bin/time -f %e -o $(2)/$$name.time $(1) $$args +period_ns=$(SIM_PERIOD) > $(2)/$$name.log 2>&1; \
     status=$$?; \
@@ -100,3 +104,133 @@ sim-judge-stand-in-exit:
 
 sim-judge-stand-in-assertion:
 	$(call sim_all_runs,$(SIM_STAND_IN_ASSERTION),$(SIM_BUILD)/judge/assertion)
+
+# ============================================================================
+# Directed cases of the model counterexamples
+# ============================================================================
+
+.PHONY: sim-cases sim-cases-verilator sim-cases-fails
+sim-cases: $(SIM_BUILD)/poppy/sources.f
+	$(call sim_all_runs,$(SIM_POPPY),$(SIM_BUILD)/poppy/cases,$(SIM_CASES))
+
+sim-cases-verilator: $(SIM_VERILATOR_BIN)
+	$(call sim_all_runs,$(SIM_VERILATOR_BIN),$(SIM_BUILD)/verilator/cases,$(SIM_CASES))
+
+# ============================================================================
+# Bench checks seen to fail on bad inputs
+# ============================================================================
+
+SIM_FAIL_DIR := $(SIM_BUILD)/fails
+
+# $(call sim_refused,NAME,ARGS,MESSAGE): the run with ARGS must not pass and
+# must print MESSAGE
+define sim_refused
+mkdir -p $(SIM_FAIL_DIR)
+$(SIM_POPPY) $(2) +period_ns=$(SIM_PERIOD) > $(SIM_FAIL_DIR)/$(1).log 2>&1; \
+  status=$$?; \
+  if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $(SIM_FAIL_DIR)/$(1).log | tail -n 1)" = "BENCH PASS" ] \
+     && ! grep -q 'BENCH FAIL\|Assertion failed' $(SIM_FAIL_DIR)/$(1).log; then \
+    echo "$(1): the bench passed a bad input"; exit 1; fi; \
+  grep -q "$(3)" $(SIM_FAIL_DIR)/$(1).log || { tail -20 $(SIM_FAIL_DIR)/$(1).log; echo "$(1): no '$(3)'"; exit 1; }; \
+  echo "$(1): refused, $$(grep -m 1 "$(3)" $(SIM_FAIL_DIR)/$(1).log | sed 's/^ *//')"
+endef
+
+# A copy of the RTL with the patch $(2) applied, and its source list
+define sim_patched_sources
+rm -rf $(1) && mkdir -p $(1) && cp -r rtl $(1)/ && patch -s -d $(1) -p1 < $(2) \
+  && sed "s#^rtl/#$(1)/rtl/#" $(SIM_BUILD)/poppy/sources.f > $(1)/sources.f
+endef
+
+.PHONY: sim-fails sim-peak-tags-fails sim-scan-mode-fails
+sim-fails: sim-judge-fails sim-peak-tags-fails sim-scan-mode-fails sim-cases-fails sim-random-start-fails \
+           clock-activity-fails
+
+sim-peak-tags-fails: $(SIM_BUILD)/poppy/sources.f
+	@$(call sim_refused,peak_tags,+test=workload +retire_at_last_beat,tags in use at once)
+
+sim-scan-mode-fails: $(SIM_BUILD)/poppy/sources.f
+	@$(call sim_refused,scan_mode,+test=core_reset +scan_mode_tied_low,one core_clk edge after core_rst_n fell)
+
+sim-cases-fails: $(SIM_BUILD)/poppy/sources.f
+	@$(call sim_refused,case_unknown_key,+case=tests/cases/bad_case_unknown_key.txt,unknown key lanes)
+	@$(call sim_refused,case_phases_apart,+case=tests/cases/bad_case_phases_apart.txt,fewer than 48)
+
+# ============================================================================
+# Random start states
+# ============================================================================
+
+# Two-state runs of the design from random start states. The RTL checks
+# must hold from the first edge without firing on the start state.
+SIM_RANDOM_SEEDS ?= 1 2 3 4 5 6 7 8
+SIM_RANDOM_TESTS ?= idle saturate
+
+# $(call sim_random_runs,SOURCES,FOLDER): every test from every seed, a
+# line each with the run's verdict
+define sim_random_runs
+mkdir -p $(2); \
+for test in $(SIM_RANDOM_TESTS); do for seed in $(SIM_RANDOM_SEEDS); do \
+  poppy sim -f $(1) --top $(SIM_TOP) --threads 1 --build-threads $(SIM_THREADS) --cache $(SIM_BUILD)/poppy/cache \
+    --two-state=random:$$seed --two-state-module $(DESIGN) +test=$$test +period_ns=$(SIM_PERIOD) \
+    > $(2)/$$test.$$seed.log 2>&1; \
+  status=$$?; \
+  if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $(2)/$$test.$$seed.log | tail -n 1)" = "BENCH PASS" ] \
+     && ! grep -q '^ERROR' $(2)/$$test.$$seed.log; then echo "PASS  $$test from start $$seed"; \
+  else echo "FAIL  $$test from start $$seed: $$(grep -m 1 '^ERROR\|BENCH FAIL' $(2)/$$test.$$seed.log)"; fi; \
+done; done
+endef
+
+.PHONY: sim-random-start sim-random-start-fails
+sim-random-start: $(SIM_BUILD)/poppy/sources.f
+	@$(call sim_random_runs,$(SIM_BUILD)/poppy/sources.f,$(SIM_BUILD)/random_start) | tee $(SIM_BUILD)/random_start.txt
+	@! grep -q '^FAIL' $(SIM_BUILD)/random_start.txt
+
+sim-random-start-fails: $(SIM_BUILD)/poppy/sources.f
+	@$(call sim_patched_sources,$(SIM_FAIL_DIR)/unqualified,tests/cases/assertions_unqualified.patch)
+	@$(call sim_random_runs,$(SIM_FAIL_DIR)/unqualified/sources.f,$(SIM_FAIL_DIR)/unqualified/runs) \
+	  > $(SIM_FAIL_DIR)/unqualified/verdict.txt
+	@grep -q "^FAIL.*$$(sed -n 's/^Expect: //p' tests/cases/assertions_unqualified.patch)" \
+	    $(SIM_FAIL_DIR)/unqualified/verdict.txt \
+	  || { cat $(SIM_FAIL_DIR)/unqualified/verdict.txt; echo "unqualified checks did not fire"; exit 1; }
+	@fired=$$(grep -c '^FAIL' $(SIM_FAIL_DIR)/unqualified/verdict.txt); \
+	  runs=$$(wc -l < $(SIM_FAIL_DIR)/unqualified/verdict.txt); \
+	  echo "unqualified checks fired in $$fired of $$runs runs from random starts"
+
+# ============================================================================
+# Gated clock activity of the lane drains
+# ============================================================================
+
+SIM_CLOCK_TESTS ?= idle workload core_reset
+
+# $(call clock_activity_runs,SOURCES,FOLDER): the runs with the clock
+# monitor beside the bench, a verdict line each
+define clock_activity_runs
+mkdir -p $(2); \
+for test in $(SIM_CLOCK_TESTS); do \
+  poppy sim -f $(1) tb/clock_activity.sv --top $(SIM_TOP) --top clock_activity --threads 1 \
+    --build-threads $(SIM_THREADS) --cache $(SIM_BUILD)/poppy/cache +test=$$test +period_ns=$(SIM_PERIOD) \
+    > $(2)/$$test.log 2>&1; \
+  status=$$?; \
+  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(2)/$$test.log && grep -q '^CLOCK ACTIVITY PASS' $(2)/$$test.log; then \
+    echo "PASS  $$test"; \
+  else echo "FAIL  $$test: $$(grep -m 1 'CLOCK ERROR\|BENCH FAIL\|CLOCK ACTIVITY FAIL' $(2)/$$test.log | sed 's/^ *//')"; fi; \
+done
+endef
+
+.PHONY: clock-activity clock-activity-fails
+clock-activity: $(SIM_BUILD)/poppy/sources.f
+	@$(call clock_activity_runs,$(SIM_BUILD)/poppy/sources.f,$(SIM_BUILD)/clock_activity) \
+	  | tee $(SIM_BUILD)/clock_activity.txt
+	@! grep -q '^FAIL' $(SIM_BUILD)/clock_activity.txt
+
+# Each faulty copy must be refused with the message its patch names
+clock-activity-fails: $(SIM_BUILD)/poppy/sources.f
+	@for patch_file in tests/cases/drain_*.patch; do \
+	  name=$$(basename $$patch_file .patch); \
+	  expect=$$(sed -n 's/^Expect: //p' $$patch_file); \
+	  $(call sim_patched_sources,$(SIM_FAIL_DIR)/$$name,$$patch_file) || exit 1; \
+	  $(call clock_activity_runs,$(SIM_FAIL_DIR)/$$name/sources.f,$(SIM_FAIL_DIR)/$$name/runs) \
+	    > $(SIM_FAIL_DIR)/$$name/verdict.txt; \
+	  grep -q "^FAIL.*$$expect" $(SIM_FAIL_DIR)/$$name/verdict.txt \
+	    || { cat $(SIM_FAIL_DIR)/$$name/verdict.txt; echo "$$name: not refused for '$$expect'"; exit 1; }; \
+	  echo "$$name: refused, $$(grep -m 1 "^FAIL.*$$expect" $(SIM_FAIL_DIR)/$$name/verdict.txt)"; \
+	done
