@@ -647,12 +647,13 @@ latency       single granules without contention                                
 random        random lengths, addresses, sources, return order and gaps, scoreboards kept full                                         data, sources and counts against the model, DR-6
 linear        LINEAR = 1 and every GROUP_LOG2                                                                                          channel of every granule against section 3
 backpressure  ``xrsp_ready`` low in long and random stretches                                                                          no loss, tags reused, ``xreq_ready`` falls and recovers
-core_reset    core reset in mid-traffic, controllers returning old beats and credits, request and AHB access in the first cycle after  DR-2, quiet window, credit load, every later response
+core_reset    core reset in mid-traffic, controllers returning old beats and credits, request and AHB access in the first cycle after  DR-2, quiet window, credit load, every later response, reset bypass with ``scan_mode`` set
 ahb_reset     ``hresetn`` in mid-traffic and at every phase of a write, access in the first cycle after                                L-4, DR-3, register contents
 registers     every register and field                                                                                                 reset values, access rules, unmapped addresses, clears
 errors        stray granules, bad beat order, excess credits, overflow with one lane clock 5% fast                                     error counts and saturation
-saturate      lanes at full rate with 100 ns channel latency                                                                           L-1, no drain stop, no overflow
+saturate      lanes at full rate with 100 ns channel latency, one tag class at a time on two banks at 20 ns                            L-1, no drain stop, no overflow
 idle          every clock running, no traffic                                                                                          activity for idle power
+case          one counterexample of the Murphi models from a file in ``tests/cases``, eight files, outside the sign-off runs           the case is reached, every response, count and register
 ============  =======================================================================================================================  =======================================================================
 
 In every run the bench asserts the port rules of the interface specification
@@ -683,14 +684,20 @@ models settled the rules below, which this specification adopts.
   core cycles, so a request withdrawn by hresetn is never served twice.
 * An AHB write that waits across a core reset is performed after the reset.
 
-The counterexamples of the planted faults map to bench runs as follows: an
-early scoreboard release and a missing same-cycle bypass to random and
-saturate, a short quiet window to core_reset, and the three AHB handshake
-faults to ahb_reset. The bench has no run of its own for each, and the runs
-named were not shown to fail on the planted faults, since the faults exist
-only in the models.
+Each counterexample of the planted faults, and each of the two that the
+first versions of the models gave, has a directed run of its own (bench run
+case), whose file in ``tests/cases`` names the scenario and its settings.
+The run checks that its case is reached, for example that an entry of a
+full channel is sent again within 40 cycles of its last beat, or that both
+granules of a request end on one lane clock edge. The faults exist only in
+the models, so the runs were not shown to fail on them.
 
 The project's own scripts measure what sign-off does not: lane insertion and
 spread, core_clk skew and insertion, utilization and outline, pin sides and
 order, SLVT share, the idle power share, a scan shift through every chain and a
-four-state reset simulation in which no control output is unknown.
+four-state reset simulation in which no control output is unknown. Beside
+the bench, a monitor holds the gated clocks of the lane drains to the
+activity that sections 7 and 10 imply (edges only on core_clk rising edges,
+every gate of reset flops open in reset, none while the port is quiet, one
+header write a row), and the idle and saturate runs start from random
+two-state values with the RTL checks held from the first edge.
