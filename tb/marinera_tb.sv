@@ -19,6 +19,10 @@ module marinera_tb;
   localparam int STALL_LIMIT  = 6000;
   localparam int MAX_REPORTS  = 40;
 
+  // A row is valid on the port at the earliest three cycles after the grant
+  // of its read, and the tag retires with the grant of its last row read
+  localparam int READ_TO_PORT = 3;
+
   // ==========================================================================
   // Clocks and resets
   // ==========================================================================
@@ -39,6 +43,7 @@ module marinera_tb;
   logic rx_clk3    = 1'b0;
   logic core_rst_n = 1'b0;
   logic hresetn    = 1'b0;
+  logic scan_mode  = 1'b0;
 
   wire [LANES-1:0] rx_clk = {rx_clk3, rx_clk2, rx_clk1, rx_clk0};
 
@@ -168,7 +173,7 @@ module marinera_tb;
     .hreadyout    (hreadyout),
     .hresp        (hresp),
     .scan_en      (1'b0),
-    .scan_mode    (1'b0),
+    .scan_mode    (scan_mode),
     .scan_in      ('0),
     .scan_out     ()
   );
@@ -221,6 +226,7 @@ module marinera_tb;
   logic [41:0] src_granule  [SOURCES];
   logic [1:0]  src_len      [SOURCES];
   int          src_beats    [SOURCES];
+  int          src_tag      [SOURCES];
   realtime     src_capture  [SOURCES];
   int          next_src;
 
@@ -235,6 +241,7 @@ module marinera_tb;
   bit          request_junk;
 
   int          accepted_count;
+  int          reset_accepts;
   int          completed_count;
   int          in_flight;
   int          peak_in_flight;
@@ -243,13 +250,20 @@ module marinera_tb;
   int          rsp_count_model;
   int          stall_cycles;
 
+  // Tags in use, from acceptance to the grant of the last row read
+  longint      tag_taken   [$];
+  longint      tag_retired [$];
+  bit          retire_at_last_beat;
+  bit          scan_mode_tied_low;
+
   // Traffic generator
   typedef enum int {
     PATTERN_COLUMN,
     PATTERN_RANDOM,
     PATTERN_STRIPES,
     PATTERN_SINGLE,
-    PATTERN_LOCKSTEP
+    PATTERN_LOCKSTEP,
+    PATTERN_BANK_CLASS
   } pattern_t;
 
   pattern_t    traffic_pattern;
@@ -258,6 +272,7 @@ module marinera_tb;
   logic [47:0] column_base;
   int          column_index;
   logic [47:0] recent_addr [8];
+  int          class_count [4];
 
   // Channel controller models
   bit          sub_busy        [LANES][ENTRIES];
@@ -286,6 +301,7 @@ module marinera_tb;
   logic [31:0] expected_errors [LANES];
   bit          early_credit    [LANES];
   bit          lanes_held;
+  bit          class_order;
 
   real         latency_min_ns;
   real         latency_max_ns;
@@ -293,6 +309,14 @@ module marinera_tb;
   int          beat_gap_percent;
   bit          lane_junk;
   int          credit_delay_max;
+  bit          late_credit     [LANES];
+  int          credit_late_max;
+  int          late_returns;
+  int          early_returns;
+  realtime     entry_freed     [LANES][ENTRIES];
+  real         reuse_best      [LANES];
+  realtime     src_first_last  [SOURCES];
+  int          same_edge_count;
 
   // Response port
   int          ready_percent;
@@ -420,6 +444,8 @@ module marinera_tb;
     src_len[source]      = xreq_len;
     src_beats[source]    = 0;
     src_capture[source]  = 0.0;
+    src_first_last[source] = 0.0;
+    src_tag[source]      = (reset_accepts < TAGS) ? reset_accepts : -1;
 
     for (int index = 0; index <= int'(xreq_len); index++) begin
       granule = xreq_addr[47:6] + 42'(index);
@@ -435,7 +461,9 @@ module marinera_tb;
     end
 
     accepted_count++;
+    reset_accepts++;
     req_count_model++;
+    tag_taken.push_back(core_cycle);
     in_flight++;
     if (in_flight > peak_in_flight)
       peak_in_flight = in_flight;
@@ -508,7 +536,9 @@ module marinera_tb;
     request_t    request;
     logic [47:0] addr;
     logic [1:0]  channel;
+    logic [1:0]  lane_pick;
     int          choice;
+    int          tag_class;
 
     case (traffic_pattern)
       PATTERN_COLUMN: begin
@@ -540,6 +570,20 @@ module marinera_tb;
         addr = column_base + 48'(column_index) * 48'h1000;
         channel = hash_channel(addr[47:6], cfg_linear, cfg_group_log2);
         addr[7:6] = channel ^ 2'(column_index / 4);
+        request.len = 2'd0;
+        column_index++;
+      end
+
+      // Tags of each class (tag mod 4) spread evenly over the channels. The
+      // reset fills the free list with 0 to TAGS-1, so the first TAGS
+      // requests after it take their own index as tag.
+      PATTERN_BANK_CLASS: begin
+        tag_class = column_index % 4;
+        lane_pick = 2'(class_count[tag_class]);
+        class_count[tag_class]++;
+        addr = column_base + 48'(column_index) * 48'h1000;
+        channel = hash_channel(addr[47:6], cfg_linear, cfg_group_log2);
+        addr[7:6] = channel ^ lane_pick;
         request.len = 2'd0;
         column_index++;
       end
@@ -618,6 +662,8 @@ module marinera_tb;
       fail($sformatf("source %0d row %0d of %0d: xrsp_last is %b", source, row, last_row + 1, xrsp_last));
 
     src_beats[source]++;
+    if ((row == last_row || xrsp_last === 1'b1) && src_len[source] != 2'd0 && src_first_last[source] == src_capture[source])
+      same_edge_count++;
     if (row == last_row || xrsp_last === 1'b1) begin
       complete_request(source);
       open_response = -1;
@@ -658,11 +704,15 @@ module marinera_tb;
     presented = reset_done && xrsp_valid === 1'b1 && !held_beat;
     if (presented && src_live[int'(xrsp_src)] && src_beats[int'(xrsp_src)] == 0)
       record_latency(int'(xrsp_src));
+    if (presented && xrsp_last === 1'b1 && !retire_at_last_beat)
+      tag_retired.push_back(core_cycle - READ_TO_PORT);
 
     if (quiet_check && xrsp_valid === 1'b1)
       fail("xrsp_valid is high during core reset or the quiet window");
 
     taken = reset_done && xrsp_valid === 1'b1 && xrsp_ready;
+    if (taken && xrsp_last === 1'b1 && retire_at_last_beat)
+      tag_retired.push_back(core_cycle);
     if (taken)
       take_response_beat();
 
@@ -749,6 +799,9 @@ module marinera_tb;
     if (lane_occupancy[lane] > lane_peak[lane])
       lane_peak[lane] = lane_occupancy[lane];
 
+    if (entry_freed[lane][id] > 0.0 && (arrival - entry_freed[lane][id]) / core_period < reuse_best[lane])
+      reuse_best[lane] = (arrival - entry_freed[lane][id]) / core_period;
+
     sub_busy[lane][id]    = 1'b1;
     sub_granule[lane][id] = granule;
     sub_src[lane][id]     = source;
@@ -792,13 +845,25 @@ module marinera_tb;
       creq_credit[lane] = 1'b0;
   endfunction
 
+  function automatic int return_class(int lane, int id);
+    int source;
+    source = sub_src[lane][id];
+    return (source >= 0 && src_tag[source] >= 0) ? src_tag[source] % 4 : 4;
+  endfunction
+
   function automatic void start_next_granule(int lane);
     int choice;
     int ready_count;
     int pick;
 
     choice = -1;
-    if (!lane_reorder) begin
+    if (class_order) begin
+      for (int index = 0; index < sub_order[lane].size(); index++)
+        if (sub_due[lane][sub_order[lane][index]] <= $realtime
+            && (choice < 0 || return_class(lane, sub_order[lane][index]) < return_class(lane, sub_order[lane][choice])))
+          choice = index;
+    end
+    else if (!lane_reorder) begin
       if (sub_order[lane].size() > 0 && sub_due[lane][sub_order[lane][0]] <= $realtime)
         choice = 0;
     end
@@ -881,12 +946,22 @@ module marinera_tb;
     // Sub-request leaves the controller
     if (sub_src[lane][id] >= 0 && src_capture[sub_src[lane][id]] < capture)
       src_capture[sub_src[lane][id]] = capture;
+    if (sub_src[lane][id] >= 0 && (src_first_last[sub_src[lane][id]] == 0.0
+                                   || src_first_last[sub_src[lane][id]] > capture))
+      src_first_last[sub_src[lane][id]] = capture;
     sub_busy[lane][id] = 1'b0;
+    entry_freed[lane][id] = capture;
     lane_busy[lane]--;
     lane_granules[lane]++;
     send_id[lane] = -1;
-    if (!early_credit[lane])
+    if (late_credit[lane]) begin
+      credit_due[lane].push_back(capture + core_period * real'(random_range(STREAM_LANE + lane, 1, credit_late_max)));
+      late_returns++;
+    end
+    else if (!early_credit[lane])
       credit_pending[lane]++;
+    else
+      early_returns++;
   endfunction
 
   for (genvar n = 0; n < LANES; n++) begin : g_lane
@@ -1168,6 +1243,34 @@ module marinera_tb;
     test_done = 1'b1;
   endtask
 
+  // Largest number of tags in use at once. A tag retires before the
+  // acceptance that takes it again, so retirements go first in a cycle.
+  function automatic int peak_tags_in_use();
+    int taken;
+    int retired;
+    int in_use;
+    int peak;
+    tag_taken.sort();
+    tag_retired.sort();
+    taken   = 0;
+    retired = 0;
+    in_use  = 0;
+    peak    = 0;
+    while (taken < tag_taken.size()) begin
+      if (retired < tag_retired.size() && tag_retired[retired] <= tag_taken[taken]) begin
+        retired++;
+        in_use--;
+      end
+      else begin
+        taken++;
+        in_use++;
+        if (in_use > peak)
+          peak = in_use;
+      end
+    end
+    return peak;
+  endfunction
+
   function automatic void clear_lane_peaks();
     for (int lane = 0; lane < LANES; lane++) begin
       lane_peak[lane]      = lane_occupancy[lane];
@@ -1183,14 +1286,9 @@ module marinera_tb;
   endfunction
 
   // Core reset at a random phase
-  task automatic pulse_core_reset(int hold_cycles, bit first_cycle);
-    #(real'(random_range(STREAM_TEST, 0, 887)) / 1000.0 * core_period);
-    core_rst_n    = 1'b0;
-    in_core_reset = 1'b1;
-    note("core reset asserted");
-
-    // Lost work dropped after the synchronizers
-    wait_core(6);
+  // Work, counters and settings that a core reset clears
+  function automatic void forget_core_state();
+    reset_accepts = 0;
     quiet_check = 1'b1;
     port_opened = 1'b0;
     for (int source = 0; source < SOURCES; source++) begin
@@ -1200,6 +1298,8 @@ module marinera_tb;
     in_flight       = 0;
     lost_count      = 0;
     open_response   = -1;
+    tag_taken.delete();
+    tag_retired.delete();
     req_count_model = 0;
     rsp_count_model = 0;
     cfg_enable      = 1'b0;
@@ -1211,6 +1311,17 @@ module marinera_tb;
       expect_granule[lane].delete();
       expect_src[lane].delete();
     end
+  endfunction
+
+  task automatic pulse_core_reset(int hold_cycles, bit first_cycle);
+    #(real'(random_range(STREAM_TEST, 0, 887)) / 1000.0 * core_period);
+    core_rst_n    = 1'b0;
+    in_core_reset = 1'b1;
+    note("core reset asserted");
+
+    // Lost work dropped after the synchronizers
+    wait_core(6);
+    forget_core_state();
 
     wait_core(hold_cycles);
     if (first_cycle)
@@ -1255,6 +1366,7 @@ module marinera_tb;
 
   task automatic test_workload();
     real bytes_per_cycle;
+    int  peak_tags;
     real from_ns;
     real to_ns;
 
@@ -1275,9 +1387,12 @@ module marinera_tb;
     final_checks();
 
     bytes_per_cycle = 32.0 * real'(window_beats) / real'(window_cycles);
+    peak_tags       = peak_tags_in_use();
     note($sformatf("steady window of %0d cycles, %0d response beats", window_cycles, window_beats));
+    if (peak_tags > TAGS)
+      fail($sformatf("%0d tags in use at once, more than the %0d built", peak_tags, TAGS));
     $display("FIGURE bytes_per_cycle %0.2f", bytes_per_cycle);
-    $display("FIGURE peak_tags %0d", peak_in_flight);
+    $display("FIGURE peak_tags %0d", peak_tags);
     $display("FIGURE workload_from_ns %0.1f", from_ns);
     $display("FIGURE workload_to_ns %0.1f", to_ns);
   endtask
@@ -1530,7 +1645,42 @@ module marinera_tb;
     wait_core(900);
     check_credit_peaks("after the second core reset");
     traffic_on = 1'b0;
+    drain();
+
+    scan_mode_reset();
+    open_port(32'h40, 16, 16, 16, 16);
+    start_traffic(PATTERN_COLUMN, 200);
     final_checks();
+  endtask
+
+  // In scan mode the reset pin acts on the core at the next core_clk edge,
+  // where the synchronizer of the functional mode takes two more. The port
+  // is open and idle, so xreq_ready is 1 until the reset acts.
+  task automatic scan_mode_reset();
+    wait_core(20);
+    if (xreq_ready !== 1'b1)
+      fail("xreq_ready is low on an idle, open port before the scan mode reset");
+    scan_mode = !scan_mode_tied_low;
+    wait_core(4);
+
+    core_rst_n    = 1'b0;
+    in_core_reset = 1'b1;
+    note("core reset asserted with scan_mode set");
+    @(negedge core_clk);
+    if (xreq_ready !== 1'b0)
+      fail("xreq_ready is still high one core_clk edge after core_rst_n fell with scan_mode set");
+
+    wait_core(6);
+    forget_core_state();
+    wait_core(10);
+    core_rst_n         = 1'b1;
+    in_core_reset      = 1'b0;
+    reset_release_time = $realtime;
+    note("core reset released with scan_mode set");
+
+    // Functional mode again, the synchronizers hold the released pin by now
+    wait_core(20);
+    scan_mode = 1'b0;
   endtask
 
   // ==========================================================================
@@ -1895,12 +2045,41 @@ module marinera_tb;
   // saturate: every lane at full rate, bank conflicts, no loss (L-1)
   // ==========================================================================
 
+  // Row r of tag t lies in bank (t + r) mod 4, so rows of tags of one class
+  // (t mod 4) use two banks, and the read stream of such tags alternates
+  // between the same two. Every lane holds a quarter of each class and,
+  // once all sub-requests are out, returns them a class at a time at full
+  // rate. Four lanes and the read stream then meet on two banks for about
+  // 64 cycles a class. A write served after its deadline stops its drain,
+  // the stops add up within the burst, and the lane buffer overflows.
+  task automatic bank_class_burst(logic [47:0] base);
+    set_lanes(20.0, 20.0, 1'b0, 0, 1'b0);
+    class_order  = 1'b1;
+    lanes_held   = 1'b1;
+    class_count  = '{0, 0, 0, 0};
+    column_base  = base;
+    column_index = 0;
+    start_traffic(PATTERN_BANK_CLASS, TAGS);
+    wait_traffic_sent();
+    for (int lane = 0; lane < LANES; lane++)
+      while (expect_granule[lane].size() != 0)
+        @(negedge core_clk);
+    wait_core(40);
+    lanes_held = 1'b0;
+    drain();
+    class_order = 1'b0;
+    set_lanes(100.0, 100.0, 1'b0, 0, 1'b0);
+  endtask
+
   task automatic test_saturate();
     longint beats;
     longint cycles;
 
     set_lanes(100.0, 100.0, 1'b0, 0, 1'b0);
     open_port(32'h40, 32, 32, 32, 32);
+
+    // Rows of one tag class at a time, with the tags of the reset
+    bank_class_burst(48'h000C_0000_0000);
 
     // Four row writes on one bank
     // The lanes hold their returns until every sub-request is out and then
@@ -1962,6 +2141,385 @@ module marinera_tb;
   endtask
 
   // ==========================================================================
+  // case: directed runs of the Murphi counterexamples (tests/cases)
+  // ==========================================================================
+
+  string case_path;
+  string case_values [string];
+  bit    case_used   [string];
+
+  // One setting a line, a key and its values, '#' starts a comment
+  function automatic void read_case();
+    int    file;
+    string line;
+    string key;
+    int    split;
+
+    file = $fopen(case_path, "r");
+    if (file == 0) begin
+      fail($sformatf("case file %s cannot be read", case_path));
+      return;
+    end
+    while ($fgets(line, file) > 0) begin
+      for (int index = 0; index < line.len(); index++)
+        if (line[index] == "#") begin
+          line = line.substr(0, index - 1);
+          break;
+        end
+      while (line.len() > 0 && (line[line.len() - 1] inside {" ", "\t", "\n", "\r"}))
+        line = line.substr(0, line.len() - 2);
+      while (line.len() > 0 && (line[0] inside {" ", "\t"}))
+        line = line.substr(1, line.len() - 1);
+      if (line.len() == 0)
+        continue;
+      split = 0;
+      while (split < line.len() && !(line[split] inside {" ", "\t"}))
+        split++;
+      key = line.substr(0, split - 1);
+      while (split < line.len() && (line[split] inside {" ", "\t"}))
+        split++;
+      if (case_values.exists(key))
+        fail($sformatf("case file %s sets %s twice", case_path, key));
+      case_values[key] = (split < line.len()) ? line.substr(split, line.len() - 1) : "";
+    end
+    $fclose(file);
+  endfunction
+
+  function automatic string case_text(string key);
+    if (!case_values.exists(key)) begin
+      fail($sformatf("case file %s has no %s", case_path, key));
+      return "";
+    end
+    case_used[key] = 1'b1;
+    return case_values[key];
+  endfunction
+
+  function automatic int case_int(string key);
+    int value;
+    if ($sscanf(case_text(key), "%d", value) != 1)
+      fail($sformatf("case file %s: %s is not a number", case_path, key));
+    return value;
+  endfunction
+
+  function automatic real case_real(string key);
+    real value;
+    if ($sscanf(case_text(key), "%f", value) != 1)
+      fail($sformatf("case file %s: %s is not a number", case_path, key));
+    return value;
+  endfunction
+
+  // Numbers separated by blanks
+  function automatic void case_list(string key, ref int values [$]);
+    string text;
+    int    value;
+    int    start;
+    values.delete();
+    text  = {case_text(key), " "};
+    start = -1;
+    for (int index = 0; index < text.len(); index++) begin
+      if (!(text[index] inside {" ", "\t"}) && start < 0)
+        start = index;
+      else if ((text[index] inside {" ", "\t"}) && start >= 0) begin
+        if ($sscanf(text.substr(start, index - 1), "%d", value) == 1)
+          values.push_back(value);
+        else
+          fail($sformatf("case file %s: %s holds %s", case_path, key, text.substr(start, index - 1)));
+        start = -1;
+      end
+    end
+    if (values.size() == 0)
+      fail($sformatf("case file %s: %s is empty", case_path, key));
+  endfunction
+
+  function automatic void check_case_keys();
+    foreach (case_values[key])
+      if (!case_used.exists(key))
+        fail($sformatf("case file %s: unknown key %s", case_path, key));
+  endfunction
+
+  // One-granule request on a channel, linear mode
+  function automatic void offer_on_channel(logic [47:0] base, int index, int channel, logic [1:0] len = 2'd0);
+    request_t request;
+    request.addr = base + 48'(index) * 48'h400 + 48'(channel) * 48'h40;
+    request.len  = len;
+    offer_queue.push_back(request);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // early_release: every entry of one channel busy, granules returned back
+  // to back, bank writes held back by the other lanes
+  // --------------------------------------------------------------------------
+
+  task automatic case_scoreboard_reuse();
+    int channel;
+    int requests;
+    int reuse_within;
+
+    channel      = case_int("channel");
+    requests     = case_int("requests");
+    reuse_within = case_int("reuse_within");
+    set_lanes(case_real("latency_ns"), case_real("latency_ns"), 1'b0, 0, 1'b0);
+    open_port(32'h01, 63, 63, 63, 63);
+    clear_lane_peaks();
+
+    // Three requests in four on the channel
+    for (int index = 0; index < requests; index++)
+      offer_on_channel(48'h0021_0000_0000, index, (index % 4 == 3) ? (channel + 1 + index / 4 % 3) % 4 : channel);
+    drain();
+
+    // The port frees an entry at the tag table arrival, a few cycles after
+    // the last beat, so the controller holds at most all but those
+    note($sformatf("channel %0d: %0d sub-requests held at most, an entry sent again %0.1f cycles after its last beat",
+                   channel, lane_peak_busy[channel], reuse_best[channel]));
+    if (lane_peak_busy[channel] < ENTRIES - 2)
+      fail($sformatf("channel %0d held at most %0d sub-requests, fewer than %0d", channel, lane_peak_busy[channel],
+                     ENTRIES - 2));
+    if (reuse_best[channel] > real'(reuse_within))
+      fail($sformatf("no entry of channel %0d was sent again within %0d cycles of its last beat", channel, reuse_within));
+    $display("FIGURE entry_reuse_cycles %0.1f", reuse_best[channel]);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // no_bypass: the granules of one request end on one lane clock edge
+  // --------------------------------------------------------------------------
+
+  task automatic case_same_cycle_arrival();
+    int requests;
+    int same_edge_min;
+    int channel;
+
+    requests      = case_int("requests");
+    same_edge_min = case_int("same_edge_min");
+    void'(case_text("phases"));
+    set_lanes(case_real("latency_ns"), case_real("latency_ns"), 1'b0, 0, 1'b0);
+    open_port(32'h01, 32, 32, 32, 32);
+
+    // Two granules on channels 0 and 1, or 2 and 3, then four granules
+    for (int index = 0; index < requests; index++) begin
+      channel = (index % 3 == 2) ? 0 : 2 * (index % 3);
+      offer_on_channel(48'h0022_0000_0000, index, channel, (index % 3 == 2) ? 2'd3 : 2'd1);
+    end
+    drain();
+
+    note($sformatf("%0d of %0d requests ended every granule on one lane clock edge", same_edge_count, requests));
+    if (same_edge_count < same_edge_min)
+      fail($sformatf("%0d requests ended their granules on one edge, fewer than %0d", same_edge_count, same_edge_min));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // short_window: credits of sub-requests from before a core reset return
+  // after the port has opened
+  // --------------------------------------------------------------------------
+
+  task automatic case_core_reset_late_credit();
+    int lane;
+    int limit;
+    int late;
+
+    lane  = case_int("lane");
+    limit = case_int("limit");
+    late  = case_int("late_credits");
+    set_lanes(100.0, 100.0, 1'b0, 0, 1'b0);
+    open_port(32'h40, limit, limit, limit, limit);
+    column_base = 48'h0023_0000_0000;
+    start_traffic(PATTERN_COLUMN, -1);
+    wait_core(400);
+    traffic_remaining = 0;
+    wait_traffic_sent();
+
+    // Old sub-requests in the controllers across the reset
+    pulse_core_reset(20, 1'b0);
+    drain();
+    open_port(32'h40, limit, limit, limit, limit);
+
+    // Late credits, counters full at the limit
+    wait_core(10);
+    excess_pending[lane] = late;
+    expected_errors[lane] += 32'(late) << ERR_EXCESS;
+    wait_core(10);
+
+    clear_lane_peaks();
+    column_index = 0;
+    start_traffic(PATTERN_COLUMN, 200);
+    drain();
+    check_credit_peaks("after the late credits");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // held_at_address, held_reset: a CREDITn write cut by hresetn, a HASH
+  // write in the first cycle after the release
+  // --------------------------------------------------------------------------
+
+  task automatic cut_write_then_hash(int target, int reset_at, int hold);
+    int          edge_count;
+    logic [5:0]  old_value;
+    logic [5:0]  new_value;
+    logic [31:0] hash;
+    logic [31:0] value;
+
+    old_value  = cfg_credit[target];
+    new_value  = old_value ^ 6'(random_range(STREAM_TEST, 1, 63));
+    hash       = {25'd0, 3'(random_range(STREAM_TEST, 0, 6)), 4'd0};
+    edge_count = 0;
+
+    @(negedge hclk);
+    while (hreadyout !== 1'b1)
+      @(negedge hclk);
+    hsel   = 1'b1;
+    htrans = 2'b10;
+    haddr  = REG_CREDIT + 12'(4 * target);
+    hwrite = 1'b1;
+    hsize  = 3'd2;
+    while (edge_count < reset_at) begin
+      @(negedge hclk);
+      edge_count++;
+      if (edge_count == 1) begin
+        hsel   = 1'b0;
+        htrans = 2'b00;
+        hwdata = 32'(new_value);
+      end
+    end
+
+    hresetn = 1'b0;
+    wait_hclk(hold);
+    hresetn = 1'b1;
+    ahb_commands.delete();
+    ahb_commands.push_back(ahb_command(1'b1, REG_HASH, hash, 3'd2));
+    ahb_execute(1'b1);
+    model_write(REG_HASH, hash, 3'd2);
+
+    reg_check(REG_CTRL, 32'd1, $sformatf("CTRL after a CREDIT%0d write cut at cycle %0d", target, reset_at));
+    reg_check(REG_HASH, hash, $sformatf("HASH written in the first cycle after a cut at cycle %0d", reset_at));
+    reg_read(REG_CREDIT + 12'(4 * target), value);
+    if (value !== {26'd0, old_value} && value !== {26'd0, new_value})
+      fail($sformatf("CREDIT%0d reads %h after a write cut at cycle %0d, expected %h or %h", target, value, reset_at,
+                     old_value, new_value));
+    cfg_credit[target] = value[5:0];
+    check_config($sformatf("after a write cut at cycle %0d", reset_at));
+  endtask
+
+  task automatic case_ahb_reset_mid_write();
+    int reset_at [$];
+    int target;
+    int hold;
+
+    target = case_int("target");
+    hold   = case_int("hold");
+    case_list("reset_at", reset_at);
+    open_port(32'h40, 16, 16, 16, 16);
+    foreach (reset_at[index]) begin
+      cut_write_then_hash(target, reset_at[index], hold);
+      wait_hclk(random_range(STREAM_TEST, 0, 5));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // no_wait_low: a REQ_COUNT clear acknowledged, hresetn at once, requests
+  // taken just after
+  // --------------------------------------------------------------------------
+
+  task automatic case_ahb_reset_after_ack();
+    int rounds;
+    int requests;
+
+    rounds   = case_int("rounds");
+    requests = case_int("requests");
+    set_lanes(40.0, 40.0, 1'b0, 0, 1'b0);
+    open_port(32'h40, 16, 16, 16, 16);
+    column_base = 48'h0024_0000_0000;
+    start_traffic(PATTERN_COLUMN, 20);
+    drain();
+
+    for (int round = 0; round < rounds; round++) begin
+      reg_write(REG_REQ_COUNT, 32'd0);
+      hresetn = 1'b0;
+      wait_hclk(2);
+      hresetn = 1'b1;
+      start_traffic(PATTERN_COLUMN, requests);
+      drain();
+      reg_check(REG_REQ_COUNT, 32'(requests), $sformatf("REQ_COUNT after a clear, an AHB reset and %0d requests",
+                                                         requests));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // First version of the handshake: an access in the first cycle after an
+  // AHB reset with no transfer in flight
+  // --------------------------------------------------------------------------
+
+  task automatic case_ahb_access_after_reset();
+    int          hold [$];
+    int          target;
+    logic [31:0] value;
+
+    case_list("hold", hold);
+    open_port(32'h40, 16, 16, 16, 16);
+    foreach (hold[index]) begin
+      target = index % LANES;
+      value  = 32'(random_range(STREAM_TEST, 1, 63));
+      wait_hclk(20);
+      hresetn = 1'b0;
+      wait_hclk(hold[index]);
+      hresetn = 1'b1;
+      ahb_commands.delete();
+      ahb_commands.push_back(ahb_command(1'b1, REG_CREDIT + 12'(4 * target), value, 3'd2));
+      ahb_commands.push_back(ahb_command(1'b0, REG_CREDIT + 12'(4 * target), '0, 3'd2));
+      ahb_execute(1'b1);
+      cfg_credit[target] = value[5:0];
+      if (ahb_results.size() != 2 || ahb_results[1] !== value)
+        fail($sformatf("access in the first cycle after an AHB reset of %0d cycles read back %p, expected %h",
+                       hold[index], ahb_results, value));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // First version of the credits: credits before the data and long after it
+  // --------------------------------------------------------------------------
+
+  task automatic case_credit_early_late();
+    int early [$];
+    int returns_min;
+
+    case_list("early_lanes", early);
+    credit_delay_max = case_int("early_max");
+    credit_late_max  = case_int("late_max");
+    returns_min      = case_int("returns_min");
+    for (int lane = 0; lane < LANES; lane++)
+      late_credit[lane] = 1'b1;
+    foreach (early[index]) begin
+      early_credit[early[index]] = 1'b1;
+      late_credit[early[index]]  = 1'b0;
+    end
+    set_lanes(20.0, 200.0, 1'b1, 10, 1'b0);
+    open_port(32'h40, 8, 8, 8, 8);
+    column_base = 48'h0025_0000_0000;
+    start_traffic(PATTERN_RANDOM, case_int("requests"));
+    drain();
+
+    note($sformatf("%0d credits returned before the data, %0d after it", early_returns, late_returns));
+    if (early_returns < returns_min || late_returns < returns_min)
+      fail($sformatf("%0d early and %0d late credits, fewer than %0d of each", early_returns, late_returns, returns_min));
+  endtask
+
+  task automatic test_case();
+    string scenario;
+    scenario = case_text("scenario");
+    note($sformatf("case %s, scenario %s", case_path, scenario));
+    case (scenario)
+      "scoreboard_reuse":       case_scoreboard_reuse();
+      "same_cycle_arrival":     case_same_cycle_arrival();
+      "core_reset_late_credit": case_core_reset_late_credit();
+      "ahb_reset_mid_write":    case_ahb_reset_mid_write();
+      "ahb_reset_after_ack":    case_ahb_reset_after_ack();
+      "ahb_access_after_reset": case_ahb_access_after_reset();
+      "credit_early_late":      case_credit_early_late();
+      default:                  fail($sformatf("case file %s: unknown scenario %s", case_path, scenario));
+    endcase
+    check_case_keys();
+    final_checks();
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -1996,6 +2554,17 @@ module marinera_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 0.888;
+    retire_at_last_beat = $test$plusargs("retire_at_last_beat");
+    scan_mode_tied_low  = $test$plusargs("scan_mode_tied_low");
+
+    // A directed case sets its lane phases before the clocks start
+    if ($value$plusargs("case=%s", case_path)) begin
+      test_name = "case";
+      read_case();
+      if (case_values.exists("phases")
+          && $sscanf(case_text("phases"), "%f %f %f %f", rx_phase[0], rx_phase[1], rx_phase[2], rx_phase[3]) != 4)
+        fail($sformatf("case file %s: phases needs four values", case_path));
+    end
 
     for (int stream = 0; stream < 8; stream++)
       rng_state[stream] = 64'h9E37_79B9_7F4A_7C15 * 64'(seed * 8 + stream + 1);
@@ -2016,6 +2585,7 @@ module marinera_tb;
       rx_side[lane]     = '0;
       rx_data[lane]     = '0;
       expected_errors[lane] = '0;
+      reuse_best[lane]      = 1.0e9;
     end
 
     note($sformatf("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period));
@@ -2043,6 +2613,7 @@ module marinera_tb;
       "errors":       test_errors();
       "saturate":     test_saturate();
       "idle":         test_idle();
+      "case":         test_case();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
