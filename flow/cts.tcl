@@ -170,10 +170,11 @@ set south_y    [expr {($core_y0 + $::env(LANE_REGION_HEIGHT) + $sram_bottom) / 2
 set north_y    [expr {($sram_top + $core_y1) / 2}]
 set tap_offset [expr {([lindex $channels 1] - [lindex $channels 0]) / 4}]
 set third      [expr {($sram_top - $sram_bottom) / 3}]
-set taps {}
+set tap_places {}
+set columns {}
 set column 0
 foreach column_x $channels {
-  set column_net [buffer_stage $trunk core_clk_column_$column $column_x $pin_y $centre_net]
+  dict set columns $column [buffer_stage $trunk core_clk_column_$column $column_x $pin_y $centre_net]
   foreach {band index x y} [list \
       0 0 [expr {$column_x - $tap_offset}] $south_y \
       0 1 [expr {$column_x + $tap_offset}] $south_y \
@@ -182,8 +183,7 @@ foreach column_x $channels {
       1 2 $column_x [expr {$sram_bottom + 5 * $third / 2}] \
       2 0 [expr {$column_x - $tap_offset}] $north_y \
       2 1 [expr {$column_x + $tap_offset}] $north_y] {
-    dict set taps "$column $band $index" \
-      [buffer_stage $::env(CLOCK_TAP_BUFFER) core_clk_tap_${column}_${band}_$index $x $y $column_net]
+    dict set tap_places "$column $band $index" [list $x $y]
   }
   incr column
 }
@@ -208,14 +208,28 @@ proc region_of {x y} {
   list $column $band $index
 }
 
+# A tap is built for a region only once a load needs it
+set taps {}
 proc tap_of {x y} {
-  global taps
-  dict get $taps [region_of $x $y]
+  global taps tap_places columns
+  set region [region_of $x $y]
+  if {![dict exists $taps $region]} {
+    lassign [dict get $tap_places $region] tap_x tap_y
+    dict set taps $region [buffer_stage $::env(CLOCK_TAP_BUFFER) core_clk_tap_[join $region _] $tap_x $tap_y \
+                             [dict get $columns [lindex $region 0]]]
+  }
+  dict get $taps $region
 }
 
-# Each former load of the pin goes to the tap of its region
+# Each former load of the pin goes to the column of its region, and each
+# flop among them on to the tap of its region
 foreach iterm $clock_loads {
-  $iterm connect [tap_of {*}[centre_of $iterm]]
+  lassign [centre_of $iterm] x y
+  if {[is_gate [$iterm getInst]]} {
+    $iterm connect [dict get $columns [lindex [region_of $x $y] 0]]
+  } else {
+    $iterm connect [tap_of $x $y]
+  }
 }
 
 # ============================================================================
@@ -302,15 +316,87 @@ proc split_gate {gate limit to_tap} {
   }
 }
 
-# Group gates first, by their flops, then the gates on the taps by their
+# A unit gate gets a copy for each column and band that its loads reach,
+# and for each further group of parts there, on the column's net at the
+# height of those loads. Below the copy, each
+# part of its loads gets a buffer next to it, so that in idle the clock
+# stops at the copy. Hanging every part on a tap instead left 351 gate clock
+# pins running in idle and raised the idle clock power from 1.70 to
+# 2.20 mW at SS (run 13).
+proc split_unit_gate {gate} {
+  global block channels columns copies region_buffers dbu
+  set output [[$gate findITerm GCLK] getNet]
+  set groups {}
+  foreach part [parts_of [loads_of $output] $::env(CLOCK_GATE_FANOUT)] {
+    set sum_x 0
+    set sum_y 0
+    foreach member $part {
+      set sum_x [expr {$sum_x + [lindex $member 1]}]
+      set sum_y [expr {$sum_y + [lindex $member 2]}]
+    }
+    set x [expr {$sum_x / [llength $part]}]
+    set y [expr {$sum_y / [llength $part]}]
+    lassign [region_of $x $y] column band
+    dict lappend groups "$column $band" [list $part $x $y]
+  }
+  set chunks {}
+  dict for {key parts} $groups {
+    set parts [lsort -real -index 1 $parts]
+    set count [llength $parts]
+    set pieces [expr {($count + $::env(CLOCK_GATE_FANOUT) - 1) / $::env(CLOCK_GATE_FANOUT)}]
+    set size [expr {($count + $pieces - 1) / $pieces}]
+    for {set first 0} {$first < $count} {incr first $size} {
+      lappend chunks [list $key [lrange $parts $first [expr {$first + $size - 1}]]]
+    }
+  }
+  set name [string map {\\ "" [ _ ] _ . _ $ _} [$gate getName]]
+  set index 0
+  foreach chunk $chunks {
+    lassign $chunk key parts
+    lassign $key column band
+    if {$index == 0} {
+      set cell $gate
+      set net $output
+    } else {
+      set cell [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_part$index"]
+      foreach pin {ENA SE} {
+        [$cell findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [new_net ${name}_part$index]
+      [$cell findITerm GCLK] connect $net
+      incr copies
+    }
+    set clock_pin [$cell findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect [dict get $columns $column]
+    set sum_y 0
+    set part_index 0
+    foreach entry $parts {
+      lassign $entry part x y
+      set buffer_net [buffer_stage $::env(CLOCK_REGION_BUFFER) ${name}_${index}_$part_index $x $y $net]
+      foreach member $part {
+        [lindex $member 0] disconnect
+        [lindex $member 0] connect $buffer_net
+      }
+      set sum_y [expr {$sum_y + $y}]
+      incr part_index
+      incr region_buffers
+    }
+    $cell setLocation [expr {round([lindex $channels $column] * $dbu)}] [expr {round($sum_y / [llength $parts] * $dbu)}]
+    $cell setPlacementStatus PLACED
+    incr index
+  }
+}
+
+# Group gates first, by their flops, then the gates on the columns by their
 # loads, which the group gate copies have joined
-set tap_nets [dict values $taps]
+set column_nets [dict values $columns]
 set top_gates {}
 set group_gates {}
 foreach inst [$block getInsts] {
   if {![is_gate $inst]} continue
   set clock [[$inst findITerm CLK] getNet]
-  if {$clock in $tap_nets} {
+  if {$clock in $column_nets} {
     lappend top_gates $inst
   } elseif {[is_gate_output $clock]} {
     lappend group_gates $inst
@@ -319,6 +405,7 @@ foreach inst [$block getInsts] {
 foreach gate $group_gates {
   split_gate $gate $::env(CLOCK_LEAF_FLOPS) 0
 }
+set region_buffers 0
 foreach gate $top_gates {
   set unit_gate 0
   foreach iterm [loads_of [[$gate findITerm GCLK] getNet]] {
@@ -327,12 +414,13 @@ foreach gate $top_gates {
     }
   }
   if {$unit_gate} {
-    split_gate $gate $::env(CLOCK_GATE_FANOUT) 1
+    split_unit_gate $gate
   } else {
     split_gate $gate $::env(CLOCK_LEAF_FLOPS) 1
   }
 }
-puts "clock tree: [llength $top_gates] tap gates, [llength $group_gates] group gates, $copies copies"
+puts "clock tree: [dict size $taps] taps, $region_buffers region buffers"
+puts "clock tree: [llength $top_gates] column gates, [llength $group_gates] group gates, $copies copies"
 
 # ============================================================================
 # Equal gate depth

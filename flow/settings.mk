@@ -103,6 +103,7 @@ export CLOCK_WIRE_LAYER            = M5
 # this many gates or stand-ins, a group gate part or a stand-in at most
 # this many flops, each within one tap region and one row of this height (um)
 export CLOCK_TAP_BUFFER            = BUFx16f_ASAP7_75t_SL
+export CLOCK_REGION_BUFFER         = BUFx6f_ASAP7_75t_L
 export CLOCK_GATE_FANOUT           = 6
 export CLOCK_LEAF_FLOPS            = 32
 export CLOCK_STAND_IN_FLOPS        = 32
