@@ -548,26 +548,41 @@ power estimate, which is why its grid is the finest.
 
 The core_clk distribution is built by the flow rather than by the tree builder,
 because a stock tree of this size measured about 300 ps of insertion in LVT
-before a leaf gate added 45 to 70 ps (DR-8). The target is 350 ps of insertion
-at SS and 80 ps of skew. Sign-off also holds the registers of every port path,
-the first and last flops of the scan chains among them, to within 5% of the
-period (44.4 ps) of the mean arrival over all core_clk registers.
+before a leaf gate added 45 to 70 ps (DR-8). The targets are 350 ps of
+insertion and 80 ps of skew at SS. Sign-off also holds the registers of every
+port path, the first and last flops of the scan chains among them, to within 5%
+of the period (44.4 ps) of the mean arrival over all core_clk registers.
 
 Runs 9 to 12 used a trunk to the die centre, one column buffer in each bank
 pair's pin channel, and a builder tree under every gated net. Each unit gate
 then drove group gates and flops spread over up to 100 um, and the builder put
 three to five buffer stages under it. The latest registers, in the north band
 under the splitter and tag table, arrived at about 480 ps at the tree stage and
-434 ps on the routed block of run 12. Padding the early leaves up to them cost
-1,600 pad buffers and 3,450 hold buffers.
+434 ps on the routed block of run 12, and padding the early leaves up to them
+cost 2,061 pad buffers.
 
-The distribution below brings every register to two cells below a tap in its
-own part of the die. A tap is a strong buffer in one of the three bands, and
-each gate on a tap is split into parts that each drive only the loads in the
-tap's region and in one 30 um row. Each part is a copy of the gate with the same
-enable and test enable nets, placed at the centre of its loads. No builder
-stage is used below a tap, since each leaf cell drives at most 32 flops close
-by.
+The distribution below brings every register to three cells below its column,
+each cell close to the loads that it drives, and uses no builder stage below a
+column.
+
+* A unit gate gets a copy for each column and band that its loads reach, and
+  one more for each further six parts there. A part is up to six of the unit's
+  loads (group gates or flops) inside one tap region and one 30 um row. The
+  copy sits on the column net at the height of its parts and drives one region
+  buffer for each part, next to it. The copies share the gate's enable and
+  test enable nets.
+* A group gate is split into copies of up to 32 flops inside one region and
+  row, each placed at the centre of its flops, which it drives itself.
+* Flops behind fewer than two gates get one stand-in buffer for each missing
+  gate, in groups of up to 32 next to them, so that gated and free registers
+  pass the same number of cells.
+* A tap is a strong buffer on the column net, built only for a region that
+  holds free flops, leaf gates on core_clk itself or an SRAM. Each column has
+  up to seven tap regions: two in the south band, three along the channel and
+  two in the north band.
+
+The arrivals below are at SS at the tree stage of run 14, late arrivals with
+the 5% derate on placement wire estimates.
 
 =======================================  ============================================  ===========================  ==================
 Stage                                    Cells                                         Loads of one cell            Arrival at SS (ps)
@@ -575,28 +590,38 @@ Stage                                    Cells                                  
 Pin and wire to the first trunk buffer   none                                          1                            20
 Trunk to the die centre                  two BUFx16f SLVT, in channel 0 and north      4 columns                    89
                                          of the SRAM row
-Column, in each bank pair's channel      BUFx16f SLVT at mid height                    7 taps                       145 to 150
-Band taps of a column                    BUFx16f SLVT: two in the south band, three    up to about 30 parts         185 to 205
-                                         in the channel, two in the north band
-Unit gate part, or first stand-in        ICGx5 LVT, or BUFx6f LVT for free flops       up to 6 parts or stand-ins   230 to 270
-Group gate part, or second stand-in      ICGx5 LVT, or BUFx6f LVT                      up to 32 flops               270 to 330
-Register clock pin                       flop                                                                       255 to 335, mean 292
-SRAM clock pin                           own BUFx6f LVT at the pin, fed from the tap   1 SRAM                       55 to 75 ahead of
-                                                                                                                    its registers
+Column, in each bank pair's channel      BUFx16f SLVT at mid height                    up to 31 copies and taps     152 to 155
+Unit gate copy, or tap                   ICGx5 LVT, or BUFx16f SLVT                    up to 6 region buffers, or   210 to 240
+                                                                                       up to about 20 cells
+Region buffer, leaf gate or first        BUFx6f LVT, ICGx5 LVT or BUFx6f LVT           up to 6 cells, or 32 flops   245 to 290
+stand-in
+Group gate copy or second stand-in       ICGx5 LVT, or BUFx6f LVT                      up to 32 flops               270 to 340
+Register clock pin                       flop                                                                       271 to 342, mean 303
 =======================================  ============================================  ===========================  ==================
 
-The arrivals are the late arrivals of the tree stage of run 13, from
-placement wire estimates with the 5% derate. The clock report takes the middle
-of early and late arrival, which gave 306 ps of insertion at the tree stage and
-299 ps on the routed block of run 13. The budget asks for at most 320 ps at
-the tree stage, which leaves 30 ps for routing. Run 11 saw its latest port
-register move by about 50 ps between the two, but that move came from the
-builder's leaf stages, which this distribution does not have. Flops behind
-fewer than two gates get one stand-in buffer for each missing gate, in groups
-of at most 32 next to them, so that gated and free registers pass the same
-number of cells. Early leaves are padded towards the mean at the tree stage,
-and the ECO stage pads every leaf on the extracted routes up to 15 ps short of
-the latest port register, which sign-off's port skew requires.
+Each core_clk SRAM clock pin has a BUFx6f of its own, fed from the tap of its
+region. At the tree stage of run 14 the bank SRAMs lead their registers by 50
+to 72 ps and the lane buffers' read clocks by 21 to 35 ps. The SRAMs' hold
+needs are met by the hold repair (at most 50 ps at the SRAM pins).
+
+The clock report takes the middle of early and late arrival, which gave
+313.0 ps of insertion at the tree stage and 312.9 ps on the routed block of run
+14. The budget asks for at most 320 ps at the tree stage and leaves 30 ps for
+routing. Run 11 saw its latest port register move by about 50 ps between the
+two, which came from the builder's leaf stages that this distribution does not
+have.
+
+Early leaves are padded towards the mean at the tree stage. The ECO stage then
+pads, on the extracted routes, each leaf whose registers arrive at least one
+pad step (30 ps) before the latest port register less 15 ps, which keeps the
+port registers inside sign-off's window. In run 14 that took 253 pad buffers.
+
+An enable path to a gate copy ends at a clock that arrives up to 130 ps before
+the registers that launch the enable, and it fans out to every copy of its
+gate. Its budget is the period less that lead, the setup time of the gate
+(about 50 ps at SS) and the setup uncertainty, about 680 ps. The flow repairs
+these paths at the tree stage, and the worst setup paths of each run are given
+in its record.
 
 Two other structures were considered. One level of clock gating, with each
 group gate taking the AND of its unit and group enables, would remove one gate
@@ -604,7 +629,8 @@ stage, but every group gate's clock pin and the wiring to it would then run in
 idle. For the 245 group gates that is an estimated 0.6 to 0.8 mW at SS, against
 0.17 mW left under the 15% idle share in run 12 (2.43 of 2.60 mW). Wider trunk
 wires would only shorten the trunk and columns, which took 145 of run 12's
-480 ps.
+480 ps. Run 13 hung every unit gate copy on a tap; the 351 copies' clock pins
+and the tap wiring kept switching in idle, and the idle share rose to 17.76%.
 
 The lane trees are SLVT, with one strong buffer at each lane clock pin, the
 group gates right below it and one stand-in buffer for the capture flops and
@@ -626,8 +652,9 @@ lane clock, so that every lane register is at most one gate level deep and the
 lane's insertion delay stays within 150 ps. Only capture flops, synchronizers,
 pointers and control state run free. RVT is the default threshold, LVT is used where timing needs it, and
 SLVT, allowed up to 25% of cells, only on the paths that need it. The core
-clock tree is LVT below its trunk, because an SLVT tree leaked 1.18 mW of
-3.50 mW in idle at SS (run 9), and only the small lane trees are SLVT.
+clock cells below the columns and taps are LVT, because an SLVT tree leaked
+1.18 mW of 3.50 mW in idle at SS (run 9). The trunk, columns and taps (at most
+34 cells) and the small lane trees are SLVT.
 
 All figures in this section are estimates at SS, 0.63 V and 100 C, made before
 placement. Leakage takes the worst-state scan flop of the ASAP7 SS library
@@ -655,6 +682,12 @@ other cells in SLVT instead of RVT adds about 17 uW of leakage, 0.2 points of
 the share, so SLVT is kept to a few percent. The project's power script
 measures the share from the bench's idle and workload runs on every placed and
 routed netlist.
+
+On the routed blocks the idle clock power at SS, which holds the trunk,
+columns, taps, the clock pins of the gates on them and every free-running leaf,
+was 1.70 mW in run 12. It rose to 2.20 mW in run 13, which hung 351 unit gate
+copies on the taps, and the share to 17.76%. With the copies on the columns and
+gated region buffers below them it is 1.73 mW in run 14, and the share 14.18%.
 
 11. Sizes and margins
 =====================
