@@ -6,10 +6,12 @@ Marinera-MPP design review
 ===========
 
 The architecture was reviewed before design work by working concrete cases
-through it, and the changes that followed were reviewed in the same way. Every
-finding led to a change of the architecture, and none eased a requirement. The
-findings are given below,
-each with its failing case, severity, fix and the test or run that covers it.
+through it, and the changes that followed were reviewed in the same way. The
+clock distribution of runs 13 and 14 was reviewed against the requirements
+and its clocking section (C-2 to C-7), and the landed block was reviewed for
+weak checks and tests (R-a to R-h). No finding eased a requirement, and C-4 has
+no fix yet. The findings are given below, each with its failing case,
+severity, fix and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -136,3 +138,108 @@ each with its failing case, severity, fix and the test or run that covers it.
        two gate levels deep. Each former third-level gate takes the enable
        of the gate it lost as part of its own.
      - clock script on every clock tree, sign-off port skew
+   * - C-2
+     - Idle power of the band-tap distribution (run 13). 351 unit gate
+       copies on 28 taps, with 1,959 um of tap wire, keep switching in idle:
+       an estimated 0.71 to 1.07 mW against 0.17 mW of headroom. The power
+       script then measured an idle share of 17.76%.
+     - high
+     - One copy of each unit gate for each column and band (and each six
+       parts) on the column net, with gated region buffers below it. Taps
+       only where free flops, leaf gates or SRAMs are.
+     - power script on run 14 (14.18%) and on every routed run
+   * - C-3
+     - Enable of a gate copy. The copy's clock arrives 130 to 150 ps before
+       the registers that launch its enable, and one enable feeds up to 39
+       copies. At the tree stage of run 13 the worst setup slack was
+       -366.9 ps at a lane drain copy's enable, with 328 failing endpoints.
+     - medium
+     - The enable budget (about 680 ps) is stated in the specification, the
+       flow repairs these paths at the tree stage, and each run record
+       gives the worst setup paths.
+     - sign-off setup slack in every run
+   * - C-4
+     - Hold cost of the scan chains. Chains are stitched by placement before
+       the tree forms, so 7,927 of 12,030 core scan hops cross leaves or
+       taps and carry 3,452 of run 13's 4,282 hold buffers.
+     - medium
+     - None yet. Restitching each chain by clock leaf after the tree would
+       remove most of them. Utilization stays within 54% without it.
+     - utilization in every run record
+   * - C-5
+     - ECO padding as first specified (every leaf up to 15 ps short of the
+       latest port register) would take 497 to 1,570 pad buffers on run 13,
+       while the port registers already fall inside sign-off's window.
+     - low
+     - The specification states the rule that the flow applies: a leaf is
+       padded in whole 30 ps steps up to 15 ps short of the latest port
+       register.
+     - sign-off port skew in every run
+   * - C-6
+     - Stage table of the first clocking section. Registers were given from
+       255 ps while the cells above them arrive from 270 ps, and the SRAM
+       leads (55 to 75 ps) did not hold for the lane buffers (18 to 32 ps).
+     - low
+     - Table taken again from run 14's tree stage, with leads per macro
+       type.
+     - clock report on every tree stage
+   * - C-7
+     - Empty taps. One tap of run 13 drove nothing and one drove a single
+       load, and all taps are SLVT while the power section called the tree
+       LVT below its trunk.
+     - low
+     - Taps are built only for regions with loads (14 in run 14), and the
+       power section names the SLVT trunk, columns and taps.
+     - clock stage log of every run
+   * - R-a
+     - The own check ``flat-timing`` printed a fixed pass and could not fail.
+     - low
+     - Dropped. The block is one flat level, so no timing across levels
+       applies.
+     - ``make own-checks``
+   * - R-b
+     - The integration notes gave 350 ps of core_clk insertion (run 12
+       measured 434.2 ps) and named a lane pin order view that was not
+       written.
+     - medium
+     - Every figure names its run, and ``make handoff`` writes the lane pin
+       order view.
+     - ``make handoff``, ``make check-lane-pins`` in CI
+   * - R-c
+     - Four mutants survive sign-off's mutant runs: a header gate's clock
+       inverted, a header gate's enable inverted, a stage gate open in reset,
+       and one term of a lane's bank urgency count stuck at 0.
+     - medium
+     - A monitor of the lane drains' gated clocks catches the first three
+       inside the design. None of the four changes a port or a bench figure,
+       so they stay survivors of sign-off's port-level runs.
+     - ``make clock-activity`` with its refusal of three faulty RTL copies
+   * - R-d
+     - RTL assertions fired at the first edges from the random state before
+       reset (26 firings in 8 random starts).
+     - medium
+     - Every check is disabled until its domain's reset has been seen.
+     - ``make sim-random-start`` and its refusal of the unqualified checks
+   * - R-e
+     - The bench's peak_tags read 125 with 124 tags.
+     - low
+     - It counts tags in use and fails above the built count.
+     - bench run workload, ``make sim-peak-tags-fails``
+   * - R-f
+     - The scan_mode arm of the reset synchronizers had no test.
+     - medium
+     - core_reset ends with a reset under scan_mode, which must close the
+       port at the next edge.
+     - bench run core_reset, sign-off coverage
+   * - R-g
+     - The Murphi counterexamples had no directed bench runs.
+     - medium
+     - Each has a run from its input in ``tests/cases``.
+     - ``make sim-cases``
+   * - R-h
+     - The timing models leave out exceptions given with ``-to``, so the
+       chip times some boundary paths differently from the block.
+     - medium
+     - The integration notes name the affected ports (``hresetn``,
+       ``core_rst_n``) and the bounds that the chip must restate.
+     - integration notes, section on the hand-off views
