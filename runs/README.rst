@@ -31,4 +31,5 @@ Run  Commit    Stage reached   Core (um)      WNS (ps)  TNS     Hold   Overflow 
 10   070fbf0   signoff         236 x 182      +28.3     0       +11.3  0         0      66,924     22,769       ``010-gate-depth-and-mesh.rst``
 11   f713067   signoff         236 x 182      +17.8     0       +13.5  0         0      71,004     23,145       ``011-lvt-tree-and-routed-padding.rst``
 12   e0e040d   signoff         236 x 182      +18.8     0       +8.6   0         0      68,982     22,991       ``012-signoff-pass.rst``
+13   523b0f5   signoff         236 x 182      +29.4     0       +11.2  0         0      60,492     22,251       ``013-band-taps.rst``
 ===  ========  ==============  =============  ========  ======  =====  ========  =====  =========  ===========  ======================================
