@@ -284,8 +284,12 @@ VSS   48.28, 91.48, 134.68, 177.88, 221.08           50, 100, 150
 11. Hand-off
 ============
 
-The views below are produced by ``make handoff`` in ``build/marinera/handoff``,
-all from the layout of one full run.
+The views below are produced by ``make handoff RUN=N`` in
+``build/marinera/handoff``, all from the routed layout of run N at one commit
+with no local changes. ``MANIFEST`` records that run and commit with the size
+and SHA-256 of each view, and ``make handoff`` checks that the LEF pins, the
+netlist ports, the Liberty pins and the ports of both SDC files are one set,
+with the same directions and bus widths.
 
 ===============  ===========================================================================
 View             Contents
@@ -295,9 +299,17 @@ LEF              abstract with pins, full blockages and the M9 supply straps as 
 Lane pin order   every lane pin, west to east, with edge, position, layer and lane
 Liberty          timing model at SS, TT and FF, each written in a session of its own
 Netlist          routed Verilog netlist with scan chains, without fillers and taps
-SPEF             extracted parasitics, from the kit's one set of RC rules for every corner
-SDC              constraints of the ``func`` and ``shift`` modes
+SPEF             extracted parasitics at SS and FF, each from its corner's own session
+SDC              constraints of the ``func`` and ``shift`` modes, standing alone
 ===============  ===========================================================================
+
+The SDC of each mode is read on the routed block at SS with the clock trees
+built and written back by the timer, so each port budget names its reference
+register and the file sources nothing. Its header gives the run and commit
+that wrote it and the written reason of every exception. The reference
+registers are chosen at SS, and at FF the core_clk reference lies a few ps
+before the mean arrival (about 9 ps in run 12). The two SPEF files carry the
+same values, because the kit has one set of RC rules for every corner.
 
 The timing models are written from the ``func`` constraints without the
 driving cell of the inputs, which the model would otherwise add into every
@@ -321,6 +333,13 @@ One boundary path is affected:
   must bound this path, from its ``hresetn`` source into the block's core_clk
   registers, by a maximum delay of 2,138 ps that ignores clock latency, and
   exclude it from hold checks, as the block's ``func`` constraints do.
+
+``core_rst_n`` has setup arcs to every clock pin and no hold arcs in the
+models. Its bound of one core period without clock latency cannot be carried
+by an arc, so the chip restates it as well. ``xreq_addr[5:0]``, ``haddr[1:0]``,
+``htrans[0]`` and ``hwdata[31:7]`` have no load and no arcs, ``hresp`` is tied
+low, and ``scan_en`` and ``scan_mode`` have no arcs because the models hold
+them by case analysis.
 
 12. Open items
 ==============
