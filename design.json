@@ -36,7 +36,7 @@
   "bench": {
     "top": "marinera_tb",
     "files": ["tb/marinera_tb_pkg.sv", "tb/marinera_tb.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "data": [],
     "timescale": "1ns/1ps",
     "seconds": 15,
