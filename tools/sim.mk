@@ -3,6 +3,7 @@
 # ============================================================================
 
 SIM_DESIGN  ?= design.json
+SIM_SIGNOFF ?= signoff/marinera.toml
 SIM_BUILD   ?= build/sim
 SIM_THREADS ?= 4
 SIM_MODELS  ?= tb/models/fakeram_256x128.sv tb/models/fakeregfile_64x64.sv tb/models/ICGx1_ASAP7_75t_R.sv
@@ -12,11 +13,17 @@ SIM_TOP     := $(call sim_json,d["bench"]["top"])
 SIM_RTL     := $(call sim_json," ".join(d["files"]))
 SIM_BENCH   := $(call sim_json," ".join(d["bench"]["files"]))
 SIM_PERIOD  := $(call sim_json,d["clocks"][0]["period_ns"])
+SIM_INC     := $(call sim_json," ".join(d["bench"]["inc"]))
+SIM_HEADERS := $(foreach dir,$(SIM_INC),$(wildcard $(dir)/*.svh))
 SIM_SOURCES := $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH)
 
-# One line a run: its name as sign-off gives it, a tab, its plusargs
-SIM_RUNS = python3 -c 'import json; [print(a.replace("+", "").replace(" ", ","), a, sep="\t") \
-           for a in json.load(open("$(SIM_DESIGN)"))["bench"]["plusargs"]]'
+# One line a run: its name as sign-off gives it, a tab, its plusargs. The
+# runs of the design's bench come first, then those of every extra bench
+# of the sign-off configuration with the same top.
+SIM_RUNS = python3 -c 'import json, tomllib; d = json.load(open("$(SIM_DESIGN)")); \
+           extra = tomllib.load(open("$(SIM_SIGNOFF)", "rb")).get("extra_bench", []); \
+           runs = d["bench"]["plusargs"] + [a for b in extra if b["top"] == d["bench"]["top"] for a in b["plusargs"]]; \
+           [print(a.replace("+", "").replace(" ", ","), a, sep="\t") for a in runs]'
 
 # The directed cases of tests/cases, one line a case as above
 SIM_CASES = for file in tests/cases/model_*.txt; do printf '%s\t+case=%s\n' "$$(basename $$file .txt)" "$$file"; done
@@ -47,9 +54,11 @@ endef
 # Poppy
 # ============================================================================
 
-$(SIM_BUILD)/poppy/sources.f: $(SIM_SOURCES) $(SIM_DESIGN)
+# The include folders go in as -I, which also keys Poppy's cache on the
+# headers there
+$(SIM_BUILD)/poppy/sources.f: $(SIM_SOURCES) $(SIM_HEADERS) $(SIM_DESIGN)
 	@mkdir -p $(@D)
-	@printf '%s\n' --timescale 1ns/1ps $(SIM_SOURCES) > $@
+	@printf '%s\n' --timescale 1ns/1ps $(addprefix -I ,$(SIM_INC)) $(SIM_SOURCES) > $@
 
 SIM_POPPY = poppy sim -f $(SIM_BUILD)/poppy/sources.f --top $(SIM_TOP) --threads 1 \
             --build-threads $(SIM_THREADS) --cache $(SIM_BUILD)/poppy/cache
@@ -63,10 +72,10 @@ sim: $(SIM_BUILD)/poppy/sources.f
 
 SIM_VERILATOR_BIN := $(SIM_BUILD)/verilator/V$(SIM_TOP)
 
-$(SIM_VERILATOR_BIN): $(SIM_SOURCES) $(SIM_DESIGN)
+$(SIM_VERILATOR_BIN): $(SIM_SOURCES) $(SIM_HEADERS) $(SIM_DESIGN)
 	@mkdir -p $(@D)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
-	  --timescale 1ns/1ps --top-module $(SIM_TOP) -j $(SIM_THREADS) --Mdir $(@D) -o V$(SIM_TOP) \
+	  --timescale 1ns/1ps --top-module $(SIM_TOP) -j $(SIM_THREADS) --Mdir $(@D) -o V$(SIM_TOP) $(addprefix -I,$(SIM_INC)) \
 	  -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' \
 	  $(SIM_SOURCES) > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
 
@@ -141,15 +150,63 @@ rm -rf $(1) && mkdir -p $(1) && cp -r rtl $(1)/ && patch -s -d $(1) -p1 < $(2) \
   && sed "s#^rtl/#$(1)/rtl/#" $(SIM_BUILD)/poppy/sources.f > $(1)/sources.f
 endef
 
-.PHONY: sim-fails sim-peak-tags-fails sim-scan-mode-fails
+.PHONY: sim-fails sim-peak-tags-fails sim-scan-mode-fails sim-meet-fails
 sim-fails: sim-judge-fails sim-peak-tags-fails sim-scan-mode-fails sim-cases-fails sim-random-start-fails \
-           clock-activity-fails
+           clock-activity-fails sim-meet-fails
 
 sim-peak-tags-fails: $(SIM_BUILD)/poppy/sources.f
 	@$(call sim_refused,peak_tags,+test=workload +retire_at_last_beat,tags in use at once)
 
 sim-scan-mode-fails: $(SIM_BUILD)/poppy/sources.f
 	@$(call sim_refused,scan_mode,+test=core_reset +scan_mode_tied_low,one core_clk edge after core_rst_n fell)
+
+# Each meeting check refused once, with a defect in the bench's expectation
+# named by +meet_defect: run, defect, and the message that must appear
+SIM_MEET_DEFECTS = \
+  "meet_open open_ready STATUS with stray beats after READY" \
+  "meet_open open_stray ERR1 after the streams" \
+  "meet_open open_cover stream over by the opening cycle" \
+  "meet_open open_limit after credits at the opening" \
+  "meet_open open_write CREDIT0 written before the load" \
+  "meet_open open_across no CREDIT0 write fell across the load" \
+  "meet_traffic enable_fall xreq_ready last high at" \
+  "meet_traffic enable_offer no request offered in the cycle after" \
+  "meet_traffic enable_hold requests taken with ENABLE clear" \
+  "meet_traffic hash_window sub-request for granule" \
+  "meet_traffic clear_event after an event" \
+  "meet_traffic clear_across no event fell across a clearing write" \
+  "meet_traffic read_counting as it counted gives .*outside" \
+  "meet_traffic credit_latency edges after the credit was sampled, expected 3" \
+  "meet_traffic credit_samples checked on 11 returns, expected 12" \
+  "meet_stop limit_sends sub-requests with a LIMIT of 0" \
+  "meet_stop limit_ready with channel 0 stopped and a request waiting" \
+  "meet_stop limit_answered requests answered with channel 0 stopped" \
+  "meet_stop limit_reset expected the reset limit" \
+  "meet_stop cut_valid with the core in reset" \
+  "meet_stop cut_last across the core reset" \
+  "meet_stop both_credit after both resets met its write" \
+  "meet_stop both_status STATUS after both resets" \
+  "meet_lane burst_repeat once and none before" \
+  "meet_lane lost_order ERR3 after beat 7 was lost" \
+  "meet_lane lost_idle with two granules abandoned" \
+  "meet_lane duplicate_stray ERR2 after a duplicate return to a free entry" \
+  "meet_lane duplicate_reuse no entry of lane 2 given again" \
+  "meet_lane duplicate_data row 0 of 2: data"
+
+sim-meet-fails: $(SIM_BUILD)/poppy/sources.f
+	@mkdir -p $(SIM_FAIL_DIR)
+	@failed=0; for entry in $(SIM_MEET_DEFECTS); do \
+	  set -- $$entry; run=$$1; defect=$$2; shift 2; expect="$$*"; \
+	  log=$(SIM_FAIL_DIR)/$$run.$$defect.log; \
+	  $(SIM_POPPY) +test=$$run +meet_defect=$$defect +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] \
+	     && ! grep -q 'BENCH FAIL\|Assertion failed' $$log; then \
+	    echo "$$run $$defect: the bench passed a bad input"; failed=1; \
+	  elif ! grep -q "$$expect" $$log; then \
+	    tail -5 $$log; echo "$$run $$defect: no '$$expect'"; failed=1; \
+	  else echo "$$run $$defect: refused, $$(grep -m 1 "$$expect" $$log | sed 's/^ *//')"; fi; \
+	done; exit $$failed
 
 sim-cases-fails: $(SIM_BUILD)/poppy/sources.f
 	@$(call sim_refused,case_unknown_key,+case=tests/cases/bad_case_unknown_key.txt,unknown key lanes)
