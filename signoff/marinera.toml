@@ -76,6 +76,18 @@ driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 # ============================================================================
+# Bench runs beyond the twelve of design.json
+# ============================================================================
+
+# The runs where requests meet on one resource, on the same bench
+[[extra_bench]]
+top       = "marinera_tb"
+files     = ["tb/marinera_tb_pkg.sv", "tb/marinera_tb.sv"]
+inc       = ["tb"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=meet_open", "+test=meet_traffic", "+test=meet_stop", "+test=meet_lane"]
+
+# ============================================================================
 # Macros
 # ============================================================================
 
