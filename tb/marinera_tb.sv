@@ -2615,10 +2615,7 @@ module marinera_tb;
       "saturate":     test_saturate();
       "idle":         test_idle();
       "case":         test_case();
-      "meet_open":    test_meet_open();
-      "meet_traffic": test_meet_traffic();
-      "meet_stop":    test_meet_stop();
-      "meet_lane":    test_meet_lane();
+      "meet_open", "meet_traffic", "meet_stop", "meet_lane": test_meet();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -32,6 +32,13 @@
   int          meet_beats_by_src [int];
   int          meet_last_by_src  [int];
 
+  // Two requests of one source
+  int          meet_reuse_source = -1;
+  logic [41:0] meet_reuse_granule [2];
+  int          meet_reuse_answers [2];
+  int          meet_reuse_done;
+  int          meet_reuse_first;
+
   // Entries on each lane and the granule they last carried
   logic [41:0] meet_entry_granule [LANES][ENTRIES];
   bit          meet_entry_used    [LANES][ENTRIES];
@@ -45,6 +52,73 @@
   function automatic bit defect(string name);
     return meet_defect == name;
   endfunction
+
+  // ==========================================================================
+  // Register access
+  // ==========================================================================
+
+  // Loop counts pass through meet_count, so that Verilator keeps the loops
+  // rolled rather than copy their bodies
+  int meet_zero = 0;
+
+  function automatic int meet_count(int count);
+    return count + meet_zero;
+  endfunction
+
+  // One process serves every register access of these runs. Verilator
+  // inlines a task at each call, and the bench's AHB tasks inlined at every
+  // call site here made the bench's C++ take several minutes to compile.
+  bit          meet_ahb_write;
+  logic [11:0] meet_ahb_addr;
+  logic [31:0] meet_ahb_data;
+  int          meet_ahb_asked;
+  int          meet_ahb_served;
+
+  initial forever begin : meet_ahb_server
+    wait (meet_ahb_asked != meet_ahb_served);
+    if (meet_ahb_write)
+      reg_write(meet_ahb_addr, meet_ahb_data);
+    else
+      reg_read(meet_ahb_addr, meet_ahb_data);
+    meet_ahb_served++;
+  end
+
+  task automatic meet_write(logic [11:0] addr, logic [31:0] data);
+    meet_ahb_write = 1'b1;
+    meet_ahb_addr  = addr;
+    meet_ahb_data  = data;
+    meet_ahb_asked++;
+    wait (meet_ahb_served == meet_ahb_asked);
+  endtask
+
+  task automatic meet_read(logic [11:0] addr, output logic [31:0] data);
+    meet_ahb_write = 1'b0;
+    meet_ahb_addr  = addr;
+    meet_ahb_asked++;
+    wait (meet_ahb_served == meet_ahb_asked);
+    data = meet_ahb_data;
+  endtask
+
+  task automatic meet_check(logic [11:0] addr, logic [31:0] expected, string name);
+    logic [31:0] value;
+    meet_read(addr, value);
+    if (value !== expected)
+      fail($sformatf("%s (%h) reads %h, expected %h", name, addr, value, expected));
+  endtask
+
+  task automatic meet_status(bit ready, bit open, bit idle, string when);
+    meet_check(REG_STATUS, {29'd0, idle, open, ready}, {"STATUS ", when});
+  endtask
+
+  task automatic meet_open_port(logic [31:0] hash, int limit0, int limit1, int limit2, int limit3);
+    int limits [4];
+    limits = '{limit0, limit1, limit2, limit3};
+    meet_write(REG_HASH, hash);
+    for (int lane = 0; lane < meet_count(LANES); lane++)
+      meet_write(REG_CREDIT + 12'(4 * lane), 32'(limits[lane]));
+    meet_write(REG_CTRL, 32'd1);
+    wait_open();
+  endtask
 
   // ==========================================================================
   // Port monitors
@@ -65,6 +139,17 @@
       if (xrsp_last === 1'b1)
         meet_last_by_src[int'(xrsp_src)] = 1;
     end
+
+    // The bench closed the source at the first response's last beat, and
+    // the second response of that source follows
+    if (reset_done && meet_reuse_source >= 0 && xrsp_valid === 1'b1 && xrsp_ready === 1'b1 && xrsp_last === 1'b1
+        && int'(xrsp_src) == meet_reuse_source) begin
+      meet_reuse_done++;
+      if (meet_reuse_done == 1) begin
+        src_live[meet_reuse_source]  = 1'b1;
+        src_beats[meet_reuse_source] = 0;
+      end
+    end
   end
 
   always @(posedge core_clk) begin : meet_launch
@@ -79,7 +164,24 @@
       end
     if (meet_latency_on && creq_valid[0] === 1'b1)
       meet_credit_latency();
+    if (meet_reuse_source >= 0 && xrsp_valid === 1'b1 && int'(xrsp_src) == meet_reuse_source
+        && src_beats[meet_reuse_source] == 0)
+      meet_reuse_pick();
   end
+
+  // The first beat of a response tells which of the two requests it answers
+  function automatic void meet_reuse_pick();
+    for (int index = 0; index < 2; index++)
+      if (xrsp_data === row_data(meet_reuse_granule[index], 0)) begin
+        if (src_granule[meet_reuse_source] !== meet_reuse_granule[index]
+            || meet_reuse_answers[0] + meet_reuse_answers[1] == meet_reuse_done) begin
+          meet_reuse_answers[index]++;
+          if (meet_reuse_done == 0)
+            meet_reuse_first = index;
+        end
+        src_granule[meet_reuse_source] = meet_reuse_granule[defect("reuse_data") ? 1 - index : index];
+      end
+  endfunction
 
   // A credit sampled at edge E allows a sub-request launched at edge E + 2
   function automatic void meet_credit_latency();
@@ -188,12 +290,9 @@
     meet_window_from = started - 24.0 * core_period;
     meet_window_to   = 1.0e12;
     meet_model_time  = 1.0e12;
-    ahb_commands.delete();
-    ahb_commands.push_back(ahb_command(1'b1, REG_HASH, hash, 3'd2));
-    ahb_execute(1'b0);
+    meet_write(REG_HASH, hash);
     meet_window_to  = defect("hash_window") ? started - 30.0 * core_period : ahb_finish_time;
     meet_model_time = defect("hash_window") ? started : $realtime;
-    model_write(REG_HASH, hash, 3'd2);
   endtask
 
   // ==========================================================================
@@ -205,11 +304,21 @@
     return {1'b1, 5'(entry), 3'(beat), beat_data(granule, beat)};
   endfunction
 
+  function automatic void meet_push_granule(ref logic [72:0] beats [$], input int entry, input logic [41:0] granule);
+    for (int beat = 0; beat < meet_count(8); beat++)
+      beats.push_back(meet_beat(entry, beat, granule));
+  endfunction
+
+  function automatic void meet_send(int lane, logic [72:0] beats [$]);
+    foreach (beats[index])
+      raw_beats[lane].push_back(beats[index]);
+  endfunction
+
   task automatic meet_wait_ready();
     logic [31:0] value;
     value = '0;
     while (!value[STATUS_READY])
-      reg_read(REG_STATUS, value);
+      meet_read(REG_STATUS, value);
   endtask
 
   // The bench's opening check counts the quiet window from the last beat,
@@ -227,18 +336,20 @@
   task automatic meet_stream_at_open();
     localparam int GRANULES = 14;
     localparam int CREDITS  = 80;
-    int stray_expected;
+    int          stray_expected;
+    logic [72:0] stream [$];
 
     set_lanes(200.0, 200.0, 1'b0, 0, 1'b0);
     meet_wait_ready();
     meet_held_beat_time = last_beat_time;
     meet_hold_beat_time = 1'b1;
-    reg_write(REG_HASH, 32'h40);
-    write_credits(8, 8, 8, 8);
+    meet_write(REG_HASH, 32'h40);
+    for (int lane = 0; lane < meet_count(LANES); lane++)
+      meet_write(REG_CREDIT + 12'(4 * lane), 32'd8);
 
-    for (int granule = 0; granule < GRANULES; granule++)
-      for (int beat = 0; beat < 8; beat++)
-        raw_beats[1].push_back(meet_beat(17, beat, 42'h0AB_0000_0000 + 42'(granule)));
+    for (int granule = 0; granule < meet_count(GRANULES); granule++)
+      meet_push_granule(stream, 17, 42'h0AB_0000_0000 + 42'(granule));
+    meet_send(1, stream);
     excess_pending[0] = CREDITS;
     stray_expected = defect("open_stray") ? 8 * GRANULES - 1 : 8 * GRANULES;
     expected_errors[1] += 32'(stray_expected) << ERR_STRAY;
@@ -246,8 +357,8 @@
 
     // Still ready and closed with beats arriving
     wait_core(4);
-    check_status(1'b1, defect("open_ready"), 1'b1, "with stray beats after READY");
-    reg_write(REG_CTRL, 32'd1);
+    meet_status(1'b1, defect("open_ready"), 1'b1, "with stray beats after READY");
+    meet_write(REG_CTRL, 32'd1);
     wait_open();
 
     // Both streams still running, so the opening cycle saw a beat and a credit
@@ -259,9 +370,9 @@
 
     drain();
     meet_hold_beat_time = 1'b0;
-    check_status(1'b1, 1'b1, 1'b1, "after the streams");
+    meet_status(1'b1, 1'b1, 1'b1, "after the streams");
     for (int lane = 0; lane < LANES; lane++)
-      reg_check(REG_ERR + 12'(4 * lane), expected_errors[lane], $sformatf("ERR%0d after the streams", lane));
+      meet_check(REG_ERR + 12'(4 * lane), expected_errors[lane], $sformatf("ERR%0d after the streams", lane));
 
     // Counters hold exactly LIMIT
     if (defect("open_limit"))
@@ -291,9 +402,10 @@
 
     pulse_core_reset(8, 1'b0);
     set_lanes(150.0, 150.0, 1'b0, 0, 1'b0);
-    reg_write(REG_HASH, 32'h01);
-    write_credits(MEET_OLD_LIMIT, 16, 16, 16);
-    reg_write(REG_CTRL, 32'd1);
+    meet_write(REG_HASH, 32'h01);
+    for (int lane = 0; lane < meet_count(LANES); lane++)
+      meet_write(REG_CREDIT + 12'(4 * lane), lane == 0 ? 32'(MEET_OLD_LIMIT) : 32'd16);
+    meet_write(REG_CTRL, 32'd1);
 
     write_from = 0.0;
     write_to   = 0.0;
@@ -304,7 +416,7 @@
       else
         #(write_at - $realtime);
       write_from = $realtime;
-      reg_write(REG_CREDIT, 32'(MEET_NEW_LIMIT));
+      meet_write(REG_CREDIT, 32'(MEET_NEW_LIMIT));
       write_to = ahb_finish_time;
     end
     wait_open();
@@ -315,7 +427,7 @@
     // The limit shows as the most sub-requests held before any return
     lane_limit[0] = MEET_NEW_LIMIT;
     clear_lane_peaks();
-    for (int index = 0; index < 20; index++)
+    for (int index = 0; index < meet_count(20); index++)
       offer_on_channel(48'h0032_0000_0000 + 48'(meet_edge % 64) * 48'h10_0000, index, 0);
     wait_core(120);
     loaded = lane_peak[0];
@@ -339,7 +451,7 @@
     int band;
     int counts [4] = '{0, 0, 0, 0};
     int took_new;
-    int lead [5] = '{11, 10, 9, 8, -2};
+    int lead [$] = '{11, 10, 9, 8, -2};
     int must_new;
 
     meet_open_once(1'b0, 0, loaded, band);
@@ -367,11 +479,6 @@
     $display("FIGURE credit_writes_across_load %0d", counts[3]);
   endtask
 
-  task automatic test_meet_open();
-    meet_stream_at_open();
-    meet_credit_sweep();
-    final_checks();
-  endtask
 
   // ==========================================================================
   // meet_traffic: credit to sub-request, ENABLE cleared and HASH written in
@@ -381,11 +488,11 @@
   // CREDIT0 of 1, so every sub-request after the first waits for a credit
   task automatic meet_credit_to_send();
     set_lanes(20.0, 20.0, 1'b0, 0, 1'b0);
-    open_port(32'h01, 1, 16, 16, 16);
+    meet_open_port(32'h01, 1, 16, 16, 16);
     meet_credit_edges.delete();
     meet_first_send = 1'b1;
     meet_latency_on = 1'b1;
-    for (int index = 0; index < 12; index++)
+    for (int index = 0; index < meet_count(12); index++)
       offer_on_channel(48'h0041_0000_0000, index, 0);
     drain();
     meet_latency_on = 1'b0;
@@ -405,7 +512,7 @@
     int      accepted_before;
 
     set_lanes(30.0, 60.0, 1'b1, 0, 1'b0);
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < meet_count(3); round++) begin
       meet_offer_random(40);
       wait_core(10 + 3 * round);
 
@@ -414,7 +521,7 @@
       writing   = 1'b1;
       fork
         begin
-          reg_write(REG_CTRL, 32'd0);
+          meet_write(REG_CTRL, 32'd0);
           writing = 1'b0;
         end
         while (writing) begin
@@ -440,7 +547,7 @@
       if (accepted_count != accepted_before || (defect("enable_hold") && round == 0))
         fail($sformatf("%0d requests taken with ENABLE clear", accepted_count - accepted_before));
       closed_check = 1'b0;
-      reg_write(REG_CTRL, 32'd1);
+      meet_write(REG_CTRL, 32'd1);
       wait_core(20);
       if (accepted_count == accepted_before)
         fail("waiting request not taken after ENABLE was set again");
@@ -457,7 +564,7 @@
     meet_either   = 0;
     meet_took_new = 0;
     meet_hash_on  = 1'b1;
-    for (int round = 0; round < 8; round++) begin
+    for (int round = 0; round < meet_count(8); round++) begin
       meet_offer_random(40);
       wait_core(8 + round);
       meet_hash_write(settings[(round + 1) % 2]);
@@ -483,16 +590,16 @@
     int          high;
 
     set_lanes(30.0, 30.0, 1'b0, 0, 1'b0);
-    for (int offset = 4; offset < 23; offset++) begin
-      for (int kind = 0; kind < 2; kind++) begin
+    for (int offset = 4; offset < meet_count(23); offset++) begin
+      for (int kind = 0; kind < meet_count(2); kind++) begin
         fork
           begin
             wait_core(6);
             fork
               if (kind == 0)
-                reg_write(REG_ERR + 12'h8, 32'd0);
+                meet_write(REG_ERR + 12'h8, 32'd0);
               else
-                reg_write(REG_REQ_COUNT, 32'd0);
+                meet_write(REG_REQ_COUNT, 32'd0);
               begin
                 @(negedge hclk);
                 address_edge = $realtime + hclk_period / 2.0;
@@ -514,9 +621,9 @@
         wait_core(8);
 
         if (kind == 0)
-          reg_read(REG_ERR + 12'h8, value);
+          meet_read(REG_ERR + 12'h8, value);
         else
-          reg_read(REG_REQ_COUNT, value);
+          meet_read(REG_REQ_COUNT, value);
         field = (kind == 0) ? int'(value[31:24]) : int'(value);
         low   = 0;
         high  = 1;
@@ -554,12 +661,12 @@
     int          last;
 
     set_lanes(30.0, 60.0, 1'b1, 0, 1'b0);
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < meet_count(6); round++) begin
       meet_offer_random(30);
       wait_core(5 + round);
       @(negedge hclk);
       first = req_count_model - 2;
-      reg_read(REG_REQ_COUNT, value);
+      meet_read(REG_REQ_COUNT, value);
       last = defect("read_counting") ? first - 1 : req_count_model;
       if (int'(value) < first || int'(value) > last)
         fail($sformatf("REQ_COUNT read as it counted gives %0d, outside %0d to %0d", value, first, last));
@@ -568,19 +675,6 @@
     end
   endtask
 
-  task automatic test_meet_traffic();
-    set_lanes(30.0, 60.0, 1'b1, 0, 1'b0);
-    open_port(32'h01, 32, 32, 32, 32);
-    meet_enable_clear();
-    meet_hash_in_flight();
-    meet_clear_events();
-    meet_read_counting();
-
-    // The limit of 1 needs a new opening
-    pulse_core_reset(8, 1'b0);
-    meet_credit_to_send();
-    final_checks();
-  endtask
 
   // ==========================================================================
   // meet_stop: LIMIT of 0, a response cut by a core reset, both resets
@@ -591,7 +685,7 @@
   // brings back the reset limit.
   task automatic meet_limit_zero();
     set_lanes(40.0, 40.0, 1'b0, 0, 1'b0);
-    open_port(32'h01, 0, 16, 16, 16);
+    meet_open_port(32'h01, 0, 16, 16, 16);
     meet_sends[0] = 0;
     for (int index = 0; index < 4; index++)
       offer_on_channel(48'h0051_0000_0000, index, 1);
@@ -607,20 +701,20 @@
       fail($sformatf("xreq_ready %b with channel 0 stopped and a request waiting", xreq_ready));
     if (completed_count != (defect("limit_answered") ? 5 : 4))
       fail($sformatf("%0d requests answered with channel 0 stopped, expected the 4 of channel 1", completed_count));
-    check_status(1'b1, 1'b1, 1'b0, "with channel 0 stopped");
+    meet_status(1'b1, 1'b1, 1'b0, "with channel 0 stopped");
     for (int lane = 0; lane < LANES; lane++)
-      reg_check(REG_ERR + 12'(4 * lane), 32'd0, $sformatf("ERR%0d with channel 0 stopped", lane));
+      meet_check(REG_ERR + 12'(4 * lane), 32'd0, $sformatf("ERR%0d with channel 0 stopped", lane));
     note($sformatf("channel 0 stopped with %0d requests accepted and %0d waiting", accepted_count,
                    offer_queue.size() + int'(offer_active)));
 
     // The reset loses the held requests, the waiting ones go through
     pulse_core_reset(10, 1'b0);
     set_lanes(200.0, 200.0, 1'b0, 0, 1'b0);
-    reg_write(REG_HASH, 32'h01);
-    reg_write(REG_CTRL, 32'd1);
+    meet_write(REG_HASH, 32'h01);
+    meet_write(REG_CTRL, 32'd1);
     wait_open();
     clear_lane_peaks();
-    for (int index = 0; index < 24; index++)
+    for (int index = 0; index < meet_count(24); index++)
       offer_on_channel(48'h0051_8000_0000, index, 0);
     wait_core(150);
     if (lane_peak[0] != int'(CREDIT_RESET) || defect("limit_reset"))
@@ -660,8 +754,8 @@
         end
       end
     join
-    reg_write(REG_HASH, 32'h40);
-    reg_write(REG_CTRL, 32'd1);
+    meet_write(REG_HASH, 32'h40);
+    meet_write(REG_CTRL, 32'd1);
     wait_open();
     ready_percent = 100;
 
@@ -680,7 +774,7 @@
     logic [5:0]  written;
 
     set_lanes(100.0, 100.0, 1'b0, 0, 1'b0);
-    open_port(32'h40, 20, 20, 20, 20);
+    meet_open_port(32'h40, 20, 20, 20, 20);
     column_base = 48'h0053_0000_0000;
     start_traffic(PATTERN_COLUMN, -1);
     wait_core(300);
@@ -716,33 +810,26 @@
     reset_release_time = $realtime;
 
     // Reset values, CREDIT2 either
-    reg_read(REG_CREDIT + 12'h8, value);
+    meet_read(REG_CREDIT + 12'h8, value);
     if (value !== 32'(CREDIT_RESET) && value !== 32'(written) || defect("both_credit"))
       fail($sformatf("CREDIT2 reads %h after both resets met its write, expected %h or %h", value, CREDIT_RESET,
                      written));
     cfg_credit[2] = value[5:0];
     check_config("after both resets");
-    reg_check(REG_REQ_COUNT, 32'd0, "REQ_COUNT after both resets");
-    reg_check(REG_RSP_COUNT, 32'd0, "RSP_COUNT after both resets");
+    meet_check(REG_REQ_COUNT, 32'd0, "REQ_COUNT after both resets");
+    meet_check(REG_RSP_COUNT, 32'd0, "RSP_COUNT after both resets");
     for (int lane = 0; lane < LANES; lane++)
-      reg_check(REG_ERR + 12'(4 * lane), 32'd0, $sformatf("ERR%0d after both resets", lane));
-    reg_check(REG_STATUS, defect("both_status") ? 32'h5 : 32'h4, "STATUS after both resets");
+      meet_check(REG_ERR + 12'(4 * lane), 32'd0, $sformatf("ERR%0d after both resets", lane));
+    meet_check(REG_STATUS, defect("both_status") ? 32'h5 : 32'h4, "STATUS after both resets");
     note($sformatf("CREDIT2 reads %h after both resets", value));
 
-    reg_write(REG_HASH, 32'h40);
-    reg_write(REG_CTRL, 32'd1);
+    meet_write(REG_HASH, 32'h40);
+    meet_write(REG_CTRL, 32'd1);
     wait_open();
     start_traffic(PATTERN_COLUMN, 60);
     drain();
   endtask
 
-  task automatic test_meet_stop();
-    meet_limit_zero();
-    meet_cut_response();
-    meet_both_resets(1);
-    meet_both_resets(2);
-    final_checks();
-  endtask
 
   // ==========================================================================
   // meet_lane: a lost beat 7 and a duplicate return
@@ -757,7 +844,7 @@
     #0.01;
     foreach (beats[index])
       raw_beats[MEET_FAST_LANE].push_back(beats[index]);
-    for (int index = 0; index < 240; index++)
+    for (int index = 0; index < meet_count(240); index++)
       raw_beats[MEET_FAST_LANE].push_back('0);
     while (raw_beats[MEET_FAST_LANE].size() > 0)
       @(negedge core_clk);
@@ -775,9 +862,9 @@
     for (int index = 0; index < count; index++)
       beats.push_back(meet_lone_beat(index));
     meet_burst(beats);
-    reg_read(REG_ERR + 12'(4 * MEET_FAST_LANE), value);
+    meet_read(REG_ERR + 12'(4 * MEET_FAST_LANE), value);
     lost = int'(value[23:16]);
-    reg_write(REG_ERR + 12'(4 * MEET_FAST_LANE), 32'd0);
+    meet_write(REG_ERR + 12'(4 * MEET_FAST_LANE), 32'd0);
   endtask
 
   // The lane at twice the core_clk rate fills its buffer at one beat a
@@ -799,7 +886,7 @@
     int          granules;
 
     set_lanes(60.0, 60.0, 1'b0, 0, 1'b0);
-    open_port(32'h01, 16, 16, 16, 16);
+    meet_open_port(32'h01, 16, 16, 16, 16);
     rx_period[MEET_FAST_LANE] = core_period / 2.0;
     wait_core(20);
 
@@ -845,14 +932,11 @@
     for (int index = 0; index < lone; index++)
       beats.push_back(meet_lone_beat(index));
     for (int granule = 0; granule < granules; granule++)
-      for (int beat = 0; beat < 8; beat++)
-        beats.push_back(meet_beat(stray_entry, beat, 42'h0DD_0000_0000 + 42'(granule)));
-    for (int beat = 0; beat < 8; beat++)
-      beats.push_back(meet_beat(entry[0], beat, sub_granule[MEET_FAST_LANE][entry[0]]));
+      meet_push_granule(beats, stray_entry, 42'h0DD_0000_0000 + 42'(granule));
+    meet_push_granule(beats, entry[0], sub_granule[MEET_FAST_LANE][entry[0]]);
     meet_burst(beats);
     beats.delete();
-    for (int beat = 0; beat < 8; beat++)
-      beats.push_back(meet_beat(entry[1], beat, sub_granule[MEET_FAST_LANE][entry[1]]));
+    meet_push_granule(beats, entry[1], sub_granule[MEET_FAST_LANE][entry[1]]);
     meet_burst(beats);
 
     // Both granules gone from the controller, their requests never answered
@@ -867,7 +951,7 @@
     lanes_held = 1'b0;
     expected_errors[MEET_FAST_LANE] = (32'd1 << ERR_OVERFLOW) + (32'(lone + (defect("lost_order") ? 7 : 8)) << ERR_ORDER)
                                     + (32'(8 * granules) << ERR_STRAY);
-    reg_check(REG_ERR + 12'(4 * MEET_FAST_LANE), expected_errors[MEET_FAST_LANE],
+    meet_check(REG_ERR + 12'(4 * MEET_FAST_LANE), expected_errors[MEET_FAST_LANE],
               "ERR3 after beat 7 was lost");
     rx_period[MEET_FAST_LANE] = core_period;
     wait_core(40);
@@ -876,7 +960,7 @@
     column_base = 48'h0063_0000_0000;
     start_traffic(PATTERN_RANDOM, 80);
     drain();
-    check_status(1'b1, 1'b1, defect("lost_idle"), "with two granules abandoned");
+    meet_status(1'b1, 1'b1, defect("lost_idle"), "with two granules abandoned");
   endtask
 
   // A second return of a finished sub-request. With its entry free it is
@@ -907,11 +991,11 @@
     first_granule = meet_entry_granule[LANE][first_entry];
 
     // Entry free: eight stray beats
-    for (int beat = 0; beat < 8; beat++)
-      raw_beats[LANE].push_back(meet_beat(first_entry, beat, first_granule));
+    meet_push_granule(beats, first_entry, first_granule);
+    meet_send(LANE, beats);
     expected_errors[LANE] += 32'(defect("duplicate_stray") ? 7 : 8) << ERR_STRAY;
     drain();
-    reg_check(REG_ERR + 12'(4 * LANE), expected_errors[LANE], "ERR2 after a duplicate return to a free entry");
+    meet_check(REG_ERR + 12'(4 * LANE), expected_errors[LANE], "ERR2 after a duplicate return to a free entry");
 
     // Entry given again: the duplicate of its last granule answers the
     // new request
@@ -919,7 +1003,7 @@
     history = meet_entry_granule[LANE];
     used    = meet_entry_used[LANE];
     reused  = 1'b0;
-    for (int index = 1; index < 6 && !reused; index++) begin
+    for (int index = 1; index < meet_count(6) && !reused; index++) begin
       offer_on_channel(48'h0062_0000_0000, index, LANE);
       while (expect_granule[LANE].size() != 0 || sub_order[LANE].size() < index)
         @(negedge core_clk);
@@ -928,8 +1012,9 @@
         reused = 1'b1;
         source = sub_src[LANE][entry];
         src_granule[source] = defect("duplicate_data") ? sub_granule[LANE][entry] : history[entry];
-        for (int beat = 0; beat < 8; beat++)
-          raw_beats[LANE].push_back(meet_beat(entry, beat, history[entry]));
+        beats.delete();
+        meet_push_granule(beats, entry, history[entry]);
+        meet_send(LANE, beats);
         expected_errors[LANE] += 32'd8 << ERR_STRAY;
         note($sformatf("entry %0d given again to source %0d, duplicate of granule %h returned", entry, source,
                        history[entry]));
@@ -940,8 +1025,95 @@
     drain();
   endtask
 
-  task automatic test_meet_lane();
-    meet_lost_beat_seven();
-    meet_duplicate_return();
+  // A master offers a second request of a source whose first is still out.
+  // The bench flags the offer, and both requests are answered with that
+  // source, in either order, each with its own data.
+  task automatic meet_source_reuse();
+    request_t request;
+    int       flags_before;
+    int       orders [2] = '{0, 0};
+
+    set_lanes(30.0, 200.0, 1'b1, 0, 1'b0);
+    for (int round = 0; round < meet_count(4); round++) begin
+      while (offer_active || offer_queue.size() > 0)
+        @(negedge core_clk);
+      meet_reuse_granule[0] = 42'h01_9000_0000 + 42'(8 * round);
+      meet_reuse_granule[1] = meet_reuse_granule[0] + 42'd1;
+      meet_reuse_answers    = '{0, 0};
+      meet_reuse_done       = 0;
+      request.addr = {meet_reuse_granule[0], 6'd0};
+      request.len  = 2'd0;
+      offer_queue.push_back(request);
+      while (offer_active || offer_queue.size() > 0)
+        @(negedge core_clk);
+      meet_reuse_source = int'(xreq_src);
+
+      // Offered between edges, so the driver takes it as its own
+      flags_before = error_count;
+      @(posedge core_clk);
+      #0.1;
+      xreq_valid   = 1'b1;
+      xreq_addr    = {meet_reuse_granule[1], 6'd0};
+      xreq_len     = 2'd0;
+      xreq_src     = 10'(meet_reuse_source);
+      offer_active = 1'b1;
+      while (offer_active)
+        @(negedge core_clk);
+      if (error_count != flags_before + (defect("reuse_flag") ? 2 : 1))
+        fail($sformatf("source %0d offered twice, the bench flagged it %0d times", meet_reuse_source,
+                       error_count - flags_before));
+      else begin
+        error_count = flags_before;
+        note($sformatf("source %0d offered with its first request out, flagged as the rule expects",
+                       meet_reuse_source));
+      end
+
+      while (meet_reuse_done < 2 && in_flight > lost_count)
+        @(negedge core_clk);
+      wait_core(4);
+      if (meet_reuse_answers[0] != 1 || meet_reuse_answers[1] != 1 || meet_reuse_done != 2 || defect("reuse_answers"))
+        fail($sformatf("source %0d answered %0d and %0d times for its two requests, %0d with xrsp_last",
+                       meet_reuse_source, meet_reuse_answers[0], meet_reuse_answers[1], meet_reuse_done));
+      else
+        orders[meet_reuse_first]++;
+      meet_reuse_source = -1;
+    end
+    note($sformatf("first request answered first %0d times, second first %0d times", orders[0], orders[1]));
+  endtask
+
+  // ==========================================================================
+  // The four runs, with one set of end checks
+  // ==========================================================================
+
+  task automatic test_meet();
+    case (test_name)
+      "meet_open": begin
+        meet_stream_at_open();
+        meet_credit_sweep();
+      end
+      "meet_traffic": begin
+        set_lanes(30.0, 60.0, 1'b1, 0, 1'b0);
+        meet_open_port(32'h01, 32, 32, 32, 32);
+        meet_enable_clear();
+        meet_hash_in_flight();
+        meet_clear_events();
+        meet_read_counting();
+
+        // The limit of 1 needs a new opening
+        pulse_core_reset(8, 1'b0);
+        meet_credit_to_send();
+      end
+      "meet_stop": begin
+        meet_limit_zero();
+        meet_cut_response();
+        for (int reset_at = 1; reset_at <= meet_count(2); reset_at++)
+          meet_both_resets(reset_at);
+      end
+      default: begin
+        meet_lost_beat_seven();
+        meet_duplicate_return();
+        meet_source_reuse();
+      end
+    endcase
     final_checks();
   endtask
