@@ -191,7 +191,10 @@ SIM_MEET_DEFECTS = \
   "meet_lane lost_idle with two granules abandoned" \
   "meet_lane duplicate_stray ERR2 after a duplicate return to a free entry" \
   "meet_lane duplicate_reuse no entry of lane 2 given again" \
-  "meet_lane duplicate_data row 0 of 2: data"
+  "meet_lane duplicate_data row 0 of 2: data" \
+  "meet_lane reuse_flag offered twice, the bench flagged it 1 times" \
+  "meet_lane reuse_answers answered 1 and 1 times for its two requests" \
+  "meet_lane reuse_data row 0 of 2: data"
 
 sim-meet-fails: $(SIM_BUILD)/poppy/sources.f
 	@mkdir -p $(SIM_FAIL_DIR)
