@@ -22,11 +22,11 @@
   // Acceptance edge of each source, for the HASH window
   realtime     meet_accept_time [SOURCES];
   bit          meet_hash_on;
-  realtime     meet_window_from;
-  realtime     meet_window_to;
-  realtime     meet_model_time;
-  logic [31:0] meet_hash_old;
-  logic [31:0] meet_hash_new;
+  realtime     meet_window_from [$];
+  realtime     meet_window_to   [$];
+  realtime     meet_model_time  [$];
+  logic [31:0] meet_hash_old    [$];
+  logic [31:0] meet_hash_new    [$];
 
   // Response beats taken, by source
   int          meet_beats_by_src [int];
@@ -65,38 +65,65 @@
     return count + meet_zero;
   endfunction
 
-  // One process serves every register access of these runs. Verilator
-  // inlines a task at each call, and the bench's AHB tasks inlined at every
-  // call site here made the bench's C++ take several minutes to compile.
-  bit          meet_ahb_write;
+  // One process serves every register access, drain, opening and core
+  // reset of these runs. Verilator inlines a task at each call, and the
+  // bench's tasks inlined at every call site here made the bench's C++
+  // take minutes longer to compile.
+  typedef enum int {
+    MEET_WRITE,
+    MEET_READ,
+    MEET_DRAIN,
+    MEET_WAIT_OPEN,
+    MEET_CORE_RESET
+  } meet_step_t;
+
+  meet_step_t  meet_step;
   logic [11:0] meet_ahb_addr;
   logic [31:0] meet_ahb_data;
-  int          meet_ahb_asked;
-  int          meet_ahb_served;
+  int          meet_asked;
+  int          meet_served;
 
-  initial forever begin : meet_ahb_server
-    wait (meet_ahb_asked != meet_ahb_served);
-    if (meet_ahb_write)
-      reg_write(meet_ahb_addr, meet_ahb_data);
-    else
-      reg_read(meet_ahb_addr, meet_ahb_data);
-    meet_ahb_served++;
+  initial forever begin : meet_server
+    wait (meet_asked != meet_served);
+    case (meet_step)
+      MEET_WRITE:      reg_write(meet_ahb_addr, meet_ahb_data);
+      MEET_READ:       reg_read(meet_ahb_addr, meet_ahb_data);
+      MEET_DRAIN:      drain();
+      MEET_WAIT_OPEN:  wait_open();
+      MEET_CORE_RESET: pulse_core_reset(int'(meet_ahb_data), 1'b0);
+    endcase
+    meet_served++;
   end
 
+  task automatic meet_serve(meet_step_t step);
+    meet_step = step;
+    meet_asked++;
+    wait (meet_served == meet_asked);
+  endtask
+
   task automatic meet_write(logic [11:0] addr, logic [31:0] data);
-    meet_ahb_write = 1'b1;
-    meet_ahb_addr  = addr;
-    meet_ahb_data  = data;
-    meet_ahb_asked++;
-    wait (meet_ahb_served == meet_ahb_asked);
+    meet_ahb_addr = addr;
+    meet_ahb_data = data;
+    meet_serve(MEET_WRITE);
   endtask
 
   task automatic meet_read(logic [11:0] addr, output logic [31:0] data);
-    meet_ahb_write = 1'b0;
-    meet_ahb_addr  = addr;
-    meet_ahb_asked++;
-    wait (meet_ahb_served == meet_ahb_asked);
+    meet_ahb_addr = addr;
+    meet_serve(MEET_READ);
     data = meet_ahb_data;
+  endtask
+
+  task automatic meet_drain();
+    meet_serve(MEET_DRAIN);
+  endtask
+
+  task automatic meet_wait_open();
+    meet_serve(MEET_WAIT_OPEN);
+  endtask
+
+  task automatic meet_core_reset(int hold_cycles);
+    meet_ahb_data = 32'(hold_cycles);
+    meet_serve(MEET_CORE_RESET);
   endtask
 
   task automatic meet_check(logic [11:0] addr, logic [31:0] expected, string name);
@@ -117,7 +144,7 @@
     for (int lane = 0; lane < meet_count(LANES); lane++)
       meet_write(REG_CREDIT + 12'(4 * lane), 32'(limits[lane]));
     meet_write(REG_CTRL, 32'd1);
-    wait_open();
+    meet_wait_open();
   endtask
 
   // ==========================================================================
@@ -211,21 +238,24 @@
     return hash_channel(granule, hash[0], hash[6:4]);
   endfunction
 
-  // A request accepted inside the window may take either setting. The
-  // bench predicts a channel on the falling edge before the acceptance, so
-  // one accepted after the write finished but predicted before the model
-  // was updated takes the new one.
+  // A request accepted inside the window of a HASH write may take either
+  // setting. The bench predicts a channel on the falling edge before the
+  // acceptance, so one accepted after the write finished but predicted
+  // before the model was updated takes the new one. Gives 2 for the new
+  // setting, 1 for the old one and 0 for neither.
   function automatic int meet_allowed(int source, logic [41:0] granule, int lane);
     realtime accepted;
     bit      to_new;
     bit      to_old;
     accepted = meet_accept_time[source];
-    to_new   = meet_channel(granule, meet_hash_new) == 2'(lane);
-    to_old   = meet_channel(granule, meet_hash_old) == 2'(lane);
-    if (accepted >= meet_window_from && accepted <= meet_window_to && (to_new || to_old))
-      return to_new ? 2 : 1;
-    if (accepted > meet_window_to && accepted - core_period / 2.0 <= meet_model_time && to_new)
-      return 2;
+    foreach (meet_window_from[write]) begin
+      to_new = meet_channel(granule, meet_hash_new[write]) == 2'(lane);
+      to_old = meet_channel(granule, meet_hash_old[write]) == 2'(lane);
+      if (accepted >= meet_window_from[write] && accepted <= meet_window_to[write] && (to_new || to_old))
+        return to_new ? 2 : 1;
+      if (accepted > meet_window_to[write] && accepted - core_period / 2.0 <= meet_model_time[write] && to_new)
+        return 2;
+    end
     return 0;
   endfunction
 
@@ -282,17 +312,20 @@
 
   task automatic meet_hash_write(logic [31:0] hash);
     realtime started;
-    started          = $realtime;
-    meet_hash_old    = {25'd0, cfg_group_log2, 3'd0, cfg_linear};
-    meet_hash_new    = hash;
+    int      write;
+    started = $realtime;
+    write   = meet_window_from.size();
+
     // A request can wait in the input register while the stage holds, so
     // the window opens well before the write
-    meet_window_from = started - 24.0 * core_period;
-    meet_window_to   = 1.0e12;
-    meet_model_time  = 1.0e12;
+    meet_window_from.push_back(started - 24.0 * core_period);
+    meet_window_to.push_back(1.0e12);
+    meet_model_time.push_back(1.0e12);
+    meet_hash_old.push_back({25'd0, cfg_group_log2, 3'd0, cfg_linear});
+    meet_hash_new.push_back(hash);
     meet_write(REG_HASH, hash);
-    meet_window_to  = defect("hash_window") ? started - 30.0 * core_period : ahb_finish_time;
-    meet_model_time = defect("hash_window") ? started : $realtime;
+    meet_window_to[write]  = defect("hash_window") ? started - 30.0 * core_period : ahb_finish_time;
+    meet_model_time[write] = defect("hash_window") ? started : $realtime;
   endtask
 
   // ==========================================================================
@@ -359,7 +392,7 @@
     wait_core(4);
     meet_status(1'b1, defect("open_ready"), 1'b1, "with stray beats after READY");
     meet_write(REG_CTRL, 32'd1);
-    wait_open();
+    meet_wait_open();
 
     // Both streams still running, so the opening cycle saw a beat and a credit
     if (raw_beats[1].size() < 8 || excess_pending[0] < 4 || defect("open_cover"))
@@ -368,7 +401,7 @@
     note($sformatf("port open with %0d stray beats and %0d credits still to come", raw_beats[1].size(),
                    excess_pending[0]));
 
-    drain();
+    meet_drain();
     meet_hold_beat_time = 1'b0;
     meet_status(1'b1, 1'b1, 1'b1, "after the streams");
     for (int lane = 0; lane < LANES; lane++)
@@ -383,7 +416,7 @@
     start_traffic(PATTERN_COLUMN, 48);
     wait_core(160);
     check_credit_peaks("after credits at the opening");
-    drain();
+    meet_drain();
   endtask
 
   // One core reset and opening. With WRITE set, CREDIT0 is rewritten from
@@ -400,7 +433,7 @@
     realtime write_to;
     realtime load_edge;
 
-    pulse_core_reset(8, 1'b0);
+    meet_core_reset(8);
     set_lanes(150.0, 150.0, 1'b0, 0, 1'b0);
     meet_write(REG_HASH, 32'h01);
     for (int lane = 0; lane < meet_count(LANES); lane++)
@@ -419,7 +452,7 @@
       meet_write(REG_CREDIT, 32'(MEET_NEW_LIMIT));
       write_to = ahb_finish_time;
     end
-    wait_open();
+    meet_wait_open();
     load_edge = open_time - core_period / 2.0;
     if (!write)
       meet_open_after = open_time - reset_release_time;
@@ -441,7 +474,7 @@
       band = 3;
     note($sformatf("CREDIT0 write from %0.1f to %0.1f ns, counters loaded at %0.1f ns, limit %0d", write_from,
                    write_to, load_edge, loaded));
-    drain();
+    meet_drain();
   endtask
 
   // A write done before the load must be loaded, one started after it must
@@ -494,7 +527,7 @@
     meet_latency_on = 1'b1;
     for (int index = 0; index < meet_count(12); index++)
       offer_on_channel(48'h0041_0000_0000, index, 0);
-    drain();
+    meet_drain();
     meet_latency_on = 1'b0;
     note($sformatf("credit to sub-request checked on %0d returns", meet_latency_samples));
     if (meet_latency_samples != (defect("credit_samples") ? 12 : 11))
@@ -551,7 +584,7 @@
       wait_core(20);
       if (accepted_count == accepted_before)
         fail("waiting request not taken after ENABLE was set again");
-      drain();
+      meet_drain();
     end
   endtask
 
@@ -569,7 +602,7 @@
       wait_core(8 + round);
       meet_hash_write(settings[(round + 1) % 2]);
     end
-    drain();
+    meet_drain();
     meet_hash_on = 1'b0;
     note($sformatf("%0d requests hashed as HASH changed took the other setting, %0d of them the new one",
                    meet_either, meet_took_new));
@@ -649,7 +682,7 @@
     if (counts[0] + counts[1] == 0 || defect("clear_across"))
       fail("no event fell across a clearing write");
     $display("FIGURE clear_events_across %0d", counts[0] + counts[1]);
-    drain();
+    meet_drain();
   endtask
 
   // A counter read as it counts gives a value between the counts at the
@@ -671,7 +704,7 @@
       if (int'(value) < first || int'(value) > last)
         fail($sformatf("REQ_COUNT read as it counted gives %0d, outside %0d to %0d", value, first, last));
       note($sformatf("REQ_COUNT read as it counted gives %0d, within %0d to %0d", value, first, last));
-      drain();
+      meet_drain();
     end
   endtask
 
@@ -708,11 +741,11 @@
                    offer_queue.size() + int'(offer_active)));
 
     // The reset loses the held requests, the waiting ones go through
-    pulse_core_reset(10, 1'b0);
+    meet_core_reset(10);
     set_lanes(200.0, 200.0, 1'b0, 0, 1'b0);
     meet_write(REG_HASH, 32'h01);
     meet_write(REG_CTRL, 32'd1);
-    wait_open();
+    meet_wait_open();
     clear_lane_peaks();
     for (int index = 0; index < meet_count(24); index++)
       offer_on_channel(48'h0051_8000_0000, index, 0);
@@ -720,7 +753,7 @@
     if (lane_peak[0] != int'(CREDIT_RESET) || defect("limit_reset"))
       fail($sformatf("channel 0 held %0d sub-requests after the core reset, expected the reset limit %0d",
                      lane_peak[0], CREDIT_RESET));
-    drain();
+    meet_drain();
   endtask
 
   // A response of eight beats taken slowly, and a core reset after its
@@ -741,7 +774,7 @@
     source = open_response;
 
     fork
-      pulse_core_reset(10, 1'b0);
+      meet_core_reset(10);
       begin
         // The reset acts within three edges, and from then on the port is quiet
         @(negedge core_rst_n);
@@ -756,14 +789,14 @@
     join
     meet_write(REG_HASH, 32'h40);
     meet_write(REG_CTRL, 32'd1);
-    wait_open();
+    meet_wait_open();
     ready_percent = 100;
 
     note($sformatf("response of source %0d cut after %0d of 8 beats", source, meet_beats_by_src[source]));
     if (meet_beats_by_src[source] >= 8 || meet_last_by_src.exists(source) || defect("cut_last"))
       fail($sformatf("response of source %0d ran to %0d beats, %0d with xrsp_last, across the core reset", source,
                      meet_beats_by_src[source], meet_last_by_src.exists(source) ? meet_last_by_src[source] : 0));
-    drain();
+    meet_drain();
   endtask
 
   // Both resets at once, with traffic and a CREDIT2 write in its data
@@ -825,9 +858,9 @@
 
     meet_write(REG_HASH, 32'h40);
     meet_write(REG_CTRL, 32'd1);
-    wait_open();
+    meet_wait_open();
     start_traffic(PATTERN_COLUMN, 60);
-    drain();
+    meet_drain();
   endtask
 
 
@@ -959,7 +992,7 @@
     // Both entries stay busy and both tags in use, the rest of the port works
     column_base = 48'h0063_0000_0000;
     start_traffic(PATTERN_RANDOM, 80);
-    drain();
+    meet_drain();
     meet_status(1'b1, 1'b1, defect("lost_idle"), "with two granules abandoned");
   endtask
 
@@ -979,7 +1012,7 @@
 
     set_lanes(30.0, 30.0, 1'b0, 0, 1'b0);
     offer_on_channel(48'h0062_0000_0000, 0, LANE);
-    drain();
+    meet_drain();
     first_entry   = -1;
     for (int index = 0; index < ENTRIES; index++)
       if (meet_entry_used[LANE][index] && first_entry < 0)
@@ -994,7 +1027,7 @@
     meet_push_granule(beats, first_entry, first_granule);
     meet_send(LANE, beats);
     expected_errors[LANE] += 32'(defect("duplicate_stray") ? 7 : 8) << ERR_STRAY;
-    drain();
+    meet_drain();
     meet_check(REG_ERR + 12'(4 * LANE), expected_errors[LANE], "ERR2 after a duplicate return to a free entry");
 
     // Entry given again: the duplicate of its last granule answers the
@@ -1022,7 +1055,7 @@
     end
     if (!reused || defect("duplicate_reuse"))
       fail("no entry of lane 2 given again within five sub-requests");
-    drain();
+    meet_drain();
   endtask
 
   // A master offers a second request of a source whose first is still out.
@@ -1100,7 +1133,7 @@
         meet_read_counting();
 
         // The limit of 1 needs a new opening
-        pulse_core_reset(8, 1'b0);
+        meet_core_reset(8);
         meet_credit_to_send();
       end
       "meet_stop": begin
