@@ -654,6 +654,10 @@ errors        stray granules, bad beat order, excess credits, overflow with one 
 saturate      lanes at full rate with 100 ns channel latency, one tag class at a time on two banks at 20 ns                            L-1, no drain stop, no overflow
 idle          every clock running, no traffic                                                                                          activity for idle power
 case          one counterexample of the Murphi models from a file in ``tests/cases``, eight files, outside the sign-off runs           the case is reached, every response, count and register
+meet_open     stray beats and excess credits from after READY through the opening, CREDIT0 written around the opening                  error counts, STATUS, loaded LIMIT against the time of the write
+meet_traffic  ENABLE cleared and HASH written with a request each cycle, events at counter clears, REQ_COUNT read in traffic           xreq_ready, channel of either HASH, count 0 or 1, credit to send
+meet_stop     LIMIT of 0 on channel 0, core reset inside a slow response, both resets during a CREDIT2 write in traffic                no sub-request, xreq_ready low, no ``xrsp_last``, reset values
+meet_lane     lane 3 at twice the core rate losing beat 7, duplicate returns to a free and a reused entry, a source offered twice      error counts, lost requests, duplicate as data, both answers
 ============  =======================================================================================================================  =======================================================================
 
 In every run the bench asserts the port rules of the interface specification
