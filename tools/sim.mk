@@ -19,11 +19,15 @@ SIM_SOURCES := $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH)
 
 # One line a run: its name as sign-off gives it, a tab, its plusargs. The
 # runs of the design's bench come first, then those of every extra bench
-# of the sign-off configuration with the same top.
-SIM_RUNS = python3 -c 'import json, tomllib; d = json.load(open("$(SIM_DESIGN)")); \
-           extra = tomllib.load(open("$(SIM_SIGNOFF)", "rb")).get("extra_bench", []); \
-           runs = d["bench"]["plusargs"] + [a for b in extra if b["top"] == d["bench"]["top"] for a in b["plusargs"]]; \
-           [print(a.replace("+", "").replace(" ", ","), a, sep="\t") for a in runs]'
+# of the sign-off configuration with the same top. $(1) set to extra lists
+# the extra runs alone.
+sim_run_list = python3 -c 'import json, tomllib; d = json.load(open("$(SIM_DESIGN)")); \
+               extra = tomllib.load(open("$(SIM_SIGNOFF)", "rb")).get("extra_bench", []); \
+               runs = [a for b in extra if b["top"] == d["bench"]["top"] for a in b["plusargs"]]; \
+               runs = runs if "$(1)" == "extra" else d["bench"]["plusargs"] + runs; \
+               [print(a.replace("+", "").replace(" ", ","), a, sep="\t") for a in runs]'
+SIM_RUNS       = $(call sim_run_list,all)
+SIM_EXTRA_RUNS = $(call sim_run_list,extra)
 
 # The directed cases of tests/cases, one line a case as above
 SIM_CASES = for file in tests/cases/model_*.txt; do printf '%s\t+case=%s\n' "$$(basename $$file .txt)" "$$file"; done
@@ -81,6 +85,12 @@ $(SIM_VERILATOR_BIN): $(SIM_SOURCES) $(SIM_HEADERS) $(SIM_DESIGN)
 
 sim-verilator: $(SIM_VERILATOR_BIN)
 	$(call sim_all_runs,$(SIM_VERILATOR_BIN),$(SIM_BUILD)/verilator/runs)
+
+# Sign-off's bench check runs the design's twelve runs only, so the extra
+# runs are judged here as well
+.PHONY: sim-extra
+sim-extra: $(SIM_BUILD)/poppy/sources.f
+	$(call sim_all_runs,$(SIM_POPPY),$(SIM_BUILD)/poppy/extra,$(SIM_EXTRA_RUNS))
 
 sim-clean:
 	rm -rf $(SIM_BUILD)
