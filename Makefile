@@ -219,7 +219,7 @@ picture: $(BUILD_DIR)/final.def
 # ============================================================================
 
 .PHONY: ci
-CI_STEPS := sim-cases sim-random-start clock-activity sim-fails model-vectors detail_place equiv early check-floorplan \
+CI_STEPS := sim-extra sim-cases sim-random-start clock-activity sim-fails model-vectors detail_place equiv early check-floorplan \
             check-floorplan-fails
 
 # Every step runs even after one fails, so that a run reports all of them
