@@ -79,8 +79,8 @@ SIM_VERILATOR_BIN := $(SIM_BUILD)/verilator/V$(SIM_TOP)
 $(SIM_VERILATOR_BIN): $(SIM_SOURCES) $(SIM_HEADERS) $(SIM_DESIGN)
 	@mkdir -p $(@D)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
-	  --timescale 1ns/1ps --top-module $(SIM_TOP) -j $(SIM_THREADS) --Mdir $(@D) -o V$(SIM_TOP) $(addprefix -I,$(SIM_INC)) \
-	  -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' \
+	  --timescale 1ns/1ps --top-module $(SIM_TOP) -j $(SIM_THREADS) --Mdir $(@D) -o V$(SIM_TOP) \
+	  $(addprefix -I,$(SIM_INC)) -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' \
 	  $(SIM_SOURCES) > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
 
 sim-verilator: $(SIM_VERILATOR_BIN)
