@@ -588,8 +588,8 @@
     end
   endtask
 
-  // HASH flipped between two settings with a request entering the hash
-  // stage at every edge
+  // HASH flipped between two settings with a request offered at every
+  // edge, so that requests move into the hash stage around each write
   task automatic meet_hash_in_flight();
     logic [31:0] settings [2] = '{32'h01, 32'h00};
 
@@ -982,7 +982,8 @@
       lost_count++;
     end
     lanes_held = 1'b0;
-    expected_errors[MEET_FAST_LANE] = (32'd1 << ERR_OVERFLOW) + (32'(lone + (defect("lost_order") ? 7 : 8)) << ERR_ORDER)
+    expected_errors[MEET_FAST_LANE] = (32'd1 << ERR_OVERFLOW)
+                                    + (32'(lone + (defect("lost_order") ? 7 : 8)) << ERR_ORDER)
                                     + (32'(8 * granules) << ERR_STRAY);
     meet_check(REG_ERR + 12'(4 * MEET_FAST_LANE), expected_errors[MEET_FAST_LANE],
               "ERR3 after beat 7 was lost");
