@@ -2519,6 +2519,7 @@ module marinera_tb;
     final_checks();
   endtask
 
+  `include "meet_runs.svh"
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -2614,6 +2615,7 @@ module marinera_tb;
       "saturate":     test_saturate();
       "idle":         test_idle();
       "case":         test_case();
+      "meet_open", "meet_traffic", "meet_stop", "meet_lane": test_meet();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
