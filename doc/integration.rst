@@ -10,8 +10,9 @@ ASAP7 on a die of 238.16 x 184.16 um. The chip places 32 of them, each between
 the crossbar on its north edge and four DRAM channel controllers across the die
 to its south. The ports and registers are given in the interface
 specification, and the design in the specification. Every measured figure in
-these notes comes from run 12, the whole sign-off of the routed block at
-commit e0e040d, and its own checks on the same layout.
+these notes comes from run 15, the release 1.0 run of commit b2e8240: the
+whole sign-off of the routed block, its own checks and the hand-off views,
+on one layout.
 
 2. Clocks
 =========
@@ -33,27 +34,27 @@ its registers. The mean arrival at the port registers is the point from which
 the port budgets of section 4 count, so the chip tree must clock its own
 registers at the crossbar, channel and AHB interfaces at that time.
 
-==========================  ======  ==================  =============  ===============================  ==============================  ===
-Clock                       Corner  Insertion           Skew           Mean arrival at port registers   Port register skew (sign-off)   Run
-==========================  ======  ==================  =============  ===============================  ==============================  ===
-``core_clk``                SS      434.2 ps            57.1 ps        397.7 ps                         40.0 ps, 606 registers          12
-``core_clk``                TT      not measured        not measured   300.1 ps                         26.7 ps                         12
-``core_clk``                FF      268.7 ps            38.1 ps        247.2 ps                         20.2 ps                         12
-``rx_clk0``                 SS      135.8 ps            13.1 ps        114.5 ps                         21.4 ps, 74 registers           12
-``rx_clk1``                 SS      137.2 ps            11.4 ps        117.3 ps                         19.5 ps                         12
-``rx_clk2``                 SS      136.9 ps            13.3 ps        114.7 ps                         23.3 ps                         12
-``rx_clk3``                 SS      141.0 ps            16.3 ps        117.8 ps                         23.6 ps                         12
-``rx_clk0`` to ``rx_clk3``  FF      79.8 to 83.3 ps     6.6 to 9.1 ps  70.7 to 72.6 ps                  7.8 to 11.0 ps                  12
-``hclk``                    SS      not measured        not measured   123.2 ps                         79.3 ps, 74 registers           12
-``hclk``                    FF      not measured        not measured   72.6 ps                          45.4 ps                         12
-==========================  ======  ==================  =============  ===============================  ==============================  ===
+==========================  ======  ==================  ===============  ===============================  ==============================  ===
+Clock                       Corner  Insertion           Skew             Mean arrival at port registers   Port register skew (sign-off)   Run
+==========================  ======  ==================  ===============  ===============================  ==============================  ===
+``core_clk``                SS      312.9 ps            63.2 ps          272.8 ps                         21.5 ps, 606 registers          15
+``core_clk``                TT      not measured        not measured     212.7 ps                         17.7 ps                         15
+``core_clk``                FF      206.2 ps            46.0 ps          181.3 ps                         17.7 ps                         15
+``rx_clk0``                 SS      136.2 ps            13.2 ps          113.8 ps                         11.8 ps, 74 registers           15
+``rx_clk1``                 SS      142.9 ps            15.0 ps          115.3 ps                         21.7 ps                         15
+``rx_clk2``                 SS      137.1 ps            21.0 ps          115.6 ps                         8.8 ps                          15
+``rx_clk3``                 SS      140.1 ps            17.1 ps          115.1 ps                         10.6 ps                         15
+``rx_clk0`` to ``rx_clk3``  FF      81.3 to 84.3 ps     7.2 to 11.1 ps   69.3 to 70.4 ps                  4.6 to 11.0 ps                  15
+``hclk``                    SS      not measured        not measured     143.0 ps                         99.0 ps, 74 registers           15
+``hclk``                    FF      not measured        not measured     82.4 ps                          55.1 ps                         15
+==========================  ======  ==================  ===============  ===============================  ==============================  ===
 
 For a lane clock the skew column gives the spread of the data-to-clock arrival
 over the 73 capture flops, which the specification limits to 50 ps. The limits
 of the specification are 350 ps of core_clk insertion and 80 ps of skew, and
 150 ps of lane insertion, all at SS. Sign-off holds the port registers of each
-clock within 44.4 ps of their mean arrival (125 ps for hclk). The core_clk insertion is over its
-target (section 12).
+clock within 44.4 ps of their mean arrival (125 ps for hclk). Every figure is
+within its limit.
 
 The core_clk and every ``rx_clkN`` must run for at least four cycles while
 ``core_rst_n`` is 0, and hclk for at least two while ``hresetn`` is 0, because
@@ -89,10 +90,10 @@ from the south-west corner of the die, are given below.
 ====  ======================  ==============  ======================  ===
 Lane  Data and sideband (um)  rx_clkN (um)    Channel request (um)    Run
 ====  ======================  ==============  ======================  ===
-0     28.908 to 35.916        32.364          54.444 to 59.052        12
-1     87.948 to 94.956        91.404          96.012 to 117.996       12
-2     146.892 to 153.900      150.348         155.052 to 159.660      12
-3     205.932 to 212.940      209.388         213.996 to 218.604      12
+0     28.908 to 35.916        32.364          54.444 to 59.052        15
+1     87.948 to 94.956        91.404          96.012 to 117.996       15
+2     146.892 to 153.900      150.348         155.052 to 159.660      15
+3     205.932 to 212.940      209.388         213.996 to 218.604      15
 ====  ======================  ==============  ======================  ===
 
 Route each lane from its controller as a matched group. The 73 data and
@@ -242,14 +243,14 @@ chip must use the power of its own SRAMs in their place.
 ==========================================================  ===============  ===========  ===
 Part                                                        Workload         Idle         Run
 ==========================================================  ===============  ===========  ===
-Standard cells                                              17.33 mW         2.43 mW      12
-Standard cells, clock nets                                  5.97 mW          1.70 mW      12
-Standard cells, leakage                                     0.50 mW          0.56 mW      12
+Standard cells                                              17.06 mW         2.45 mW      15
+Standard cells, clock nets                                  6.03 mW          1.72 mW      15
+Standard cells, leakage                                     0.40 mW          0.44 mW      15
 SRAMs, the specification's budget (8 x 3 mW, 4 x 1.5 mW)    30 mW            not given    none
-Whole block, sign-off (SRAMs counted at 82.0 mW)            98.3 mW          not run      12
+Whole block, sign-off (SRAMs counted at 82.0 mW)            97.8 mW          not run      15
 ==========================================================  ===============  ===========  ===
 
-Idle power is 14.03% of the full-load standard-cell power, against the
+Idle power is 14.35% of the full-load standard-cell power, against the
 specification's limit of 15%. The lane clocks keep running while their lanes
 are idle, so the lane trees count in the idle figure.
 
@@ -259,8 +260,8 @@ at 0.63 V). The block's own drop is given below.
 ====  ====================  ====================================================  ===
 Rail  Drop at SS            Worst point                                           Run
 ====  ====================  ====================================================  ===
-VDD   2.35%, 14.8 mV        lane 3 buffer SRAM, (230.98, 20.4) um                 12
-VSS   2.09%, 13.2 mV        lane 3 buffer SRAM, (230.98, 20.4) um                 12
+VDD   2.35%, 14.8 mV        lane 3 buffer SRAM, (230.98, 20.4) um                 15
+VSS   2.09%, 13.2 mV        lane 3 buffer SRAM, (230.98, 20.4) um                 15
 ====  ====================  ====================================================  ===
 
 VDD sets the block's share, 2.35 of the 2.5 points, at the lane buffer SRAM in
@@ -344,19 +345,21 @@ them by case analysis.
 12. Open items
 ==============
 
-The sign-off pending list holds the item below, which stays open until a run
-meets it.
+The sign-off pending list is empty at release 1.0: run 15 meets every
+sign-off check and every target of the specification that the project's own
+checks measure. The core_clk insertion, which was open until run 12 (434.2 ps
+at SS), is 312.9 ps since the distribution of section 9.1 of the
+specification (runs 13 to 15). Items that stay open without a limit are
+given below.
 
-==============================  ======================================================================================
-Item                            Reason
-==============================  ======================================================================================
-core_clk insertion at SS        Over the 350 ps target (section 2), with the best figure 402.1 ps in run 9. Three
-                                different trees missed it in runs 9 to 12. In run 12 the trunk and a column take about
-                                140 ps at SS and each of the two gate levels with its builder buffers about 55 ps.
-                                Sign-off then holds every port register within 44.4 ps of the mean arrival, so the
-                                earlier leaves are padded up to 15 ps short of the latest port register, which sets the
-                                insertion.
-==============================  ======================================================================================
-
-Until it closes, the chip tree must allow for the mean arrival at the port
-registers given in section 2 rather than for the target.
+===============================================  ======================================================================
+Item                                             State
+===============================================  ======================================================================
+Hold buffers on scan hops between clock leaves   The scan chains are stitched by placement before the clock tree. Hops
+                                                 between leaves carried 3,452 of run 13's 4,282 hold buffers, and run
+                                                 15 has 5,930. Restitching by clock leaf would remove most of them.
+Four mutants survive sign-off's mutant runs      They change no port or bench figure (run record 15), and the drain
+                                                 clock monitor catches three of them inside the design.
+Timing models                                    No ``shift`` mode model, and the ``-to`` exceptions are not carried
+                                                 (section 11).
+===============================================  ======================================================================

@@ -687,7 +687,9 @@ On the routed blocks the idle clock power at SS, which holds the trunk,
 columns, taps, the clock pins of the gates on them and every free-running leaf,
 was 1.70 mW in run 12. It rose to 2.20 mW in run 13, which hung 351 unit gate
 copies on the taps, and the share to 17.76%. With the copies on the columns and
-gated region buffers below them it is 1.73 mW in run 14, and the share 14.18%.
+gated region buffers below them it is 1.73 mW in run 14 and the share 14.18%,
+on the flow's own extraction. On sign-off's extraction the release run (run
+15) gives 1.72 mW and 14.35%.
 
 11. Sizes and margins
 =====================

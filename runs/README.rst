@@ -33,4 +33,5 @@ Run  Commit    Stage reached   Core (um)      WNS (ps)  TNS     Hold   Overflow 
 12   e0e040d   signoff         236 x 182      +18.8     0       +8.6   0         0      68,982     22,991       ``012-signoff-pass.rst``
 13   523b0f5   signoff         236 x 182      +29.4     0       +11.2  0         0      60,492     22,251       ``013-band-taps.rst``
 14   91493bf   signoff         236 x 182      +19.3     0       +11.6  0         0      62,247     22,375       ``014-column-gate-copies.rst``
+15   b2e8240   release         236 x 182      +19.3     0       +11.6  0         0      62,247     22,375       ``015-release-1.0.rst``
 ===  ========  ==============  =============  ========  ======  =====  ========  =====  =========  ===========  ======================================
