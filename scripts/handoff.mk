@@ -112,17 +112,17 @@ handoff-model-fails:
 	done
 	@echo "model check refused the model for its defects"
 
-# The source constraints still source the sign-off helper, so written
+# The source constraints still source the sign-off tool's procedures, so written
 # out as they stand they must be refused
 handoff-sdc-fails: | $(BUILD_DIR)/logs
 	@mkdir -p $(BUILD_DIR)/reports
 	@if python3 scripts/handoff_views.py sdc --source $(SDC_FUNC) --written $(SDC_FUNC) --mode func --corner SS \
 	      --run 0 --commit 0 --out $(BUILD_DIR)/reports/func_unresolved.sdc > $(BUILD_DIR)/logs/handoff_sdc_bad.log; then \
-	  cat $(BUILD_DIR)/logs/handoff_sdc_bad.log; echo "hand-off constraints kept the helper"; exit 1; \
+	  cat $(BUILD_DIR)/logs/handoff_sdc_bad.log; echo "hand-off constraints kept the sourced procedures"; exit 1; \
 	fi
 	@grep -q "^FAIL  stands alone .*source /opt/signoff/sdc.tcl" $(BUILD_DIR)/logs/handoff_sdc_bad.log \
-	  || { cat $(BUILD_DIR)/logs/handoff_sdc_bad.log; echo "missed: the sourced helper"; exit 1; }
-	@echo "hand-off constraints refused the source that loads the helper"
+	  || { cat $(BUILD_DIR)/logs/handoff_sdc_bad.log; echo "missed: the sourced procedures"; exit 1; }
+	@echo "hand-off constraints refused the source that loads the procedures"
 
 # A manifest of another commit and an emptied view must both be refused
 handoff-manifest-fails: | $(BUILD_DIR)/logs

@@ -12,7 +12,7 @@ import sys
 
 EXCEPTIONS = ("set_case_analysis", "set_false_path", "set_max_delay", "set_min_delay", "set_multicycle_path",
               "set_clock_groups", "set_disable_timing")
-HELPER_WORDS = ("source", "at_mean_arrival", "mean_clock_arrival", "clock_arrival")
+SOURCED_WORDS = ("source", "at_mean_arrival", "mean_clock_arrival", "clock_arrival")
 INTERFACES = [("crossbar", r"xre[qs]_|xrsp_"), ("channel request", r"creq\d_"), ("lanes", r"rx_"), ("AHB", r"h")]
 
 
@@ -88,9 +88,9 @@ def write_sdc(args):
                 title = match.group(1).strip()
                 break
 
-    # The hand-off set stands alone, so no helper may survive in it
+    # The hand-off set stands alone, so nothing sourced may survive in it
     leftovers = [line for line in body.splitlines()
-                 if not line.startswith("#") and any(re.search(rf"\b{word}\b", line) for word in HELPER_WORDS)]
+                 if not line.startswith("#") and any(re.search(rf"\b{word}\b", line) for word in SOURCED_WORDS)]
     if leftovers:
         print(f"FAIL  stands alone     {args.out} would keep '{leftovers[0][:100]}'")
         return 1
