@@ -82,9 +82,11 @@ The tag table keeps for each tag the source (10 bits), the length (2 bits), a
 mask of arrived granules and a busy flag. In every cycle it takes one
 allocation, up to four granule arrivals (possibly for one tag) and one
 retirement. A tag is complete when granules 0 to ``len`` have all arrived. Up to
-four tags complete in one cycle, each exactly once. The free list is a FIFO of
-tag numbers that the reset fills with 0 to TAGS-1, and the next free tag is
-given from a register.
+four tags complete in one cycle, each exactly once. The next free tag is the
+lowest tag that is neither busy nor offered nor being allocated, found by a
+binary tree over the busy flags, and it is given from a register. A tag
+retired in a cycle can be found from the next cycle on. Which free tag is
+given is not visible at the ports.
 
 2.2 Return path
 ---------------
