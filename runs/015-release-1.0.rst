@@ -11,6 +11,12 @@ picture``. Every stage input of the layout hashed the same as in run 14, so
 the layout is run 14's, and the figures below repeat run 14's where both
 measured them.
 
+A first release run, of commit 608286d, was stopped after its lock check
+failed: the locked sign-off limits had gained the die area goal of at most
+44,000 um2 that fixes the outline at RTL freeze, and the project's copy was
+older. Commit b2e8240 takes the locked file unchanged, and run 15 was started
+again from a new clean clone.
+
 Sign-off passed every check in both modes at SS, TT and FF, and wrote its
 figures to ``runs/signoff.csv``. The lines below are from its report.
 
