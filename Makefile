@@ -22,7 +22,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 .DEFAULT_GOAL := all
 
-.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place detail_place cts groute route eco gds
+.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place detail_place cts scan_order repair groute route eco gds
 .PHONY: early check-floorplan check-floorplan-fails clean-layout FORCE
 
 all: gds
@@ -86,7 +86,9 @@ CTS_VARS         := CLOCK_TRUNK_BUFFER CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_LAN
                     CLOCK_LANE_GATE_DEPTH CLOCK_STAND_IN_BUFFER CLOCK_LANE_STAND_IN_BUFFER CLOCK_CLUSTER_SIZE \
                     CLOCK_CLUSTER_DIAMETER CLOCK_ROOT_TRIM_FANOUT CLOCK_PAD_BUFFER CLOCK_PAD_STEP \
                     CORE_PORT_INPUTS CORE_PORT_OUTPUTS CLOCK_PORT_PAD_MARGIN \
-                    SRAM_CLOCK_LEAD SRAM_CLOCK_REACH MACRO_HALO SETUP_MARGIN HOLD_MARGIN
+                    SRAM_CLOCK_LEAD SRAM_CLOCK_REACH MACRO_HALO
+SCAN_ORDER_VARS  := CLOCK_WIRE_LAYER SCAN_CORE_CHAINS SCAN_ORDER_ROW SCAN_ORDER_TOLERANCE
+REPAIR_VARS      := CLOCK_WIRE_LAYER SETUP_MARGIN HOLD_MARGIN
 ROUTE_VARS       := ROUTE_LAYER_ADJUSTMENT SLEW_MARGIN SETUP_MARGIN HOLD_MARGIN
 FINAL_VARS       := FILL_CELLS SIGNAL_LAYERS
 
@@ -105,9 +107,11 @@ $(eval $(call layout_stage,5_scan_stitch,scan_stitch,4_global_place.odb,$(SCAN_V
 $(eval $(call layout_stage,6_place,place,5_scan_stitch.odb,$(PLACE_VARS) SLVT_SHARE_MAX))
 $(eval $(call layout_stage,7_detail_place,detail_place,6_place.odb,$(PLACE_VARS) SLVT_SHARE_MAX))
 $(eval $(call layout_stage,8_cts,cts,7_detail_place.odb,$(CTS_VARS),$(FLOW_DIR)/clock_balance.tcl))
-$(eval $(call layout_stage,9_groute,global_route,8_cts.odb,$(ROUTE_VARS)))
-$(eval $(call layout_stage,10_route,detail_route,9_groute.odb,$(FINAL_VARS)))
-$(eval $(call layout_stage,11_eco,eco,10_route.odb,$(FINAL_VARS) ECO_HOLD_MARGIN ECO_SETUP_MARGIN SLEW_MARGIN CORE_PORT_INPUTS CORE_PORT_OUTPUTS CLOCK_PORT_PAD_MARGIN CLOCK_PAD_BUFFER CLOCK_PAD_STEP,$(FLOW_DIR)/clock_balance.tcl))
+$(eval $(call layout_stage,9_scan_order,scan_order,8_cts.odb,$(SCAN_ORDER_VARS)))
+$(eval $(call layout_stage,10_repair,repair,9_scan_order.odb,$(REPAIR_VARS)))
+$(eval $(call layout_stage,11_groute,global_route,10_repair.odb,$(ROUTE_VARS)))
+$(eval $(call layout_stage,12_route,detail_route,11_groute.odb,$(FINAL_VARS)))
+$(eval $(call layout_stage,13_eco,eco,12_route.odb,$(FINAL_VARS) ECO_HOLD_MARGIN ECO_SETUP_MARGIN SLEW_MARGIN CORE_PORT_INPUTS CORE_PORT_OUTPUTS CLOCK_PORT_PAD_MARGIN CLOCK_PAD_BUFFER CLOCK_PAD_STEP,$(FLOW_DIR)/clock_balance.tcl))
 
 floorplan:    $(BUILD_DIR)/1_floorplan.odb
 pdn:          $(BUILD_DIR)/2_pdn.odb
@@ -117,27 +121,29 @@ scan_stitch:  $(BUILD_DIR)/5_scan_stitch.odb
 place:        $(BUILD_DIR)/6_place.odb
 detail_place: $(BUILD_DIR)/7_detail_place.odb
 cts:          $(BUILD_DIR)/8_cts.odb
-groute:       $(BUILD_DIR)/9_groute.odb
-route:        $(BUILD_DIR)/10_route.odb
-eco:          $(BUILD_DIR)/11_eco.odb
+scan_order:   $(BUILD_DIR)/9_scan_order.odb
+repair:       $(BUILD_DIR)/10_repair.odb
+groute:       $(BUILD_DIR)/11_groute.odb
+route:        $(BUILD_DIR)/12_route.odb
+eco:          $(BUILD_DIR)/13_eco.odb
 
 clean-layout:
 	rm -f $(BUILD_DIR)/[1-9]_*.odb $(BUILD_DIR)/[1-9]_*.def $(BUILD_DIR)/[1-9]_*.sum
-	rm -f $(BUILD_DIR)/1[01]_*.odb $(BUILD_DIR)/1[01]_*.def $(BUILD_DIR)/1[01]_*.sum
+	rm -f $(BUILD_DIR)/1[0-3]_*.odb $(BUILD_DIR)/1[0-3]_*.def $(BUILD_DIR)/1[0-3]_*.sum
 	rm -f $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.gds
 
 # ============================================================================
 # Final views
 # ============================================================================
 
-$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: $(BUILD_DIR)/11_eco.odb ;
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: $(BUILD_DIR)/13_eco.odb ;
 
 GDS_LEFS  := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
              $(LEF_DIR)/fakeram_256x128.lef $(LEF_DIR)/fakeregfile_64x64.lef
 GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(FLOW_DIR)/merge_gds.py
-	$(call logged,12_gds,$(PINNED) klayout -zz -rd DEF_FILE=$(BUILD_DIR)/final.def -rd GDS_FILE=$@ \
+	$(call logged,14_gds,$(PINNED) klayout -zz -rd DEF_FILE=$(BUILD_DIR)/final.def -rd GDS_FILE=$@ \
 	  -rd TECH_FILE=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd "LEF_FILES=$(GDS_LEFS)" -rd "CELL_GDS_FILES=$(GDS_CELLS)" \
 	  -rd "ALLOW_EMPTY=$(GDS_ALLOW_EMPTY)" -rd TOP_NAME=$(DESIGN) -r $(FLOW_DIR)/merge_gds.py)
 
@@ -148,6 +154,7 @@ gds: $(BUILD_DIR)/final.gds
 # ============================================================================
 
 PLACED_DEF := $(BUILD_DIR)/7_detail_place.def
+ORDERED_DEF := $(BUILD_DIR)/10_repair.def
 
 early: $(BUILD_DIR)/7_detail_place.odb
 	$(PINNED) signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)
@@ -155,12 +162,40 @@ early: $(BUILD_DIR)/7_detail_place.odb
 CHECK_LEFS := $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
               $(LEF_DIR)/fakeram_256x128.lef $(LEF_DIR)/fakeregfile_64x64.lef
 
-FLOORPLAN_DEF ?= $(PLACED_DEF)
+FLOORPLAN_DEF ?= $(ORDERED_DEF)
 
-check-floorplan: $(BUILD_DIR)/7_detail_place.odb
-	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --chains $(BUILD_DIR)/reports/scan_chains.txt \
+check-floorplan: $(BUILD_DIR)/10_repair.odb
+	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --chains $(BUILD_DIR)/reports/scan_order.txt \
 	  $(foreach lef,$(CHECK_LEFS),--lef $(lef)) --report $(BUILD_DIR)/reports/check_floorplan.json \
 	  $(if $(wildcard signoff/pending),--pending signoff/pending)
+
+# The tree stage still holds the chains as stitched by placement, whose
+# flops of one clock leaf lie apart, so this target passes only when the
+# check refuses them for that
+.PHONY: check-scan-order-fails
+check-scan-order-fails: $(BUILD_DIR)/8_cts.odb | $(BUILD_DIR)/logs
+	@mkdir -p $(BUILD_DIR)/reports
+	@if python3 scripts/check_floorplan.py --def $(BUILD_DIR)/8_cts.def --chains $(BUILD_DIR)/reports/scan_chains.txt \
+	      $(foreach lef,$(CHECK_LEFS),--lef $(lef)) --report $(BUILD_DIR)/reports/check_floorplan_stitched.json \
+	      > $(BUILD_DIR)/logs/check_floorplan_stitched.log; then \
+	  cat $(BUILD_DIR)/logs/check_floorplan_stitched.log; echo "check_floorplan.py passed chains stitched by placement"; exit 1; \
+	fi
+	@grep -q "^FAIL *chain [0-9]* leaves" $(BUILD_DIR)/logs/check_floorplan_stitched.log \
+	  || { cat $(BUILD_DIR)/logs/check_floorplan_stitched.log; echo "missed: leaves apart"; exit 1; }
+	@! grep "^FAIL" $(BUILD_DIR)/logs/check_floorplan_stitched.log | grep -v "^FAIL *chain [0-9]* \(leaves\|branches\)" \
+	  || { echo "check_floorplan.py refused the tree stage for more than the chain order"; exit 1; }
+	@echo "check_floorplan.py refused the chains stitched by placement for their leaf order"
+
+# Hold buffers of a layout by the kind of path they mend
+HOLD_DB ?= $(BUILD_DIR)/final.odb
+
+.PHONY: hold-classes
+hold-classes: | $(BUILD_DIR)/logs
+	@mkdir -p $(BUILD_DIR)/reports
+	INPUT_DB=$(HOLD_DB) HOLD_REPORT=$(BUILD_DIR)/reports/hold_classes_$(basename $(notdir $(HOLD_DB))).txt \
+	  $(call run_layout,scripts/hold_classes.tcl) > $(BUILD_DIR)/logs/hold_classes.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/logs/hold_classes.log; exit 1; }
+	@head -3 $(BUILD_DIR)/reports/hold_classes_$(basename $(notdir $(HOLD_DB))).txt
 
 # The bad layout must be refused for the defects it was made with, so this
 # target passes only on that failure
@@ -179,7 +214,7 @@ check-floorplan-fails: | $(BUILD_DIR)/logs
 
 # Clock figures of the latest tree at SS and FF, from the arrivals that the
 # router's timer gives
-CLOCK_DB ?= $(lastword $(wildcard $(BUILD_DIR)/8_cts.odb $(BUILD_DIR)/final.odb))
+CLOCK_DB ?= $(lastword $(wildcard $(BUILD_DIR)/10_repair.odb $(BUILD_DIR)/final.odb))
 
 .PHONY: clock-report clock-report-fails
 clock-report: | $(BUILD_DIR)/logs
@@ -222,8 +257,8 @@ picture: $(BUILD_DIR)/final.def
 
 .PHONY: ci
 CI_STEPS := sim-extra sim-cases sim-random-start clock-activity sim-fails model-vectors detail_place equiv early \
-            check-floorplan check-floorplan-fails check-lane-pins check-lane-pins-fails handoff-sdc-fails \
-            handoff-manifest-fails
+            check-floorplan check-floorplan-fails check-scan-order-fails check-lane-pins check-lane-pins-fails \
+            handoff-sdc-fails handoff-manifest-fails
 
 # Every step runs even after one fails, so that a run reports all of them
 ci:

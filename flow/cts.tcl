@@ -1,5 +1,5 @@
 # ============================================================================
-# cts.tcl    Clock trees, SRAM clocks and timing repair
+# cts.tcl    Clock trees and SRAM clocks
 # ============================================================================
 
 source $::env(FLOW_DIR)/load.tcl
@@ -737,29 +737,7 @@ foreach entry $sram_report {
   puts [format "SRAM clock %-48s %-5s on %-40s lead %6.1f ps" $name $pin $net [expr {$target + $lead - $reached}]]
 }
 
-# ============================================================================
-# Timing repair after the tree
-# ============================================================================
-
-# Port budgets count from the mean arrival at the registers once the tree
-# stands, so the constraints are read again
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-report_worst_slack -max
-report_worst_slack -min
-
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
-
-estimate_parasitics -placement
-report_worst_slack -max
-report_tns
-report_worst_slack -min
-report_clock_skew
 
 save_stage 8_cts

@@ -33,7 +33,7 @@ global_connect
 check_placement -verbose
 check_supplies
 
-save_stage 10_route
+save_stage 12_route
 
 # ============================================================================
 # Reports

@@ -93,7 +93,7 @@ global_connect
 check_placement -verbose
 check_supplies
 
-save_stage 11_eco
+save_stage 13_eco
 write_db      $out_dir/final.odb
 write_def     $out_dir/final.def
 write_verilog -remove_cells {TAPCELL* FILLER*} $out_dir/final.v

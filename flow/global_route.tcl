@@ -95,4 +95,4 @@ report_checks -path_delay min -group_path_count 3 -format full_clock_expanded \
   -digits 1 > $out_dir/reports/groute_hold.txt
 report_design_area
 
-save_stage 9_groute
+save_stage 11_groute

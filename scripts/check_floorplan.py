@@ -73,7 +73,7 @@ def plain(name):
 
 
 def read_def(path):
-    layout = {"rows": [], "components": {}, "pins": {}, "nets": {}, "special_layers": {}}
+    layout = {"rows": [], "components": {}, "pins": {}, "directions": {}, "nets": {}, "special_layers": {}}
     with open(path) as handle:
         text = handle.read()
 
@@ -117,6 +117,8 @@ def read_def(path):
         place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", statement)
         if not name:
             raise Unreadable(f"{path}: cannot read pin '{statement[:80]}'")
+        direction = re.search(r"\+ DIRECTION (\S+)", statement)
+        layout["directions"][plain(name.group(1))] = direction.group(1) if direction else None
         layout["pins"][plain(name.group(1))] = (
             layer.group(1) if layer else None,
             int(place.group(1)) / scale if place else None,
@@ -429,12 +431,124 @@ def check_scan(layout, chains, findings):
                 open_inputs.discard(inst)
     findings.check("scan inputs", not open_inputs, f"{len(open_inputs)} scan flops with an open SI")
 
+    try:
+        check_leaf_order(layout, chains, findings)
+    except (Unreadable, KeyError, IndexError) as problem:
+        findings.check("chain order", False, f"{type(problem).__name__}: {problem}")
+
     logic_cells = [entry[0] for entry in layout["components"].values() if not entry[0].startswith(("TAP", "fake", "FILLER", "DECAP"))]
     plain_count = len(logic_cells)
     slvt = sum(1 for master in logic_cells if master.endswith("_ASAP7_75t_SL"))
     share = 100.0 * slvt / plain_count if plain_count else 0.0
     findings.figures["slvt_pct"] = round(share, 2)
     findings.check("SLVT share", share <= 25.0, f"{share:.1f}% of {plain_count} cells, at most 25%")
+
+
+OUTPUT_PINS = {"Y", "QN", "Q", "GCLK"}
+
+
+def net_tables(layout):
+    driver = {}
+    loads = {}
+    net_of = {}
+    for net, (pins, layers) in layout["nets"].items():
+        for inst, pin in pins:
+            net_of[(inst, pin)] = net
+            if (inst == "PIN" and layout["directions"].get(pin) == "INPUT") or (inst != "PIN" and pin in OUTPUT_PINS):
+                driver[net] = (inst, pin)
+            else:
+                loads.setdefault(net, []).append((inst, pin))
+    return driver, loads, net_of
+
+
+# The cells above a flop's clock pin, nearest first, and the clock port
+def clock_path(layout, driver, net_of, flop):
+    path = []
+    net = net_of.get((flop, "CLK"))
+    for depth in range(48):
+        if net not in driver:
+            raise Unreadable(f"clock net {net} of {flop} has no driver")
+        inst, pin = driver[net]
+        if inst == "PIN":
+            return pin, path
+        path.append(inst)
+        master = layout["components"][inst][0]
+        net = net_of.get((inst, "CLK" if master.startswith("ICG") else "A"))
+    raise Unreadable(f"clock tree above {flop} deeper than 48 levels")
+
+
+# The scan flops of a chain in order, from its scan input through the SI
+# pins, past any buffers and inverters between them
+def trace_chain(layout, driver, loads, net_of, number):
+    def next_inputs(net, depth=12):
+        found = []
+        for inst, pin in loads.get(net, []):
+            master = layout["components"].get(inst, ("",))[0]
+            if pin == "SI":
+                found.append(inst)
+            elif pin == "A" and master.startswith(("BUF", "INV", "HB")) and depth:
+                found += next_inputs(net_of.get((inst, "Y")), depth - 1)
+        return found
+
+    flops = []
+    seen = set()
+    net = net_of.get(("PIN", f"scan_in[{number}]"))
+    while True:
+        following = next_inputs(net)
+        if not following:
+            return flops
+        if len(following) > 1 or following[0] in seen:
+            raise Unreadable(f"chain {number} forks or loops after {len(flops)} flops")
+        flops.append(following[0])
+        seen.add(following[0])
+        net = net_of.get((following[0], "QN"))
+
+
+# Flops of one clock leaf stand together in a chain, and a chain passes
+# from one branch of its clock tree to the next only once
+def check_leaf_order(layout, chains, findings):
+    driver, loads, net_of = net_tables(layout)
+    paths = {}
+    for chain in chains:
+        try:
+            flops = trace_chain(layout, driver, loads, net_of, chain["chain"])
+        except Unreadable as problem:
+            findings.check(f"chain {chain['chain']} trace", False, str(problem))
+            return
+        findings.check(f"chain {chain['chain']} trace", len(flops) == chain["flops"],
+                       f"{len(flops)} flops traced, {chain['flops']} listed")
+        chain["order"] = flops
+        for flop in flops:
+            paths[flop] = clock_path(layout, driver, net_of, flop)
+
+    # The branches of a clock are the cells below its first cell that
+    # drives more than one
+    below = {}
+    for clock, path in paths.values():
+        top_down = list(reversed(path))
+        for upper, lower in zip(top_down, top_down[1:]):
+            below.setdefault(upper, set()).add(lower)
+    branches = {}
+    for clock, path in paths.values():
+        if clock in branches:
+            continue
+        cells = [cell for cell in reversed(path) if len(below.get(cell, ())) > 1]
+        branches[clock] = below[cells[0]] if cells else set()
+
+    between_leaves = 0
+    for chain in chains:
+        order = chain.get("order", [])
+        leaves = [paths[flop][1][0] for flop in order]
+        groups = [next((cell for cell in paths[flop][1] if cell in branches[paths[flop][0]]), "") for flop in order]
+        leaf_hops = sum(1 for a, b in zip(leaves, leaves[1:]) if a != b)
+        group_hops = sum(1 for a, b in zip(groups, groups[1:]) if a != b)
+        between_leaves += leaf_hops
+        number = chain["chain"]
+        findings.check(f"chain {number} leaves", leaf_hops == len(set(leaves)) - 1,
+                       f"{leaf_hops} hops between {len(set(leaves))} leaves, at most {len(set(leaves)) - 1}")
+        findings.check(f"chain {number} branches", group_hops == len(set(groups)) - 1,
+                       f"{group_hops} hops between {len(set(groups))} branches, at most {len(set(groups)) - 1}")
+    findings.figures["scan_hops_between_leaves"] = between_leaves
 
 
 # ============================================================================

@@ -3,8 +3,8 @@
 # ============================================================================
 
 VERIF_DIR     ?= build/verif
-CHECK_DEF     ?= $(BUILD_DIR)/7_detail_place.def
-CHECK_CHAINS  ?= $(BUILD_DIR)/reports/scan_chains.txt
+CHECK_DEF     ?= $(BUILD_DIR)/10_repair.def
+CHECK_CHAINS  ?= $(BUILD_DIR)/reports/scan_order.txt
 CHECK_SPEF    ?=
 CHECK_THREADS ?= 4
 

@@ -1,0 +1,412 @@
+# ============================================================================
+# scan_order.tcl    Scan chains restitched by clock leaf
+# ============================================================================
+
+source $::env(FLOW_DIR)/load.tcl
+
+read_db $::env(INPUT_DB)
+read_timing_views {SS FF}
+set_wire_values
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc centre_of {inst} {
+  global dbu
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+proc is_buffer {inst} {
+  regexp {^(BUF|INV)} [[$inst getMaster] getName]
+}
+
+# ============================================================================
+# Clock leaves
+# ============================================================================
+
+# The cells above a clock pin up to the port, nearest first
+proc clock_path {iterm} {
+  set path {}
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 48} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] $path]
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      error "scan order: clock net [$net getName] has no driver"
+    }
+    set cell [$driver getInst]
+    lappend path $cell
+    set master [[$cell getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$cell findITerm A] getNet]
+    } else {
+      error "scan order: clock net [$net getName] is driven by $master"
+    }
+  }
+  error "scan order: clock tree deeper than 48 levels"
+}
+
+# Each scan flop by its clock, its leaf (the cell on its clock pin) and the
+# branch of the tree that the leaf hangs on. The branches are the cells
+# below the first cell of the tree that drives more than one branch: the
+# four columns of core_clk, and the first tree level of the other clocks.
+set domains {}
+set paths   {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  lassign [clock_path [$inst findITerm CLK]] clock path
+  dict lappend domains $clock $inst
+  dict set paths $inst $path
+}
+
+set known {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 hclk}
+foreach clock [dict keys $domains] {
+  if {$clock ni $known} {
+    error "scan order: scan flops on unexpected clock $clock"
+  }
+}
+
+proc branch_cells {flops} {
+  global paths
+  set below {}
+  foreach flop $flops {
+    set path [lreverse [dict get $paths $flop]]
+    for {set level 0} {$level < [llength $path] - 1} {incr level} {
+      dict set below [lindex $path $level] [lindex $path [expr {$level + 1}]] 1
+    }
+  }
+  set path [lreverse [dict get $paths [lindex $flops 0]]]
+  foreach cell $path {
+    if {[dict exists $below $cell] && [dict size [dict get $below $cell]] > 1} {
+      return [dict keys [dict get $below $cell]]
+    }
+  }
+  error "scan order: clock tree of [[lindex $flops 0] getName] never branches"
+}
+
+# ============================================================================
+# Order
+# ============================================================================
+
+# The arrival that matters is the fast corner's early one, where hold binds
+set tolerance $::env(SCAN_ORDER_TOLERANCE)
+set row       $::env(SCAN_ORDER_ROW)
+
+proc nearest_first {items x y} {
+  set order {}
+  while {[llength $items]} {
+    set best 0
+    set best_distance 1e12
+    for {set index 0} {$index < [llength $items]} {incr index} {
+      lassign [lindex $items $index] item_x item_y
+      set distance [expr {abs($item_x - $x) + abs($item_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    set entry [lindex $items $best]
+    lappend order $entry
+    lassign $entry x y
+    set items [lreplace $items $best $best]
+  }
+  return $order
+}
+
+# A domain's leaves are taken branch by branch from west to east, each
+# branch in rows from south to north and back. Within a row the leaves go
+# from the latest clock arrival to the earliest, in steps of the
+# tolerance, so that a hop between leaves launches no earlier than it
+# captures and needs no hold delay. Leaves within one step go nearest
+# first, and so do the flops of each leaf.
+proc domain_order {flops} {
+  global paths tolerance row domain_branches
+  set branches [branch_cells $flops]
+  foreach cell $branches {
+    dict set domain_branches $cell 1
+  }
+  set leaves {}
+  foreach flop $flops {
+    set path [dict get $paths $flop]
+    set leaf [lindex $path 0]
+    set branch ""
+    foreach cell $path {
+      if {$cell in $branches} {
+        set branch $cell
+      }
+    }
+    dict lappend leaves $leaf $flop
+    dict set leaf_branch $leaf $branch
+  }
+
+  set by_branch {}
+  dict for {leaf members} $leaves {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach flop $members {
+      lassign [centre_of $flop] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set y [expr {$sum_y / [llength $members]}]
+    set arrival [get_property [get_pins "[[lindex $members 0] getName]/CLK"] arrival_min_rise]
+    dict lappend by_branch [dict get $leaf_branch $leaf] [list $x $y $leaf $arrival $members]
+  }
+
+  set branch_list {}
+  dict for {branch entries} $by_branch {
+    set sum_x 0.0
+    foreach entry $entries {
+      set sum_x [expr {$sum_x + [lindex $entry 0]}]
+    }
+    lappend branch_list [list [expr {$sum_x / [llength $entries]}] $entries]
+  }
+
+  set order {}
+  set x 0.0
+  set y 0.0
+  set north 1
+  foreach branch [lsort -real -index 0 $branch_list] {
+    set rows {}
+    foreach entry [lindex $branch 1] {
+      dict lappend rows [expr {int([lindex $entry 1] / $row)}] $entry
+    }
+    set row_keys [lsort -integer [dict keys $rows]]
+    if {!$north} {
+      set row_keys [lreverse $row_keys]
+    }
+    foreach key $row_keys {
+      set steps {}
+      foreach entry [dict get $rows $key] {
+        dict lappend steps [expr {int(floor(-[lindex $entry 3] / $tolerance))}] $entry
+      }
+      foreach step [lsort -integer [dict keys $steps]] {
+        foreach entry [nearest_first [dict get $steps $step] $x $y] {
+          set members [lmap flop [lindex $entry 4] {concat [centre_of $flop] $flop}]
+          foreach member [nearest_first $members $x $y] {
+            lassign $member x y flop
+            lappend order $flop
+          }
+        }
+      }
+    }
+    set north [expr {!$north}]
+  }
+  return $order
+}
+
+set domain_branches {}
+set chains {}
+set core_chains $::env(SCAN_CORE_CHAINS)
+set core_order [domain_order [dict get $domains core_clk]]
+set core_count [llength $core_order]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set first [expr {$chain * $core_count / $core_chains}]
+  set last  [expr {($chain + 1) * $core_count / $core_chains - 1}]
+  lappend chains [list core_clk [lrange $core_order $first $last]]
+}
+foreach clock {rx_clk0 rx_clk1 rx_clk2 rx_clk3 hclk} {
+  if {![dict exists $domains $clock]} {
+    error "scan order: no $clock scan flop"
+  }
+  lappend chains [list $clock [domain_order [dict get $domains $clock]]]
+}
+
+# ============================================================================
+# Chain ends
+# ============================================================================
+
+# The net that a scan input reaches through its port buffers, and the cell
+# that takes the last flop of a chain to its scan output
+proc chain_head {chain} {
+  global block
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set next ""
+    foreach iterm [loads_of $net] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $net
+      }
+      if {[is_buffer $inst]} {
+        set next [[$inst findITerm Y] getNet]
+      }
+    }
+    if {$next eq ""} break
+    set net $next
+  }
+  error "scan order: scan_in\[$chain\] reaches no scan input"
+}
+
+proc chain_tail {chain} {
+  global block
+  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set taker ""
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      return $taker
+    }
+    if {![is_buffer $inst]} break
+    set taker [$inst findITerm A]
+    set net [$taker getNet]
+  }
+  error "scan order: scan_out\[$chain\] is not driven through buffers from a scan flop"
+}
+
+set heads {}
+set tails {}
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  lappend heads [chain_head $chain]
+  lappend tails [chain_tail $chain]
+}
+
+# ============================================================================
+# Stitching
+# ============================================================================
+
+proc output_net {flop} {
+  global block
+  set net [[$flop findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$flop getName]_scan_q"]
+    [$flop findITerm QN] connect $net
+  }
+  return $net
+}
+
+foreach entry $chains {
+  foreach flop [lindex $entry 1] {
+    [$flop findITerm SI] disconnect
+  }
+}
+
+set report {}
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  lassign [lindex $chains $chain] clock flops
+  set previous [lindex $heads $chain]
+  foreach flop $flops {
+    [$flop findITerm SI] connect $previous
+    set previous [output_net $flop]
+  }
+  set taker [lindex $tails $chain]
+  $taker disconnect
+  $taker connect $previous
+  set last [lindex $flops end]
+  [$taker getInst] setLocation {*}[lmap value [centre_of $last] {expr {round($value * $dbu)}}]
+  [$taker getInst] setPlacementStatus PLACED
+  lappend report [format "%-6d %-9s %6d  %s  %s" $chain $clock [llength $flops] [[lindex $flops 0] getName] [$last getName]]
+}
+
+# Buffers of the placement stitch that now drive nothing go
+set removed 0
+for {set changed 1} {$changed} {} {
+  set changed 0
+  foreach inst [$block getInsts] {
+    if {![is_buffer $inst]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && ([llength [loads_of $net]] || [llength [$net getBTerms]])} continue
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+    set changed 1
+  }
+}
+puts "scan order: $removed buffers without a load removed"
+
+detailed_placement
+check_placement -verbose
+
+# ============================================================================
+# Report and checks
+# ============================================================================
+
+# Hops by kind: within a leaf, between leaves of one branch, between
+# branches; the length is the distance between the two flops
+set hops {}
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  lassign [lindex $chains $chain] clock flops
+  set counts [dict create leaf 0 branch 0 across 0 length 0.0 late 0]
+  set previous ""
+  foreach flop $flops {
+    if {$previous ne ""} {
+      set path_a [dict get $paths $previous]
+      set path_b [dict get $paths $flop]
+      lassign [centre_of $previous] x_a y_a
+      lassign [centre_of $flop] x_b y_b
+      dict set counts length [expr {[dict get $counts length] + abs($x_a - $x_b) + abs($y_a - $y_b)}]
+      if {[lindex $path_a 0] eq [lindex $path_b 0]} {
+        dict incr counts leaf
+      } else {
+        set same 0
+        foreach cell $path_a {
+          if {[dict exists $domain_branches $cell] && $cell in $path_b} {
+            set same 1
+          }
+        }
+        dict incr counts [expr {$same ? "branch" : "across"}]
+        set arrival_a [get_property [get_pins "[$previous getName]/CLK"] arrival_min_rise]
+        set arrival_b [get_property [get_pins "[$flop getName]/CLK"] arrival_min_rise]
+        if {$arrival_b > $arrival_a + $tolerance} {
+          dict incr counts late
+        }
+      }
+    }
+    set previous $flop
+  }
+  lappend hops [format "%-6d %-9s %6d %8d %8d %8d %8d %10.0f" $chain $clock [llength $flops] \
+                  [dict get $counts leaf] [dict get $counts branch] [dict get $counts across] [dict get $counts late] \
+                  [dict get $counts length]]
+}
+
+file mkdir $out_dir/reports
+set channel [open $out_dir/reports/scan_order.txt w]
+puts $channel [format "%-6s %-9s %6s  %s  %s" chain clock flops first last]
+puts $channel [join $report "\n"]
+close $channel
+
+set channel [open $out_dir/reports/scan_hops.txt w]
+puts $channel "# hops within a leaf, between leaves of one branch, between branches, later capture, length um"
+puts $channel [format "%-6s %-9s %6s %8s %8s %8s %8s %10s" chain clock flops leaf branch across later length]
+puts $channel [join $hops "\n"]
+close $channel
+puts [join $report "\n"]
+puts [join $hops "\n"]
+
+save_stage 9_scan_order
