@@ -53,7 +53,7 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design -case_ports -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental
 

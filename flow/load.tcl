@@ -41,6 +41,18 @@ proc read_timing_views {{corners SS}} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
 }
 
+# Hold repair may take the kit's delay cells, which give about twice the
+# delay of a buffer of the same area. Every other step keeps them barred
+# with the other weak cells.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+proc repair_hold {margin} {
+  global hold_cells
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $hold_cells
+}
+
 proc set_wire_values {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_layer_rc -layer M8 -resistance $::env(M8_RESISTANCE)

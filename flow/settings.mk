@@ -146,8 +146,14 @@ export CLOCK_PORT_PAD_MARGIN  = 15
 export SRAM_CLOCK_LEAD        = 50
 export SRAM_CLOCK_REACH       = 40
 
-# Repair after the tree, ps
-export HOLD_MARGIN            = 10
+# Hold repair on the placed tree and on the global routes mends misses
+# only. The ECO repairs hold again on the extracted routes with a margin,
+# and margins paid before it were paid on wires that routing then changed
+# (run 16 found output ports buffered on global routes with 36 ps to spare
+# once routed). A margin of 0 still padded ends that met hold narrowly, 947
+# of them for a single miss on the global routes, and a margin just under
+# 0 pads none.
+export HOLD_MARGIN            = -0.1
 
 # ============================================================================
 # Routing
