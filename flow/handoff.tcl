@@ -8,11 +8,26 @@ set corner $::env(CORNER)
 set dir    $::env(HANDOFF_DIR)
 set work   $::env(HANDOFF_WORK)
 set step   $::env(HANDOFF_STEP)
+set mode   $::env(MODE)
 
 read_db $::env(INPUT_DB)
 read_timing_views $corner
 set_wire_values
 set ::clock_tree_built 1
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+
+# The func model session of a corner extracts the block, and every later
+# session of that corner reads its SPEF, so all views of a corner are
+# timed on one extraction. The timer sees an extraction only once it is
+# written and read back.
+if {$step eq "model" && $mode eq "func"} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $work/marinera_$corner.spef
+}
+read_spef $work/marinera_$corner.spef
 
 # ============================================================================
 # Constraints of a mode, resolved on the routed block
@@ -22,23 +37,13 @@ set ::clock_tree_built 1
 # from the clock arrivals, so they are read on the corner's extracted
 # parasitics and written back by the timer with that register named.
 if {$step eq "constraints"} {
-  read_spef $work/marinera_$corner.spef
   read_constraints $::env(MODE_SDC)
   set_propagated_clock [all_clocks]
   report_worst_slack -max
   report_worst_slack -min
-  write_sdc -digits 4 $work/$::env(MODE).sdc
+  write_sdc -digits 4 $work/$mode.sdc
   exit
 }
-
-# ============================================================================
-# Parasitics
-# ============================================================================
-
-# The timer sees the extraction only once it is written and read back
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $work/marinera_$corner.spef
-read_spef $work/marinera_$corner.spef
 
 # ============================================================================
 # Timing model
@@ -53,9 +58,10 @@ report_worst_slack -min
 
 # Each corner runs in a session of its own, since with several corners
 # loaded a fast model takes slow clock-to-output times
-write_timing_model -library_name marinera_$corner $dir/marinera_$corner.lib
-write_sdc -digits 4 $work/model_$corner.sdc
+set library $::env(MODEL_LIBRARY)
+write_timing_model -library_name $library $dir/$library.lib
+write_sdc -digits 4 $work/$library.sdc
 
-if {$corner eq "SS"} {
+if {$mode eq "func" && $corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $dir/marinera.lef
 }

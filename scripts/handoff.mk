@@ -11,6 +11,9 @@ HANDOFF_COMMIT := $(shell git rev-parse HEAD 2> /dev/null)
 HANDOFF_VIEWS := $(DESIGN).gds $(DESIGN).v $(DESIGN).lef $(DESIGN)_SS.lib $(DESIGN)_TT.lib $(DESIGN)_FF.lib \
                  $(DESIGN)_SS.spef $(DESIGN)_FF.spef func.sdc shift.sdc lane_pins.txt
 
+# Timing models, each as mode:library
+HANDOFF_MODELS := func:$(DESIGN)_SS func:$(DESIGN)_TT func:$(DESIGN)_FF shift:$(DESIGN)_shift_SS shift:$(DESIGN)_shift_FF
+
 LANE_DEF ?= $(PLACED_DEF)
 
 .PHONY: handoff handoff-views handoff-views-fails handoff-model-fails handoff-sdc-fails handoff-manifest-fails
@@ -29,10 +32,13 @@ handoff: $(BUILD_DIR)/final.gds | $(BUILD_DIR)/logs
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 
-	grep -v '^set_driving_cell' $(SDC_FUNC) > $(HANDOFF_WORK)/model.sdc
-	$(call logged,handoff_timing_SS,$(call handoff_session,model,SS))
-	$(call logged,handoff_timing_TT,$(call handoff_session,model,TT))
-	$(call logged,handoff_timing_FF,$(call handoff_session,model,FF))
+	grep -v '^set_driving_cell' $(SDC_FUNC) > $(HANDOFF_WORK)/model_func.sdc
+	grep -v '^set_driving_cell' constraints/shift.sdc > $(HANDOFF_WORK)/model_shift.sdc
+	$(call logged,handoff_timing_SS,$(call handoff_model,func,SS,$(DESIGN)_SS))
+	$(call logged,handoff_timing_TT,$(call handoff_model,func,TT,$(DESIGN)_TT))
+	$(call logged,handoff_timing_FF,$(call handoff_model,func,FF,$(DESIGN)_FF))
+	$(call logged,handoff_timing_shift_SS,$(call handoff_model,shift,SS,$(DESIGN)_shift_SS))
+	$(call logged,handoff_timing_shift_FF,$(call handoff_model,shift,FF,$(DESIGN)_shift_FF))
 
 	$(call logged,handoff_sdc_func,$(call handoff_session,constraints,$(HANDOFF_CORNER),MODE=func MODE_SDC=constraints/func.sdc))
 	$(call logged,handoff_sdc_shift,$(call handoff_session,constraints,$(HANDOFF_CORNER),MODE=shift MODE_SDC=constraints/shift.sdc))
@@ -60,7 +66,11 @@ handoff: $(BUILD_DIR)/final.gds | $(BUILD_DIR)/logs
 # $(call handoff_session,STEP,CORNER[,SETTINGS]): one session of the
 # layout tool on the routed block
 handoff_session = $(3) INPUT_DB=$(BUILD_DIR)/final.odb HANDOFF_STEP=$(1) CORNER=$(2) HANDOFF_DIR=$(HANDOFF_DIR) \
-                  HANDOFF_WORK=$(HANDOFF_WORK) MODEL_SDC=$(HANDOFF_WORK)/model.sdc $(call run_layout,$(FLOW_DIR)/handoff.tcl)
+                  HANDOFF_WORK=$(HANDOFF_WORK) $(call run_layout,$(FLOW_DIR)/handoff.tcl)
+
+# $(call handoff_model,MODE,CORNER,LIBRARY): the timing model of one mode
+# at one corner
+handoff_model = $(call handoff_session,model,$(2),MODE=$(1) MODEL_SDC=$(HANDOFF_WORK)/model_$(1).sdc MODEL_LIBRARY=$(3))
 
 # ============================================================================
 # Checks of the views
@@ -69,14 +79,15 @@ handoff_session = $(3) INPUT_DB=$(BUILD_DIR)/final.odb HANDOFF_STEP=$(1) CORNER=
 # What an integrator checks on receipt: the pins and arcs of each timing
 # model, and one port list across every view
 handoff-views:
-	@for corner in SS TT FF; do \
-	  python3 scripts/handoff_views.py model --lib $(HANDOFF_DIR)/$(DESIGN)_$$corner.lib --sdc $(HANDOFF_DIR)/func.sdc \
-	    --netlist $(HANDOFF_DIR)/$(DESIGN).v --model-sdc $(HANDOFF_WORK)/model_$$corner.sdc \
-	    > $(HANDOFF_WORK)/model_$$corner.txt || { cat $(HANDOFF_WORK)/model_$$corner.txt; exit 1; }; \
-	  tail -1 $(HANDOFF_WORK)/model_$$corner.txt | sed "s/^/timing model $$corner: /"; \
+	@for model in $(HANDOFF_MODELS); do \
+	  mode=$${model%%:*}; library=$${model#*:}; \
+	  python3 scripts/handoff_views.py model --lib $(HANDOFF_DIR)/$$library.lib --sdc $(HANDOFF_DIR)/$$mode.sdc \
+	    --netlist $(HANDOFF_DIR)/$(DESIGN).v --model-sdc $(HANDOFF_WORK)/$$library.sdc \
+	    > $(HANDOFF_WORK)/$$library.txt || { cat $(HANDOFF_WORK)/$$library.txt; exit 1; }; \
+	  tail -1 $(HANDOFF_WORK)/$$library.txt | sed "s/^/timing model $$library: /"; \
 	done
 	@python3 scripts/handoff_views.py match --lef $(HANDOFF_DIR)/$(DESIGN).lef --netlist $(HANDOFF_DIR)/$(DESIGN).v \
-	  $(foreach corner,SS TT FF,--lib $(HANDOFF_DIR)/$(DESIGN)_$(corner).lib) \
+	  $(foreach model,$(HANDOFF_MODELS),--lib $(HANDOFF_DIR)/$(lastword $(subst :, ,$(model))).lib) \
 	  --sdc $(HANDOFF_DIR)/func.sdc --sdc $(HANDOFF_DIR)/shift.sdc > $(HANDOFF_WORK)/match.txt \
 	  || { cat $(HANDOFF_WORK)/match.txt; exit 1; }
 	@tail -1 $(HANDOFF_WORK)/match.txt | sed "s/^/view ports: /"
@@ -102,7 +113,7 @@ handoff-model-fails:
 	python3 tests/cases/make_model_arc_removed.py --lib $(HANDOFF_DIR)/$(DESIGN)_SS.lib --data-pin 'rx_data1[5]' \
 	  --clock-pin rx_clk2 --out $(HANDOFF_WORK)/arc_removed/$(DESIGN)_SS.lib
 	@if python3 scripts/handoff_views.py model --lib $(HANDOFF_WORK)/arc_removed/$(DESIGN)_SS.lib \
-	      --sdc $(HANDOFF_DIR)/func.sdc --netlist $(HANDOFF_DIR)/$(DESIGN).v --model-sdc $(HANDOFF_WORK)/model_SS.sdc \
+	      --sdc $(HANDOFF_DIR)/func.sdc --netlist $(HANDOFF_DIR)/$(DESIGN).v --model-sdc $(HANDOFF_WORK)/$(DESIGN)_SS.sdc \
 	      > $(HANDOFF_WORK)/arc_removed/model.txt; then \
 	  cat $(HANDOFF_WORK)/arc_removed/model.txt; echo "model check passed a model with defects"; exit 1; \
 	fi
