@@ -9,7 +9,8 @@ RUN            ?=
 HANDOFF_COMMIT := $(shell git rev-parse HEAD 2> /dev/null)
 
 HANDOFF_VIEWS := $(DESIGN).gds $(DESIGN).v $(DESIGN).lef $(DESIGN)_SS.lib $(DESIGN)_TT.lib $(DESIGN)_FF.lib \
-                 $(DESIGN)_SS.spef $(DESIGN)_FF.spef func.sdc shift.sdc lane_pins.txt
+                 $(DESIGN)_shift_SS.lib $(DESIGN)_shift_FF.lib $(DESIGN)_SS.spef $(DESIGN)_FF.spef func.sdc shift.sdc \
+                 lane_pins.txt
 
 # Timing models, each as mode:library
 HANDOFF_MODELS := func:$(DESIGN)_SS func:$(DESIGN)_TT func:$(DESIGN)_FF shift:$(DESIGN)_shift_SS shift:$(DESIGN)_shift_FF
