@@ -13,7 +13,8 @@ import sys
 EXCEPTIONS = ("set_case_analysis", "set_false_path", "set_max_delay", "set_min_delay", "set_multicycle_path",
               "set_clock_groups", "set_disable_timing")
 SOURCED_WORDS = ("source", "at_mean_arrival", "mean_clock_arrival", "clock_arrival")
-INTERFACES = [("crossbar", r"xre[qs]_|xrsp_"), ("channel request", r"creq\d_"), ("lanes", r"rx_"), ("AHB", r"h")]
+INTERFACES = [("crossbar", r"xre[qs]_|xrsp_"), ("channel request", r"creq\d_"), ("lanes", r"rx_"), ("AHB", r"h"),
+              ("scan chains", r"scan_")]
 
 
 class Unreadable(Exception):
@@ -297,6 +298,49 @@ def port_clocks(statements):
     return own
 
 
+# Clocks, constants, port budgets and driving cells that a set of
+# constraints gives, in the form that the timer writes them
+def mode_settings(statements):
+    clocks, held, budgets, driven = {}, {}, {}, []
+    for statement in statements:
+        words = statement.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "create_clock":
+            name = re.search(r"-name (\S+)", statement)
+            period = re.search(r"-period (\S+)", statement)
+            if not name or not period:
+                raise Unreadable(f"cannot read '{statement[:100]}'")
+            clocks[name.group(1)] = float(period.group(1))
+        elif words[0] == "set_case_analysis":
+            if len(words) < 3:
+                raise Unreadable(f"cannot read '{statement[:100]}'")
+            for port in named("get_ports", statement):
+                held[port] = words[1]
+        elif words[0] in ("set_input_delay", "set_output_delay"):
+            if len(words) < 2 or not re.fullmatch(r"-?[\d.]+", words[1]):
+                raise Unreadable(f"no delay value in '{statement[:100]}'")
+            clock = re.search(r"-clock (\[get_clocks [^\]]*\])", statement)
+            edges = " ".join(word for word in words if word in ("-min", "-max", "-rise", "-fall", "-clock_fall"))
+            for port in named("get_ports", statement):
+                key = (words[0], port, " ".join(named("get_clocks", clock.group(1))) if clock else "", edges)
+                budgets[key] = float(words[1])
+        elif words[0] == "set_driving_cell":
+            driven += named("get_ports", statement)
+    return clocks, held, budgets, driven
+
+
+# Ports that a -from exception takes out of hold checks altogether
+def hold_excluded(statements):
+    ports = set()
+    for statement in statements:
+        words = statement.split()
+        if words and words[0] == "set_false_path" and "-hold" in words and "-to" not in words \
+                and "-through" not in words:
+            ports.update(named("get_ports", statement.split("-from", 1)[-1]))
+    return ports
+
+
 def constant_output(net, connected, drivers, depth=6):
     while depth and net in drivers:
         master, source = drivers[net]
@@ -308,19 +352,53 @@ def constant_output(net, connected, drivers, depth=6):
     return False
 
 
+def liberty_library(path):
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r'\s*library\s*\(\s*"?([^")\s]+)"?\s*\)', line)
+            if match:
+                return match.group(1)
+    raise Unreadable(f"{path}: no library group")
+
+
 def check_model(args):
     verdict = Verdict()
     try:
+        library = liberty_library(args.lib)
         pins = read_liberty(args.lib, args.design)
         statements = sdc_statements(args.sdc)
         ports, connected, drivers = read_netlist(args.netlist, args.design)
         model_statements = sdc_statements(args.model_sdc)
+        periods, held, budgets, _ = mode_settings(statements)
+        model_periods, model_held, model_budgets, model_driven = mode_settings(model_statements)
     except (OSError, Unreadable) as problem:
         verdict.check("readable", False, str(problem))
         return 1
     own = port_clocks(statements)
     clock_ports = sdc_ports(statements)[1]
     clock_of_port = {port: clock for clock, port in clock_ports.items()}
+    source = os.path.basename(args.sdc)
+
+    # A chip timer tells models apart by library name, so each file holds
+    # its own
+    stem = os.path.splitext(os.path.basename(args.lib))[0]
+    verdict.check("library", library == stem, f"library {library} in {os.path.basename(args.lib)}")
+
+    # Constraints the model was written under, against those of its mode
+    values = sorted({f"{period:g}" for period in periods.values()}, key=float)
+    differ = [f"{clock} {model_periods.get(clock, 'missing')}" for clock in sorted(set(periods) | set(model_periods))
+              if model_periods.get(clock) != periods.get(clock)]
+    verdict.check("model clocks", bool(periods) and not differ,
+                  f"{len(periods)} clocks of {source}, {' and '.join(values)} ps"
+                  + (f", differ: {differ[:6]}" if differ else ""))
+    constants = ", ".join(f"{port} {value}" for port, value in sorted(held.items())) or "none"
+    verdict.check("model case analysis", model_held == held, f"{constants} as in {source}"
+                  + ("" if model_held == held else f", model: {dict(sorted(model_held.items()))}"))
+    differ = sorted({key[1] for key in set(budgets) | set(model_budgets) if budgets.get(key) != model_budgets.get(key)})
+    verdict.check("model budgets", bool(budgets) and not differ,
+                  f"{len(budgets)} port delays as in {source}" + (f", differ: {compress(differ)[:120]}" if differ else ""))
+    verdict.check("model driving cell", not model_driven,
+                  "left out" if not model_driven else f"kept on {len(model_driven)} ports, {compress(model_driven)[:80]}")
 
     # Clock pins with their tree delays
     for clock, port in sorted(clock_ports.items()):
@@ -331,17 +409,30 @@ def check_model(args):
                                                                     ("no tree delays", not tree)) if bad]
         verdict.check(f"clock {port}", not flaws, ", ".join(flaws) or "clock pin with its tree delays")
 
-    # Port arcs of each interface against the port's own clock
+    # Ports held by case analysis are constants, so they carry no arcs
+    timed = [port for port in held if port not in pins or pins[port]["arcs"]]
+    verdict.check("held pins", not timed,
+                  (f"{len(held) - len(timed)} of {len(held)} without arcs" if held else f"none held in {source}")
+                  + (f", missing or timed: {sorted(timed)}" if timed else ""))
+
+    # Port arcs of each interface against the port's own clock, with the
+    # pins of no interface in a group of their own
     crossings = []
-    for interface, pattern in INTERFACES:
-        names = sorted(name for name in pins if re.match(pattern, name) and name not in clock_of_port)
+    no_hold = hold_excluded(statements)
+    rest = sorted(name for name in pins if name not in clock_of_port and name not in held
+                  and not any(re.match(pattern, name) for _, pattern in INTERFACES))
+    groups = [(interface, [name for name in sorted(pins) if re.match(pattern, name)
+                           and name not in clock_of_port and name not in held])
+              for interface, pattern in INTERFACES]
+    for interface, names in groups + ([("other", rest)] if rest else []):
         missing, idle = [], []
         for name in names:
             pin = pins[name]
             clocks = own.get(name, set())
             related = {clock_ports.get(clock) for clock in clocks}
             if pin["direction"] == "input":
-                wanted = {(kind, port) for kind in ("setup_rising", "hold_rising") for port in related}
+                kinds = ("setup_rising",) if name in no_hold else ("setup_rising", "hold_rising")
+                wanted = {(kind, port) for kind in kinds for port in related}
                 unused = connected.get(name, 0) == 0
             else:
                 wanted = {("rising_edge", port) for port in related}
@@ -358,6 +449,8 @@ def check_model(args):
                       f"{len(idle)} unused or constant" + (f", missing: {missing[:6]}" if missing else ""))
         if idle:
             print(f"note  {interface} pins without arcs (no load, or tied): {compress(idle)}")
+    for port in sorted(no_hold):
+        print(f"note  no hold arcs expected, hold excluded in {source}: {port}")
     for crossing in crossings:
         print(f"note  arc to another clock: {crossing}")
 
