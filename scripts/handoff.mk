@@ -17,7 +17,8 @@ HANDOFF_MODELS := func:$(DESIGN)_SS func:$(DESIGN)_TT func:$(DESIGN)_FF shift:$(
 
 LANE_DEF ?= $(PLACED_DEF)
 
-.PHONY: handoff handoff-views handoff-views-fails handoff-model-fails handoff-sdc-fails handoff-manifest-fails
+.PHONY: handoff handoff-views handoff-views-fails handoff-model-fails handoff-shift-model-fails handoff-sdc-fails
+.PHONY: handoff-manifest-fails
 .PHONY: check-lane-pins check-lane-pins-fails
 
 # ============================================================================
@@ -123,6 +124,27 @@ handoff-model-fails:
 	    || { cat $(HANDOFF_WORK)/arc_removed/model.txt; echo "missed: $$defect"; exit 1; }; \
 	done
 	@echo "model check refused the model for its defects"
+
+# A shift model without the arcs of scan_out[3] and the clock attribute of
+# hclk, with arcs on the held scan_en and the func library name, checked
+# as if written from the whole func constraints, must be refused for each
+handoff-shift-model-fails:
+	@mkdir -p $(HANDOFF_WORK)/shift_bad
+	python3 tests/cases/make_model_shift_bad.py --lib $(HANDOFF_DIR)/$(DESIGN)_shift_SS.lib --data-pin 'scan_out[3]' \
+	  --clock-pin hclk --held-pin scan_en --arcs-from 'scan_in[0]' --library $(DESIGN)_SS \
+	  --out $(HANDOFF_WORK)/shift_bad/$(DESIGN)_shift_SS.lib
+	@if python3 scripts/handoff_views.py model --lib $(HANDOFF_WORK)/shift_bad/$(DESIGN)_shift_SS.lib \
+	      --sdc $(HANDOFF_DIR)/shift.sdc --netlist $(HANDOFF_DIR)/$(DESIGN).v --model-sdc $(HANDOFF_WORK)/func.sdc \
+	      > $(HANDOFF_WORK)/shift_bad/model.txt; then \
+	  cat $(HANDOFF_WORK)/shift_bad/model.txt; echo "model check passed a shift model with defects"; exit 1; \
+	fi
+	@for defect in "library .*marinera_SS in" "model clocks .*core_clk 888" "model case analysis .*'scan_en': '0'" \
+	    "model budgets .*scan_out" "model driving cell *kept" "clock hclk *not a clock" "held pins .*\['scan_en'\]" \
+	    "scan chains arcs .*missing: \['scan_out\[3\]'\]"; do \
+	  grep -q "^FAIL  $$defect" $(HANDOFF_WORK)/shift_bad/model.txt \
+	    || { cat $(HANDOFF_WORK)/shift_bad/model.txt; echo "missed: $$defect"; exit 1; }; \
+	done
+	@echo "model check refused the shift model for its defects"
 
 # The source constraints still source the sign-off tool's procedures, so written
 # out as they stand they must be refused
