@@ -289,8 +289,8 @@ The views below are produced by ``make handoff RUN=N`` in
 ``build/marinera/handoff``, all from the routed layout of run N at one commit
 with no local changes. ``MANIFEST`` records that run and commit with the size
 and SHA-256 of each view, and ``make handoff`` checks that the LEF pins, the
-netlist ports, the Liberty pins and the ports of both SDC files are one set,
-with the same directions and bus widths.
+netlist ports, the pins of every Liberty file and the ports of both SDC files
+are one set, with the same directions and bus widths.
 
 ===============  ===========================================================================
 View             Contents
@@ -298,7 +298,7 @@ View             Contents
 GDS              routed block, with the SRAMs as empty cells that take their own layouts
 LEF              abstract with pins, full blockages and the M9 supply straps as pins
 Lane pin order   every lane pin, west to east, with edge, position, layer and lane
-Liberty          timing model at SS, TT and FF, each written in a session of its own
+Liberty          timing models, ``func`` mode at SS, TT and FF, ``shift`` mode at SS and FF
 Netlist          routed Verilog netlist with scan chains, without fillers and taps
 SPEF             extracted parasitics at SS and FF, each from its corner's own session
 SDC              constraints of the ``func`` and ``shift`` modes, standing alone
@@ -312,19 +312,50 @@ registers are chosen at SS, and at FF the core_clk reference lies a few ps
 before the mean arrival (about 9 ps in run 12). The two SPEF files carry the
 same values, because the kit has one set of RC rules for every corner.
 
-The timing models are written from the ``func`` constraints without the
-driving cell of the inputs, which the model would otherwise add into every
-arc from an input. They hold no ``shift`` mode, so test-mode timing at the
-chip uses the ``shift`` constraints. Paths through the SRAMs are estimates,
-because the SRAM views are typical only and are derated by 10% instead.
+The timing models are given below. Each file holds the library of its own
+name, so the chip can load the models of both modes side by side.
+
+=========================  =====  ======  ==============================================
+File                       Mode   Corner  Parasitics
+=========================  =====  ======  ==============================================
+``marinera_SS.lib``        func   SS      extracted in its session, ``marinera_SS.spef``
+``marinera_TT.lib``        func   TT      extracted in its session
+``marinera_FF.lib``        func   FF      extracted in its session, ``marinera_FF.spef``
+``marinera_shift_SS.lib``  shift  SS      the extraction of ``marinera_SS.lib``
+``marinera_shift_FF.lib``  shift  FF      the extraction of ``marinera_FF.lib``
+=========================  =====  ======  ==============================================
+
+Each model is written by the layout tool in a session of its own, because
+with several corners loaded a fast model takes slow clock-to-output times.
+It is written from the constraints of its mode without the driving cell of
+the inputs, which the model would otherwise add into every arc from an
+input. Paths through the SRAMs are estimates, because the SRAM views are
+typical only and are derated by 10% instead.
+
+The ``shift`` models time the block as the tester runs it (section 9), with
+the shift clocks of section 4 and ``scan_en`` and ``scan_mode`` held at 1 by
+case analysis. Each ``scan_in`` and ``scan_out`` bit has its arcs to the clock
+of its chain, and the functional ports keep their arcs. Test-mode timing at
+the chip uses the ``shift`` models and functional timing the ``func`` models.
+Release 1.0 was handed off before the ``shift`` models were added, so its
+views hold the ``func`` models alone.
+
+``make handoff`` checks every model against the SDC of its mode and the
+netlist. The model must carry the library name of its file, must have been
+written under the clocks, case analysis and port budgets of its mode with the
+driving cell left out, must mark every clock pin as a clock with its tree
+delays, and must hold no arc on a pin held by case analysis. Every other pin
+must have its arcs to the clock of its own budget, unless it has no load or
+is tied.
 
 The timer leaves out every exception given with ``-through`` or ``-to`` when it
 writes a model. In the ``func`` constraints these are the bounds and hold
 exclusions between clocks (``-from`` a clock ``-to`` a clock) and the bound on
-``hresetn`` into core_clk. The exceptions on ``core_rst_n`` are given with
-``-from`` alone and stay in the model. The crossings between clocks lie wholly
-inside the block, so the model holds no arc for them and loses nothing there.
-One boundary path is affected:
+``hresetn`` into core_clk. The ``shift`` constraints hold the same exceptions
+at the shift period, and the ``shift`` models lose them in the same way. The
+exceptions on ``core_rst_n`` are given with ``-from`` alone and stay in the
+model. The crossings between clocks lie wholly inside the block, so the model
+holds no arc for them and loses nothing there. One boundary path is affected:
 
 * ``hresetn`` into the reset synchronizer of the core side of the AHB
   handshake, on core_clk. The block bounds it to 2,138 ps (the AHB budget of
@@ -333,14 +364,15 @@ One boundary path is affected:
   hold, so it is tighter than the block and can show a false failure. The chip
   must bound this path, from its ``hresetn`` source into the block's core_clk
   registers, by a maximum delay of 2,138 ps that ignores clock latency, and
-  exclude it from hold checks, as the block's ``func`` constraints do.
+  exclude it from hold checks, as the block's ``func`` constraints do. In the
+  ``shift`` mode the bound is 11,250 ps (the AHB budget and one shift period).
 
-``core_rst_n`` has setup arcs to every clock pin and no hold arcs in the
-models. Its bound of one core period without clock latency cannot be carried
-by an arc, so the chip restates it as well. ``xreq_addr[5:0]``, ``haddr[1:0]``,
-``htrans[0]`` and ``hwdata[31:7]`` have no load and no arcs, ``hresp`` is tied
-low, and ``scan_en`` and ``scan_mode`` have no arcs because the models hold
-them by case analysis.
+``core_rst_n`` has setup arcs to core_clk and every ``rx_clkN`` and no hold
+arcs in the models. Its bound of one clock period without clock latency cannot
+be carried by an arc, so the chip restates it as well. ``xreq_addr[5:0]``,
+``haddr[1:0]``, ``htrans[0]`` and ``hwdata[31:7]`` have no load and no arcs,
+``hresp`` is tied low, and ``scan_en`` and ``scan_mode`` have no arcs because
+the models hold them by case analysis.
 
 12. Open items
 ==============
@@ -349,8 +381,9 @@ The sign-off pending list is empty at release 1.0: run 15 meets every
 sign-off check and every target of the specification that the project's own
 checks measure. The core_clk insertion, which was open until run 12 (434.2 ps
 at SS), is 312.9 ps since the distribution of section 9.1 of the
-specification (runs 13 to 15). Items that stay open without a limit are
-given below.
+specification (runs 13 to 15). The ``shift`` mode timing models, open at
+release 1.0, are now written with the other hand-off views (section 11).
+Items that stay open without a limit are given below.
 
 ===============================================  ======================================================================
 Item                                             State
@@ -360,6 +393,5 @@ Hold buffers on scan hops between clock leaves   The scan chains are stitched by
                                                  15 has 5,930. Restitching by clock leaf would remove most of them.
 Four mutants survive sign-off's mutant runs      They change no port or bench figure (run record 15), and the drain
                                                  clock monitor catches three of them inside the design.
-Timing models                                    No ``shift`` mode model, and the ``-to`` exceptions are not carried
-                                                 (section 11).
+Timing models                                    The ``-to`` exceptions are not carried (section 11).
 ===============================================  ======================================================================
