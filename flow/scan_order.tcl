@@ -121,7 +121,6 @@ proc branch_cells {flops} {
 
 # The arrival that matters is the fast corner's early one, where hold binds
 set tolerance $::env(SCAN_ORDER_TOLERANCE)
-set row       $::env(SCAN_ORDER_ROW)
 
 proc nearest_first {items x y} {
   set order {}
@@ -144,85 +143,103 @@ proc nearest_first {items x y} {
   return $order
 }
 
-# A domain's leaves are taken branch by branch from west to east, each
-# branch in rows from south to north and back. Within a row the leaves go
-# from the latest clock arrival to the earliest, in steps of the
-# tolerance, so that a hop between leaves launches no earlier than it
-# captures and needs no hold delay. Leaves within one step go nearest
-# first, and so do the flops of each leaf.
+# The chains follow the tree: each cell's subtree is taken whole before
+# the next one, so that most hops between leaves share every clock cell
+# but the leaves themselves. A hop whose two leaves part higher up carries
+# the derate of both parted paths as pessimism. Below each cell its
+# subtrees go from the latest mean clock arrival to the earliest, in steps
+# of the tolerance, so that such a hop launches no earlier than it
+# captures. Subtrees within one step, and the flops of each leaf, go
+# nearest first. The branches are taken from west to east.
+proc subtree_order {node x y} {
+  global children members tolerance
+  if {![dict exists $children $node]} {
+    set order {}
+    foreach member [nearest_first [dict get $members $node] $x $y] {
+      lassign $member x y flop
+      lappend order $flop
+    }
+    return [list $order $x $y]
+  }
+  set steps {}
+  foreach child [dict keys [dict get $children $node]] {
+    lassign [dict get $::summary $child] child_x child_y arrival
+    dict lappend steps [expr {int(floor(-$arrival / $tolerance))}] [list $child_x $child_y $child]
+  }
+  set order {}
+  foreach step [lsort -integer [dict keys $steps]] {
+    foreach entry [nearest_first [dict get $steps $step] $x $y] {
+      lassign [subtree_order [lindex $entry 2] $x $y] part x y
+      set order [concat $order $part]
+    }
+  }
+  return [list $order $x $y]
+}
+
+# Mean position and clock arrival of every subtree, from its flops
+proc summarise {node} {
+  global children members summary
+  if {![dict exists $children $node]} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member [dict get $members $node] {
+      set sum_x [expr {$sum_x + [lindex $member 0]}]
+      set sum_y [expr {$sum_y + [lindex $member 1]}]
+    }
+    set count [llength [dict get $members $node]]
+    set arrival [get_property [get_pins "[[lindex [dict get $members $node] 0 2] getName]/CLK"] arrival_min_rise]
+    dict set summary $node [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $arrival $count]
+    return
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set sum_arrival 0.0
+  set count 0
+  foreach child [dict keys [dict get $children $node]] {
+    summarise $child
+    lassign [dict get $summary $child] child_x child_y arrival weight
+    set sum_x [expr {$sum_x + $child_x * $weight}]
+    set sum_y [expr {$sum_y + $child_y * $weight}]
+    set sum_arrival [expr {$sum_arrival + $arrival * $weight}]
+    incr count $weight
+  }
+  dict set summary $node [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] [expr {$sum_arrival / $count}] $count]
+}
+
 proc domain_order {flops} {
-  global paths tolerance row domain_branches
+  global paths domain_branches children members summary
   set branches [branch_cells $flops]
   foreach cell $branches {
     dict set domain_branches $cell 1
   }
-  set leaves {}
+  set children {}
+  set members {}
+  set summary {}
   foreach flop $flops {
     set path [dict get $paths $flop]
     set leaf [lindex $path 0]
-    set branch ""
-    foreach cell $path {
-      if {$cell in $branches} {
-        set branch $cell
+    dict lappend members "flops of $leaf" [concat [centre_of $flop] $flop]
+    dict set children $leaf "flops of $leaf" 1
+    # A flop above the first branching cell makes a branch of its own cell
+    for {set level 0} {[lindex $path $level] ni $branches} {incr level} {
+      if {$level + 1 >= [llength $path]} {
+        lappend branches [lindex $path $level]
+        break
       }
+      dict set children [lindex $path [expr {$level + 1}]] [lindex $path $level] 1
     }
-    dict lappend leaves $leaf $flop
-    dict set leaf_branch $leaf $branch
   }
-
-  set by_branch {}
-  dict for {leaf members} $leaves {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach flop $members {
-      lassign [centre_of $flop] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set x [expr {$sum_x / [llength $members]}]
-    set y [expr {$sum_y / [llength $members]}]
-    set arrival [get_property [get_pins "[[lindex $members 0] getName]/CLK"] arrival_min_rise]
-    dict lappend by_branch [dict get $leaf_branch $leaf] [list $x $y $leaf $arrival $members]
-  }
-
   set branch_list {}
-  dict for {branch entries} $by_branch {
-    set sum_x 0.0
-    foreach entry $entries {
-      set sum_x [expr {$sum_x + [lindex $entry 0]}]
-    }
-    lappend branch_list [list [expr {$sum_x / [llength $entries]}] $entries]
+  foreach branch $branches {
+    summarise $branch
+    lappend branch_list [list [lindex [dict get $summary $branch] 0] $branch]
   }
-
   set order {}
   set x 0.0
   set y 0.0
-  set north 1
-  foreach branch [lsort -real -index 0 $branch_list] {
-    set rows {}
-    foreach entry [lindex $branch 1] {
-      dict lappend rows [expr {int([lindex $entry 1] / $row)}] $entry
-    }
-    set row_keys [lsort -integer [dict keys $rows]]
-    if {!$north} {
-      set row_keys [lreverse $row_keys]
-    }
-    foreach key $row_keys {
-      set steps {}
-      foreach entry [dict get $rows $key] {
-        dict lappend steps [expr {int(floor(-[lindex $entry 3] / $tolerance))}] $entry
-      }
-      foreach step [lsort -integer [dict keys $steps]] {
-        foreach entry [nearest_first [dict get $steps $step] $x $y] {
-          set members [lmap flop [lindex $entry 4] {concat [centre_of $flop] $flop}]
-          foreach member [nearest_first $members $x $y] {
-            lassign $member x y flop
-            lappend order $flop
-          }
-        }
-      }
-    }
-    set north [expr {!$north}]
+  foreach entry [lsort -real -index 0 $branch_list] {
+    lassign [subtree_order [lindex $entry 1] $x $y] part x y
+    set order [concat $order $part]
   }
   return $order
 }

@@ -68,10 +68,8 @@ export M9_RESISTANCE   = 8.9e-3
 export SCAN_CORE_CHAINS = 11
 export SCAN_BUFFER      = BUFx4_ASAP7_75t_R
 
-# After the tree, each branch's leaves are taken in rows of this height
-# (um), and within a row from late to early clock arrival in steps of this
-# size (ps)
-export SCAN_ORDER_ROW       = 30
+# After the tree, the subtrees below each clock cell are taken from late
+# to early clock arrival in steps of this size (ps)
 export SCAN_ORDER_TOLERANCE = 2
 
 # ============================================================================
