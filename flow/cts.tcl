@@ -694,16 +694,22 @@ foreach {iterm root} $sram_pins {
   set pin_box [$iterm getBBox]
   set sram_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
   set sram_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
-  # A core_clk SRAM gets a buffer of its own at its pin, fed from the
-  # column of its region, so that it arrives about two stages ahead of the
-  # leaf gates. The SRAM inputs need 50 ps of hold, and fed from the tap
-  # one stage later they took about 200 hold buffers on the placed tree, while
-  # their setup had over 400 ps to spare (run 16).
+  # A bank SRAM gets a buffer of its own at its clock pin, fed from the
+  # column of its pair's channel, so that it arrives about two stages ahead
+  # of the leaf gates. The SRAM inputs need 50 ps of hold, and fed from the
+  # tap one stage later they took about 200 hold buffers on the placed
+  # tree, while their setup had over 400 ps to spare (run 16). One buffer
+  # shared by the two SRAMs of a pair led by 25 ps less and took 315 hold
+  # buffers on the routed block, against 90 with a buffer each. The column
+  # nets then drive up to 32 loads, the fanout limit, so a lane SRAM's
+  # core_clk pin stays on the tap of its region.
   set best ""
-  if {$clock eq "core_clk"} {
-    set name [string map {\\ "" [ _ ] _ . _ $ _} [$sram getName]]_clock
+  set name [string map {\\ "" [ _ ] _ . _ $ _} [$sram getName]]_clock
+  if {$clock eq "core_clk" && [[$sram getMaster] getName] eq "fakeram_256x128"} {
     set best [buffer_stage $::env(CLOCK_STAND_IN_BUFFER) $name $sram_x $sram_y \
                 [dict get $columns [lindex [region_of $sram_x $sram_y] 0]]]
+  } elseif {$clock eq "core_clk"} {
+    set best [buffer_stage $::env(CLOCK_STAND_IN_BUFFER) $name $sram_x $sram_y [tap_of $sram_x $sram_y]]
   } else {
     for {set limit $reach} {$best eq "" && $limit <= 2 * $reach} {set limit [expr {2 * $limit}]} {
       set best_error 1e9
