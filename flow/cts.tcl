@@ -739,6 +739,16 @@ foreach {iterm root} $sram_pins {
   lappend sram_report [list [$sram getName] [[$iterm getMTerm] getName] [$best getName] $target]
 }
 
+# The columns drive the gate copies, the taps and the bank SRAM clocks by
+# themselves, so each stays within the constraints' fanout limit
+dict for {column net} $columns {
+  set count [llength [loads_of $net]]
+  if {$count > $::env(CLOCK_MAX_FANOUT)} {
+    error "clock tree: column $column drives $count loads, more than $::env(CLOCK_MAX_FANOUT)"
+  }
+  puts "clock tree: column $column drives $count loads"
+}
+
 estimate_parasitics -placement
 foreach entry $sram_report {
   lassign $entry name pin net target

@@ -119,7 +119,6 @@ proc branch_cells {flops} {
 # Order
 # ============================================================================
 
-# The arrival that matters is the fast corner's early one, where hold binds
 set tolerance $::env(SCAN_ORDER_TOLERANCE)
 
 proc nearest_first {items x y} {
@@ -143,16 +142,23 @@ proc nearest_first {items x y} {
   return $order
 }
 
-# The chains follow the tree: each cell's subtree is taken whole before
-# the next one, so that most hops between leaves share every clock cell
-# but the leaves themselves. A hop whose two leaves part higher up carries
-# the derate of both parted paths as pessimism. Below each cell its
-# subtrees go from the latest mean clock arrival to the earliest, in steps
-# of the tolerance, so that such a hop launches no earlier than it
+# The chains follow the tree from its root: each cell's subtree is taken
+# whole before the next one, so that most hops between leaves share every
+# clock cell but the leaves themselves. A hop whose two leaves part higher
+# up carries the derate of both parted paths as pessimism. Below each cell
+# its subtrees go from the latest mean clock arrival to the earliest, in
+# steps of the tolerance, so that such a hop launches no earlier than it
 # captures. Subtrees within one step, and the flops of each leaf, go
-# nearest first. The branches are taken from west to east.
-proc subtree_order {node x y} {
-  global children members tolerance
+# nearest first.
+#
+# The first flop of a domain is a port register (scan_in), which sign-off
+# holds near the mean arrival. Started on the latest leaf, the first chain
+# began at 343 ps at SS, about 30 ps after any other port register, and the
+# ECO padded 697 leaves up towards it (run 16). So along the first path
+# down the tree each cell takes first the subtree nearest the mean, and
+# the rest from late to early.
+proc subtree_order {node x y first} {
+  global children members tolerance summary domain_mean
   if {![dict exists $children $node]} {
     set order {}
     foreach member [nearest_first [dict get $members $node] $x $y] {
@@ -161,22 +167,38 @@ proc subtree_order {node x y} {
     }
     return [list $order $x $y]
   }
+  set order {}
+  set rest [dict keys [dict get $children $node]]
+  if {$first} {
+    set lead ""
+    set best_gap 1e12
+    foreach child $rest {
+      set gap [expr {abs([lindex [dict get $summary $child] 4] - $domain_mean)}]
+      if {$gap < $best_gap} {
+        set lead $child
+        set best_gap $gap
+      }
+    }
+    lassign [subtree_order $lead $x $y 1] order x y
+    set rest [lsearch -all -inline -not -exact $rest $lead]
+  }
   set steps {}
-  foreach child [dict keys [dict get $children $node]] {
-    lassign [dict get $::summary $child] child_x child_y arrival
+  foreach child $rest {
+    lassign [dict get $summary $child] child_x child_y arrival
     dict lappend steps [expr {int(floor(-$arrival / $tolerance))}] [list $child_x $child_y $child]
   }
-  set order {}
   foreach step [lsort -integer [dict keys $steps]] {
     foreach entry [nearest_first [dict get $steps $step] $x $y] {
-      lassign [subtree_order [lindex $entry 2] $x $y] part x y
+      lassign [subtree_order [lindex $entry 2] $x $y 0] part x y
       set order [concat $order $part]
     }
   }
   return [list $order $x $y]
 }
 
-# Mean position and clock arrival of every subtree, from its flops
+# Mean position of every subtree, and the mean clock arrival of its flops
+# early at FF, where hold binds, and late at SS, where sign-off holds the
+# port registers near the mean
 proc summarise {node} {
   global children members summary
   if {![dict exists $children $node]} {
@@ -187,61 +209,56 @@ proc summarise {node} {
       set sum_y [expr {$sum_y + [lindex $member 1]}]
     }
     set count [llength [dict get $members $node]]
-    set arrival [get_property [get_pins "[[lindex [dict get $members $node] 0 2] getName]/CLK"] arrival_min_rise]
-    dict set summary $node [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $arrival $count]
+    set pin [get_pins "[[lindex [dict get $members $node] 0 2] getName]/CLK"]
+    set arrival [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    dict set summary $node [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $arrival $count $late]
     return
   }
   set sum_x 0.0
   set sum_y 0.0
   set sum_arrival 0.0
+  set sum_late 0.0
   set count 0
   foreach child [dict keys [dict get $children $node]] {
     summarise $child
-    lassign [dict get $summary $child] child_x child_y arrival weight
+    lassign [dict get $summary $child] child_x child_y arrival weight late
     set sum_x [expr {$sum_x + $child_x * $weight}]
     set sum_y [expr {$sum_y + $child_y * $weight}]
     set sum_arrival [expr {$sum_arrival + $arrival * $weight}]
+    set sum_late [expr {$sum_late + $late * $weight}]
     incr count $weight
   }
-  dict set summary $node [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] [expr {$sum_arrival / $count}] $count]
+  dict set summary $node [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] [expr {$sum_arrival / $count}] $count \
+                            [expr {$sum_late / $count}]]
 }
 
 proc domain_order {flops} {
-  global paths domain_branches children members summary
-  set branches [branch_cells $flops]
-  foreach cell $branches {
+  global paths domain_branches children members summary domain_mean
+  foreach cell [branch_cells $flops] {
     dict set domain_branches $cell 1
   }
   set children {}
   set members {}
   set summary {}
+  set roots {}
   foreach flop $flops {
     set path [dict get $paths $flop]
     set leaf [lindex $path 0]
     dict lappend members "flops of $leaf" [concat [centre_of $flop] $flop]
     dict set children $leaf "flops of $leaf" 1
-    # A flop above the first branching cell makes a branch of its own cell
-    for {set level 0} {[lindex $path $level] ni $branches} {incr level} {
-      if {$level + 1 >= [llength $path]} {
-        lappend branches [lindex $path $level]
-        break
-      }
+    for {set level 0} {$level + 1 < [llength $path]} {incr level} {
       dict set children [lindex $path [expr {$level + 1}]] [lindex $path $level] 1
     }
+    dict set roots [lindex $path end] 1
   }
-  set branch_list {}
-  foreach branch $branches {
-    summarise $branch
-    lappend branch_list [list [lindex [dict get $summary $branch] 0] $branch]
+  if {[dict size $roots] != 1} {
+    error "scan order: the flops of one clock hang on [dict size $roots] tree roots"
   }
-  set order {}
-  set x 0.0
-  set y 0.0
-  foreach entry [lsort -real -index 0 $branch_list] {
-    lassign [subtree_order [lindex $entry 1] $x $y] part x y
-    set order [concat $order $part]
-  }
-  return $order
+  set root [lindex [dict keys $roots] 0]
+  summarise $root
+  set domain_mean [lindex [dict get $summary $root] 4]
+  lindex [subtree_order $root 0.0 0.0 1] 0
 }
 
 set domain_branches {}
@@ -249,9 +266,36 @@ set chains {}
 set core_chains $::env(SCAN_CORE_CHAINS)
 set core_order [domain_order [dict get $domains core_clk]]
 set core_count [llength $core_order]
+
+# The flops on either side of a cut between chains are port registers as
+# well. The ECO pads every leaf up towards the latest port register, so a
+# late one costs pads all over the block and an early one only its own.
+# Each cut moves by up to the reach from an even split to where the later
+# of its two leaves arrives earliest.
+proc leaf_lateness {flop} {
+  global paths summary domain_mean
+  expr {[lindex [dict get $summary "flops of [lindex [dict get $paths $flop] 0]"] 4] - $domain_mean}
+}
+
+set reach $::env(SCAN_CUT_REACH)
+set cuts {0}
+for {set chain 1} {$chain < $core_chains} {incr chain} {
+  set even [expr {$chain * $core_count / $core_chains}]
+  set best $even
+  set best_gap 1e12
+  for {set cut [expr {$even - $reach}]} {$cut <= $even + $reach} {incr cut} {
+    set gap [expr {max([leaf_lateness [lindex $core_order [expr {$cut - 1}]]], [leaf_lateness [lindex $core_order $cut]])}]
+    if {$gap < $best_gap} {
+      set best $cut
+      set best_gap $gap
+    }
+  }
+  lappend cuts $best
+}
+lappend cuts $core_count
 for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set first [expr {$chain * $core_count / $core_chains}]
-  set last  [expr {($chain + 1) * $core_count / $core_chains - 1}]
+  set first [lindex $cuts $chain]
+  set last  [expr {[lindex $cuts [expr {$chain + 1}]] - 1}]
   lappend chains [list core_clk [lrange $core_order $first $last]]
 }
 foreach clock {rx_clk0 rx_clk1 rx_clk2 rx_clk3 hclk} {

@@ -72,6 +72,10 @@ export SCAN_BUFFER      = BUFx4_ASAP7_75t_R
 # to early clock arrival in steps of this size (ps)
 export SCAN_ORDER_TOLERANCE = 2
 
+# A cut between core_clk chains moves by up to this many flops from an
+# even split, to flops whose clocks arrive early
+export SCAN_CUT_REACH       = 24
+
 # ============================================================================
 # Placement
 # ============================================================================
@@ -123,6 +127,7 @@ export CLOCK_LANE_STAND_IN_BUFFER  = BUFx6f_ASAP7_75t_SL
 
 # Sink clusters, at most the fanout limit of the constraints, and the
 # largest fanout of a builder's root buffer that is taken out again
+export CLOCK_MAX_FANOUT       = 32
 export CLOCK_CLUSTER_SIZE     = 32
 export CLOCK_CLUSTER_DIAMETER = 50
 export CLOCK_ROOT_TRIM_FANOUT = 8
@@ -144,13 +149,13 @@ export CLOCK_PORT_PAD_MARGIN  = 15
 export SRAM_CLOCK_LEAD        = 50
 export SRAM_CLOCK_REACH       = 40
 
-# Hold repair on the placed tree and on the global routes mends misses
-# only. The ECO repairs hold again on the extracted routes with a margin,
+# Hold repair on the placed tree and on the global routes is kept to the
+# misses. The ECO repairs hold again on the extracted routes with a margin,
 # and margins paid before it were paid on wires that routing then changed
 # (run 16 found output ports buffered on global routes with 36 ps to spare
-# once routed). A margin of 0 still padded ends that met hold narrowly, 947
-# of them for a single miss on the global routes, and a margin just under
-# 0 pads none.
+# once routed). A margin of 0 still padded ends that met hold narrowly: the
+# global route stage inserted 947 hold buffers for a single miss at 0, and
+# 34 for a single miss at -0.1.
 export HOLD_MARGIN            = -0.1
 
 # ============================================================================

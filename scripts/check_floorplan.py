@@ -407,13 +407,13 @@ def check_scan(layout, chains, findings):
         for inst, pin in pins:
             net_of[(inst, pin)] = pins
 
-    # Port buffers and repair's inverter pairs may stand between a scan pin
-    # and its chain
+    # Port buffers, repair's inverter pairs and hold delay cells may stand
+    # between a scan pin and its chain
     def reached(pins, depth=8):
         found = set(pins)
         for inst, pin in pins:
             master = layout["components"].get(inst, ("",))[0]
-            if depth and pin == "A" and master.startswith(("BUF", "INV")):
+            if depth and pin == "A" and master.startswith(("BUF", "INV", "HB")):
                 found |= reached(net_of.get((inst, "Y"), []), depth - 1)
         return found
 
@@ -504,8 +504,6 @@ def trace_chain(layout, driver, loads, net_of, number):
         net = net_of.get((following[0], "QN"))
 
 
-# Flops of one clock leaf stand together in a chain, and a chain passes
-# from one branch of its clock tree to the next only once
 def check_leaf_order(layout, chains, findings):
     driver, loads, net_of = net_tables(layout)
     paths = {}
@@ -521,33 +519,25 @@ def check_leaf_order(layout, chains, findings):
         for flop in flops:
             paths[flop] = clock_path(layout, driver, net_of, flop)
 
-    # The branches of a clock are the cells below its first cell that
-    # drives more than one
-    below = {}
-    for clock, path in paths.values():
-        top_down = list(reversed(path))
-        for upper, lower in zip(top_down, top_down[1:]):
-            below.setdefault(upper, set()).add(lower)
-    branches = {}
-    for clock, path in paths.values():
-        if clock in branches:
-            continue
-        cells = [cell for cell in reversed(path) if len(below.get(cell, ())) > 1]
-        branches[clock] = below[cells[0]] if cells else set()
-
+    # Every clock cell's flops stand together in a chain: those of one
+    # leaf, and those below each cell above it
     between_leaves = 0
     for chain in chains:
         order = chain.get("order", [])
         leaves = [paths[flop][1][0] for flop in order]
-        groups = [next((cell for cell in paths[flop][1] if cell in branches[paths[flop][0]]), "") for flop in order]
         leaf_hops = sum(1 for a, b in zip(leaves, leaves[1:]) if a != b)
-        group_hops = sum(1 for a, b in zip(groups, groups[1:]) if a != b)
         between_leaves += leaf_hops
         number = chain["chain"]
         findings.check(f"chain {number} leaves", leaf_hops == len(set(leaves)) - 1,
                        f"{leaf_hops} hops between {len(set(leaves))} leaves, at most {len(set(leaves)) - 1}")
-        findings.check(f"chain {number} branches", group_hops == len(set(groups)) - 1,
-                       f"{group_hops} hops between {len(set(groups))} branches, at most {len(set(groups)) - 1}")
+        places = {}
+        for index, flop in enumerate(order):
+            for cell in paths[flop][1][1:]:
+                places.setdefault(cell, []).append(index)
+        apart = sorted(cell for cell, indices in places.items() if indices[-1] - indices[0] + 1 != len(indices))
+        findings.check(f"chain {number} subtrees", not apart,
+                       f"{len(apart)} of {len(places)} clock cells above the leaves with their flops apart"
+                       + (f", first {apart[0]}" if apart else ""))
     findings.figures["scan_hops_between_leaves"] = between_leaves
 
 
@@ -558,7 +548,7 @@ def check_leaf_order(layout, chains, findings):
 def main():
     parser = argparse.ArgumentParser(description="placed layout against floorplan and scan targets")
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--chains", required=True, help="chain table written by the scan stitch stage")
+    parser.add_argument("--chains", required=True, help="chain table written by the scan stitch or scan order stage")
     parser.add_argument("--settings", default="flow/settings.mk")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--report", required=True)
