@@ -8,10 +8,12 @@ Marinera-MPP design review
 The architecture was reviewed before design work by working concrete cases
 through it, and the changes that followed were reviewed in the same way. The
 clock distribution of runs 13 and 14 was reviewed against the requirements
-and its clocking section (C-2 to C-7), and the landed block was reviewed for
-weak checks and tests (R-a to R-h). No finding eased a requirement, and C-4 has
-no fix yet. The findings are given below, each with its failing case,
-severity, fix and the test or run that covers it.
+and its clocking section (C-2 to C-7), the landed block was reviewed for
+weak checks and tests (R-a to R-h), and the scan order by clock leaf with the
+hold recovery of run 16 was reviewed against the requirements and the
+specification (S-1 to S-6). No finding eased a requirement. The findings are
+given below, each with its failing case, severity, fix and the test or run
+that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -163,9 +165,11 @@ severity, fix and the test or run that covers it.
        the tree forms, so 7,927 of 12,030 core scan hops cross leaves or
        taps and carry 3,452 of run 13's 4,282 hold buffers.
      - medium
-     - None yet. Restitching each chain by clock leaf after the tree would
-       remove most of them. Utilization stays within 54% without it.
-     - utilization in every run record
+     - Fixed in run 16. A stage after the tree stitches the chains again by
+       clock leaf, subtree by subtree. On the routed block about 150 hold
+       buffers remain on scan hops, against about 4,850 in release 1.0.
+     - floorplan check (chain leaves and subtrees), ``make
+       check-scan-order-fails``, hold classes in the run records
    * - C-5
      - ECO padding as first specified (every leaf up to 15 ps short of the
        latest port register) would take 497 to 1,570 pad buffers on run 13,
@@ -243,3 +247,49 @@ severity, fix and the test or run that covers it.
      - The integration notes name the affected ports (``hresetn``,
        ``core_rst_n``) and the bounds that the chip must restate.
      - integration notes, section on the hand-off views
+   * - S-1
+     - Hold repair turned the scan_in port buffers of chains 11 and 12 into
+       delay cells, and the floorplan check, which passed only buffers and
+       inverters between a scan pin and its chain, failed chains 11 and 12
+       on the repaired layout.
+     - high
+     - The check passes delay cells on that path as it does in the chain
+       trace.
+     - ``make check-floorplan`` in CI
+   * - S-2
+     - With the lane SRAMs' core_clk pins also on the columns, column 1
+       drove 33 loads against the fanout limit of 32 in both modes.
+     - high
+     - The lane SRAMs' core_clk pins stay on the taps, and the clock tree
+       stage stops when a column drives more than the limit. Column 1 drives
+       32 loads, so one more copy or tap there needs another structure.
+     - sign-off electrical check, clock tree stage
+   * - S-3
+     - The floorplan check held only leaves and top branches together, so an
+       order that interleaved two gate copies' leaves (hops that part three
+       cells up rose from 10 to 31) still passed.
+     - medium
+     - The check holds the flops below every clock cell together in each
+       chain. It does not judge the arrival order, which needs timing.
+     - floorplan check (chain subtrees)
+   * - S-4
+     - The ECO pads some leaves after the scan order is fixed. Hops into a
+       more padded leaf carried about one hold buffer in two, against one in
+       a hundred elsewhere.
+     - low
+     - None. They carry about 25 hold buffers. The specification notes it.
+     - hold classes in the run records
+   * - S-5
+     - The settings said that a hold margin just under 0 pads no end that
+       meets hold, while the global route stage inserted 34 hold buffers for
+       one miss at -0.1 ps.
+     - low
+     - The comments give the measured behaviour. The value stays.
+     - run 16 record
+   * - S-6
+     - The specification, the review table, a help text and the tool table
+       still described the chains as stitched by placement and the SRAM
+       clocks as fed from the taps, and run 16 had no record.
+     - low
+     - Updated with the run 16 and run 17 records.
+     - this table, the specification, sections 8 and 9.1

@@ -482,8 +482,33 @@ Chain (``scan_in``, ``scan_out`` bit)  Domain                                   
 Synchronizer flops (``sync_meta``, ``sync_out`` in ``mpp_sync`` and
 ``mpp_reset_sync``) are not scanned, and no chain ends on a synchronizer's
 first stage. The RTL ties ``scan_out`` low, and the flow swaps the flops and
-stitches the chains by placement. A load of the longest chain takes about
+stitches the chains by placement. Once the clock trees stand, the chains are
+stitched again by clock leaf, with the same domains and scan ports and
+lengths within 4% of an even split. A load of the longest chain takes about
 1,150 shift cycles, 11.5 us.
+
+The order follows each clock tree from its root. The flops of one leaf cell
+(a group gate copy, a region buffer, a stand-in, a tap or a builder buffer)
+stand together, and so do the flops below every clock cell above them, so a
+chain passes from one subtree to the next only once. Below each cell the
+subtrees go from the latest mean arrival at FF to the earliest, in 2 ps
+steps, and nearest first within a step, so that a hop between leaves
+launches no earlier than it captures. A hop between two leaves that part
+several cells up carries the derate of both parted clock paths as hold
+pessimism (about 7 ps at FF for three cells), which is why the order keeps
+subtrees together rather than sorting all leaves of a column by arrival.
+Chains stitched by placement alone put 7,948 core_clk hops between leaves
+and carried about 4,850 of release 1.0's 5,930 hold buffers (review finding
+C-4). The floorplan check traces every chain and refuses one in which the
+flops of a clock cell stand apart.
+
+The chain ends are port registers, which sign-off holds near the mean
+arrival, and the ECO pads every leaf up towards the latest of them. Along
+the first path down each tree, every cell therefore takes first the subtree
+whose SS arrival lies nearest the mean, and each cut between core_clk
+chains moves by up to 24 flops from an even split to where the later of its
+two leaves arrives earliest. The core_clk chains then hold 1,073 to 1,144
+flops, so a load of the longest chain takes 1,144 shift cycles.
 
 9. Floorplan
 ============
@@ -592,7 +617,8 @@ Stage                                    Cells                                  
 Pin and wire to the first trunk buffer   none                                          1                            20
 Trunk to the die centre                  two BUFx16f SLVT, in channel 0 and north      4 columns                    89
                                          of the SRAM row
-Column, in each bank pair's channel      BUFx16f SLVT at mid height                    up to 31 copies and taps     152 to 155
+Column, in each bank pair's channel      BUFx16f SLVT at mid height                    up to 32 copies, taps and    152 to 155
+                                                                                       bank SRAM buffers
 Unit gate copy, or tap                   ICGx5 LVT, or BUFx16f SLVT                    up to 6 region buffers, or   210 to 240
                                                                                        up to about 20 cells
 Region buffer, leaf gate or first        BUFx6f LVT, ICGx5 LVT or BUFx6f LVT           up to 6 cells, or 32 flops   245 to 290
@@ -601,10 +627,16 @@ Group gate copy or second stand-in       ICGx5 LVT, or BUFx6f LVT               
 Register clock pin                       flop                                                                       271 to 342, mean 303
 =======================================  ============================================  ===========================  ==================
 
-Each core_clk SRAM clock pin has a BUFx6f of its own, fed from the tap of its
-region. At the tree stage of run 14 the bank SRAMs lead their registers by 50
-to 72 ps and the lane buffers' read clocks by 21 to 35 ps. The SRAMs' hold
-needs are met by the hold repair (at most 50 ps at the SRAM pins).
+Each bank SRAM clock pin has a BUFx6f of its own, fed from the column of its
+pair's channel, and each lane buffer's read clock pin a BUFx6f fed from the
+tap of its region. The SRAM inputs need 50 ps of hold and had over 400 ps of
+setup to spare, so the bank SRAMs are clocked two stages ahead of the leaf
+gates. At the tree stage of run 16 they lead their registers by 63 to 89 ps.
+Fed from the taps (run 15, 50 to 72 ps of lead) their inputs took 368 hold
+buffers on the routed block, and about 110 fed from the columns. A column
+then drives up to 32 loads, which is the fanout limit of the constraints,
+and the clock tree stage stops if one drives more. The lane buffers' read
+clocks stay on the taps, where their inputs took about 20 hold buffers.
 
 The clock report takes the middle of early and late arrival, which gave
 313.0 ps of insertion at the tree stage and 312.9 ps on the routed block of run
@@ -617,6 +649,10 @@ Early leaves are padded towards the mean at the tree stage. The ECO stage then
 pads, on the extracted routes, each leaf whose registers arrive at least one
 pad step (30 ps) before the latest port register less 15 ps, which keeps the
 port registers inside sign-off's window. In run 14 that took 253 pad buffers.
+These pads come after the scan order is fixed and make some leaves later than
+the order assumed. In one layout of run 16 the 48 scan hops into a leaf with
+more ECO pads than the launching leaf carried 23 hold buffers, about one for
+every two such hops, against about one for every hundred hops elsewhere.
 
 An enable path to a gate copy ends at a clock that arrives up to 130 ps before
 the registers that launch the enable, and it fans out to every copy of its
