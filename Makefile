@@ -186,6 +186,28 @@ check-scan-order-fails: $(BUILD_DIR)/8_cts.odb | $(BUILD_DIR)/logs
 	  || { echo "check_floorplan.py refused the tree stage for more than the chain order"; exit 1; }
 	@echo "check_floorplan.py refused the chains stitched by placement for their leaf order"
 
+# The scan order stage changes only what scan uses: every functional pin
+# keeps its driver, and only each chain's own scan output cells move
+.PHONY: check-scan-keep check-scan-keep-fails
+check-scan-keep: $(BUILD_DIR)/9_scan_order.odb | $(BUILD_DIR)/logs
+	python3 scripts/check_scan_keep.py --before $(BUILD_DIR)/8_cts.def --after $(BUILD_DIR)/9_scan_order.def \
+	  $(foreach lef,$(CHECK_LEFS),--lef $(lef))
+
+# A copy of the scan order with one chain's tail cut into functional
+# logic, so this target passes only when the check refuses it for that
+check-scan-keep-fails: $(BUILD_DIR)/9_scan_order.odb | $(BUILD_DIR)/logs
+	@python3 scripts/scan_keep_bad.py --before $(BUILD_DIR)/8_cts.def --def $(BUILD_DIR)/9_scan_order.def \
+	  --out $(BUILD_DIR)/scan_keep_bad.def
+	@if python3 scripts/check_scan_keep.py --before $(BUILD_DIR)/8_cts.def --after $(BUILD_DIR)/scan_keep_bad.def \
+	      $(foreach lef,$(CHECK_LEFS),--lef $(lef)) > $(BUILD_DIR)/logs/check_scan_keep_bad.log; then \
+	  cat $(BUILD_DIR)/logs/check_scan_keep_bad.log; echo "check_scan_keep.py passed a functional pin moved"; exit 1; \
+	fi
+	@grep -q "^FAIL  functional pins: 1 changed driver" $(BUILD_DIR)/logs/check_scan_keep_bad.log \
+	  || { cat $(BUILD_DIR)/logs/check_scan_keep_bad.log; echo "missed: the moved pin"; exit 1; }
+	@! grep "^FAIL" $(BUILD_DIR)/logs/check_scan_keep_bad.log | grep -v "^FAIL  functional pins" \
+	  || { echo "check_scan_keep.py refused the copy for more than the moved pin"; exit 1; }
+	@echo "check_scan_keep.py refused the scan order with a functional pin moved"
+
 # Hold buffers of a layout by the kind of path they mend
 HOLD_DB ?= $(BUILD_DIR)/final.odb
 
@@ -257,7 +279,8 @@ picture: $(BUILD_DIR)/final.def
 
 .PHONY: ci
 CI_STEPS := sim-extra sim-cases sim-random-start clock-activity sim-fails model-vectors detail_place equiv early \
-            check-floorplan check-floorplan-fails check-scan-order-fails check-lane-pins check-lane-pins-fails \
+            check-floorplan check-floorplan-fails check-scan-order-fails check-scan-keep check-scan-keep-fails \
+            check-lane-pins check-lane-pins-fails \
             handoff-sdc-fails handoff-manifest-fails
 
 # Every step runs even after one fails, so that a run reports all of them
@@ -280,7 +303,7 @@ SIGNOFF_CORES ?= 12
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT   := build/signoff/$(DESIGN)
 OWN_DIR       := build/own_checks
-OWN_CHECKS    := scan-flush xcheck xcheck-netlist clock-report check-floorplan power-ratio
+OWN_CHECKS    := scan-flush xcheck xcheck-netlist clock-report check-floorplan check-scan-keep power-ratio
 
 .PHONY: signoff own-checks
 signoff: gds

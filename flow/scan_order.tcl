@@ -331,6 +331,11 @@ proc chain_head {chain} {
   error "scan order: scan_in\[$chain\] reaches no scan input"
 }
 
+# The tail is cut where the chain's own cells end: from the scan output back
+# through buffers and inverters while each one's input net feeds that cell
+# alone. Repair may have rebuffered the last flop's output, so that the
+# scan output buffer hangs on a net or a cell that functional logic shares;
+# such a cell keeps its input, and only the dedicated cells move.
 proc chain_tail {chain} {
   global block
   set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
@@ -339,14 +344,16 @@ proc chain_tail {chain} {
     set driver [driver_of $net]
     if {$driver eq ""} break
     set inst [$driver getInst]
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set shared [expr {[llength [loads_of $net]] + [llength [$net getBTerms]] != 1}]
+    if {[string match SDFH* [[$inst getMaster] getName]] || $shared} {
+      if {$taker eq ""} break
       return $taker
     }
     if {![is_buffer $inst]} break
     set taker [$inst findITerm A]
     set net [$taker getNet]
   }
-  error "scan order: scan_out\[$chain\] is not driven through buffers from a scan flop"
+  error "scan order: scan_out\[$chain\] is not driven through its own buffers from a scan flop"
 }
 
 set heads {}
