@@ -36,20 +36,23 @@ EQUIV_LIBS   = $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA
                $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_64x64.lib
 EQUIV_CLOCKS = core_clk, rx_clk0, rx_clk1, rx_clk2, rx_clk3, hclk
 EQUIV_WALL_S = 3000
+# The stage whose netlist is compared (see tools/README.rst for the later
+# stages)
+EQUIV_STAGE ?= 7_detail_place
 
 comma := ,
 empty :=
 space := $(empty) $(empty)
 
 .PHONY: equiv
-equiv: $(BUILD_DIR)/7_detail_place.odb $(BUILD_DIR)/synth/synth.v
+equiv: $(BUILD_DIR)/$(EQUIV_STAGE).odb $(BUILD_DIR)/synth/synth.v
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	cp -r $(BUILD_DIR)/synth/stages $(EQUIV_DIR)/in/stages
 	$(PINNED) $(SYNTH_TOOL) ref --top $(DESIGN) --threads $(THREADS) \
 	  $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out --ignore-assertions \
 	  -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(BUILD_DIR)/logs/equiv_ref.log 2>&1
-	EQUIV_NETLIST=$(EQUIV_DIR)/in/net.v INPUT_DB=$(BUILD_DIR)/7_detail_place.odb \
+	EQUIV_NETLIST=$(EQUIV_DIR)/in/net.v INPUT_DB=$(BUILD_DIR)/$(EQUIV_STAGE).odb \
 	  $(call run_layout,flow/equiv_netlist.tcl) > $(BUILD_DIR)/logs/equiv_netlist.log 2>&1
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
