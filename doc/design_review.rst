@@ -11,7 +11,8 @@ clock distribution of runs 13 and 14 was reviewed against the requirements
 and its clocking section (C-2 to C-7), the landed block was reviewed for
 weak checks and tests (R-a to R-h), and the scan order by clock leaf with the
 hold recovery of run 16 was reviewed against the requirements and the
-specification (S-1 to S-6). No finding eased a requirement. The findings are
+specification (S-1 to S-6). Finding S-7 came from the sign-off of run 17,
+the first release run of release 1.1. No finding eased a requirement. The findings are
 given below, each with its failing case, severity, fix and the test or run
 that covers it.
 
@@ -291,5 +292,20 @@ that covers it.
        still described the chains as stitched by placement and the SRAM
        clocks as fed from the taps, and run 16 had no record.
      - low
-     - Updated with the run 16 and run 17 records.
+     - Updated with the run 16 to run 18 records.
      - this table, the specification, sections 8 and 9.1
+   * - S-7
+     - The scan order stage moved the first cell after each chain's old
+       last flop onto the new last flop. On four chains that cell was a
+       buffer or inverter that repair had shared with functional logic, so
+       four functional nets changed driver: run 17's routed netlist differed
+       from the RTL at one output and 108 registers, and every gate-level
+       bench run failed. Trials D to L of run 16 had been timed only, and
+       CI proved only the placed netlist.
+     - high
+     - Each tail is cut where the nets stop feeding the scan output alone
+       (commit ab567cf). A check compares the stage's DEF with the tree
+       stage's: every pin but SI keeps its driver, and only the chains' own
+       scan output cells move.
+     - ``make check-scan-keep`` and its refusal test in CI, own checks,
+       sign-off equivalence of run 18

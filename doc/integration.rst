@@ -10,7 +10,7 @@ ASAP7 on a die of 238.16 x 184.16 um. The chip places 32 of them, each between
 the crossbar on its north edge and four DRAM channel controllers across the die
 to its south. The ports and registers are given in the interface
 specification, and the design in the specification. Every measured figure in
-these notes comes from run 15, the release 1.0 run of commit b2e8240: the
+these notes comes from run 18, the release 1.1 run of commit ab567cf: the
 whole sign-off of the routed block, its own checks and the hand-off views,
 on one layout.
 
@@ -37,16 +37,16 @@ registers at the crossbar, channel and AHB interfaces at that time.
 ==========================  ======  ==================  ===============  ===============================  ==============================  ===
 Clock                       Corner  Insertion           Skew             Mean arrival at port registers   Port register skew (sign-off)   Run
 ==========================  ======  ==================  ===============  ===============================  ==============================  ===
-``core_clk``                SS      312.9 ps            63.2 ps          272.8 ps                         21.5 ps, 606 registers          15
-``core_clk``                TT      not measured        not measured     212.7 ps                         17.7 ps                         15
-``core_clk``                FF      206.2 ps            46.0 ps          181.3 ps                         17.7 ps                         15
-``rx_clk0``                 SS      136.2 ps            13.2 ps          113.8 ps                         11.8 ps, 74 registers           15
-``rx_clk1``                 SS      142.9 ps            15.0 ps          115.3 ps                         21.7 ps                         15
-``rx_clk2``                 SS      137.1 ps            21.0 ps          115.6 ps                         8.8 ps                          15
-``rx_clk3``                 SS      140.1 ps            17.1 ps          115.1 ps                         10.6 ps                         15
-``rx_clk0`` to ``rx_clk3``  FF      81.3 to 84.3 ps     7.2 to 11.1 ps   69.3 to 70.4 ps                  4.6 to 11.0 ps                  15
-``hclk``                    SS      not measured        not measured     143.0 ps                         99.0 ps, 74 registers           15
-``hclk``                    FF      not measured        not measured     82.4 ps                          55.1 ps                         15
+``core_clk``                SS      313.4 ps            65.9 ps          272.8 ps                         22.1 ps, 618 registers          18
+``core_clk``                TT      not measured        not measured     212.7 ps                         20.9 ps                         18
+``core_clk``                FF      206.8 ps            46.3 ps          181.5 ps                         20.4 ps                         18
+``rx_clk0``                 SS      137.3 ps            13.7 ps          112.8 ps                         10.6 ps, 74 registers           18
+``rx_clk1``                 SS      140.9 ps            14.6 ps          114.6 ps                         11.7 ps, 75 registers           18
+``rx_clk2``                 SS      136.8 ps            14.2 ps          116.3 ps                         18.1 ps, 75 registers           18
+``rx_clk3``                 SS      144.1 ps            10.8 ps          115.8 ps                         17.4 ps, 75 registers           18
+``rx_clk0`` to ``rx_clk3``  FF      81.6 to 85.8 ps     6.1 to 9.4 ps    68.6 to 70.9 ps                  6.2 to 9.6 ps                   18
+``hclk``                    SS      not measured        not measured     142.5 ps                         98.7 ps, 74 registers           18
+``hclk``                    FF      not measured        not measured     82.2 ps                          55.0 ps                         18
 ==========================  ======  ==================  ===============  ===============================  ==============================  ===
 
 For a lane clock the skew column gives the spread of the data-to-clock arrival
@@ -90,10 +90,10 @@ from the south-west corner of the die, are given below.
 ====  ======================  ==============  ======================  ===
 Lane  Data and sideband (um)  rx_clkN (um)    Channel request (um)    Run
 ====  ======================  ==============  ======================  ===
-0     28.908 to 35.916        32.364          54.444 to 59.052        15
-1     87.948 to 94.956        91.404          96.012 to 117.996       15
-2     146.892 to 153.900      150.348         155.052 to 159.660      15
-3     205.932 to 212.940      209.388         213.996 to 218.604      15
+0     28.908 to 35.916        32.364          54.444 to 59.052        18
+1     87.948 to 94.956        91.404          96.012 to 117.996       18
+2     146.892 to 153.900      150.348         155.052 to 159.660      18
+3     205.932 to 212.940      209.388         213.996 to 218.604      18
 ====  ======================  ==============  ======================  ===
 
 Route each lane from its controller as a matched group. The 73 data and
@@ -225,6 +225,16 @@ and the tester drives every clock at 100 MHz. ``scan_mode`` passes
 ``core_rst_n`` straight to the core and lane registers. Synchronizer flops are
 not on any chain.
 
+The chains are stitched once the clock trees stand, in the order of the
+clock tree: the flops of one clock leaf are consecutive, and a chain passes
+from leaf to leaf along the tree, so that a shift hop crosses between leaves
+only where they are neighbours. The core_clk chains hold 1,073 to 1,144
+flops each, the lane chains 603 each and the hclk chain 74 (run 18). The
+order of every chain is in the routed netlist of the hand-off, from its
+``scan_in`` bit through the SI pins to its ``scan_out`` bit, and the pattern
+generator must take it from there. Release 1.0 stitched the chains by
+placement, so its order differs from release 1.1's.
+
 10. Power
 =========
 
@@ -243,14 +253,14 @@ chip must use the power of its own SRAMs in their place.
 ==========================================================  ===============  ===========  ===
 Part                                                        Workload         Idle         Run
 ==========================================================  ===============  ===========  ===
-Standard cells                                              17.06 mW         2.45 mW      15
-Standard cells, clock nets                                  6.03 mW          1.72 mW      15
-Standard cells, leakage                                     0.40 mW          0.44 mW      15
+Standard cells                                              16.55 mW         2.41 mW      18
+Standard cells, clock nets                                  5.78 mW          1.67 mW      18
+Standard cells, leakage                                     0.41 mW          0.45 mW      18
 SRAMs, the specification's budget (8 x 3 mW, 4 x 1.5 mW)    30 mW            not given    none
-Whole block, sign-off (SRAMs counted at 82.0 mW)            97.8 mW          not run      15
+Whole block, sign-off (SRAMs counted at 82.0 mW)            97.4 mW          not run      18
 ==========================================================  ===============  ===========  ===
 
-Idle power is 14.35% of the full-load standard-cell power, against the
+Idle power is 14.54% of the full-load standard-cell power, against the
 specification's limit of 15%. The lane clocks keep running while their lanes
 are idle, so the lane trees count in the idle figure.
 
@@ -260,8 +270,8 @@ at 0.63 V). The block's own drop is given below.
 ====  ====================  ====================================================  ===
 Rail  Drop at SS            Worst point                                           Run
 ====  ====================  ====================================================  ===
-VDD   2.35%, 14.8 mV        lane 3 buffer SRAM, (230.98, 20.4) um                 15
-VSS   2.09%, 13.2 mV        lane 3 buffer SRAM, (230.98, 20.4) um                 15
+VDD   2.35%, 14.8 mV        lane 3 buffer SRAM, (230.98, 20.4) um                 18
+VSS   2.09%, 13.2 mV        lane 3 buffer SRAM, (230.98, 20.4) um                 18
 ====  ====================  ====================================================  ===
 
 VDD sets the block's share, 2.35 of the 2.5 points, at the lane buffer SRAM in
@@ -377,21 +387,20 @@ the models hold them by case analysis.
 12. Open items
 ==============
 
-The sign-off pending list is empty at release 1.0: run 15 meets every
+The sign-off pending list is empty at release 1.1: run 18 meets every
 sign-off check and every target of the specification that the project's own
 checks measure. The core_clk insertion, which was open until run 12 (434.2 ps
-at SS), is 312.9 ps since the distribution of section 9.1 of the
-specification (runs 13 to 15). The ``shift`` mode timing models, open at
-release 1.0, are now written with the other hand-off views (section 11).
-Items that stay open without a limit are given below.
+at SS), stays within its limit since the distribution of section 9.1 of the
+specification (runs 13 to 18). The hold buffers on scan hops between clock
+leaves, open at release 1.0, went with the scan order of section 9, and the
+``shift`` mode timing models, also open then, are written with the other
+hand-off views (section 11). Items that stay open without a limit are given
+below.
 
 ===============================================  ======================================================================
 Item                                             State
 ===============================================  ======================================================================
-Hold buffers on scan hops between clock leaves   The scan chains are stitched by placement before the clock tree. Hops
-                                                 between leaves carried 3,452 of run 13's 4,282 hold buffers, and run
-                                                 15 has 5,930. Restitching by clock leaf would remove most of them.
-Four mutants survive sign-off's mutant runs      They change no port or bench figure (run record 15), and the drain
+Four mutants survive sign-off's mutant runs      They change no port or bench figure (run records 15 and 18), and the drain
                                                  clock monitor catches three of them inside the design.
 Timing models                                    The ``-to`` exceptions are not carried (section 11).
 ===============================================  ======================================================================

@@ -502,6 +502,13 @@ and carried about 4,850 of release 1.0's 5,930 hold buffers (review finding
 C-4). The floorplan check traces every chain and refuses one in which the
 flops of a clock cell stand apart.
 
+Restitching changes only what scan uses. Each chain's scan output keeps the
+buffers and inverters that feed it alone and hangs them on the chain's new
+last flop; a cell that repair shares between the scan output and
+functional logic stays where it is. Every other input pin keeps its driver,
+which a check of the stage against the tree stage holds (review finding
+S-7).
+
 The chain ends are port registers, which sign-off holds near the mean
 arrival, and the ECO pads every leaf up towards the latest of them. Along
 the first path down each tree, every cell therefore takes first the subtree

@@ -121,8 +121,11 @@ E has the same SRAM clocking. Trial G passed sign-off's slack (36 of 36) and
 electrical (19 of 19) checks in both modes at SS, TT and FF. Two trials
 between I and L (cuts to the leaf nearest the mean at FF, then the first
 subtree nearest the mean) were stopped at their ECO pads (148 and 138),
-which found the latest port register on a cut. Trial L is the flow of the
-release run.
+which found the latest port register on a cut. Trial L is the flow of run
+17. The trials used the chain end step that in run 17 moved four cells
+shared with functional logic (run record 17), and none of them was compared
+with the RTL; run 18 moves only the chains' own cells and is otherwise the
+same flow.
 
 On the tree of trial L, with the release 1.0 repair margin of 10 ps and
 the delay cells on both sides, hold repair inserted 160 hold buffers on the
@@ -130,4 +133,7 @@ scan order and 1,940 on the same tree with the chains stitched by placement
 (8 and 4 threads).
 
 Not checked in run 16: the whole sign-off, the own checks and the idle
-power share, which the release run (run 17) measures on its own layout.
+power share, which the release runs measure on their own layouts. Run 17
+took trial L's flow and was refused by sign-off's equivalence check, because
+the scan order stage had moved cells shared with functional logic (run
+record 17); run 18, with that stage fixed, is the release run.

@@ -34,4 +34,7 @@ Run  Commit    Stage reached   Core (um)      WNS (ps)  TNS     Hold   Overflow 
 13   523b0f5   signoff         236 x 182      +29.4     0       +11.2  0         0      60,492     22,251       ``013-band-taps.rst``
 14   91493bf   signoff         236 x 182      +19.3     0       +11.6  0         0      62,247     22,375       ``014-column-gate-copies.rst``
 15   b2e8240   release         236 x 182      +19.3     0       +11.6  0         0      62,247     22,375       ``015-release-1.0.rst``
+16   5b1925c   signoff (part)  236 x 182      +76.3     0       +11.3  0         0      56,975     -            ``016-scan-order-and-hold-recovery.rst``
+17   b5b3223   signoff (fail)  236 x 182      +36.0     0       +10.2  0         0      56,853     21,913       ``017-release-1.1-refused.rst``
+18   ab567cf   release         236 x 182      +31.7     0       +10.5  0         0      56,819     21,904       ``018-release-1.1.rst``
 ===  ========  ==============  =============  ========  ======  =====  ========  =====  =========  ===========  ======================================
