@@ -183,6 +183,9 @@ The same four mutants survive sign-off's mutant runs as in runs 12 to 15
 (mutants 3, 8, 20 and 102); the run 15 record gives the reason for each.
 The bench is locked at its release 1.0 state, and no test changed.
 
+``make ci`` passed on a clean clone of commit df04140, which adds only
+the release records to ab567cf, in 21 minutes 31 seconds.
+
 Not checked in this run: the timing models were not read back into a
 chip-level timer, and the hand-off views were not run through sign-off
 themselves. The ``shift`` models' refusal test needs a routed layout and
