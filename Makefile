@@ -234,6 +234,26 @@ check-floorplan-fails: | $(BUILD_DIR)/logs
 	done
 	@echo "check_floorplan.py refused the bad layout for its defects"
 
+# Release 1.1's routed layout (run 18) fills 51.4% of its core, under the
+# floor of 53.0%, so this target passes only when the check refuses that
+# layout for its utilization alone. The extract keeps every cell, pin and
+# connection of the layout, with the flow settings and chains of that run.
+.PHONY: check-floorplan-floor-fails
+check-floorplan-floor-fails: | $(BUILD_DIR)/logs
+	@mkdir -p $(BUILD_DIR)/reports
+	@gzip -dc tests/cases/release11_layout.def.gz > $(BUILD_DIR)/release11_layout.def
+	@if python3 scripts/check_floorplan.py --def $(BUILD_DIR)/release11_layout.def \
+	      --chains tests/cases/release11_chains.txt --settings tests/cases/release11_settings.mk \
+	      $(foreach lef,$(CHECK_LEFS),--lef $(lef)) --report $(BUILD_DIR)/reports/check_floorplan_release11.json \
+	      > $(BUILD_DIR)/logs/check_floorplan_release11.log; then \
+	  cat $(BUILD_DIR)/logs/check_floorplan_release11.log; echo "check_floorplan.py passed release 1.1's utilization"; exit 1; \
+	fi
+	@grep -q "^FAIL *utilization *51\.4% " $(BUILD_DIR)/logs/check_floorplan_release11.log \
+	  || { cat $(BUILD_DIR)/logs/check_floorplan_release11.log; echo "missed: utilization 51.4%"; exit 1; }
+	@! grep "^FAIL" $(BUILD_DIR)/logs/check_floorplan_release11.log | grep -v "^FAIL *utilization " \
+	  || { echo "check_floorplan.py refused release 1.1's layout for more than its utilization"; exit 1; }
+	@echo "check_floorplan.py refused release 1.1's layout for its utilization of 51.4%"
+
 # Clock figures of the latest tree at SS and FF, from the arrivals that the
 # router's timer gives
 CLOCK_DB ?= $(lastword $(wildcard $(BUILD_DIR)/10_repair.odb $(BUILD_DIR)/final.odb))
@@ -279,7 +299,7 @@ picture: $(BUILD_DIR)/final.def
 
 .PHONY: ci
 CI_STEPS := sim-extra sim-cases sim-random-start clock-activity sim-fails model-vectors detail_place equiv early \
-            check-floorplan check-floorplan-fails check-scan-order-fails check-scan-keep check-scan-keep-fails \
+            check-floorplan check-floorplan-fails check-floorplan-floor-fails check-scan-order-fails check-scan-keep check-scan-keep-fails \
             check-lane-pins check-lane-pins-fails \
             handoff-sdc-fails handoff-manifest-fails
 

@@ -8,9 +8,10 @@ import json
 import re
 import sys
 
+UTILIZATION_MIN = 53.0
 UTILIZATION_MAX = 54.0
 ASPECT_TARGET = 1.3
-ASPECT_TOLERANCE = 0.02
+ASPECT_TOLERANCE = 0.01
 LANES = 4
 SCAN_CHAINS = 16
 CORE_CHAINS = 11
@@ -221,9 +222,9 @@ def check_outline(layout, settings, sizes, findings):
     findings.figures["utilization_pct"] = round(utilization, 2)
     findings.figures["cell_area_um2"] = round(cell_area, 1)
     findings.figures["macro_area_um2"] = round(macro_area, 1)
-    findings.check("utilization", utilization <= UTILIZATION_MAX,
+    findings.check("utilization", UTILIZATION_MIN <= utilization <= UTILIZATION_MAX,
                    f"{utilization:.1f}% of the core (cells {cell_area:.0f}, macros {macro_area:.0f} um2), "
-                   f"at most {UTILIZATION_MAX}%")
+                   f"{UTILIZATION_MIN}% to {UTILIZATION_MAX}%")
 
 
 def macro_box(entry, sizes):
