@@ -521,39 +521,120 @@ flops, so a load of the longest chain takes 1,144 shift cycles.
 ============
 
 The core is sized for 54% utilization of cells, taps and macros in the routed
-layout. The 12 macros take 12,170 um2 (eight 256x128 SRAMs of 16.72 x 84.0 um
-and four 64x64 SRAMs of 8.36 x 28.0 um). Clock tree, hold and repair buffers add
-8 to 24% to the placed cell area, and the SRAM inputs need hold buffers, so the
-first estimate takes the middle of that range:
+layout, as measured by the floorplan check, and is a rectangle of 1.3 to 1
+with the long edge south. The 12 macros take 12,172 um2 (eight 256x128 SRAMs
+of 16.72 x 84.0 um and four 64x64 SRAMs of 8.36 x 28.0 um).
 
-  (7,500 x 1.16 + 12,170) / 0.54 = 38,650 um2, about 224 x 172 um.
+9.1 Outline
+-----------
 
-That is 1.3 to 1, with the long edge south. The first placement of the full
-design (run 1 in the run records) placed 9,418 um2 of cells, scan flops
-included, against the 7,500 um2 assumed above, and filled 56.0% of that core
-before any tree or hold buffer. The core was therefore sized again from the
-placed area:
+Releases 1.0 and 1.1 used the outline sized at RTL freeze, a core of
+236 x 182 um (42,952 um2) in a die of 238.16 x 184.16 um (43,860 um2). It
+was sized from the placed cell area of the first placement (run 1) and kept
+after the first routed layout (run 9) filled 53.8% of it. The clock distribution
+and hold repair of runs 13 to 18 took about 5,400 cells out of the routed
+block, and release 1.1 (run 18) filled 51.4% of that core. Release 1.2
+derives the outline again from run 18, whose synthesized netlist, scan
+flops and placement are those of runs 16 and 17 too.
 
-  (9,418 x 1.16 + 12,172) / 0.54 = 42,770 um2, that is 236 x 182 um.
+The growth from the detailed placement to the routed layout (tree, hold,
+repair and ECO cells) is measured on the cells without the taps, which
+follow the outline and are counted on their own. The table gives the
+figures of the floorplan check's measure.
 
-This is 1.30 to 1, with the long edge south. The final outline is derived in
-the same way from the placed cell area of the first routed layout (with its
-tree, hold and repair buffers and taps), at 54% and 1.3 to 1. The first
-routed layout (run 9) holds 10,794 um2 of cells and 12,172 um2 of macros,
-53.8% of this core, which gives (10,794 + 12,172) / 0.54 = 42,530 um2, within
-1% of the core. The outline is therefore kept as the final one: a core of
-236 x 182 um (42,944 um2) inside a die of 238.16 x 184.16 um (43,860 um2).
+=====  ===========================  ==========================  ======
+Run    Cells at detailed placement  Cells in the routed layout  Growth
+=====  ===========================  ==========================  ======
+16     9,239.2 um2                  not recorded (trials)       -
+17     9,239.2 um2                  9,740.6 um2                 5.43%
+18     9,239.2 um2                  9,731.9 um2                 5.33%
+=====  ===========================  ==========================  ======
 
-The die is laid out in three bands that follow the data flow, given below from
-south to north.
+Taking a growth of 5.4%, and the 152.5 um2 of taps that the new rows carry
+(155.2 um2 in run 18), the routed block holds
+
+  9,239.2 x 1.054 + 152.5 + 12,172.2 = 22,063 um2.
+
+The outline aims at the middle of the 53.0 to 54.0% that the floorplan
+check accepts, so that a growth from 3.4 to 7.9% still lands inside it:
+
+  22,063 / 0.535 = 41,240 um2, 231.5 x 178.1 um at 1.3 to 1.
+
+Rounded to whole rows of 0.27 um and sites of 0.054 um, this gives a core of
+231.66 x 178.2 um (660 rows of 4,290 sites, 41,282 um2, exactly 1.300 to 1)
+and a die of 233.82 x 180.36 um (42,172 um2) with the 1.08 um ring. The
+routed layout is expected at 53.45%. The die is 1,688 um2 smaller than
+release 1.1's, about 54,000 um2 over the 32 copies in the chip.
+
+9.2 Regions
+-----------
+
+The die is laid out in three bands that follow the data flow. Requests
+enter from the north and leave to the lanes on the south edge, responses
+come back on the lanes, are written into the bank SRAMs in the middle band,
+and are read out to the response port on the north edge. The table below
+gives, for each region of release 1.1 (run 18), the row area, the cell area
+and the share of the routing tracks used on M3 to M6 (routed length over the
+track length, averaged over 6 um bins and for the worst bin), from
+``scripts/region_density.py`` on the routed layout.
+
+=================  ========  =========  =======  ===========  ===========  ===========  ===========
+Region (run 18)    Rows um2  Cells um2  Density  M3 avg/max   M4 avg/max   M5 avg/max   M6 avg/max
+=================  ========  =========  =======  ===========  ===========  ===========  ===========
+South, lane 0      1,989     669        33.6%    17/68%       15/65%       13/66%       11/50%
+South, lane 1      1,988     980        49.3%    22/66%       29/68%       14/62%       27/71%
+South, lane 2      1,982     925        46.7%    22/71%       31/81%       18/71%       28/65%
+South, lane 3      1,992     745        37.4%    17/68%       20/74%       13/69%       13/48%
+Channel 0          1,229     396        32.2%    16/44%       12/29%       19/36%       13/30%
+Channel 1          1,229     618        50.3%    25/53%       17/50%       48/68%       24/56%
+Channel 2          1,229     719        58.5%    29/53%       19/43%       53/78%       16/40%
+Channel 3          1,229     297        24.1%    12/31%       11/23%       12/25%       6/17%
+North, west third  4,268     1,329      31.2%    15/49%       19/55%       12/54%       12/50%
+North, middle      4,299     2,141      49.8%    27/54%       38/73%       29/69%       30/73%
+North, east third  4,239     1,068      25.2%    14/51%       15/58%       10/50%       11/64%
+All                25,671    9,887      38.5%
+=================  ========  =========  =======  ===========  ===========  ===========  ===========
+
+The north band was the least dense (35.4% over its three thirds, against
+41.7% in the south band and 41.3% in the channels), so the core's 3.8 um of
+lost height is taken from it. The south band keeps its 42.1 um, because the
+lane buffer SRAMs and their halo take 35.4 um of it, and the 4.7 um of rows
+between them and the bank row are the band's only way east and west past
+the lane SRAMs.
+With run 18's cells the north band then fills 38.8% of its rows (its
+middle third 55.0%, the densest region after channel 2), the south band
+42.7% and the channels 41.3%.
+
+The core's 4.34 um of lost width is taken from the two strips beside the
+bank row. They were 11.02 um (west) and 10.84 um (east) wide in release 1.1
+and are 8.86 and 8.66 um now. Neither holds rows, since a row beside a macro
+needs 14 um clear of the halo, and in run 18 they carried at most 3% of
+their tracks on M3, M5 and M7. The pair channel keeps its setting of 18.5 um
+(18.70 um between the macro edges once the macros snap to their grid). It
+holds the bank's write and read registers and both SRAMs' pins, channels 1
+and 2 were the densest regions of run 18 (50 and 59%), with 48 and 53% of
+their M5 tracks used on average and 68 and 78% in their worst bins, and the
+router closed them without a violation. The gap between pairs stays at
+2.0 um, so that the pairs stand on a 54.0 um pitch against the 57.9 um lane
+slices and each bank stays above its lane.
+
+Each lane region keeps its 16 um height. It holds 256 um2 of capture flops,
+sideband store and request registers in 45.5 x 16 um (35% of its rows), and
+the lane clock's spread of 10.8 to 14.6 ps in run 18 gives no reason to
+draw it tighter.
 
 ======  ===========  =====================================================================================================================================================================================================================================
 Band    Height       Contents
 ======  ===========  =====================================================================================================================================================================================================================================
-South   about 40 um  four lane slices in channel order, west to east, 59 um each (a quarter of the core width), each a placement region with its ``rx`` and ``creq`` pins, capture flops, sideband store, lane buffer SRAM (pins facing the capture logic) and channel request registers
-Middle  84 um        the eight bank SRAMs in one row, as four facing pairs on a 56 um pitch (left MY, right R0), each pair's pins on a shared channel of about 18 um that holds the bank's write and read registers, bank b above lane slice b
-North   about 44 um  splitter, tag table, scoreboards and response port registers under the ``xreq`` and ``xrsp`` pins, AHB front end and registers at the west end
+South   42.1 um      four lane slices in channel order, west to east, 57.9 um each (a quarter of the core width), each a placement region with its ``rx`` and ``creq`` pins, capture flops, sideband store, lane buffer SRAM (pins facing the capture logic) and channel request registers
+Middle  84 um        the eight bank SRAMs in one row, as four facing pairs on a 54.0 um pitch (left MY, right R0), each pair's pins on a shared 18.7 um channel that holds the bank's write and read registers, bank b above lane slice b, with a strip of about 8.8 um on each side of the row
+North   52.1 um      splitter, tag table, scoreboards, lane drains and response port registers under the ``xreq`` and ``xrsp`` pins, AHB front end and registers at the west end
 ======  ===========  =====================================================================================================================================================================================================================================
+
+The placer puts the lane drains in the north band next to the bank
+controller (794 of their 1,047 um2 of named cells in run 18), not in the lane
+slices. Their registers feed the staging rows that the bank controller
+writes, so the short side of their paths is the bank side.
 
 The pins are placed as given below. Within each lane slice, ``rx_clkN`` is in
 the middle of the 73 ``rx`` pins and drives a local tree inside the slice. The
@@ -565,7 +646,7 @@ Edge                  Pins, west to east or south to north
 ====================  ==============================================================================================================================================================
 South                 per slice N = 0 to 3, in the west 60% of the slice: ``rx_dataN[0]`` to ``rx_dataN[35]``, ``rx_clkN``, ``rx_dataN[36]`` to ``rx_dataN[63]``, ``rx_sideN[0]`` to ``rx_sideN[8]``; in the east 40%: the ``creqN_*`` pins, in the order the pin placer gives
 North                 ``xreq_*`` and ``xrsp_*`` along the whole edge, in the order the pin placer gives
-West, south to north  ``scan_*`` in the south band, ``core_clk`` and ``core_rst_n`` together at the middle of the edge, ``h*`` in the north band
+West, south to north  ``scan_*`` in the lowest 40 um, ``core_clk`` and ``core_rst_n`` together at the middle of the edge, ``h*`` in the highest 44 um
 ====================  ==============================================================================================================================================================
 
 Signals use M1 to M7. The request lanes and the row write path cross the SRAM
@@ -575,9 +656,11 @@ SRAMs' M4 straps from M5 straps on a 1.08 um pitch, M7 straps on a 7.2 um
 pitch, and an M8 and M9 mesh of 1.8 um straps on a 7.2 um pitch whose M9
 straps are the supply pins. The static IR drop limit is 2.5% per rail at SS.
 Each lane buffer SRAM draws about 8 mW on 8.4 um of width in the sign-off
-power estimate, which is why its grid is the finest.
+power estimate, which is why its grid is the finest. The straps keep their
+offsets from the core's south-west corner, so the supply pins of release 1.2
+lie where release 1.1's do, with fewer straps at the north and east edges.
 
-9.1 Clock distribution
+9.3 Clock distribution
 ----------------------
 
 The core_clk distribution is built by the flow rather than by the tree builder,

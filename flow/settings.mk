@@ -14,13 +14,14 @@ CPUS           ?= 0-7
 # Floorplan
 # ============================================================================
 
-# Core sized from the first placement, 42,770 um2 at 54% when routed, long
-# edge south
-export CORE_WIDTH    = 236.0
-export CORE_HEIGHT   = 182.0
+# Core sized from the routed area of run 18 for 53.5% when routed, 1.3 to 1
+# with the long edge south, on whole sites and rows
+export CORE_WIDTH    = 231.66
+export CORE_HEIGHT   = 178.2
 export CORE_MARGIN   = 1.08
 
-# Bands, south to north
+# Height of the south band under the bank row's halo, and the span of the
+# AHB pins at the top of the west edge
 export SOUTH_BAND    = 40.0
 export NORTH_BAND    = 44.0
 

@@ -191,9 +191,12 @@ reason = "registers are whole words, a transfer needs only htrans[1], and no wri
 # Power
 # ============================================================================
 
-# Bumps on a 50 um pitch for each rail, staggered, each a 16 um pad on one
-# M9 strap. A pad feeds its strap over its whole width, so each bump is five
-# feed points 4 um apart along the strap.
+# Bumps for each rail on a grid of 43.2 um across and 50 um up, staggered
+# between the rails, each a 16 um pad on one M9 strap. A pad feeds its strap
+# over its whole width, so each bump is five feed points 4 um apart along
+# the strap. The grid keeps its place from the die's south-west corner as
+# in release 1.1, so the north row of VDD pads reaches 2.6 um past the
+# smaller die and only four of its points fall on the straps.
 [power]
 sources.VDD = [
   ["M9",  30.28,  17.0], ["M9",  30.28,  21.0], ["M9",  30.28,  25.0], ["M9",  30.28,  29.0], ["M9",  30.28,  33.0],
@@ -211,11 +214,11 @@ sources.VDD = [
   ["M9", 116.68, 117.0], ["M9", 116.68, 121.0], ["M9", 116.68, 125.0], ["M9", 116.68, 129.0], ["M9", 116.68, 133.0],
   ["M9", 159.88, 117.0], ["M9", 159.88, 121.0], ["M9", 159.88, 125.0], ["M9", 159.88, 129.0], ["M9", 159.88, 133.0],
   ["M9", 203.08, 117.0], ["M9", 203.08, 121.0], ["M9", 203.08, 125.0], ["M9", 203.08, 129.0], ["M9", 203.08, 133.0],
-  ["M9",  30.28, 167.0], ["M9",  30.28, 171.0], ["M9",  30.28, 175.0], ["M9",  30.28, 179.0], ["M9",  30.28, 183.0],
-  ["M9",  73.48, 167.0], ["M9",  73.48, 171.0], ["M9",  73.48, 175.0], ["M9",  73.48, 179.0], ["M9",  73.48, 183.0],
-  ["M9", 116.68, 167.0], ["M9", 116.68, 171.0], ["M9", 116.68, 175.0], ["M9", 116.68, 179.0], ["M9", 116.68, 183.0],
-  ["M9", 159.88, 167.0], ["M9", 159.88, 171.0], ["M9", 159.88, 175.0], ["M9", 159.88, 179.0], ["M9", 159.88, 183.0],
-  ["M9", 203.08, 167.0], ["M9", 203.08, 171.0], ["M9", 203.08, 175.0], ["M9", 203.08, 179.0], ["M9", 203.08, 183.0],
+  ["M9",  30.28, 167.0], ["M9",  30.28, 171.0], ["M9",  30.28, 175.0], ["M9",  30.28, 179.0],
+  ["M9",  73.48, 167.0], ["M9",  73.48, 171.0], ["M9",  73.48, 175.0], ["M9",  73.48, 179.0],
+  ["M9", 116.68, 167.0], ["M9", 116.68, 171.0], ["M9", 116.68, 175.0], ["M9", 116.68, 179.0],
+  ["M9", 159.88, 167.0], ["M9", 159.88, 171.0], ["M9", 159.88, 175.0], ["M9", 159.88, 179.0],
+  ["M9", 203.08, 167.0], ["M9", 203.08, 171.0], ["M9", 203.08, 175.0], ["M9", 203.08, 179.0],
 ]
 sources.VSS = [
   ["M9",  48.28,  42.0], ["M9",  48.28,  46.0], ["M9",  48.28,  50.0], ["M9",  48.28,  54.0], ["M9",  48.28,  58.0],
