@@ -12,7 +12,12 @@ and its clocking section (C-2 to C-7), the landed block was reviewed for
 weak checks and tests (R-a to R-h), and the scan order by clock leaf with the
 hold recovery of run 16 was reviewed against the requirements and the
 specification (S-1 to S-6). Finding S-7 came from the sign-off of run 17,
-the first release run of release 1.1. No finding eased a requirement. The findings are
+the first release run of release 1.1. The outline, floorplan and clock plan
+of release 1.2 were reviewed against the requirements and the specification
+before their first placement (O-1 to O-5), working the cases of the bank pin
+channels, the column loads, the lane trees, the scan hops and the IR drop on
+run 18's layout and the new floorplan. Finding O-6 came from the first trial
+of run 19. No finding eased a requirement. The findings are
 given below, each with its failing case, severity, fix and the test or run
 that covers it.
 
@@ -309,3 +314,53 @@ that covers it.
        scan output cells move.
      - ``make check-scan-keep`` and its refusal test in CI, own checks,
        sign-off equivalence of run 18
+   * - O-1
+     - Column 1 drove exactly the fanout limit of 32 loads in run 18. Mapped
+       onto the release 1.2 outline the columns came to 22, 31, 30 and 17
+       loads, and moving the group gate clusters by 2 um, as a new placement
+       can, put a column over 32 in about half of the cases. The tree stage
+       then stops.
+     - high
+     - Each channel gets a second column buffer in the north band, fed from
+       the trunk, which takes the north band's gate copies and taps.
+     - tree stage log of run 19 and the release run (column loads)
+   * - O-2
+     - Five VDD feed points of the sign-off power sources, at y = 183 um,
+       lie outside the 180.36 um die of release 1.2 and past the ends of
+       their straps.
+     - medium
+     - The five points are dropped in the same change as the new outline.
+       The other 170 points lie on M9 straps of their own net.
+     - sign-off IR check of the release run
+   * - O-3
+     - The IR figure rests on one placement of the bump grid against the
+       die, with 0.15 points of margin in run 18 (2.35% of 2.5%). A chip
+       that places the copies on another bump offset moves the bumps by up
+       to half a pitch from the lane 3 buffer SRAM.
+     - medium
+     - One IR run with the VDD bumps moved half a pitch east. The
+       integration notes give the bump places that the figure holds for.
+     - run 19 record (IR with moved bumps)
+   * - O-4
+     - The specification quoted the settings of the bank row (18.5 um
+       channel, 53.94 um pitch, 8.95 um strips), not the placed macros
+       (18.70, 54.00, 8.86 and 8.66 um), and gave the north band's average
+       density (38.8%) without its middle third (55.0%).
+     - low
+     - The specification gives the placed figures and the middle third.
+     - specification, section 9.2
+   * - O-5
+     - The settings named SOUTH_BAND and NORTH_BAND as the band heights,
+       while they set the bank row's offset and the span of the AHB pins.
+     - low
+     - The settings comment says what each sets.
+     - flow settings
+   * - O-6
+     - With the north column buffer a BUFx16f like the others, the north
+       band's registers arrived 15 to 20 ps before the rest, and the core
+       skew at SS rose from 65.8 to 74.4 ps at the repair stage against the
+       80 ps limit.
+     - medium
+     - The north column buffer is a BUFx8 LVT, which brings the north band
+       back to the others' mean (skew 55.6 ps at the tree stage).
+     - run 19 record, clock report of the release run

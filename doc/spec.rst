@@ -724,9 +724,21 @@ setup to spare, so the bank SRAMs are clocked two stages ahead of the leaf
 gates. At the tree stage of run 16 they lead their registers by 63 to 89 ps.
 Fed from the taps (run 15, 50 to 72 ps of lead) their inputs took 368 hold
 buffers on the routed block, and about 110 fed from the columns. A column
-then drives up to 32 loads, which is the fanout limit of the constraints,
-and the clock tree stage stops if one drives more. The lane buffers' read
-clocks stay on the taps, where their inputs took about 20 hold buffers.
+then drove up to 32 loads in run 18, which is the fanout limit of the
+constraints, and the clock tree stage stops if one drives more. The lane
+buffers' read clocks stay on the taps, where their inputs took about 20 hold
+buffers.
+
+From release 1.2 each channel has a second column buffer, a BUFx8 LVT in
+the middle of the north band, fed from the trunk beside the main column. It
+drives the north band's gate copies and taps, and the main column keeps the
+south and middle bands and the bank SRAM buffers. The review of the release
+1.2 floorplan (finding O-1) found that a new placement could take column 1
+over the limit. In run 19 the main columns drive 14 to 22 loads and the
+north columns 2 to 11. A north column buffer of the trunk's BUFx16f SLVT
+brought the north band's registers 15 to 20 ps before the rest (core skew
+74.4 ps at SS at the repair stage), and the smaller LVT cell brings them
+back to the others' mean (core skew 55.6 ps at SS at the tree stage).
 
 The clock report takes the middle of early and late arrival, which gave
 313.0 ps of insertion at the tree stage and 312.9 ps on the routed block of run
@@ -781,8 +793,9 @@ lane's insertion delay stays within 150 ps. Only capture flops, synchronizers,
 pointers and control state run free. RVT is the default threshold, LVT is used where timing needs it, and
 SLVT, allowed up to 25% of cells, only on the paths that need it. The core
 clock cells below the columns and taps are LVT, because an SLVT tree leaked
-1.18 mW of 3.50 mW in idle at SS (run 9). The trunk, columns and taps (at most
-34 cells) and the small lane trees are SLVT.
+1.18 mW of 3.50 mW in idle at SS (run 9). The trunk, the main columns and the
+taps (at most 34 cells) and the small lane trees are SLVT, and the four north
+column buffers LVT.
 
 All figures in this section are estimates at SS, 0.63 V and 100 C, made before
 placement. Leakage takes the worst-state scan flop of the ASAP7 SS library

@@ -172,9 +172,12 @@ set tap_offset [expr {([lindex $channels 1] - [lindex $channels 0]) / 4}]
 set third      [expr {($sram_top - $sram_bottom) / 3}]
 set tap_places {}
 set columns {}
+set north_columns {}
 set column 0
 foreach column_x $channels {
   dict set columns $column [buffer_stage $trunk core_clk_column_$column $column_x $pin_y $centre_net]
+  dict set north_columns $column [buffer_stage $::env(CLOCK_NORTH_COLUMN_BUFFER) core_clk_column_${column}_north \
+                                    $column_x $north_y $centre_net]
   foreach {band index x y} [list \
       0 0 [expr {$column_x - $tap_offset}] $south_y \
       0 1 [expr {$column_x + $tap_offset}] $south_y \
@@ -186,6 +189,15 @@ foreach column_x $channels {
     dict set tap_places "$column $band $index" [list $x $y]
   }
   incr column
+}
+
+# Each channel has a second column buffer in the north band. With one
+# column buffer a channel, column 1 drove exactly the fanout limit of 32
+# loads (review S-2), and a new placement could take it over. The north
+# column takes the north band's gate copies and taps.
+proc column_net {column band} {
+  global columns north_columns
+  dict get [expr {$band == 2 ? $north_columns : $columns}] $column
 }
 
 proc region_of {x y} {
@@ -211,12 +223,12 @@ proc region_of {x y} {
 # A tap is built for a region only once a load needs it
 set taps {}
 proc tap_of {x y} {
-  global taps tap_places columns
+  global taps tap_places
   set region [region_of $x $y]
   if {![dict exists $taps $region]} {
     lassign [dict get $tap_places $region] tap_x tap_y
     dict set taps $region [buffer_stage $::env(CLOCK_TAP_BUFFER) core_clk_tap_[join $region _] $tap_x $tap_y \
-                             [dict get $columns [lindex $region 0]]]
+                             [column_net {*}[lrange $region 0 1]]]
   }
   dict get $taps $region
 }
@@ -226,7 +238,7 @@ proc tap_of {x y} {
 foreach iterm $clock_loads {
   lassign [centre_of $iterm] x y
   if {[is_gate [$iterm getInst]]} {
-    $iterm connect [dict get $columns [lindex [region_of $x $y] 0]]
+    $iterm connect [column_net {*}[lrange [region_of $x $y] 0 1]]
   } else {
     $iterm connect [tap_of $x $y]
   }
@@ -324,7 +336,7 @@ proc split_gate {gate limit to_tap} {
 # pins running in idle and raised the idle clock power from 1.70 to
 # 2.20 mW at SS (run 13).
 proc split_unit_gate {gate} {
-  global block channels columns copies region_buffers dbu
+  global block channels copies region_buffers dbu
   set output [[$gate findITerm GCLK] getNet]
   set groups {}
   foreach part [parts_of [loads_of $output] $::env(CLOCK_GATE_FANOUT)] {
@@ -368,7 +380,7 @@ proc split_unit_gate {gate} {
     }
     set clock_pin [$cell findITerm CLK]
     $clock_pin disconnect
-    $clock_pin connect [dict get $columns $column]
+    $clock_pin connect [column_net $column $band]
     set sum_y 0
     set part_index 0
     foreach entry $parts {
@@ -390,7 +402,7 @@ proc split_unit_gate {gate} {
 
 # Group gates first, by their flops, then the gates on the columns by their
 # loads, which the group gate copies have joined
-set column_nets [dict values $columns]
+set column_nets [concat [dict values $columns] [dict values $north_columns]]
 set top_gates {}
 set group_gates {}
 foreach inst [$block getInsts] {
@@ -707,7 +719,7 @@ foreach {iterm root} $sram_pins {
   set name [string map {\\ "" [ _ ] _ . _ $ _} [$sram getName]]_clock
   if {$clock eq "core_clk" && [[$sram getMaster] getName] eq "fakeram_256x128"} {
     set best [buffer_stage $::env(CLOCK_STAND_IN_BUFFER) $name $sram_x $sram_y \
-                [dict get $columns [lindex [region_of $sram_x $sram_y] 0]]]
+                [column_net {*}[lrange [region_of $sram_x $sram_y] 0 1]]]
   } elseif {$clock eq "core_clk"} {
     set best [buffer_stage $::env(CLOCK_STAND_IN_BUFFER) $name $sram_x $sram_y [tap_of $sram_x $sram_y]]
   } else {
@@ -741,12 +753,14 @@ foreach {iterm root} $sram_pins {
 
 # The columns drive the gate copies, the taps and the bank SRAM clocks by
 # themselves, so each stays within the constraints' fanout limit
-dict for {column net} $columns {
-  set count [llength [loads_of $net]]
-  if {$count > $::env(CLOCK_MAX_FANOUT)} {
-    error "clock tree: column $column drives $count loads, more than $::env(CLOCK_MAX_FANOUT)"
+foreach {name nets} [list column $columns "north column" $north_columns] {
+  dict for {column net} $nets {
+    set count [llength [loads_of $net]]
+    if {$count > $::env(CLOCK_MAX_FANOUT)} {
+      error "clock tree: $name $column drives $count loads, more than $::env(CLOCK_MAX_FANOUT)"
+    }
+    puts "clock tree: $name $column drives $count loads"
   }
-  puts "clock tree: column $column drives $count loads"
 }
 
 estimate_parasitics -placement

@@ -108,6 +108,11 @@ export CLOCK_LANE_TREE_ROOT_BUFFER = BUFx12f_ASAP7_75t_SL
 export CLOCK_LANE_BUFFERS          = BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
 export CLOCK_WIRE_LAYER            = M5
 
+# The north column buffer of each channel is smaller and LVT. As a BUFx16f
+# SLVT like the trunk it brought the north band's registers 15 to 20 ps
+# ahead of the others (core skew 74.4 ps at SS at the repair stage, run 19)
+export CLOCK_NORTH_COLUMN_BUFFER   = BUFx8_ASAP7_75t_L
+
 # Band taps, and the split of the gates: a unit gate part drives at most
 # this many gates or stand-ins, a group gate part or a stand-in at most
 # this many flops, each within one tap region and one row of this height (um)
