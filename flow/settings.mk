@@ -146,10 +146,14 @@ export CLOCK_PAD_STEP         = 30
 
 # Ports with budgets on core_clk. The ECO pads every earlier core_clk leaf
 # up to this margin (ps) short of the latest of their registers. Sign-off
-# also counts the first and last flops of the scan chains.
+# also counts the first and last flops of the scan chains. At 15 ps the ECO
+# padded 317 leaves of run 19, which moved the worst port register only
+# from 28.8 to 25.1 ps off the mean (limit 44.4 ps) and cost about 0.3 mW
+# of clock power at full load. At 40 ps it pads only a leaf more than 70 ps
+# ahead of the latest port register.
 export CORE_PORT_INPUTS       = xreq_* creq* scan_in*
 export CORE_PORT_OUTPUTS      = xrsp_* creq* scan_out*
-export CLOCK_PORT_PAD_MARGIN  = 15
+export CLOCK_PORT_PAD_MARGIN  = 40
 
 # SRAM clocks lead their registers by this much (ps), from a net within reach (um)
 export SRAM_CLOCK_LEAD        = 50
