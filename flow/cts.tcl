@@ -627,6 +627,41 @@ detailed_placement
 estimate_parasitics -placement
 
 # ============================================================================
+# Single-load taps
+# ============================================================================
+
+# A tap runs in idle, so one that drives a single gate or stand-in hands its
+# load to the nearest tap of its column that drives more, and goes. In run
+# 19 four such taps cost about 46 uW of idle power at SS.
+set merged 0
+dict for {region net} $taps {
+  set loads [loads_of $net]
+  if {[llength $loads] != 1} continue
+  set load [lindex $loads 0]
+  lassign [centre_of $load] x y
+  set best ""
+  set best_distance 1e9
+  dict for {other other_net} $taps {
+    if {$other eq $region || [lindex $other 0] != [lindex $region 0]} continue
+    if {[llength [loads_of $other_net]] < 2} continue
+    lassign [dict get $tap_places $other] other_x other_y
+    set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $other
+    }
+  }
+  if {$best eq ""} continue
+  $load disconnect
+  $load connect [dict get $taps $best]
+  odb::dbInst_destroy [$block findInst core_clk_tap_[join $region _]]
+  odb::dbNet_destroy $net
+  dict unset taps $region
+  incr merged
+}
+puts "clock tree: $merged single-load taps merged, [dict size $taps] taps left"
+
+# ============================================================================
 # Leaf balance
 # ============================================================================
 
