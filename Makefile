@@ -166,7 +166,23 @@ FLOORPLAN_DEF ?= $(ORDERED_DEF)
 check-floorplan: $(BUILD_DIR)/10_repair.odb
 	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --chains $(BUILD_DIR)/reports/scan_order.txt \
 	  $(foreach lef,$(CHECK_LEFS),--lef $(lef)) --report $(BUILD_DIR)/reports/check_floorplan.json \
-	  $(if $(wildcard signoff/pending),--pending signoff/pending)
+	  --sources signoff/$(DESIGN).toml $(if $(wildcard signoff/pending),--pending signoff/pending)
+
+# Release 1.1's power sources hold five VDD feed points north of the
+# smaller die, so this target passes only when the check refuses them
+.PHONY: check-feed-points-fails
+check-feed-points-fails: $(BUILD_DIR)/10_repair.odb | $(BUILD_DIR)/logs
+	@mkdir -p $(BUILD_DIR)/reports
+	@if python3 scripts/check_floorplan.py --def $(ORDERED_DEF) --chains $(BUILD_DIR)/reports/scan_order.txt \
+	      $(foreach lef,$(CHECK_LEFS),--lef $(lef)) --report $(BUILD_DIR)/reports/check_feed_points_bad.json \
+	      --sources tests/cases/release11_sources.toml > $(BUILD_DIR)/logs/check_feed_points_bad.log; then \
+	  cat $(BUILD_DIR)/logs/check_feed_points_bad.log; echo "check_floorplan.py passed feed points off the die"; exit 1; \
+	fi
+	@grep -q "^FAIL *VDD feed points *95 of 100 " $(BUILD_DIR)/logs/check_feed_points_bad.log \
+	  || { cat $(BUILD_DIR)/logs/check_feed_points_bad.log; echo "missed: five VDD feed points"; exit 1; }
+	@! grep "^FAIL" $(BUILD_DIR)/logs/check_feed_points_bad.log | grep -v "^FAIL *VDD feed points " \
+	  || { echo "check_floorplan.py refused release 1.1's sources for more than the VDD feed points"; exit 1; }
+	@echo "check_floorplan.py refused release 1.1's power sources for five VDD feed points off the die"
 
 # The tree stage still holds the chains as stitched by placement, whose
 # flops of one clock leaf lie apart, so this target passes only when the
@@ -298,7 +314,7 @@ picture: $(BUILD_DIR)/final.def
 
 .PHONY: ci
 CI_STEPS := sim-extra sim-cases sim-random-start clock-activity sim-fails model-vectors detail_place equiv early \
-            check-floorplan check-floorplan-fails check-floorplan-floor-fails check-scan-order-fails check-scan-keep check-scan-keep-fails \
+            check-floorplan check-floorplan-fails check-floorplan-floor-fails check-feed-points-fails check-scan-order-fails check-scan-keep check-scan-keep-fails \
             check-lane-pins check-lane-pins-fails \
             handoff-sdc-fails handoff-manifest-fails
 

@@ -7,6 +7,7 @@ import argparse
 import json
 import re
 import sys
+import tomllib
 
 UTILIZATION_MIN = 53.0
 UTILIZATION_MAX = 54.0
@@ -74,7 +75,8 @@ def plain(name):
 
 
 def read_def(path):
-    layout = {"rows": [], "components": {}, "pins": {}, "directions": {}, "nets": {}, "special_layers": {}}
+    layout = {"rows": [], "components": {}, "pins": {}, "directions": {}, "nets": {}, "special_layers": {},
+              "straps": {}}
     with open(path) as handle:
         text = handle.read()
 
@@ -129,6 +131,10 @@ def read_def(path):
     for statement in section("SPECIALNETS"):
         name = re.match(r"- (\S+)", statement).group(1)
         layout["special_layers"][name] = set(re.findall(r"(?:ROUTED|NEW) (M\d+)", statement))
+        layout["straps"][name] = [
+            (layer, int(width) / scale, int(x0) / scale, int(y0) / scale, int(x1) / scale, int(y1) / scale)
+            for layer, width, x0, y0, x1, y1 in re.findall(
+                r"(?:ROUTED|NEW) (M\d+) (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)]
 
     for statement in section("NETS"):
         name = re.match(r"- (\S+)", statement)
@@ -379,6 +385,27 @@ def check_layers(layout, settings, findings):
     findings.check("signal routing", not high, f"{len(high)} signal nets above M{SIGNAL_TOP}")
 
 
+# Each feed point of sign-off's power sources lies on a strap of its own
+# net and layer, so that a changed outline cannot leave points off the die
+def check_feed_points(layout, sources_path, findings):
+    with open(sources_path, "rb") as handle:
+        sources = tomllib.load(handle).get("power", {}).get("sources", {})
+    if not sources:
+        raise Unreadable(f"{sources_path}: no [power] sources")
+    for net, points in sorted(sources.items()):
+        straps = layout["straps"].get(net, [])
+        off = []
+        for layer, x, y in points:
+            on = any(strap_layer == layer and min(x0, x1) - width / 2 <= x <= max(x0, x1) + width / 2
+                     and min(y0, y1) - width / 2 <= y <= max(y0, y1) + width / 2
+                     for strap_layer, width, x0, y0, x1, y1 in straps)
+            if not on:
+                off.append(f"({x}, {y})")
+        findings.check(f"{net} feed points", bool(points) and not off,
+                       f"{len(points) - len(off)} of {len(points)} on {net} straps"
+                       + (f", off: {', '.join(off[:5])}" if off else ""))
+
+
 def check_scan(layout, chains, findings):
     findings.figures["scan_chains"] = len(chains)
     findings.check("chain count", len(chains) == SCAN_CHAINS and [c["chain"] for c in chains] == list(range(SCAN_CHAINS)),
@@ -554,6 +581,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--pending", help="pending list whose check_floorplan rows are known misses")
+    parser.add_argument("--sources", help="sign-off configuration whose [power] sources must lie on the straps")
     args = parser.parse_args()
 
     try:
@@ -570,8 +598,10 @@ def main():
         check_macros(layout, settings, sizes, findings)
         check_pins(layout, settings, findings)
         check_layers(layout, settings, findings)
+        if args.sources:
+            check_feed_points(layout, args.sources, findings)
         check_scan(layout, chains, findings)
-    except (OSError, Unreadable, ValueError, KeyError, IndexError) as problem:
+    except (OSError, Unreadable, ValueError, KeyError, IndexError, tomllib.TOMLDecodeError) as problem:
         findings.check("readable", False, f"{type(problem).__name__}: {problem}")
 
     # A pending row under which nothing fails is stale
