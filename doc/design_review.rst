@@ -323,15 +323,17 @@ that covers it.
      - high
      - Each channel gets a second column buffer in the north band, fed from
        the trunk, which takes the north band's gate copies and taps.
-     - tree stage log of run 19 and the release run (column loads)
+     - tree stage log of runs 19 and 20 (column loads 14 to 22 and 2 to 10)
    * - O-2
      - Five VDD feed points of the sign-off power sources, at y = 183 um,
        lie outside the 180.36 um die of release 1.2 and past the ends of
        their straps.
      - medium
      - The five points are dropped in the same change as the new outline.
-       The other 170 points lie on M9 straps of their own net.
-     - sign-off IR check of the release run
+       The other 170 points lie on M9 straps of their own net. The
+       floorplan check holds every feed point to a strap of its net.
+     - ``make check-floorplan`` and ``make check-feed-points-fails`` in CI,
+       sign-off IR check of run 20
    * - O-3
      - The IR figure rests on one placement of the bump grid against the
        die, with 0.15 points of margin in run 18 (2.35% of 2.5%). A chip

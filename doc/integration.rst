@@ -6,13 +6,14 @@ Marinera-MPP integration notes
 ========
 
 Marinera-MPP is one flat hardened block, ``marinera``, with TAGS = 124, in
-ASAP7 on a die of 238.16 x 184.16 um. The chip places 32 of them, each between
+ASAP7 on a die of 233.82 x 180.36 um. The chip places 32 of them, each between
 the crossbar on its north edge and four DRAM channel controllers across the die
 to its south. The ports and registers are given in the interface
 specification, and the design in the specification. Every measured figure in
-these notes comes from run 18, the release 1.1 run of commit ab567cf: the
+these notes comes from run 20, the release 1.2 run of commit 4666bdd: the
 whole sign-off of the routed block, its own checks and the hand-off views,
-on one layout.
+on one layout. Release 1.2 has the logic of release 1.1 in a smaller
+outline, and section 3.1 gives what changes for the chip.
 
 2. Clocks
 =========
@@ -37,16 +38,16 @@ registers at the crossbar, channel and AHB interfaces at that time.
 ==========================  ======  ==================  ===============  ===============================  ==============================  ===
 Clock                       Corner  Insertion           Skew             Mean arrival at port registers   Port register skew (sign-off)   Run
 ==========================  ======  ==================  ===============  ===============================  ==============================  ===
-``core_clk``                SS      313.4 ps            65.9 ps          272.8 ps                         22.1 ps, 618 registers          18
-``core_clk``                TT      not measured        not measured     212.7 ps                         20.9 ps                         18
-``core_clk``                FF      206.8 ps            46.3 ps          181.5 ps                         20.4 ps                         18
-``rx_clk0``                 SS      137.3 ps            13.7 ps          112.8 ps                         10.6 ps, 74 registers           18
-``rx_clk1``                 SS      140.9 ps            14.6 ps          114.6 ps                         11.7 ps, 75 registers           18
-``rx_clk2``                 SS      136.8 ps            14.2 ps          116.3 ps                         18.1 ps, 75 registers           18
-``rx_clk3``                 SS      144.1 ps            10.8 ps          115.8 ps                         17.4 ps, 75 registers           18
-``rx_clk0`` to ``rx_clk3``  FF      81.6 to 85.8 ps     6.1 to 9.4 ps    68.6 to 70.9 ps                  6.2 to 9.6 ps                   18
-``hclk``                    SS      not measured        not measured     142.5 ps                         98.7 ps, 74 registers           18
-``hclk``                    FF      not measured        not measured     82.2 ps                          55.0 ps                         18
+``core_clk``                SS      298.6 ps            61.9 ps          266.4 ps                         30.5 ps, 618 registers          20
+``core_clk``                TT      not measured        not measured     203.5 ps                         27.6 ps                         20
+``core_clk``                FF      197.5 ps            50.8 ps          169.9 ps                         26.8 ps                         20
+``rx_clk0``                 SS      135.6 ps            14.4 ps          115.6 ps                         12.7 ps, 75 registers           20
+``rx_clk1``                 SS      140.4 ps            17.0 ps          117.0 ps                         19.7 ps, 75 registers           20
+``rx_clk2``                 SS      145.9 ps            16.3 ps          117.9 ps                         12.6 ps, 75 registers           20
+``rx_clk3``                 SS      129.8 ps            14.1 ps          119.0 ps                         10.8 ps, 74 registers           20
+``rx_clk0`` to ``rx_clk3``  FF      80.4 to 88.1 ps     7.9 to 9.8 ps    70.6 to 74.0 ps                  6.1 to 10.8 ps                  20
+``hclk``                    SS      not measured        not measured     142.5 ps                         95.5 ps, 74 registers           20
+``hclk``                    FF      not measured        not measured     83.3 ps                          54.0 ps                         20
 ==========================  ======  ==================  ===============  ===============================  ==============================  ===
 
 For a lane clock the skew column gives the spread of the data-to-clock arrival
@@ -74,7 +75,7 @@ Edge   Pins
 =====  ==============================================================================================
 South  the four lanes in channel order, lane 0 at the west end, on M5
 North  ``xreq_*`` and ``xrsp_*``, on M5
-West   ``scan_*`` in the south band, ``core_clk`` and ``core_rst_n`` at mid height, ``h*`` in the north band, on M4
+West   ``scan_*`` in the lowest 40 um, ``core_clk`` and ``core_rst_n`` at mid height, ``h*`` in the highest 44 um, on M4
 East   none
 =====  ==============================================================================================
 
@@ -90,10 +91,10 @@ from the south-west corner of the die, are given below.
 ====  ======================  ==============  ======================  ===
 Lane  Data and sideband (um)  rx_clkN (um)    Channel request (um)    Run
 ====  ======================  ==============  ======================  ===
-0     28.908 to 35.916        32.364          54.444 to 59.052        18
-1     87.948 to 94.956        91.404          96.012 to 117.996       18
-2     146.892 to 153.900      150.348         155.052 to 159.660      18
-3     205.932 to 212.940      209.388         213.996 to 218.604      18
+0     28.236 to 35.244        31.692          51.756 to 57.900        20
+1     86.220 to 93.228        89.676          94.284 to 115.884       20
+2     144.108 to 151.116      147.564         152.172 to 156.780      20
+3     201.996 to 209.004      205.452         210.156 to 214.764      20
 ====  ======================  ==============  ======================  ===
 
 Route each lane from its controller as a matched group. The 73 data and
@@ -104,6 +105,35 @@ from 300 ps before to 300 ps after each rising edge of ``rx_clkN``. Any
 mismatch of the group outside the block comes out of that window. The lane
 tree inside the block then holds the capture flops to the spread given in
 section 2.
+
+3.1 Changes from release 1.1
+----------------------------
+
+Release 1.2 keeps the ports, the edges and the order rules of release 1.1
+in a smaller outline, so the chip's floorplan must take the new LEF and
+change as given below. Every pin position is the pin placer's within the
+rules above, so pins other than the lane groups' order are not kept in
+place, and the chip must route to the positions of the release 1.2 LEF.
+
+=====================================  ================================  ================================
+Item                                   Release 1.1 (run 18)              Release 1.2 (run 20)
+=====================================  ================================  ================================
+Die                                    238.16 x 184.16 um, 43,860 um2    233.82 x 180.36 um, 42,172 um2
+Core                                   236 x 182 um                      231.66 x 178.2 um
+Lane slice (a quarter of the core)     59.0 um                           57.9 um
+Lane N rx group, first pin             28.91, 87.95, 146.89, 205.93 um   0.67, 1.73, 2.78, 3.94 um further
+                                                                         west for lanes 0 to 3
+``core_clk``, ``core_rst_n``           91.12 um up the west edge         89.20 um up the west edge
+``h*``                                 139.1 to 172.0 um up              135.4 to 178.2 um up
+``scan_*``                             2.1 to 41.0 um up                 2.1 to 41.0 um up
+``xreq_*``, ``xrsp_*``                 2.0 to 236.1 um along the north   2.0 to 180.7 um along the north
+M9 supply straps (pins)                32 VDD, 33 VSS                    32 VDD, 32 VSS, same offsets
+=====================================  ================================  ================================
+
+A chip that abutted release 1.1 copies on their die pitch must close up by
+4.34 um east to west and 3.80 um north to south, or fill the space. The
+lane groups keep their order, pitch and layer, so the matched routes from
+the channel controllers keep their shape and move with the lane groups.
 
 4. Port budgets
 ===============
@@ -228,12 +258,13 @@ not on any chain.
 The chains are stitched once the clock trees stand, in the order of the
 clock tree: the flops of one clock leaf are consecutive, and a chain passes
 from leaf to leaf along the tree, so that a shift hop crosses between leaves
-only where they are neighbours. The core_clk chains hold 1,073 to 1,144
-flops each, the lane chains 603 each and the hclk chain 74 (run 18). The
+only where they are neighbours. The core_clk chains hold 1,057 to 1,136
+flops each, the lane chains 603 each and the hclk chain 74 (run 20). The
 order of every chain is in the routed netlist of the hand-off, from its
 ``scan_in`` bit through the SI pins to its ``scan_out`` bit, and the pattern
 generator must take it from there. Release 1.0 stitched the chains by
-placement, so its order differs from release 1.1's.
+placement, and every release places its flops anew, so the order differs
+from release to release and the patterns must be generated again for each.
 
 10. Power
 =========
@@ -253,14 +284,14 @@ chip must use the power of its own SRAMs in their place.
 ==========================================================  ===============  ===========  ===
 Part                                                        Workload         Idle         Run
 ==========================================================  ===============  ===========  ===
-Standard cells                                              16.55 mW         2.41 mW      18
-Standard cells, clock nets                                  5.78 mW          1.67 mW      18
-Standard cells, leakage                                     0.41 mW          0.45 mW      18
+Standard cells                                              16.37 mW         2.41 mW      20
+Standard cells, clock nets                                  5.44 mW          1.65 mW      20
+Standard cells, leakage                                     0.43 mW          0.47 mW      20
 SRAMs, the specification's budget (8 x 3 mW, 4 x 1.5 mW)    30 mW            not given    none
-Whole block, sign-off (SRAMs counted at 82.0 mW)            97.4 mW          not run      18
+Whole block, sign-off (SRAMs counted at 81.7 mW)            96.8 mW          not run      20
 ==========================================================  ===============  ===========  ===
 
-Idle power is 14.54% of the full-load standard-cell power, against the
+Idle power is 14.75% of the full-load standard-cell power, against the
 specification's limit of 15%. The lane clocks keep running while their lanes
 are idle, so the lane trees count in the idle figure.
 
@@ -270,20 +301,25 @@ at 0.63 V). The block's own drop is given below.
 ====  ====================  ====================================================  ===
 Rail  Drop at SS            Worst point                                           Run
 ====  ====================  ====================================================  ===
-VDD   2.35%, 14.8 mV        lane 3 buffer SRAM, (230.98, 20.4) um                 18
-VSS   2.09%, 13.2 mV        lane 3 buffer SRAM, (230.98, 20.4) um                 18
+VDD   2.24%, 14.1 mV        lane 3 buffer SRAM, (226.66, 20.4) um                 20
+VSS   2.06%, 13.0 mV        lane 3 buffer SRAM, (226.66, 20.4) um                 20
 ====  ====================  ====================================================  ===
 
-VDD sets the block's share, 2.35 of the 2.5 points, at the lane buffer SRAM in
+VDD sets the block's share, 2.24 of the 2.5 points, at the lane buffer SRAM in
 the south-east corner, where the lane SRAMs draw the most power for their
 width. The figure is static, with the SRAMs at their budget and ideal supplies
 at the feed points below. The drop of the chip grid and bumps to those points
 adds to it.
 
-Each rail is fed by bumps on a 50 um pitch, staggered between the rails. Each
-bump is a 16 um pad on one M9 strap and is taken as five points 4 um apart
-along the strap. The pad centres are given below, and the chip must feed the
-straps at these places, or more densely, for the figure to hold.
+Each rail is fed by bumps on a grid of 43.2 um across and 50 um up,
+staggered between the rails. Each bump is a 16 um pad on one M9 strap and is
+taken as five points 4 um apart along the strap. The pad centres are given
+below, and the chip must feed the straps at these places, or more densely,
+for the figure to hold. The grid keeps its place from the die's south-west
+corner as in release 1.1, so the north row of VDD pads reaches 2.6 um past
+the smaller die and feeds it at four points each. With every VDD bump moved
+21.6 um east instead, the drop was 1.56% on VDD and 2.06% on VSS (run 19,
+on a layout with the same grid).
 
 ====  =============================================  ==========================
 Rail  x (um)                                         y (um)
@@ -387,11 +423,11 @@ the models hold them by case analysis.
 12. Open items
 ==============
 
-The sign-off pending list is empty at release 1.1: run 18 meets every
+The sign-off pending list is empty at release 1.2: run 20 meets every
 sign-off check and every target of the specification that the project's own
-checks measure. The core_clk insertion, which was open until run 12 (434.2 ps
-at SS), stays within its limit since the distribution of section 9.1 of the
-specification (runs 13 to 18). The hold buffers on scan hops between clock
+checks measure, with the routed layout at 53.3% of the core. The core_clk insertion, which was open until run 12 (434.2 ps
+at SS), stays within its limit since the distribution of section 9.3 of the
+specification (runs 13 to 20). The hold buffers on scan hops between clock
 leaves, open at release 1.0, went with the scan order of section 9, and the
 ``shift`` mode timing models, also open then, are written with the other
 hand-off views (section 11). Items that stay open without a limit are given

@@ -371,7 +371,8 @@ Total                                                  15,300
 
 At 0.36 um2 a scan flop this is about 5,600 um2. With about 35,000 other cells
 at an assumed average of 0.06 um2, the placed cell area is about 7,700 um2,
-within 3% of the 7,500 um2 that the floorplan of section 9 starts from.
+within 3% of the 7,500 um2 that the first floorplan estimate started from.
+The first placement held 9,418 um2 (section 9.1).
 
 6. Clocks and crossings
 =======================
@@ -696,7 +697,9 @@ column.
 * A tap is a strong buffer on the column net, built only for a region that
   holds free flops, leaf gates on core_clk itself or an SRAM. Each column has
   up to seven tap regions: two in the south band, three along the channel and
-  two in the north band.
+  two in the north band. A tap runs in idle, so a region whose tap would
+  drive a single gate copy or stand-in hangs it on the nearest tap of its
+  column that drives more (release 1.2, run 19).
 
 The arrivals below are at SS at the tree stage of run 14, late arrivals with
 the 5% derate on placement wire estimates.
@@ -734,11 +737,12 @@ the middle of the north band, fed from the trunk beside the main column. It
 drives the north band's gate copies and taps, and the main column keeps the
 south and middle bands and the bank SRAM buffers. The review of the release
 1.2 floorplan (finding O-1) found that a new placement could take column 1
-over the limit. In run 19 the main columns drive 14 to 22 loads and the
-north columns 2 to 11. A north column buffer of the trunk's BUFx16f SLVT
+over the limit. In run 20 the main columns drive 14 to 22 loads and the
+north columns 2 to 10. A north column buffer of the trunk's BUFx16f SLVT
 brought the north band's registers 15 to 20 ps before the rest (core skew
 74.4 ps at SS at the repair stage), and the smaller LVT cell brings them
-back to the others' mean (core skew 55.6 ps at SS at the tree stage).
+back to the others' mean (core skew 55.6 ps at SS at the tree stage of
+run 19, and 61.9 ps on the routed block of run 20).
 
 The clock report takes the middle of early and late arrival, which gave
 313.0 ps of insertion at the tree stage and 312.9 ps on the routed block of run
@@ -848,7 +852,7 @@ Latency               18 cycles                   15 planned                    
 Bank accesses         4 a cycle                   1.88                                                  53%
 Output queue          4 rows                      3 reads in flight at one row a cycle                  1 row
 Credits at reset      16 a channel                loop of 136 cycles at the walk's rate                 section 5.3
-Core area             42,952 um2 (236 x 182 um)   54% utilization when routed                           outline from the first routed layout
+Core area             41,282 um2 (231.7 x 178.2)  53.0 to 54.0% utilization when routed                 derived from run 18, section 9.1
 Static IR drop at SS  2.5%, 15.8 mV a rail        37 mW, 58 mA at 0.63 V (SRAMs 30 mW at their budget)  set by the grid
 Idle share            15%                         16.5%, or 13.7% with gated pointers                   estimate, section 10
 ====================  ==========================  ====================================================  ====================================

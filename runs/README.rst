@@ -37,4 +37,6 @@ Run  Commit    Stage reached   Core (um)      WNS (ps)  TNS     Hold   Overflow 
 16   5b1925c   signoff (part)  236 x 182      +76.3     0       +11.3  0         0      56,975     -            ``016-scan-order-and-hold-recovery.rst``
 17   b5b3223   signoff (fail)  236 x 182      +36.0     0       +10.2  0         0      56,853     21,913       ``017-release-1.1-refused.rst``
 18   ab567cf   release         236 x 182      +31.7     0       +10.5  0         0      56,819     21,904       ``018-release-1.1.rst``
+19   4666bdd   routed, ECO     231.7 x 178.2  +24.3     0       +10.3  0         0      56,470     21,863       ``019-outline-trials.rst``
+20   4666bdd   release         231.7 x 178.2  +36.9     0       +10.7  0         0      56,470     21,863       ``020-release-1.2.rst``
 ===  ========  ==============  =============  ========  ======  =====  ========  =====  =========  ===========  ======================================
