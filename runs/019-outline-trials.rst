@@ -7,9 +7,12 @@ Run 19 holds the trials of the release 1.2 outline, a core of
 section 9.1). The RTL, the synthesized netlist (the same hash as run 18's)
 and the bench are those of release 1.1. Every trial ran the flow at 8
 threads from synthesis or the stage that changed, and was judged at the tree
-stage and at global route (overflow, the tightest area, the region density,
-the worst setup paths at SS and the clock figures) before it went on to the
-detailed route and the ECO. Figures marked "flow" are the flow's own timing
+stage and at global route (overflow, the tightest area, the layer use, the
+region density of the placed cells, the worst setup slack at SS and the
+clock figures) before it went on to the detailed route and the ECO. A
+picture at global route was made for trial B only; it shows the macros,
+regions and pins but not the cells, so the congestion was read from the
+router's report and the region density instead. Figures marked "flow" are the flow's own timing
 on its extraction. Power figures marked "placement wires" come from the
 idle power check run without sign-off's parasitics, which is how run 18's
 layout was measured again for the comparison.
@@ -142,7 +145,8 @@ this one other placement of the grid was run.
 4. What went unchecked
 ======================
 
-Trials A and B were not run through the whole sign-off, only through the
-flow's own timing and, for trial B, sign-off's IR and power checks. Trial C
-changed the ECO alone and was taken to the release run (run 20) without a
-sign-off of its own. The trial pictures were not kept.
+Trials A to D were not run through the whole sign-off, only through the
+flow's own timing and, for trial B, sign-off's IR and power checks. Trial D
+was taken to the release run (run 20), whose layout is the same, since the
+flow repeats exactly at 8 threads. The worst setup paths of the trials were
+not listed, only their slack, and the trial pictures were not kept.
