@@ -10,6 +10,10 @@
 # DEF it moves that cell's input onto the output of another scan flop. The
 # result changes the function of the block, and check_scan_keep.py must
 # refuse it.
+#
+# A layout whose chain tails share no such cell (release 1.2) gets the same
+# kind of defect one step further in: the first functional input on a scan
+# flop's output moves onto the output of another scan flop.
 
 import argparse
 import re
@@ -59,6 +63,21 @@ def read(path):
     return lines, components, nets, net_of
 
 
+def move_pin(lines, nets_after, moved_pin, source, target):
+    inst, pin = moved_pin
+    moved = f"( {inst} {pin} )"
+    (first, last), _ = nets_after[source]
+    (target_line, _), _ = nets_after[target]
+    for number in range(first, last + 1):
+        if moved in lines[number]:
+            lines[number] = lines[number].replace(" " + moved, "", 1)
+            break
+    else:
+        sys.exit(f"scan_keep_bad: {moved} not found in net {source}")
+    match = NET_LINE.match(lines[target_line])
+    lines[target_line] = f"{match.group(1)}{match.group(2)} {moved}{match.group(3)}"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--before", required=True, help="DEF ahead of the scan order stage")
@@ -89,17 +108,7 @@ def main():
             if len(sinks) > 1 and re.match(r"^(BUF|INV)", components[cell[0]]):
                 source = net_of_after[(cell[0], "A")]
                 target = next(net for net in flop_nets if net != source)
-                moved = f"( {cell[0]} A )"
-                (first, last), _ = nets_after[source]
-                (target_line, _), _ = nets_after[target]
-                for number in range(first, last + 1):
-                    if moved in lines[number]:
-                        lines[number] = lines[number].replace(" " + moved, "", 1)
-                        break
-                else:
-                    sys.exit(f"scan_keep_bad: {moved} not found in net {source}")
-                match = NET_LINE.match(lines[target_line])
-                lines[target_line] = f"{match.group(1)}{match.group(2)} {moved}{match.group(3)}"
+                move_pin(lines, nets_after, (cell[0], "A"), source, target)
                 with open(args.out, "w") as handle:
                     handle.write("\n".join(lines))
                 print(f"scan_keep_bad: chain {chain}: {cell[0]}/A moved from {source} to {target}")
@@ -107,7 +116,19 @@ def main():
             if cell[1] == "QN":
                 break
             name = net_of.get((cell[0], "A"))
-    sys.exit("scan_keep_bad: no chain tail shares a buffer with functional logic")
+    # No shared tail: the first functional input on a scan flop's output
+    for source in sorted(flop_nets):
+        for inst, pin in nets_after[source][1]:
+            if inst == "PIN" or pin in ("SI", "QN"):
+                continue
+            target = next(net for net in sorted(flop_nets) if net != source)
+            move_pin(lines, nets_after, (inst, pin), source, target)
+            with open(args.out, "w") as handle:
+                handle.write("\n".join(lines))
+            print(f"scan_keep_bad: no chain tail shares a cell with functional logic; {inst}/{pin} moved "
+                  f"from {source} to {target}")
+            return 0
+    sys.exit("scan_keep_bad: no functional input on a scan flop's output")
 
 
 if __name__ == "__main__":
