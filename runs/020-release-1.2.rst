@@ -217,6 +217,14 @@ The same four mutants survive sign-off's mutant runs as in runs 12 to 18
 (mutants 3, 8, 20 and 102). The bench is locked at its release 1.0 state,
 and no test changed.
 
+``make ci`` failed on a clean clone of commit 2e5ac6a (the release records)
+in one step, ``check-scan-keep-fails``: its generator of a bad scan order
+looked only for a chain tail whose buffer also fed functional logic, and
+this layout has none, so it wrote no copy. Commit 5dd0f1c moves the first
+functional input on a scan flop's output instead when no such tail exists,
+and ``make ci`` then passed on a clean clone of 5dd0f1c with an empty home
+folder in 16 minutes 41 seconds.
+
 Not checked in this run: the timing models were not read back into a
 chip-level timer, and the hand-off views were not run through sign-off
 themselves. The equivalence proof of CI compares the placed netlist, and
