@@ -17,7 +17,10 @@ of release 1.2 were reviewed against the requirements and the specification
 before their first placement (O-1 to O-5), working the cases of the bank pin
 channels, the column loads, the lane trees, the scan hops and the IR drop on
 run 18's layout and the new floorplan. Finding O-6 came from the first trial
-of run 19. No finding eased a requirement. The findings are
+of run 19. The credit reload of release 1.3 (interface specification, sections
+6.3 and 6.4, and the RTL patch) was reviewed before its ECO run by working
+the reopen cases through it cycle by cycle in simulation (E-1 to E-6). No
+finding eased a requirement. The findings are
 given below, each with its failing case, severity, fix and the test or run
 that covers it.
 
@@ -366,3 +369,59 @@ that covers it.
      - The north column buffer is a BUFx8 LVT, which brings the north band
        back to the others' mean (skew 55.6 ps at the tree stage).
      - run 19 record, clock report of the release run
+   * - E-1
+     - Port open, limit 16 loaded. The CTRL clear of step 1 is cut by
+       ``hresetn`` and dropped (section 7.2 allows it), STATUS still reads
+       DRAINED at 1 while the port is open, CREDIT0 = 4 is written and the
+       set changes nothing. Step 5 then read OPEN and LOADED at 1 from the
+       earlier opening, while lane 0 still held 16 sub-requests.
+     - high
+     - A CREDITn write clears LOADED in the RTL, step 2 waits for OPEN at 0
+       as well as DRAINED, and step 5 reads CREDITn back.
+     - bench run reload_reset (AHB reset cutting the clear, step 1 repeated)
+   * - E-2
+     - A core reset between the CREDITn write and the set, or one that meets
+       the set, opens the port at READY with the reset HASH and CREDITn, and
+       step 5 read OPEN and LOADED at 1.
+     - high
+     - Step 5 also reads CREDITn and READY, and section 7.1 says that a
+       CTRL set that meets a core reset opens the port with reset values.
+     - bench run reload_reset (core reset before, between, after and
+       during the set)
+   * - E-3
+     - A granule abandoned after an ORDER or OVERFLOW error keeps its tag,
+       so IDLE and DRAINED never rise, and software that follows the
+       procedure leaves the port closed (run meet_lane shows STATUS 0x13
+       after draining). A LIMIT of 0 with a request waiting does the same.
+     - high
+     - Section 6.4 names both cases and bounds the wait of step 2, after
+       which software sets ENABLE again or applies a core reset. The
+       definition of drained is kept, since the change keeps the counters at
+       any opening with work in flight.
+     - bench run reload_limits (LIMIT 0 with a request waiting, recovered
+       by a core reset)
+   * - E-4
+     - ``xreq_ready`` is a flop, so a request is still accepted in the
+       cycle in which the port closes, against the text that no request is
+       accepted while the port is closed.
+     - low
+     - The text and the RTL comment say that no request is accepted from
+       the cycle after the port closes. Two CTRL writes lie at least 17
+       core cycles apart, so the reopen cannot come sooner.
+     - bench run reload_limits
+   * - E-5
+     - A controller returns an extra credit while one is still owed. The
+       port takes it as the owed one, DRAINED rises one credit early, and
+       EXCESS_CREDIT counts only when the owed credit returns.
+     - low
+     - Section 6.4 states this outcome of a lane protocol fault.
+     - not covered by a bench run (listed in the run record)
+   * - E-6
+     - The LIMIT field, the text on clearing ENABLE, and the specification's
+       reset section and run table still described the load at the first
+       opening alone.
+     - low
+     - The interface specification (sections 6.2, 6.3) and the
+       specification (sections 7, 12, 13) were updated.
+     - -
+

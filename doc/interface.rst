@@ -129,9 +129,10 @@ accepted, and within a request in granule order.
 ``creqN_credit`` is sampled at every core_clk edge, and every cycle in which it
 is 1 returns one credit. A credit stands for one slot of the controller's
 request queue, and the controller returns it when the sub-request leaves that
-queue. The credit counter is loaded with CREDITn.LIMIT when the port opens after
-a core reset (section 6.3). A credit that would take the counter above the
-loaded limit is dropped and counted in ERRn.EXCESS_CREDIT.
+queue. The credit counter is loaded with CREDITn.LIMIT when the port opens
+drained, which includes the first opening after a core reset (section 6.3). A
+credit that would take the counter above the loaded limit is dropped and
+counted in ERRn.EXCESS_CREDIT.
 
 The controller must return the data of every sub-request exactly once, on
 response lane N and with the entry that the sub-request carried. An entry is
@@ -203,7 +204,7 @@ Offset      Name       Access            Reset               Description
 ==========  =========  ================  ==================  =====================================================================
 0x000       CTRL       RW                0x0000_0000         port enable
 0x004       HASH       RW                0x0000_0000         hash mode and group size
-0x008       STATUS     RO                none                port state, reads 0x0000_0004 after a core reset
+0x008       STATUS     RO                none                port state, reads 0x0000_000C after a core reset
 0x00C       PARAM      RO                TAGS (0x0000_007C)  built size
 0x010 + 4N  CREDITn    RW                0x0000_0010         credit limit of channel N
 0x020       REQ_COUNT  RO, write clears  0x0000_0000         requests accepted, wraps at 2^32
@@ -223,8 +224,10 @@ HASH      6:4    GROUP_LOG2     2^GROUP_LOG2 stripes of 256 bytes a group, 0 to 
 STATUS    0      READY          the quiet window after the last core reset is over (section 7.1)
 STATUS    1      OPEN           ENABLE and READY
 STATUS    2      IDLE           no tag in use and the splitter empty
+STATUS    3      DRAINED        IDLE, and every credit of every channel back (section 6.4)
+STATUS    4      LOADED         the last opening loaded the credit counters, and no CREDITn write came since (section 6.3)
 PARAM     7:0    TAGS           number of tags, 124
-CREDITn   5:0    LIMIT          credits of channel N, loaded when the port opens
+CREDITn   5:0    LIMIT          credits of channel N, loaded when the port opens drained
 ERRn      7:0    STRAY          beats of a granule whose entry was not outstanding
 ERRn      15:8   ORDER          beats out of order
 ERRn      23:16  OVERFLOW       beats lost to a full lane buffer
@@ -239,12 +242,81 @@ requests hashed to it wait.
 
 Software writes HASH and CREDITn and then sets CTRL.ENABLE, after every core
 reset. The port opens in the first cycle in which ENABLE and STATUS.READY are
-both 1. The credit counters are loaded from CREDITn.LIMIT in that cycle, and
-``xreq_ready`` can be 1 from the next cycle. A CREDITn write after the port has
-opened is stored and read back, but the counters are loaded only once after each
-core reset, and that reset returns CREDITn to 0x10. Clearing ENABLE sets
-``xreq_ready`` to 0 and nothing else. Work in flight completes, and setting
-ENABLE again reopens the port without loading the credits.
+both 1, and ``xreq_ready`` can be 1 from the next cycle. Clearing ENABLE closes
+the port. ``xreq_ready`` falls one cycle later, so a request can still be
+accepted in the cycle in which the port closes. Work in flight completes while
+the port is closed.
+
+The credit counters of all four channels are loaded from CREDITn.LIMIT in the
+cycle in which the port opens if the port was drained (STATUS.DRAINED) in the
+cycle before. Otherwise the counters keep their values. STATUS.LOADED is set
+to 1 in an opening with a load and set to 0 in an opening without one. A
+CREDITn write and the core reset clear it, so LOADED at 1 means that the
+counters were loaded from the CREDITn values that the registers hold. Requests
+are not accepted before the first opening after a core reset, so that opening
+always loads the counters. A CREDITn write is stored and read back at once,
+and it reaches the counters at the next opening with a load.
+
+6.4 Changing a credit limit
+---------------------------
+
+Software changes the credit limits without a core reset as follows:
+
+1. Clear CTRL.ENABLE.
+2. Read STATUS until OPEN is 0 and DRAINED is 1. If OPEN stays 1, the write
+   of step 1 was lost to an AHB reset (section 7.2), and step 1 is repeated.
+3. Write CREDITn of each channel to change.
+4. Set CTRL.ENABLE.
+5. Read STATUS and CREDITn. The new limits were loaded if OPEN and LOADED are
+   both 1 and every CREDITn reads the value written in step 3. A CREDITn at
+   its reset value, or READY at 0, shows a core reset since step 1, and the
+   port is then set up again as after any core reset (section 6.3).
+
+The port is drained in a cycle in which no tag is in use, the splitter holds no
+request or granule, and every sub-request sent on every lane has had its credit
+returned. STATUS.IDLE alone is not enough, because a controller may return a
+credit after the data of its sub-request. Every sub-request takes one credit
+and the controller returns exactly one credit for it (section 4), so a drained
+port owes no credit. From the cycle after the port closes no request is
+accepted, and with the splitter empty no sub-request is sent, so a drained
+port stays drained until it opens. Every credit returned after the load therefore belongs to a
+sub-request sent after the load and is counted against the new limit. A credit
+return while nothing is outstanding on the lane is counted in
+ERRn.EXCESS_CREDIT, with or without a load. A controller that returns an extra
+credit while others are still owed breaks the lane protocol. The port takes
+that credit in place of an owed one, so DRAINED can rise one credit early, and
+the count appears when the last owed credit returns.
+
+The cycles around the opening behave as follows:
+
+* A credit counted in the cycle in which the port opens finds nothing
+  outstanding when the port was drained. It is dropped and counted in
+  EXCESS_CREDIT, and the load takes place.
+* A credit counted in the cycle before the opening that was owed makes the
+  port drained only from the opening cycle on, so that opening keeps the
+  counters and LOADED reads 0. Software that waits for DRAINED in step 2 never
+  meets this case.
+* A credit is counted in the cycle after the core_clk edge that samples
+  ``creqN_credit`` at 1.
+* An opening while work is in flight keeps the counters and the CREDITn value
+  stays stored, for use at a later opening with a load.
+
+A LIMIT of 0 stops the channel. Requests hashed to that channel wait in the
+splitter, and the port is then not drained until a core reset, so a limit of 0
+can be raised without a core reset only while no request for that channel has
+been accepted. A granule that the port abandons after an ORDER or OVERFLOW
+error (section 5) keeps its tag in use, so the port is not drained until a
+core reset either. Software should therefore bound the wait of step 2, and
+after it set ENABLE again, or apply a core reset and set the port up again.
+
+6.5 Changes from release 1.2
+----------------------------
+
+Release 1.3 adds the credit reload. In release 1.2 the counters were loaded
+only at the first opening after a core reset, an opening after a clear of
+ENABLE never loaded them, and STATUS had no DRAINED or LOADED bit, so it read
+0x0000_0004 after a core reset. Every other register, field and port is the
+same in both releases.
 
 7. Resets
 =========
@@ -263,6 +335,9 @@ stops without ``xrsp_last``, and every register and counter takes its reset
 value. Beats and credit returns are dropped without a count. An AHB access
 waits with ``hreadyout`` at 0 until the core leaves reset and then completes,
 so a read returns the value after the reset and a write takes effect after it.
+A CTRL write that sets ENABLE and meets the reset therefore opens the port at
+the end of the quiet window with the reset values of HASH and CREDITn, which
+software sees as described in section 6.4.
 
 After ``core_rst_n`` rises, the port keeps a quiet window, in which beats and
 credit returns are still dropped without a count and ``xreq_ready`` and every
@@ -404,6 +479,8 @@ Configuration write with traffic in flight
   near the write may use either setting, and its data stay correct in both
   cases. A CREDITn write is stored at once. One that the core performs in the
   cycle in which the port opens is stored, and the previous LIMIT is loaded.
+  Because the counters are loaded only in an opening, a CREDITn write while
+  the port is open changes nothing until the next opening with a load.
   After a CTRL.ENABLE clear, ``xreq_ready`` falls one cycle after the core
   performs the write, and a request accepted before it falls is served like
   any other.
