@@ -149,6 +149,80 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(FLOW_DIR)/merge_gds.py
 gds: $(BUILD_DIR)/final.gds
 
 # ============================================================================
+# Functional ECO of release 1.3 on the routed database of release 1.2
+# ============================================================================
+
+# The patch holds the RTL, bench and model changes. It is applied to a copy
+# in the build folder, so that the sources above still build release 1.2.
+ECO_PATCH_FILE := eco/release-1.3.patch
+ECO_DIR        := build/eco
+ECO_SRC        := $(ECO_DIR)/src
+ECO_BUILD      := $(ECO_DIR)/$(DESIGN)
+ECO_DESIGN     := $(ECO_DIR)/design.json
+ECO_RTL_FILES   = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_COPIED     := $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh tb/models/*.sv model/*.py model/*.m model/*.mk tests/cases/*.txt)
+
+$(eval $(call stage_sum,eco_src,$(ECO_PATCH_FILE) $(ECO_COPIED) design.json,))
+
+$(ECO_DESIGN): $(BUILD_DIR)/eco_src.sum
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb model $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $(ECO_PATCH_FILE)
+	python3 scripts/eco_design.py --design design.json --prefix $(ECO_SRC) --out $@
+
+$(ECO_RTL_FILES): $(ECO_DESIGN) ;
+
+.PHONY: eco-src eco-synth eco-patch eco-layout eco-gds
+eco-src: $(ECO_DESIGN)
+
+# Synthesis of the patched RTL with the script of release 1.2
+$(eval $(call stage_sum,eco_synth,$(ECO_RTL_FILES) tools/synth.tcl $(SDC_FUNC) $(SIGNOFF_SDC_DIR)/sdc.tcl,))
+
+$(ECO_DIR)/synth/synth.v: $(BUILD_DIR)/eco_synth.sum
+	rm -rf $(ECO_DIR)/synth
+	mkdir -p $(ECO_DIR)/synth
+	printf '%s\n' $(ECO_RTL_FILES) > $(ECO_DIR)/synth/files.txt
+	$(call logged,eco_synth,$(call run_synthesis,$(ECO_DIR)/synth,$(ECO_DIR)/synth/files.txt,$(SDC_FUNC)))
+
+eco-synth: $(ECO_DIR)/synth/synth.v
+
+# The cones of the new netlist that the routed netlist lacks, checked
+# exactly against the new netlist
+ECO_LEFS := $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(LEF_DIR)/fakeram_256x128.lef $(LEF_DIR)/fakeregfile_64x64.lef
+ECO_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+
+$(eval $(call stage_sum,eco_patch,$(ECO_DIR)/synth/synth.v $(BUILD_DIR)/final.v $(BUILD_DIR)/final.def scripts/eco_patch.py,))
+
+$(ECO_DIR)/patch.tcl: $(BUILD_DIR)/eco_patch.sum
+	rm -rf $(ECO_DIR)/patch_check
+	mkdir -p $(ECO_DIR)/patch_check
+	$(call logged,eco_patch,$(PINNED) python3 scripts/eco_patch.py --routed $(BUILD_DIR)/final.v --def $(BUILD_DIR)/final.def \
+	  --new $(ECO_DIR)/synth/synth.v $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --liberty ,$(ECO_LIBS)) \
+	  --scan-port 'scan_out*' --work $(ECO_DIR)/patch_check --tcl $@ --report $(ECO_DIR)/patch.txt)
+
+eco-patch: $(ECO_DIR)/patch.tcl
+
+# The layout stage on release 1.2's routed database
+$(eval $(call stage_sum,eco_layout,$(BUILD_DIR)/final.odb $(ECO_DIR)/patch.tcl $(FLOW_DIR)/functional_eco.tcl $(LAYOUT_COMMON),$(FINAL_VARS) SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN THREADS))
+
+$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v: $(BUILD_DIR)/eco_layout.sum
+	mkdir -p $(ECO_BUILD)/reports
+	$(call logged,eco_layout,BUILD_DIR=$(ECO_BUILD) INPUT_DB=$(BUILD_DIR)/final.odb ECO_PATCH=$(ECO_DIR)/patch.tcl \
+	  SCAN_ORDER_IN=$(BUILD_DIR)/reports/scan_order.txt $(call run_layout,$(FLOW_DIR)/functional_eco.tcl))
+
+eco-layout: $(ECO_BUILD)/final.odb
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def $(FLOW_DIR)/merge_gds.py
+	$(call logged,eco_gds,$(PINNED) klayout -zz -rd DEF_FILE=$(ECO_BUILD)/final.def -rd GDS_FILE=$@ \
+	  -rd TECH_FILE=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd "LEF_FILES=$(GDS_LEFS)" -rd "CELL_GDS_FILES=$(GDS_CELLS)" \
+	  -rd "ALLOW_EMPTY=$(GDS_ALLOW_EMPTY)" -rd TOP_NAME=$(DESIGN) -r $(FLOW_DIR)/merge_gds.py)
+
+eco-gds: $(ECO_BUILD)/final.gds
+
+# ============================================================================
 # Checks
 # ============================================================================
 
@@ -164,7 +238,7 @@ CHECK_LEFS := $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef
 FLOORPLAN_DEF ?= $(ORDERED_DEF)
 
 check-floorplan: $(BUILD_DIR)/10_repair.odb
-	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --chains $(BUILD_DIR)/reports/scan_order.txt \
+	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --chains $(CHECK_CHAINS) \
 	  $(foreach lef,$(CHECK_LEFS),--lef $(lef)) --report $(BUILD_DIR)/reports/check_floorplan.json \
 	  --sources signoff/$(DESIGN).toml $(if $(wildcard signoff/pending),--pending signoff/pending)
 
@@ -272,18 +346,19 @@ check-floorplan-floor-fails: | $(BUILD_DIR)/logs
 # Clock figures of the latest tree at SS and FF, from the arrivals that the
 # router's timer gives
 CLOCK_DB ?= $(lastword $(wildcard $(BUILD_DIR)/10_repair.odb $(BUILD_DIR)/final.odb))
+CLOCK_OUT ?= $(BUILD_DIR)
 
 .PHONY: clock-report clock-report-fails
 clock-report: | $(BUILD_DIR)/logs
 	@test -n "$(CLOCK_DB)" || { echo "clock report: no clock tree built yet"; exit 1; }
-	@mkdir -p $(BUILD_DIR)/reports
+	@mkdir -p $(CLOCK_OUT)/reports $(CLOCK_OUT)/logs
 	@for corner in SS FF; do \
-	  INPUT_DB=$(CLOCK_DB) CORNER=$$corner CLOCK_RAW=$(BUILD_DIR)/reports/clock_$$corner.txt \
-	    $(call run_layout,scripts/clock_report.tcl) > $(BUILD_DIR)/logs/clock_report_$$corner.log 2>&1 \
-	    || { tail -20 $(BUILD_DIR)/logs/clock_report_$$corner.log; exit 1; }; \
+	  INPUT_DB=$(CLOCK_DB) CORNER=$$corner CLOCK_RAW=$(CLOCK_OUT)/reports/clock_$$corner.txt \
+	    $(call run_layout,scripts/clock_report.tcl) > $(CLOCK_OUT)/logs/clock_report_$$corner.log 2>&1 \
+	    || { tail -20 $(CLOCK_OUT)/logs/clock_report_$$corner.log; exit 1; }; \
 	done
-	python3 scripts/clock_report.py --report SS $(BUILD_DIR)/reports/clock_SS.txt \
-	  --report FF $(BUILD_DIR)/reports/clock_FF.txt --json $(BUILD_DIR)/reports/clock_report.json
+	python3 scripts/clock_report.py --report SS $(CLOCK_OUT)/reports/clock_SS.txt \
+	  --report FF $(CLOCK_OUT)/reports/clock_FF.txt --json $(CLOCK_OUT)/reports/clock_report.json
 
 # The bad reports must be refused for the lane 2 spread at SS and the
 # unparsable FF line, so this target passes only on that failure
@@ -303,10 +378,20 @@ clock-report-fails: | $(BUILD_DIR)/logs
 # Pictures
 # ============================================================================
 
-.PHONY: picture
-picture: $(BUILD_DIR)/final.def
-	PICTURE_DEF=$(BUILD_DIR)/final.def PICTURE_PNG=doc/images/routed.png PICTURE_WIDTH=560 QT_QPA_PLATFORM=offscreen \
+# The delivered layout is the ECO's; PICTURE_LAYOUT=build/marinera draws
+# release 1.2's
+PICTURE_LAYOUT ?= $(ECO_BUILD)
+
+.PHONY: picture eco-picture
+picture: $(PICTURE_LAYOUT)/final.def
+	PICTURE_DEF=$(PICTURE_LAYOUT)/final.def PICTURE_PNG=doc/images/routed.png PICTURE_WIDTH=560 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit $(FLOW_DIR)/picture.tcl > $(BUILD_DIR)/logs/picture.log 2>&1
+
+# Cells added (red) and removed (blue) by the ECO, over the die and macros
+eco-picture: $(ECO_BUILD)/final.def
+	python3 scripts/eco_picture.py --def $(ECO_BUILD)/final.def --start-def $(BUILD_DIR)/final.def \
+	  --report $(ECO_BUILD)/reports/functional_eco.txt --lef $(LEF_DIR)/fakeram_256x128.lef \
+	  --lef $(LEF_DIR)/fakeregfile_64x64.lef --png doc/images/eco_cells.png
 
 # ============================================================================
 # Continuous integration
@@ -316,7 +401,7 @@ picture: $(BUILD_DIR)/final.def
 CI_STEPS := sim-extra sim-cases sim-random-start clock-activity sim-fails model-vectors detail_place equiv early \
             check-floorplan check-floorplan-fails check-floorplan-floor-fails check-feed-points-fails check-scan-order-fails check-scan-keep check-scan-keep-fails \
             check-lane-pins check-lane-pins-fails \
-            handoff-sdc-fails handoff-manifest-fails
+            handoff-sdc-fails handoff-manifest-fails eco-check
 
 # Every step runs even after one fails, so that a run reports all of them
 ci:
@@ -332,19 +417,28 @@ ci:
 # Sign-off
 # ============================================================================
 
-# The whole sign-off of the routed block, then the project's own checks on
-# the same layout. Both run to the end, and either failing fails the target.
+# The whole sign-off of release 1.2's routed block and the project's own
+# checks on it, then the same for the ECO of release 1.3. All run to the
+# end, and any failing fails the target.
 SIGNOFF_CORES ?= 12
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT   := build/signoff/$(DESIGN)
 OWN_DIR       := build/own_checks
 OWN_CHECKS    := scan-flush xcheck xcheck-netlist clock-report check-floorplan check-scan-keep power-ratio
 
-.PHONY: signoff own-checks
-signoff: gds
+ECO_SIGNOFF_OUT := build/signoff/$(DESIGN)_eco
+ECO_OWN_DIR     := build/own_checks_eco
+# The ECO has no scan order stage, so its chains are judged by the
+# floorplan check's leaf order and by the flush alone
+ECO_OWN_CHECKS  := scan-flush xcheck xcheck-netlist clock-report check-floorplan power-ratio
+
+.PHONY: signoff own-checks own-checks-eco
+signoff: gds eco-gds
 	@status=0; \
 	  signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) own-checks || status=1; \
+	  signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) own-checks-eco || status=1; \
 	  exit $$status
 
 own-checks: $(BUILD_DIR)/final.def
@@ -361,3 +455,27 @@ own-checks: $(BUILD_DIR)/final.def
 	    fi; \
 	  done | tee $(OWN_DIR)/summary.txt; \
 	  ! grep -q '^FAIL' $(OWN_DIR)/summary.txt
+
+own-checks-eco: $(ECO_BUILD)/final.def $(ECO_DESIGN)
+	@mkdir -p $(ECO_OWN_DIR)
+	@status=0; \
+	  for check in $(ECO_OWN_CHECKS); do \
+	    if $(MAKE) $$check CHECK_DEF=$(ECO_BUILD)/final.def CHECK_CHAINS=$(ECO_BUILD)/reports/scan_order.txt \
+	         VERIF_DIR=$(ECO_OWN_DIR) FLOORPLAN_DEF=$(ECO_BUILD)/final.def CLOCK_DB=$(ECO_BUILD)/final.odb \
+	         CLOCK_OUT=$(ECO_BUILD) SIM_DESIGN=$(ECO_DESIGN) SIM_SIGNOFF=signoff/$(DESIGN)_eco.toml \
+	         RTL_FILES="$(ECO_RTL_FILES)" \
+	         $(if $(wildcard $(ECO_SIGNOFF_OUT)/parasitics/SS.spef),CHECK_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/SS.spef) \
+	         > $(ECO_OWN_DIR)/$$check.log 2>&1; then \
+	      echo "PASS  $$check"; \
+	    else \
+	      echo "FAIL  $$check, see $(ECO_OWN_DIR)/$$check.log"; status=1; \
+	    fi; \
+	  done | tee $(ECO_OWN_DIR)/summary.txt; \
+	  ! grep -q '^FAIL' $(ECO_OWN_DIR)/summary.txt
+
+# What CI holds the ECO to: the patch applies, and the patched copy passes
+# sign-off's design and bench checks and the extra bench runs
+.PHONY: eco-check
+eco-check: $(ECO_DESIGN)
+	$(PINNED) signoff run signoff/$(DESIGN)_eco.toml --only design,bench --out build/signoff/eco_check
+	$(MAKE) sim-extra SIM_DESIGN=$(ECO_DESIGN) SIM_SIGNOFF=signoff/$(DESIGN)_eco.toml SIM_BUILD=build/sim_eco

@@ -454,9 +454,10 @@ has taken a beat for 512 consecutive core cycles, it stays closed and drops
 beats and credit returns without a count. STATUS.READY rises when the window
 ends. The
 port opens in the first cycle in which READY and CTRL.ENABLE are both 1, and
-the credit counters are loaded from CREDITn.LIMIT in that cycle. The core reset
-clears ENABLE, so traffic never restarts with default hash and credit settings
-(L-3). The outcome at every port is given in the interface specification,
+the credit counters are loaded from CREDITn.LIMIT in that cycle. From release
+1.3 on, every later opening loads them too when the port was drained in the
+cycle before (section 13). The core reset clears ENABLE, so traffic never
+restarts with default hash and credit settings (L-3). The outcome at every port is given in the interface specification,
 section 7.
 
 8. Modes and scan
@@ -889,6 +890,18 @@ meet_stop     LIMIT of 0 on channel 0, core reset inside a slow response, both r
 meet_lane     lane 3 at twice the core rate losing beat 7, duplicate returns to a free and a reused entry, a source offered twice      error counts, lost requests, duplicate as data, both answers
 ============  =======================================================================================================================  =======================================================================
 
+Release 1.3 adds the runs below, on the patched bench (section 13). They
+run beside the meet runs, outside the twelve of the sign-off bench check.
+
+=============  ======================================================================================================================  =======================================================================
+Bench run      Traffic                                                                                                                 Checks
+=============  ======================================================================================================================  =======================================================================
+reload_limits  reopen with credits held, drained reopens with larger and smaller limits, LIMIT 0 raised, with and without a request    LOADED, DRAINED against the bench's own count, peak sub-requests a lane
+reload_edge    one owed or unowed credit moved across the opening, a cycle at a time, in 13 trials                                     load or no load for each position, EXCESS_CREDIT
+reload_reset   core reset and hresetn before, between and after the clear and set, and cutting the CTRL and CREDIT0 writes              STATUS, CREDITn and the limit in force after each
+reload_rate    opened at limit 4, reloaded to 0x10, column walk                                                                        ``bytes_per_cycle`` at least 30 after the reload
+=============  ======================================================================================================================  =======================================================================
+
 In every run the bench asserts the port rules of the interface specification
 and the RTL asserts the scoreboard, tag table and drain rules of section 2.
 
@@ -934,3 +947,92 @@ activity that sections 7 and 10 imply (edges only on core_clk rising edges,
 every gate of reset flops open in reset, none while the port is quiet, one
 header write a row), and the idle and saturate runs start from random
 two-state values with the RTL checks held from the first edge.
+
+13. Release 1.3: credit reload
+==============================
+
+13.1 Function
+-------------
+
+Release 1.3 lets software change the credit limits without a core reset, as
+section 6.4 of the interface specification describes. Each ``mpp_chreq``
+reports that all its credits are back (``credits_back``, its outstanding count
+at 0). ``mpp_regs`` holds two new registers on the window clock:
+``port_was_open``, the port state of the cycle before, and ``port_drained``,
+the drained state of the cycle before (no tag in use, the splitter empty and
+every channel's credits back). The counters load in the cycle in which the
+port opens when ``port_drained`` is 1. ``credits_loaded`` now gives
+STATUS.LOADED: it takes ``port_drained`` at each opening and is cleared by a
+CREDITn write. STATUS.DRAINED reads the drained state directly.
+
+The drained state is registered, so that the four channel counts do not
+cross the die into the load in one cycle. From the cycle after the port
+closes no request enters, and with the splitter empty no sub-request leaves,
+so a drained and closed port stays drained and the registered copy equals
+the state of the opening cycle. The window clock now also runs whenever the
+port is closed and in the opening cycle. About 16 registers then clock while
+the port is closed. The idle power run keeps the port open, so the idle share
+does not include them.
+
+13.2 ECO
+--------
+
+The change is made as an ECO on the routed database of release 1.2, so that
+the abstract and the chip floorplan built on it stay as they are. Release
+1.2's RTL, bench, constraints, flow scripts and settings are kept, and make
+still rebuilds its routed database. The RTL, bench and model changes stand in
+``eco/release-1.3.patch``, which make applies to a copy in ``build/eco/src``.
+The steps are listed below.
+
+1. The patched RTL is synthesized with release 1.2's synthesis script.
+2. ``scripts/eco_patch.py`` compares the new netlist with release 1.2's
+   routed netlist. Register, clock gate and macro outputs are paired by name,
+   ports by name. Both netlists are simulated on 4,096 patterns in eight
+   blocks of different bias, with the same values on the paired outputs. A
+   new net whose values equal those of a routed net is taken to be that net,
+   and a net that hardly toggles is never paired. Every sequential input
+   whose values differ is rewired, and its cone is copied back to paired
+   nets. Both netlists, cut at their registers, are then compared exactly
+   with ABC's combinational equivalence check. A difference adds the pin
+   to the rewired ones, or unpairs the nets of its cone, and the comparison
+   is repeated until the netlists are equal.
+3. A paired input is taken from the net of its buffer or inverter-pair tree
+   whose driver lies nearest to the new cell, which stands at the mean of its
+   loads.
+4. ``flow/functional_eco.tcl`` applies the patch to the routed database. It
+   removes the fillers, creates the new cells, puts each new register after a
+   scan flop of its unit on the same clock leaf in that flop's chain, rewires
+   the sinks and removes the cells left without loads. The new cells are
+   placed at the mean of their loads and legalized with every start cell
+   locked. A timing round then buffers and sizes new cells only, with every
+   start cell and every untouched net held. Nets whose pins changed lose
+   their wires and are routed again by an incremental global route and a
+   detailed route, and the fillers return.
+
+The patch has 106 gates and two registers, rewires 56 pins (the credit
+counters and unit gate enables of the four channels, ``ahb_rdata[3]`` and
+``[4]``, ``credits_loaded`` and the window gate's enable) and leaves 82 cells
+without loads. The two registers join scan chain 6 after ``u_regs.ahb_ack``,
+on the window clock's leaf, which makes that chain 1,108 flops long, inside
+the spread of chains 0 to 10 (1,057 to 1,136).
+
+13.3 Goals of the ECO
+---------------------
+
+The goals of the ECO's sign-off configuration were set from the patch before
+its layout stage ran. They are given below.
+
+================  ====  ==========================================================================
+Figure            Goal  Derivation
+================  ====  ==========================================================================
+cells_added       216   108 new cells, and at most one buffer for each in the timing round
+cells_removed     82    the cells that the patch script finds without loads after the rewiring
+cells_moved       0     every start cell is locked during legalization
+cells_resized     0     the timing round holds every start cell
+nets_rerouted     770   twice the 108 new nets and 277 routed nets that gain or lose a pin, each net
+                        of the patch costing at most one neighbour net a new route
+================  ====  ==========================================================================
+
+The ECO's [frozen] table keeps ports, pins, pin order, outline, placement and
+the clock tree of release 1.2's routed layout. It lists as exceptions the two
+new registers, which join the window clock's leaf, and the 82 removed cells.

@@ -2,8 +2,9 @@
 # handoff.mk    Hand-off views of the routed block and their checks
 # ============================================================================
 
-HANDOFF_DIR    := $(BUILD_DIR)/handoff
-HANDOFF_WORK   := $(BUILD_DIR)/handoff_work
+HANDOFF_LAYOUT ?= $(ECO_BUILD)
+HANDOFF_DIR     = $(HANDOFF_LAYOUT)/handoff
+HANDOFF_WORK    = $(HANDOFF_LAYOUT)/handoff_work
 HANDOFF_CORNER := SS
 RUN            ?=
 HANDOFF_COMMIT := $(shell git rev-parse HEAD 2> /dev/null)
@@ -27,7 +28,7 @@ LANE_DEF ?= $(PLACED_DEF)
 
 # Every view comes from the routed block of one run and is stamped with
 # the commit, so the work tree must match HEAD for the whole run
-handoff: $(BUILD_DIR)/final.gds | $(BUILD_DIR)/logs
+handoff: $(HANDOFF_LAYOUT)/final.gds | $(BUILD_DIR)/logs
 	@test -n "$(RUN)" || { echo "handoff: name the run of the layout, make handoff RUN=N"; exit 1; }
 	@test -z "$$(git status --porcelain --untracked-files=no)" \
 	  || { git status --short --untracked-files=no; echo "handoff: tracked files differ from HEAD"; exit 1; }
@@ -51,9 +52,9 @@ handoff: $(BUILD_DIR)/final.gds | $(BUILD_DIR)/logs
 	    || exit 1; \
 	done
 
-	cp $(BUILD_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
-	cp $(BUILD_DIR)/final.v $(HANDOFF_DIR)/$(DESIGN).v
-	python3 scripts/lane_pins.py write --def $(BUILD_DIR)/final.def --out $(HANDOFF_DIR)/lane_pins.txt \
+	cp $(HANDOFF_LAYOUT)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
+	cp $(HANDOFF_LAYOUT)/final.v $(HANDOFF_DIR)/$(DESIGN).v
+	python3 scripts/lane_pins.py write --def $(HANDOFF_LAYOUT)/final.def --out $(HANDOFF_DIR)/lane_pins.txt \
 	  --run $(RUN) --commit $(HANDOFF_COMMIT)
 	python3 scripts/lane_pins.py check --view $(HANDOFF_DIR)/lane_pins.txt > $(HANDOFF_WORK)/lane_pins.txt \
 	  || { cat $(HANDOFF_WORK)/lane_pins.txt; exit 1; }
@@ -63,11 +64,12 @@ handoff: $(BUILD_DIR)/final.gds | $(BUILD_DIR)/logs
 	  --run $(RUN) --commit $(HANDOFF_COMMIT)
 	python3 scripts/handoff_views.py manifest-verify --dir $(HANDOFF_DIR) --views $(HANDOFF_VIEWS) \
 	  > $(HANDOFF_WORK)/manifest.txt || { cat $(HANDOFF_WORK)/manifest.txt; exit 1; }
+	$(if $(filter-out $(HANDOFF_FROZEN),$(HANDOFF_LAYOUT)),@$(MAKE) --no-print-directory handoff-compare-fails)
 	@echo "handoff: views of run $(RUN) at $(HANDOFF_COMMIT) in $(HANDOFF_DIR)"
 
 # $(call handoff_session,STEP,CORNER[,SETTINGS]): one session of the
 # layout tool on the routed block
-handoff_session = $(3) INPUT_DB=$(BUILD_DIR)/final.odb HANDOFF_STEP=$(1) CORNER=$(2) HANDOFF_DIR=$(HANDOFF_DIR) \
+handoff_session = $(3) INPUT_DB=$(HANDOFF_LAYOUT)/final.odb HANDOFF_STEP=$(1) CORNER=$(2) HANDOFF_DIR=$(HANDOFF_DIR) \
                   HANDOFF_WORK=$(HANDOFF_WORK) $(call run_layout,$(FLOW_DIR)/handoff.tcl)
 
 # $(call handoff_model,MODE,CORNER,LIBRARY): the timing model of one mode
@@ -199,3 +201,53 @@ check-lane-pins-fails: | $(BUILD_DIR)/logs
 	    || { cat $(BUILD_DIR)/logs/lane_pins_bad.log; echo "missed: $$defect"; exit 1; }; \
 	done
 	@echo "lane pin check refused the bad order for its defects"
+
+# ============================================================================
+# Abstract and lane pins against the frozen layout
+# ============================================================================
+
+# An ECO must leave the block's outside as it was: the abstract written from
+# the frozen layout in the same way, and the lane pin order, are compared
+# with the hand-off views line by line, comments aside
+HANDOFF_FROZEN      := $(BUILD_DIR)
+HANDOFF_FROZEN_WORK  = $(HANDOFF_WORK)/frozen
+
+# $(call compare_views,FROZEN_DIR,VIEW_DIR): one line a view, fails on a difference
+define compare_views
+status=0; \
+  for view in $(DESIGN).lef lane_pins.txt; do \
+    grep -v '^#' $(1)/$$view > $(1)/$$view.plain || status=1; \
+    grep -v '^#' $(2)/$$view > $(1)/$$view.view || status=1; \
+    if [ -s $(1)/$$view.plain ] && diff $(1)/$$view.plain $(1)/$$view.view > $(1)/$$view.diff; then \
+      echo "PASS  $$view equal to the frozen layout's, $$(wc -l < $(1)/$$view.plain) lines"; \
+    else \
+      echo "FAIL  $$view differs from the frozen layout's, $$(grep -c '^[<>]' $(1)/$$view.diff) lines"; \
+      status=1; \
+    fi; \
+  done; exit $$status
+endef
+
+.PHONY: handoff-compare handoff-compare-fails
+handoff-compare: $(HANDOFF_FROZEN)/final.odb | $(BUILD_DIR)/logs
+	rm -rf $(HANDOFF_FROZEN_WORK)
+	mkdir -p $(HANDOFF_FROZEN_WORK)
+	$(call logged,handoff_frozen_lef,MODE=func MODEL_SDC=$(HANDOFF_WORK)/model_func.sdc MODEL_LIBRARY=$(DESIGN)_SS \
+	  INPUT_DB=$(HANDOFF_FROZEN)/final.odb HANDOFF_STEP=model CORNER=SS HANDOFF_DIR=$(HANDOFF_FROZEN_WORK) \
+	  HANDOFF_WORK=$(HANDOFF_FROZEN_WORK) $(call run_layout,$(FLOW_DIR)/handoff.tcl))
+	python3 scripts/lane_pins.py write --def $(HANDOFF_FROZEN)/final.def --out $(HANDOFF_FROZEN_WORK)/lane_pins.txt
+	@$(call compare_views,$(HANDOFF_FROZEN_WORK),$(HANDOFF_DIR))
+
+# The frozen views with one lane pin taken out of the abstract and two lane
+# pins swapped, so this target passes only when both are refused
+handoff-compare-fails: handoff-compare
+	rm -rf $(HANDOFF_WORK)/compare_bad
+	mkdir -p $(HANDOFF_WORK)/compare_bad
+	python3 tests/cases/make_view_pin_removed.py --lef $(HANDOFF_FROZEN_WORK)/$(DESIGN).lef --pin rx_clk2 \
+	  --out $(HANDOFF_WORK)/compare_bad/$(DESIGN).lef
+	sed '/^0 *0 /{h;d};/^0 *1 /{G}' $(HANDOFF_FROZEN_WORK)/lane_pins.txt > $(HANDOFF_WORK)/compare_bad/lane_pins.txt
+	@if ($(call compare_views,$(HANDOFF_FROZEN_WORK),$(HANDOFF_WORK)/compare_bad)) > $(HANDOFF_WORK)/compare_bad.log; then \
+	  cat $(HANDOFF_WORK)/compare_bad.log; echo "view comparison passed changed views"; exit 1; fi
+	@grep -q "^FAIL  $(DESIGN).lef differs" $(HANDOFF_WORK)/compare_bad.log \
+	  && grep -q "^FAIL  lane_pins.txt differs" $(HANDOFF_WORK)/compare_bad.log \
+	  || { cat $(HANDOFF_WORK)/compare_bad.log; echo "missed: a changed view"; exit 1; }
+	@echo "the view comparison refused an abstract without rx_clk2 and two lane pins swapped"
