@@ -473,6 +473,12 @@ own-checks-eco: $(ECO_BUILD)/final.def $(ECO_DESIGN)
 	  done | tee $(ECO_OWN_DIR)/summary.txt; \
 	  ! grep -q '^FAIL' $(ECO_OWN_DIR)/summary.txt
 
+# The Murphi models and their fault versions on the patched copy, outside
+# CI like make model
+.PHONY: eco-model
+eco-model: $(ECO_DESIGN)
+	$(MAKE) -C $(ECO_SRC) -f model/model.mk model model-faults BUILD=$(abspath $(ECO_DIR))/model_build
+
 # What CI holds the ECO to: the patch applies, and the patched copy passes
 # sign-off's design and bench checks and the extra bench runs
 .PHONY: eco-check

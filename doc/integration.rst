@@ -206,12 +206,19 @@ access takes about five hclk wait states.
 
 The port opens in the first cycle in which ENABLE and READY are both 1. The
 credit counters are loaded from CREDITn.LIMIT in that cycle, and
-``xreq_ready`` can rise in the next. The counters are loaded once after each
-core reset, so a later CREDITn write is stored but has no effect until the
-next core reset, which restores 0x10. Clearing CTRL.ENABLE stops new requests
-only. Queued sub-requests are still sent and accepted requests complete, and
-setting ENABLE again reopens the port without loading the credits. A LIMIT of
-0 stops its channel.
+``xreq_ready`` can rise in the next. Clearing CTRL.ENABLE stops new requests
+only. Queued sub-requests are still sent and accepted requests complete. A
+LIMIT of 0 stops its channel.
+
+From release 1.3 on, software can change the credit limits without a core
+reset. It clears CTRL.ENABLE, reads STATUS until OPEN is 0 and DRAINED is 1,
+writes CREDITn, sets CTRL.ENABLE, and reads STATUS and CREDITn back: OPEN and
+LOADED at 1 with the written values show that the counters took them. An
+opening while work or credits are still out keeps the counters, and LOADED
+then reads 0. The wait for DRAINED should be bounded, because a granule
+abandoned after a lane error, or a request waiting on a LIMIT of 0, keeps the
+port from draining until a core reset. The interface specification gives the
+procedure and every case around it (section 6.4).
 
 7. Channel controllers
 ======================
