@@ -4,6 +4,8 @@
 
 DESIGN    := marinera
 BUILD_DIR := build/$(DESIGN)
+ECO_DIR   := build/eco
+ECO_BUILD := $(ECO_DIR)/$(DESIGN)
 FLOW_DIR  := flow
 SDC_FUNC  := constraints/func.sdc
 
@@ -155,9 +157,7 @@ gds: $(BUILD_DIR)/final.gds
 # The patch holds the RTL, bench and model changes. It is applied to a copy
 # in the build folder, so that the sources above still build release 1.2.
 ECO_PATCH_FILE := eco/release-1.3.patch
-ECO_DIR        := build/eco
 ECO_SRC        := $(ECO_DIR)/src
-ECO_BUILD      := $(ECO_DIR)/$(DESIGN)
 ECO_DESIGN     := $(ECO_DIR)/design.json
 ECO_RTL_FILES   = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_COPIED     := $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh tb/models/*.sv model/*.py model/*.m model/*.mk tests/cases/*.txt)
