@@ -401,16 +401,21 @@ eco-picture: $(ECO_BUILD)/final.def
 CI_STEPS := sim-extra sim-cases sim-random-start clock-activity sim-fails model-vectors detail_place equiv early \
             check-floorplan check-floorplan-fails check-floorplan-floor-fails check-feed-points-fails check-scan-order-fails check-scan-keep check-scan-keep-fails \
             check-lane-pins check-lane-pins-fails \
-            handoff-sdc-fails handoff-manifest-fails eco-check
+            handoff-sdc-fails handoff-manifest-fails
 
 # Every step runs even after one fails, so that a run reports all of them
+# The ECO's checks run beside the others, with their log shown at the end
 ci:
 	@$(MAKE) tools-present
+	@mkdir -p build
 	@status=0; \
+	  $(MAKE) eco-check > build/eco_check.log 2>&1 & eco=$$!; \
 	  $(PINNED) signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage || status=1; \
 	  for step in $(CI_STEPS); do \
 	    if $(MAKE) $$step; then echo "ci: PASS  $$step"; else echo "ci: FAIL  $$step"; status=1; fi; \
 	  done; \
+	  cat build/eco_check.log; \
+	  if wait $$eco; then echo "ci: PASS  eco-check"; else echo "ci: FAIL  eco-check"; status=1; fi; \
 	  exit $$status
 
 # ============================================================================

@@ -995,7 +995,9 @@ The steps are listed below.
    nets. Both netlists, cut at their registers, are then compared exactly
    with ABC's combinational equivalence check. A difference adds the pin
    to the rewired ones, or unpairs the nets of its cone, and the comparison
-   is repeated until the netlists are equal.
+   is repeated until the netlists are equal. A clock gate's copies, which the
+   tree stage made (``_partN``), take the original's rewiring and are
+   compared with it.
 3. A paired input is taken from the net of its buffer or inverter-pair tree
    whose driver lies nearest to the new cell, which stands at the mean of its
    loads.
@@ -1009,10 +1011,11 @@ The steps are listed below.
    their wires and are routed again by an incremental global route and a
    detailed route, and the fillers return.
 
-The patch has 106 gates and two registers, rewires 56 pins (the credit
+The patch has 106 gates and two registers, rewires 58 pins (the credit
 counters and unit gate enables of the four channels, ``ahb_rdata[3]`` and
-``[4]``, ``credits_loaded`` and the window gate's enable) and leaves 82 cells
-without loads. The two registers join scan chain 6 after ``u_regs.ahb_ack``,
+``[4]``, ``credits_loaded`` and the window gate's enable, and the enables of
+the two copies that the tree stage made of channel 1's unit gate and of the
+window gate) and leaves 85 cells without loads. The two registers join scan chain 6 after ``u_regs.ahb_ack``,
 on the window clock's leaf, which makes that chain 1,108 flops long, inside
 the spread of chains 0 to 10 (1,057 to 1,136).
 
@@ -1026,13 +1029,13 @@ its layout stage ran. They are given below.
 Figure            Goal  Derivation
 ================  ====  ==========================================================================
 cells_added       216   108 new cells, and at most one buffer for each in the timing round
-cells_removed     82    the cells that the patch script finds without loads after the rewiring
+cells_removed     85    the cells that the patch script finds without loads after the rewiring
 cells_moved       0     every start cell is locked during legalization
 cells_resized     0     the timing round holds every start cell
-nets_rerouted     770   twice the 108 new nets and 277 routed nets that gain or lose a pin, each net
+nets_rerouted     778   twice the 108 new nets and 281 routed nets that gain or lose a pin, each net
                         of the patch costing at most one neighbour net a new route
 ================  ====  ==========================================================================
 
 The ECO's [frozen] table keeps ports, pins, pin order, outline, placement and
 the clock tree of release 1.2's routed layout. It lists as exceptions the two
-new registers, which join the window clock's leaf, and the 82 removed cells.
+new registers, which join the window clock's leaf, and the 85 removed cells.

@@ -173,6 +173,19 @@ class Netlist:
         for name, cell in self.cells.items():
             if sequential(cell):
                 self.by_base[base_name(name)] = name
+        # The tree stage's copies of a clock gate carry a _partN suffix and
+        # the original's inputs, so they take the original's sinks too
+        self.copies = defaultdict(list)
+        for name, cell in self.cells.items():
+            match = re.match(r"^(.*)_part\d+$", name)
+            if sequential(cell) and match and match.group(1) in self.by_base:
+                self.copies[match.group(1)].append(name)
+
+    def instances_of(self, base):
+        """The instance of a register, gate or macro and its copies."""
+        if base not in self.by_base:
+            return []
+        return [self.by_base[base]] + sorted(self.copies.get(base, []))
 
     @staticmethod
     def bits(match, name):
@@ -335,15 +348,16 @@ def build_patch(routed, new, functions, seed, scan_ports, forced, refused):
     for name, cell in sorted(new.cells.items()):
         if not sequential(cell):
             continue
-        routed_name = routed.by_base.get(base_name(name))
-        if routed_name is None:
+        routed_names = routed.instances_of(base_name(name))
+        if not routed_names:
             new_registers.append(name)
             continue
-        for pin, net in sink_pins(new, name):
-            routed_net = routed.pins[routed_name].get(pin)
-            if routed_net is None or routed_sim.value(routed_net) != new_sim.value(net) \
-               or (base_name(name), pin) in forced:
-                sinks.append((routed_name, pin, new.resolve(net)))
+        for routed_name in routed_names:
+            for pin, net in sink_pins(new, name):
+                routed_net = routed.pins[routed_name].get(pin)
+                if routed_net is None or routed_sim.value(routed_net) != new_sim.value(net) \
+                   or (routed_name, pin) in forced:
+                    sinks.append((routed_name, pin, new.resolve(net)))
     for port in new.outputs:
         if any(fnmatch.fnmatchcase(port, pattern) for pattern in scan_ports):
             continue
@@ -441,7 +455,7 @@ def check_patch(routed, new, functions, gates, sinks, registers, seed):
 
     failures = 0
     for routed_name, pin, connection in sinks:
-        new_name = new.by_base[base_name(routed_name)]
+        new_name = new.by_base[re.sub(r"_part\d+$", "", base_name(routed_name))]
         if value(connection) != new_sim.value(new.pins[new_name][pin]):
             print(f"check: {routed_name}/{pin} differs from the new netlist", file=sys.stderr)
             failures += 1
@@ -488,7 +502,8 @@ def buffer_family(routed, start, limit=64):
 
 def cone_matches(new, key, connections):
     """The matched nets in the patch cone of one sink, to be refused."""
-    base, pin = key
+    name, pin = key
+    base = re.sub(r"_part\d+$", "", base_name(name))
     start = new.resolve(new.pins[new.by_base[base]][pin])
     stack = [start]
     seen = set()
@@ -595,7 +610,7 @@ def exact_check(routed, new, gates, sinks, registers, liberty_files, work, scan_
     import subprocess
     new_outputs = {}
     routed_outputs = {}
-    sink_map = {(base_name(name), pin): connection for name, pin, connection in sinks}
+    sink_map = {(name, pin): connection for name, pin, connection in sinks}
 
     def patch_text(connection):
         if connection[0] == "routed":
@@ -607,17 +622,17 @@ def exact_check(routed, new, gates, sinks, registers, liberty_files, work, scan_
     for name, cell in new.cells.items():
         if not sequential(cell):
             continue
-        base = base_name(name)
-        routed_name = routed.by_base.get(base)
-        for pin, net in sink_pins(new, name):
-            new_outputs[(base, pin)] = net
-            if (base, pin) in sink_map:
-                routed_outputs[(base, pin)] = patch_text(sink_map[(base, pin)])
-            elif routed_name is not None and pin in routed.pins[routed_name]:
-                routed_outputs[(base, pin)] = routed.pins[routed_name][pin]
+        for routed_name in routed.instances_of(base_name(name)):
+            for pin, net in sink_pins(new, name):
+                new_outputs[(routed_name, pin)] = net
+                if (routed_name, pin) in sink_map:
+                    routed_outputs[(routed_name, pin)] = patch_text(sink_map[(routed_name, pin)])
+                elif pin in routed.pins[routed_name]:
+                    routed_outputs[(routed_name, pin)] = routed.pins[routed_name][pin]
     for name, cell, pins, _ in registers:
         for pin, connection in pins.items():
-            routed_outputs[(base_name(name), pin)] = patch_text(connection)
+            new_outputs[(name, pin)] = new.pins[name][pin]
+            routed_outputs[(name, pin)] = patch_text(connection)
     common = set(new_outputs) & set(routed_outputs)
     extra = {}
     for name, pins in gates.items():
@@ -863,7 +878,7 @@ def main():
               f"{len(failing)} outputs differ: {failing[:5]}")
         if not failing:
             break
-        sink_keys = {(base_name(name), pin) for name, pin, _ in sinks}
+        sink_keys = {(name, pin) for name, pin, _ in sinks}
         for key in failing:
             if key in sink_keys:
                 refused.update(cone_matches(new, key, connections))

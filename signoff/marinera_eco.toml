@@ -33,16 +33,17 @@ except = [
   "_083671_", "_083673_", "_083676_", "_083680_", "_083685_", "_083688_",
   "_083692_", "_083695_", "_057308_", "_083608_", "_083611_", "_083615_",
   "_083617_", "remap7670", "_083622_", "_083742_", "_083746_", "_083751_",
-  "_083754_", "_083758_", "_083761_", "_083642_", "_083645_", "_083649_",
-  "_083651_", "_083654_", "_083656_", "_083720_", "_083724_", "_083729_",
-  "_083732_", "_083736_", "_083739_", "_057307_", "_083625_", "_083628_",
-  "_083632_", "_083634_", "_083637_", "_083639_", "_083698_", "_083702_",
-  "_083707_", "_083710_", "_083714_", "_083717_", "_057305_", "_058083_",
-  "_058092_", "_085199_", "rebuffer1799", "_083665_", "_083603_", "rebuffer1538",
-  "_083614_", "rebuffer1801", "rebuffer409", "_083648_", "rebuffer1535", "rebuffer1802",
-  "rebuffer1536", "rebuffer3649", "rebuffer1537", "_058082_", "_058091_", "_083602_",
-  "remap7665", "rebuffer1534", "_058078_", "_058079_", "_058080_", "_058081_",
-  "_058084_", "_058085_", "_058089_", "_058090_", "rebuffer1532", "_057303_",
+  "_083754_", "_083758_", "_083761_", "_057302_", "_083642_", "_083645_",
+  "_083649_", "_083651_", "_083654_", "_083656_", "_083720_", "_083724_",
+  "_083729_", "_083732_", "_083736_", "_083739_", "_057307_", "_083625_",
+  "_083628_", "_083632_", "_083634_", "_083637_", "_083639_", "_083698_",
+  "_083702_", "_083707_", "_083710_", "_083714_", "_083717_", "_057305_",
+  "_058083_", "_058092_", "_085199_", "_057300_", "rebuffer1799", "_083665_",
+  "_083603_", "rebuffer1538", "_083614_", "rebuffer1801", "rebuffer409", "_083648_",
+  "rebuffer1535", "rebuffer1802", "rebuffer1536", "rebuffer3649", "rebuffer1537", "_058082_",
+  "_058091_", "_083602_", "remap7665", "rebuffer1534", "_058078_", "_058079_",
+  "_058080_", "_058081_", "_058084_", "_058085_", "_058089_", "_058090_",
+  "rebuffer1532", "_057303_", "_057298_",
 ]
 
 # ============================================================================
@@ -50,17 +51,17 @@ except = [
 # ============================================================================
 
 # Set from the patch before the layout stage ran (specification, section
-# 13.3): 108 new cells (106 gates, 2 flops), 82 swept cells, 108 new nets and
-# 277 routed nets that gain or lose a pin. Each new cell may get one buffer
+# 13.3): 108 new cells (106 gates, 2 flops), 85 swept cells, 108 new nets and
+# 281 routed nets that gain or lose a pin. Each new cell may get one buffer
 # in the timing round, and each net of the patch may cost one neighbour net a
-# new route (770 = 2 x (108 + 277)). Start cells keep their places and sizes.
+# new route (778 = 2 x (108 + 281)). Start cells keep their places and sizes.
 [[goal]]
 figure = "cells_added"
 max    = 216
 
 [[goal]]
 figure = "cells_removed"
-max    = 82
+max    = 85
 
 [[goal]]
 figure = "cells_moved"
@@ -72,7 +73,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 770
+max    = 778
 
 # ============================================================================
 # Modes
