@@ -468,7 +468,7 @@ own-checks-eco: $(ECO_BUILD)/final.def $(ECO_DESIGN)
 	    if $(MAKE) $$check CHECK_DEF=$(ECO_BUILD)/final.def CHECK_CHAINS=$(ECO_BUILD)/reports/scan_order.txt \
 	         VERIF_DIR=$(ECO_OWN_DIR) FLOORPLAN_DEF=$(ECO_BUILD)/final.def CLOCK_DB=$(ECO_BUILD)/final.odb \
 	         CLOCK_OUT=$(ECO_BUILD) SIM_DESIGN=$(ECO_DESIGN) SIM_SIGNOFF=signoff/$(DESIGN)_eco.toml \
-	         RTL_FILES="$(ECO_RTL_FILES)" \
+	         XCHECK_RTL="$(ECO_RTL_FILES)" \
 	         $(if $(wildcard $(ECO_SIGNOFF_OUT)/parasitics/SS.spef),CHECK_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/SS.spef) \
 	         > $(ECO_OWN_DIR)/$$check.log 2>&1; then \
 	      echo "PASS  $$check"; \

@@ -8,6 +8,10 @@ CHECK_CHAINS  ?= $(BUILD_DIR)/reports/scan_order.txt
 CHECK_SPEF    ?=
 CHECK_THREADS ?= 4
 
+# The RTL of the reset check; the ECO's own checks name the patched copy
+# here, since RTL_FILES also keys the synthesis stage
+XCHECK_RTL    ?= $(RTL_FILES)
+
 include tools/checks_sim.mk
 
 GATE_DIR     := $(VERIF_DIR)/gates
@@ -91,7 +95,7 @@ xcheck_run = $(PINNED) $(call $(1),xcheck_tb,$(2) tb/xcheck_tb.sv) > $(3)/$(4).l
 
 xcheck:
 	@mkdir -p $(XCHECK_DIR)
-	@$(call xcheck_run,check_sim,$(SIM_MODELS) $(RTL_FILES),$(XCHECK_DIR),rtl) > $(XCHECK_DIR)/rtl.txt; \
+	@$(call xcheck_run,check_sim,$(SIM_MODELS) $(XCHECK_RTL),$(XCHECK_DIR),rtl) > $(XCHECK_DIR)/rtl.txt; \
 	  status=$$?; cat $(XCHECK_DIR)/rtl.txt; exit $$status
 
 # In the netlist scan_out carries the last flop of each chain, whose data
