@@ -9,11 +9,13 @@ Marinera-MPP is one flat hardened block, ``marinera``, with TAGS = 124, in
 ASAP7 on a die of 233.82 x 180.36 um. The chip places 32 of them, each between
 the crossbar on its north edge and four DRAM channel controllers across the die
 to its south. The ports and registers are given in the interface
-specification, and the design in the specification. Every measured figure in
-these notes comes from run 20, the release 1.2 run of commit 4666bdd: the
-whole sign-off of the routed block, its own checks and the hand-off views,
-on one layout. Release 1.2 has the logic of release 1.1 in a smaller
-outline, and section 3.1 gives what changes for the chip.
+specification, and the design in the specification. The block delivered is
+release 1.3, the credit reload made as a functional ECO on release 1.2's
+routed block (run 21 of commit 082d2b5). Its outline, pins and abstract are
+release 1.2's, and section 3.1 gives what changes. The figures of sections 2
+to 5 come from run 20, the release 1.2 run of commit 4666bdd, unless a
+figure names run 21; the ECO moved no start cell and left the clock tree
+as it was, and run 21's record gives its own figures.
 
 2. Clocks
 =========
@@ -106,7 +108,19 @@ mismatch of the group outside the block comes out of that window. The lane
 tree inside the block then holds the capture flops to the spread given in
 section 2.
 
-3.1 Changes from release 1.1
+3.1 Changes from release 1.2
+----------------------------
+
+Release 1.3 is a functional ECO on release 1.2's routed database. Its
+abstract (LEF) and lane pin order are those of release 1.2, compared line by
+line when the hand-off views are written, and its die, core, pins and
+supply straps are unchanged, so the chip's floorplan and the abstract built
+on it need no change. The timing models change only where the new logic
+sits, inside the block. For software, STATUS gains bits 3 (DRAINED) and 4
+(LOADED) and reads 0x0000_000C after a core reset, and the credit limits can
+be changed without a core reset (section 6).
+
+3.2 Changes from release 1.1
 ----------------------------
 
 Release 1.2 keeps the ports, the edges and the order rules of release 1.1

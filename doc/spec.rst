@@ -974,6 +974,14 @@ port is closed and in the opening cycle. About 16 registers then clock while
 the port is closed. The idle power run keeps the port open, so the idle share
 does not include them.
 
+The protocol model of the patched copy (``make eco-model``) holds late
+credits, CTRL clears and sets with CREDIT0 writes while the port is closed,
+and the reload. It passes in 8,986,540 states, and a version that reloads on
+STATUS.IDLE alone fails with a credit of the old limit returned after the
+load. The model takes credits owed at a core reset to return within the
+reset, writes CREDIT0 only while ENABLE is 0, and leaves out STATUS reads and
+a LIMIT of 0; its README in the patched copy lists the rest.
+
 13.2 ECO
 --------
 
