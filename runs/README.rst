@@ -39,4 +39,5 @@ Run  Commit    Stage reached   Core (um)      WNS (ps)  TNS     Hold   Overflow 
 18   ab567cf   release         236 x 182      +31.7     0       +10.5  0         0      56,819     21,904       ``018-release-1.1.rst``
 19   4666bdd   routed, ECO     231.7 x 178.2  +24.3     0       +10.3  0         0      56,470     21,863       ``019-outline-trials.rst``
 20   4666bdd   release         231.7 x 178.2  +36.9     0       +10.7  0         0      56,470     21,863       ``020-release-1.2.rst``
+21   082d2b5   release (ECO)   231.7 x 178.2  +36.9     0       +10.4  0         0      56,550     21,869       ``021-release-1.3.rst``
 ===  ========  ==============  =============  ========  ======  =====  ========  =====  =========  ===========  ======================================

@@ -20,3 +20,24 @@ marinera,setup_slack_ns,0.036861
 marinera,synth_cells,49728
 marinera,timed_endpoints,64643
 marinera,wire_length_um,671893
+marinera_eco,bench_bytes_per_cycle,30.89
+marinera_eco,bench_cycles,7661
+marinera_eco,bench_idle_from_ns,832.1
+marinera_eco,bench_idle_to_ns,3052.1
+marinera_eco,bench_peak_tags,124
+marinera_eco,bench_reassembly_latency_cycles,13
+marinera_eco,bench_workload_from_ns,1167.7
+marinera_eco,bench_workload_to_ns,6356.3
+marinera_eco,cell_area_um2,9697.17
+marinera_eco,core_area_um2,41281.8
+marinera_eco,die_area_um2,42171.8
+marinera_eco,excepted_endpoints,4545
+marinera_eco,exceptions,26
+marinera_eco,hold_slack_ns,0.010368
+marinera_eco,max_delays_ns,26.776
+marinera_eco,period_ns,0.888
+marinera_eco,power_mw,96.8253
+marinera_eco,setup_slack_ns,0.036861
+marinera_eco,synth_cells,49522
+marinera_eco,timed_endpoints,64651
+marinera_eco,wire_length_um,675641
