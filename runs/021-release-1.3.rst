@@ -68,7 +68,7 @@ out; the floorplan check's leaf order and the flush judge the chains.
 1. Release 1.2 and release 1.3
 ==============================
 
-The table gives the figures of the issue's table for both releases.
+The table gives the release figures of both releases against the targets of release 1.3.
 
 =========================================  =========================  =========================  =====================
 Figure                                     Release 1.2 (run 20)       Release 1.3 (run 21)       Target
@@ -226,16 +226,20 @@ flow for it, and run 21 began again from an empty build folder.
 5. Review, model and bench
 ==========================
 
-The change was reviewed before the ECO run by working the cases of the
-issue through the patched RTL in simulation (design review, E-1 to E-6).
+The change was reviewed before the ECO run by working the reopen cases of
+the change request through the patched RTL in simulation (design review, E-1
+to E-6).
 Three findings were serious: LOADED could report a load that an AHB reset
 had cut, a core reset between the steps went unnoticed, and an abandoned
 granule keeps the port from draining. The first was fixed in the RTL (a
 CREDITn write clears LOADED), the others in the procedure of section 6.4.
 
-The Murphi protocol model holds the reload and passes in 8,986,540 states.
-Its fault version that reloads on IDLE alone fails with a credit of the old
-limit returned after the load. The bench covers that case with the owed
+The Murphi protocol model holds the reload. ``make eco-model`` on the
+patched copy of commit 2bbe0e4 (the same patch as 082d2b5) passed the
+protocol model in 8,986,540 states (174 s on four threads) and the pipeline
+model in 560,379, and all seven fault versions failed with their messages,
+the new one (``idle_reload``, a reload on IDLE alone) with "credit returned
+for a sub-request sent before the load". The bench covers that case with the owed
 credits of ``reload_edge`` and the late credits of ``reload_limits``. The
 four reload runs pass on the patched RTL in both simulators and each of
 their checks fails on release 1.2's RTL.
