@@ -970,9 +970,11 @@ cross the die into the load in one cycle. From the cycle after the port
 closes no request enters, and with the splitter empty no sub-request leaves,
 so a drained and closed port stays drained and the registered copy equals
 the state of the opening cycle. The window clock now also runs whenever the
-port is closed and in the opening cycle. About 16 registers then clock while
-the port is closed. The idle power run keeps the port open, so the idle share
-does not include them.
+port is closed and in the opening cycle, so its 18 registers (the
+handshake's, the quiet window count, READY, LOADED and the two new ones, as
+traced in run 21's netlist) clock in every cycle while the port is closed.
+The idle power run keeps the port open, so the idle share does not include
+them.
 
 The protocol model of the patched copy (``make eco-model``) holds late
 credits, CTRL clears and sets with CREDIT0 writes while the port is closed,
