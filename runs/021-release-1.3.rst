@@ -123,8 +123,8 @@ in the second, its cone used a net paired by chance; the third was equal.
 The layout stage placed the new cells at the mean of their loads and
 legalized them with every start cell locked, so no start cell moved. The
 picture shows the die with its macros, the added cells in red and the
-removed ones in blue. Most lie beside the four credit counters in the south
-band, west of each lane buffer, and along the west channel of the bank row,
+removed ones in blue. Most lie by the four credit counters in the south
+band, next to the lane buffers, and in the westmost channel of the bank row,
 where ``u_regs`` and the window gate sit.
 
 .. image:: ../doc/images/eco_cells.png
