@@ -151,18 +151,28 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(FLOW_DIR)/merge_gds.py
 gds: $(BUILD_DIR)/final.gds
 
 # ============================================================================
-# Functional ECO of release 1.3 on the routed database of release 1.2
+# Functional ECO on a routed database
 # ============================================================================
 
-# The patch holds the RTL, bench and model changes. It is applied to a copy
-# in the build folder, so that the sources above still build release 1.2.
-ECO_PATCH_FILE := eco/release-1.3.patch
+# An ECO names its patch (RTL, bench and model changes, applied to a copy in
+# the build folder) and the routed layout it starts from:
+#   make eco-layout ECO_PATCH_FILE=eco/NAME.patch ECO_START=build/marinera
+ECO_PATCH_FILE ?=
+ECO_START      ?= $(BUILD_DIR)
 ECO_SRC        := $(ECO_DIR)/src
 ECO_DESIGN     := $(ECO_DIR)/design.json
 ECO_RTL_FILES   = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_COPIED     := $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh tb/models/*.sv model/*.py model/*.m model/*.mk tests/cases/*.txt)
 
+.PHONY: eco-patch-named
+eco-patch-named:
+	@test -n "$(ECO_PATCH_FILE)" || { echo "eco: name the patch, ECO_PATCH_FILE=FILE"; exit 1; }
+	@test -f "$(ECO_PATCH_FILE)" || { echo "eco: no patch $(ECO_PATCH_FILE)"; exit 1; }
+	@test -f "$(ECO_START)/final.odb" || { echo "eco: no routed layout in $(ECO_START)"; exit 1; }
+
 $(eval $(call stage_sum,eco_src,$(ECO_PATCH_FILE) $(ECO_COPIED) design.json,))
+
+$(BUILD_DIR)/eco_src.sum: eco-patch-named
 
 $(ECO_DESIGN): $(BUILD_DIR)/eco_src.sum
 	rm -rf $(ECO_SRC)
@@ -177,7 +187,7 @@ $(ECO_RTL_FILES): $(ECO_DESIGN) ;
 .PHONY: eco-src eco-synth eco-patch eco-layout eco-gds
 eco-src: $(ECO_DESIGN)
 
-# Synthesis of the patched RTL with the script of release 1.2
+# Synthesis of the patched RTL with the block's own script
 $(eval $(call stage_sum,eco_synth,$(ECO_RTL_FILES) tools/synth.tcl $(SDC_FUNC) $(SIGNOFF_SDC_DIR)/sdc.tcl,))
 
 $(ECO_DIR)/synth/synth.v: $(BUILD_DIR)/eco_synth.sum
@@ -194,24 +204,24 @@ ECO_LEFS := $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) 
             $(LEF_DIR)/fakeram_256x128.lef $(LEF_DIR)/fakeregfile_64x64.lef
 ECO_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 
-$(eval $(call stage_sum,eco_patch,$(ECO_DIR)/synth/synth.v $(BUILD_DIR)/final.v $(BUILD_DIR)/final.def scripts/eco_patch.py,))
+$(eval $(call stage_sum,eco_patch,$(ECO_DIR)/synth/synth.v $(ECO_START)/final.v $(ECO_START)/final.def scripts/eco_patch.py,))
 
 $(ECO_DIR)/patch.tcl: $(BUILD_DIR)/eco_patch.sum
 	rm -rf $(ECO_DIR)/patch_check
 	mkdir -p $(ECO_DIR)/patch_check
-	$(call logged,eco_patch,$(PINNED) python3 scripts/eco_patch.py --routed $(BUILD_DIR)/final.v --def $(BUILD_DIR)/final.def \
+	$(call logged,eco_patch,$(PINNED) python3 scripts/eco_patch.py --routed $(ECO_START)/final.v --def $(ECO_START)/final.def \
 	  --new $(ECO_DIR)/synth/synth.v $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --liberty ,$(ECO_LIBS)) \
 	  --scan-port 'scan_out*' --work $(ECO_DIR)/patch_check --tcl $@ --report $(ECO_DIR)/patch.txt)
 
 eco-patch: $(ECO_DIR)/patch.tcl
 
-# The layout stage on release 1.2's routed database
-$(eval $(call stage_sum,eco_layout,$(BUILD_DIR)/final.odb $(ECO_DIR)/patch.tcl $(FLOW_DIR)/functional_eco.tcl $(LAYOUT_COMMON),$(FINAL_VARS) SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN THREADS))
+# The layout stage on the start database
+$(eval $(call stage_sum,eco_layout,$(ECO_START)/final.odb $(ECO_DIR)/patch.tcl $(FLOW_DIR)/functional_eco.tcl $(LAYOUT_COMMON),$(FINAL_VARS) SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN THREADS))
 
 $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v: $(BUILD_DIR)/eco_layout.sum
 	mkdir -p $(ECO_BUILD)/reports
-	$(call logged,eco_layout,BUILD_DIR=$(ECO_BUILD) INPUT_DB=$(BUILD_DIR)/final.odb ECO_PATCH=$(ECO_DIR)/patch.tcl \
-	  SCAN_ORDER_IN=$(BUILD_DIR)/reports/scan_order.txt $(call run_layout,$(FLOW_DIR)/functional_eco.tcl))
+	$(call logged,eco_layout,BUILD_DIR=$(ECO_BUILD) INPUT_DB=$(ECO_START)/final.odb ECO_PATCH=$(ECO_DIR)/patch.tcl \
+	  SCAN_ORDER_IN=$(ECO_START)/reports/scan_order.txt $(call run_layout,$(FLOW_DIR)/functional_eco.tcl))
 
 eco-layout: $(ECO_BUILD)/final.odb
 
@@ -378,20 +388,18 @@ clock-report-fails: | $(BUILD_DIR)/logs
 # Pictures
 # ============================================================================
 
-# The delivered layout is the ECO's; PICTURE_LAYOUT=build/marinera draws
-# release 1.2's
-PICTURE_LAYOUT ?= $(ECO_BUILD)
+PICTURE_LAYOUT ?= $(BUILD_DIR)
 
 .PHONY: picture eco-picture
 picture: $(PICTURE_LAYOUT)/final.def
 	PICTURE_DEF=$(PICTURE_LAYOUT)/final.def PICTURE_PNG=doc/images/routed.png PICTURE_WIDTH=560 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit $(FLOW_DIR)/picture.tcl > $(BUILD_DIR)/logs/picture.log 2>&1
 
-# Cells added (red) and removed (blue) by the ECO, over the die and macros
+# Cells added (red) and removed (blue) by an ECO, over the die and macros
 eco-picture: $(ECO_BUILD)/final.def
-	python3 scripts/eco_picture.py --def $(ECO_BUILD)/final.def --start-def $(BUILD_DIR)/final.def \
+	python3 scripts/eco_picture.py --def $(ECO_BUILD)/final.def --start-def $(ECO_START)/final.def \
 	  --report $(ECO_BUILD)/reports/functional_eco.txt --lef $(LEF_DIR)/fakeram_256x128.lef \
-	  --lef $(LEF_DIR)/fakeregfile_64x64.lef --png doc/images/eco_cells.png
+	  --lef $(LEF_DIR)/fakeregfile_64x64.lef --png $(ECO_DIR)/eco_cells.png
 
 # ============================================================================
 # Continuous integration
@@ -404,46 +412,40 @@ CI_STEPS := sim-extra sim-cases sim-random-start clock-activity sim-fails model-
             handoff-sdc-fails handoff-manifest-fails
 
 # Every step runs even after one fails, so that a run reports all of them
-# The ECO's checks run beside the others, with their log shown at the end
 ci:
 	@$(MAKE) tools-present
 	@mkdir -p build
 	@status=0; \
-	  $(MAKE) eco-check > build/eco_check.log 2>&1 & eco=$$!; \
 	  $(PINNED) signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage || status=1; \
 	  for step in $(CI_STEPS); do \
 	    if $(MAKE) $$step; then echo "ci: PASS  $$step"; else echo "ci: FAIL  $$step"; status=1; fi; \
 	  done; \
-	  cat build/eco_check.log; \
-	  if wait $$eco; then echo "ci: PASS  eco-check"; else echo "ci: FAIL  eco-check"; status=1; fi; \
 	  exit $$status
 
 # ============================================================================
 # Sign-off
 # ============================================================================
 
-# The whole sign-off of release 1.2's routed block and the project's own
-# checks on it, then the same for the ECO of release 1.3. All run to the
-# end, and any failing fails the target.
+# The whole sign-off of the routed block and the project's own checks on
+# it. Both run to the end, and either failing fails the target.
 SIGNOFF_CORES ?= 12
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT   := build/signoff/$(DESIGN)
 OWN_DIR       := build/own_checks
-OWN_CHECKS    := scan-flush xcheck xcheck-netlist clock-report check-floorplan check-scan-keep power-ratio
+OWN_CHECKS    := scan-flush xcheck xcheck-netlist clock-report check-floorplan check-scan-keep check-spares power-ratio
 
-ECO_SIGNOFF_OUT := build/signoff/$(DESIGN)_eco
+# An ECO has no scan order stage, so its chains are judged by the floorplan
+# check's leaf order and by the flush alone. Its sign-off configuration is
+# written for each ECO, with the [frozen] table of its start layout.
+ECO_SIGNOFF     ?= signoff/$(DESIGN)_eco.toml
 ECO_OWN_DIR     := build/own_checks_eco
-# The ECO has no scan order stage, so its chains are judged by the
-# floorplan check's leaf order and by the flush alone
-ECO_OWN_CHECKS  := scan-flush xcheck xcheck-netlist clock-report check-floorplan power-ratio
+ECO_OWN_CHECKS  := scan-flush xcheck xcheck-netlist clock-report check-floorplan check-spares power-ratio
 
 .PHONY: signoff own-checks own-checks-eco
-signoff: gds eco-gds
+signoff: gds
 	@status=0; \
 	  signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) own-checks || status=1; \
-	  signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	  $(MAKE) own-checks-eco || status=1; \
 	  exit $$status
 
 own-checks: $(BUILD_DIR)/final.def
@@ -467,9 +469,9 @@ own-checks-eco: $(ECO_BUILD)/final.def $(ECO_DESIGN)
 	  for check in $(ECO_OWN_CHECKS); do \
 	    if $(MAKE) $$check CHECK_DEF=$(ECO_BUILD)/final.def CHECK_CHAINS=$(ECO_BUILD)/reports/scan_order.txt \
 	         VERIF_DIR=$(ECO_OWN_DIR) FLOORPLAN_DEF=$(ECO_BUILD)/final.def CLOCK_DB=$(ECO_BUILD)/final.odb \
-	         CLOCK_OUT=$(ECO_BUILD) SIM_DESIGN=$(ECO_DESIGN) SIM_SIGNOFF=signoff/$(DESIGN)_eco.toml \
+	         CLOCK_OUT=$(ECO_BUILD) SIM_DESIGN=$(ECO_DESIGN) SIM_SIGNOFF=$(ECO_SIGNOFF) \
 	         XCHECK_RTL="$(ECO_RTL_FILES)" \
-	         $(if $(wildcard $(ECO_SIGNOFF_OUT)/parasitics/SS.spef),CHECK_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/SS.spef) \
+	         $(if $(wildcard build/signoff/$(DESIGN)_eco/parasitics/SS.spef),CHECK_SPEF=build/signoff/$(DESIGN)_eco/parasitics/SS.spef) \
 	         > $(ECO_OWN_DIR)/$$check.log 2>&1; then \
 	      echo "PASS  $$check"; \
 	    else \
@@ -478,15 +480,7 @@ own-checks-eco: $(ECO_BUILD)/final.def $(ECO_DESIGN)
 	  done | tee $(ECO_OWN_DIR)/summary.txt; \
 	  ! grep -q '^FAIL' $(ECO_OWN_DIR)/summary.txt
 
-# The Murphi models and their fault versions on the patched copy, outside
-# CI like make model
+# The Murphi models and their fault versions on the patched copy
 .PHONY: eco-model
 eco-model: $(ECO_DESIGN)
 	$(MAKE) -C $(ECO_SRC) -f model/model.mk model model-faults BUILD=$(abspath $(ECO_DIR))/model_build
-
-# What CI holds the ECO to: the patch applies, and the patched copy passes
-# sign-off's design and bench checks and the extra bench runs
-.PHONY: eco-check
-eco-check: $(ECO_DESIGN)
-	$(PINNED) signoff run signoff/$(DESIGN)_eco.toml --only design,bench --out build/signoff/eco_check
-	$(MAKE) sim-extra SIM_DESIGN=$(ECO_DESIGN) SIM_SIGNOFF=signoff/$(DESIGN)_eco.toml SIM_BUILD=build/sim_eco

@@ -20,7 +20,7 @@ RUMUR_FLAGS_tag_pipeline :=
 
 # Fault versions: model, constant, value, and the message they must fail with
 FAULTS := early_release no_bypass short_window held_at_address held_reset \
-          no_wait_low
+          no_wait_low idle_reload
 
 FAULT_early_release     := tag_pipeline EARLY_RELEASE true
 FAULT_no_bypass         := tag_pipeline SAME_CYCLE_BYPASS false
@@ -28,6 +28,7 @@ FAULT_short_window      := protocol WINDOW_WAITS_FOR_CONTROLLERS false
 FAULT_held_at_address   := protocol HELD_LOADED_AT_REQUEST false
 FAULT_held_reset        := protocol HELD_KEPT_IN_RESET false
 FAULT_no_wait_low       := protocol CORE_WAITS_FOR_LOW false
+FAULT_idle_reload       := protocol RELOAD_WAITS_FOR_CREDITS false
 
 EXPECT_early_release    := row written into another tag
 EXPECT_no_bypass        := tag with every granule arrived is complete
@@ -35,6 +36,7 @@ EXPECT_short_window     := credit returned above the loaded limit
 EXPECT_held_at_address  := write mixes the address and data of two transfers
 EXPECT_held_reset       := write with the reset value of the held registers
 EXPECT_no_wait_low      := transfer performed twice
+EXPECT_idle_reload      := credit returned for a sub-request sent before the load
 
 .PHONY: model model-faults model-vectors
 .SECONDARY: $(MODELS:%=$(MODEL_DIR)/%.c) $(MODELS:%=$(MODEL_DIR)/%.verifier)

@@ -22,6 +22,7 @@ const
   HELD_LOADED_AT_REQUEST       : true;
   HELD_KEPT_IN_RESET           : true;
   CORE_WAITS_FOR_LOW           : true;
+  RELOAD_WAITS_FOR_CREDITS     : true;
 
 type
   Tag      : scalarset(TAG_COUNT);
@@ -38,6 +39,7 @@ type
   Bit      : 0..1;
   Transfer : 0..2;        -- 2 marks the reset value of the held registers
   FrontEnd : enum { FE_IDLE, FE_DATA, FE_RAISE, FE_REQ };
+  Origin   : enum { SINCE_LOAD, BEFORE_LOAD, BEFORE_RESET };
 
   Request : record
     busy     : boolean;
@@ -142,6 +144,8 @@ var
   scoreboard    : array [Channel] of array [Entry] of ScoreboardEntry;
   credit        : array [Channel] of Credit;
   credit_limit  : array [Channel] of Credit;
+  owed          : array [Channel] of Credit;
+  stale_credit  : array [Channel] of boolean;
   controller    : array [Channel] of array [Entry] of SubRequest;
   stream        : array [Channel] of Stream;
   lane          : array [Channel] of LaneFifo;
@@ -152,7 +156,6 @@ var
   quiet         : boolean;
   enable        : boolean;
   limit0        : Credit;
-  loaded        : boolean;
   draining      : boolean;
   ahb           : Ahb;
 
@@ -183,7 +186,7 @@ end;
 
 function PortOpen() : boolean;
 begin
-  return !in_reset & !quiet & enable & loaded;
+  return !in_reset & !quiet & enable;
 end;
 
 function LanesIdle() : boolean;
@@ -195,7 +198,8 @@ begin
   endforall;
 end;
 
--- Sub-requests the controller has not started, each holding a credit
+-- Sub-requests the controller has not started. The controller owes a
+-- credit for each of them, and for each started one in owed[c].
 function Waiting(c : Channel) : 0..ENTRIES;
 var
   count : 0..ENTRIES;
@@ -210,11 +214,27 @@ begin
   return count;
 end;
 
+-- Drained, with the credits still owed by the controller counted. A send
+-- and its count are one step here, so only the credit term guards the
+-- counters. In the design the splitter term also covers the cycle between
+-- the registered copy and the opening.
+function Drained() : boolean;
+begin
+  return !stage.valid
+       & (forall t : Tag do !tags[t].busy endforall)
+       & forall c : Channel do
+           queue[c].count = 0
+           & (RELOAD_WAITS_FOR_CREDITS ->
+                (Waiting(c) = 0 & owed[c] = 0 & !stale_credit[c]))
+         endforall;
+end;
+
 -- Software writes the registers only while no request is outstanding, and
 -- no request is taken while a register write is in flight. In mid-traffic a
--- write could only stop new requests (ENABLE), which the crossbar can do as
--- well, or store a limit that is never loaded (CREDITn), so no behaviour of
--- the data path is lost.
+-- CTRL write could only close the port, which stops new requests as the
+-- crossbar can, or reopen it without a load, since a tag is in use. A CREDITn
+-- value is only stored until the next opening with a load, and a write after
+-- the port has closed stores it for the same opening.
 function NoRequests() : boolean;
 begin
   return forall source : Source do !crossbar[source].busy endforall;
@@ -304,11 +324,41 @@ begin
 end;
 
 
-procedure ReturnCredit(c : Channel);
+procedure ReturnCredit(c : Channel; origin : Origin);
 begin
   if !in_reset & !quiet then
+    assert "credit returned for a sub-request sent before the load"
+      origin != BEFORE_LOAD;
     assert "credit returned above the loaded limit" credit[c] < credit_limit[c];
     credit[c] := credit[c] + 1;
+  endif;
+end;
+
+-- A load needs every tag free, so no sub-request of the old limit is still
+-- waiting to start
+procedure LoadCredits();
+begin
+  for c : Channel do
+    credit[c] := RegisterLimit(c);
+    credit_limit[c] := RegisterLimit(c);
+    if owed[c] > 0 then
+      stale_credit[c] := true;
+    endif;
+    owed[c] := 0;
+  endfor;
+end;
+
+-- The design decides the load on the cycle before the opening and the model
+-- on the state before it. A credit counted in that cycle can therefore keep
+-- the counters where the model loads them, and the model checks both orders.
+procedure OpenPort();
+begin
+  if Drained() then
+    cover "port opens drained with a new limit"
+      credit_limit[0] != 0 & limit0 != credit_limit[0];
+    LoadCredits();
+  else
+    cover "port opens idle with a credit owed" true;
   endif;
 end;
 
@@ -413,13 +463,17 @@ ruleset c : Channel; e : Entry do
     queue[c].count := queue[c].count - 1;
   end;
 
-  -- The controller returns the credit when it takes the sub-request out of
-  -- its input buffer, here when it starts the data
+  -- From here on the credit may come back at any time, during the data or
+  -- long after it
   rule "start granule"
     !stream[c].active & controller[c][e].held & lane[c].count < LANE_DEPTH
   ==>
   begin
-    ReturnCredit(c);
+    if controller[c][e].old then
+      ReturnCredit(c, BEFORE_RESET);
+    else
+      owed[c] := owed[c] + 1;
+    endif;
     SendBeat(c, e, 0);
     stream[c].active := true;
     stream[c].entry := e;
@@ -433,8 +487,29 @@ ruleset c : Channel; e : Entry do
   ==>
   begin
     cover "controller drops an old sub-request" true;
-    ReturnCredit(c);
+    ReturnCredit(c, BEFORE_RESET);
     ClearSubRequest(c, e);
+  end;
+end;
+
+-- Credits of started sub-requests
+ruleset c : Channel do
+  rule "return credit"
+    owed[c] > 0
+  ==>
+  begin
+    cover "credit returned after the data of its granule" !stream[c].active;
+    owed[c] := owed[c] - 1;
+    ReturnCredit(c, SINCE_LOAD);
+  end;
+
+  -- One flag is enough, because the first such credit is already an error
+  rule "return credit from before the load"
+    stale_credit[c]
+  ==>
+  begin
+    stale_credit[c] := false;
+    ReturnCredit(c, BEFORE_LOAD);
   end;
 end;
 
@@ -552,7 +627,6 @@ begin
   quiet := true;
   enable := false;
   limit0 := LIMIT_RESET;
-  loaded := false;
 
   for source : Source do
     ClearRequest(source);
@@ -578,6 +652,12 @@ begin
     endfor;
     credit[c] := 0;
     credit_limit[c] := 0;
+
+    -- Credits owed for started sub-requests are taken to come back within
+    -- the reset, to keep the state count down
+    owed[c] := 0;
+    stale_credit[c] := false;
+
     undefine lane[c];
     lane[c].count := 0;
     ClearDrain(c);
@@ -605,21 +685,9 @@ rule "quiet window ends"
 ==>
 begin
   quiet := false;
-end;
-
-rule "port opens"
-  !in_reset & !quiet & enable & !loaded
-==>
-begin
-  for c : Channel do
-    credit[c] := RegisterLimit(c);
-    credit_limit[c] := RegisterLimit(c);
-  endfor;
-  loaded := true;
-
-  -- A later write to CREDIT0 is stored, but the next core reset returns it
-  -- to its reset value before it is loaded, so its value is never used
-  undefine limit0;
+  if enable then
+    OpenPort();
+  endif;
 end;
 
 
@@ -629,7 +697,7 @@ end;
 
 ruleset address : Register; data : Bit do
   rule "address phase"
-    !draining & ahb.state = FE_IDLE & NoRequests()
+    !draining & ahb.state = FE_IDLE & NoRequests() & (address = CTRL | !enable)
   ==>
   begin
     ahb.next_id := (ahb.next_id + 1) % 2;
@@ -721,8 +789,11 @@ begin
   cover "write taken after hresetn cut off its transfer" ahb.state = FE_IDLE;
   ahb.performed := true;
   if ahb.held_addr = CTRL then
+    if ahb.held_data = 1 & !enable & !quiet then
+      OpenPort();
+    endif;
     enable := ahb.held_data = 1;
-  elsif !loaded then
+  else
     limit0 := ahb.held_data + 1;
   endif;
   ahb.ack := true;
@@ -818,6 +889,8 @@ begin
     endfor;
     credit[c] := 0;
     credit_limit[c] := 0;
+    owed[c] := 0;
+    stale_credit[c] := false;
     undefine stream[c];
     stream[c].active := false;
     undefine lane[c];
@@ -829,7 +902,6 @@ begin
   quiet := true;
   enable := false;
   limit0 := LIMIT_RESET;
-  loaded := false;
 
   undefine ahb;
   ahb.state := FE_IDLE;
@@ -853,8 +925,7 @@ invariant "credit counter within the loaded limit"
 
 invariant "credits and sub-requests add up to the limit"
   forall c : Channel do
-    (loaded & !quiet) ->
-      credit[c] + Waiting(c) = credit_limit[c]
+    credit[c] + Waiting(c) + owed[c] = credit_limit[c]
   endforall;
 
 invariant "tag owned by one request"
@@ -885,7 +956,7 @@ cover "two granules of one request collide on a channel"
   & ChannelOf(tags[stage.tag].address) = ChannelOf(GranuleAddress(tags[stage.tag].address, 1));
 
 cover "granule waits for a credit"
-  loaded & exists c : Channel do queue[c].count > 0 & credit[c] = 0 endexists;
+  PortOpen() & exists c : Channel do queue[c].count > 0 & credit[c] = 0 endexists;
 
 cover "every entry busy"
   forall c : Channel do forall e : Entry do scoreboard[c][e].busy endforall endforall;

@@ -149,6 +149,7 @@ module marinera #(
   logic [3:0]           order_error;
   logic [3:0]           overflow_beat;
   logic [3:0]           excess_credit;
+  logic [3:0]           credits_back;
   logic                 port_idle;
 
   mpp_ahb u_ahb (
@@ -200,6 +201,7 @@ module marinera #(
     .order_error      (order_error),
     .overflow_beat    (overflow_beat),
     .excess_credit    (excess_credit),
+    .credits_back     (credits_back),
     .port_idle        (port_idle)
   );
 
@@ -365,7 +367,8 @@ module marinera #(
       .creq_addr        (creq_addr[n]),
       .creq_id          (creq_id[n]),
       .creq_credit      (creq_credit[n]),
-      .excess_credit    (excess_credit[n])
+      .excess_credit    (excess_credit[n]),
+      .credits_back     (credits_back[n])
     );
 
     mpp_lane_rx u_lane_rx (

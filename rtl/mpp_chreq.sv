@@ -35,7 +35,8 @@ module mpp_chreq #(
   output logic [41:0]         creq_addr,
   output logic [4:0]          creq_id,
   input  logic                creq_credit,
-  output logic                excess_credit
+  output logic                excess_credit,
+  output logic                credits_back
 );
 
   logic       send;
@@ -105,6 +106,7 @@ module mpp_chreq #(
   assign credit_return = credit_pin && !lanes_quiet;
   assign credit_taken  = credit_return && credits_out != '0;
   assign excess_credit = credit_return && credits_out == '0;
+  assign credits_back  = credits_out == '0;
 
   always_ff @(posedge unit_clk) begin
     if (!rst_n) begin

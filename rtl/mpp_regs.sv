@@ -35,6 +35,7 @@ module mpp_regs #(
   input  logic [3:0]      order_error,
   input  logic [3:0]      overflow_beat,
   input  logic [3:0]      excess_credit,
+  input  logic [3:0]      credits_back,
   input  logic            port_idle
 );
 
@@ -81,11 +82,13 @@ module mpp_regs #(
   logic window_clk;
   logic lanes_ready;
   logic credits_loaded;
+  logic port_was_open;
+  logic port_drained;
 
   mpp_clock_gate u_window_gate (
     .clk         (clk),
     .enable      (!handshake_rst_n || handshake_wait != '1 || req_sync || ahb_ack
-                  || !lanes_ready || credit_load),
+                  || !lanes_ready || !(port_open && port_was_open)),
     .test_enable (test_enable),
     .gated_clk   (window_clk)
   );
@@ -278,13 +281,19 @@ module mpp_regs #(
 
   logic [8:0] idle_count;
 
+  logic drained;
+  logic port_opening;
+
   // READY rises after 512 consecutive cycles without a lane beat and stays
-  // up until the next core reset
+  // up until the next core reset. The window clock runs whenever the port is
+  // closed and in the cycle in which it opens.
   always_ff @(posedge window_clk) begin
     if (!rst_n) begin
       idle_count     <= '0;
       lanes_ready    <= 1'b0;
       credits_loaded <= 1'b0;
+      port_was_open  <= 1'b0;
+      port_drained   <= 1'b0;
     end else begin
       if (!lanes_ready) begin
         if (lane_beat != '0) begin
@@ -294,13 +303,24 @@ module mpp_regs #(
           lanes_ready <= idle_count == '1;
         end
       end
-      credits_loaded <= credits_loaded || port_open;
+      if (write_credit != '0) begin
+        credits_loaded <= 1'b0;
+      end else if (port_opening) begin
+        credits_loaded <= port_drained;
+      end
+      port_was_open <= port_open;
+      port_drained  <= drained;
     end
   end
 
-  assign lanes_quiet = !lanes_ready;
-  assign port_open   = ctrl_enable && lanes_ready;
-  assign credit_load = port_open && !credits_loaded;
+  // Drained: no tag in use, the splitter empty and every credit back. From
+  // the cycle after the port closes nothing new enters, so a drained port
+  // stays drained and the registered copy is exact in the opening cycle.
+  assign drained      = port_idle && credits_back == '1;
+  assign lanes_quiet  = !lanes_ready;
+  assign port_open    = ctrl_enable && lanes_ready;
+  assign port_opening = port_open && !port_was_open;
+  assign credit_load  = port_opening && port_drained;
 
   // ==========================================================================
   // Read data
@@ -314,7 +334,7 @@ module mpp_regs #(
     case (ahb_addr)
       CTRL_WORD:           read_value[0]   = ctrl_enable;
       HASH_WORD:           read_value[6:0] = {cfg_group_log2, 3'b000, cfg_linear};
-      STATUS_WORD:         read_value[2:0] = {port_idle, port_open, lanes_ready};
+      STATUS_WORD:         read_value[4:0] = {credits_loaded, drained, port_idle, port_open, lanes_ready};
       PARAM_WORD:          read_value[7:0] = 8'(TAGS);
       CREDIT_WORD:         read_value[5:0] = cfg_credit_limit[0];
       CREDIT_WORD + 10'd1: read_value[5:0] = cfg_credit_limit[1];

@@ -2,7 +2,7 @@
 # handoff.mk    Hand-off views of the routed block and their checks
 # ============================================================================
 
-HANDOFF_LAYOUT ?= $(ECO_BUILD)
+HANDOFF_LAYOUT ?= $(BUILD_DIR)
 HANDOFF_DIR     = $(HANDOFF_LAYOUT)/handoff
 HANDOFF_WORK    = $(HANDOFF_LAYOUT)/handoff_work
 HANDOFF_CORNER := SS
@@ -64,7 +64,7 @@ handoff: $(HANDOFF_LAYOUT)/final.gds | $(BUILD_DIR)/logs
 	  --run $(RUN) --commit $(HANDOFF_COMMIT)
 	python3 scripts/handoff_views.py manifest-verify --dir $(HANDOFF_DIR) --views $(HANDOFF_VIEWS) \
 	  > $(HANDOFF_WORK)/manifest.txt || { cat $(HANDOFF_WORK)/manifest.txt; exit 1; }
-	$(if $(filter-out $(HANDOFF_FROZEN),$(HANDOFF_LAYOUT)),@$(MAKE) --no-print-directory handoff-compare-fails)
+	@$(MAKE) --no-print-directory handoff-compare-fails
 	@echo "handoff: views of run $(RUN) at $(HANDOFF_COMMIT) in $(HANDOFF_DIR)"
 
 # $(call handoff_session,STEP,CORNER[,SETTINGS]): one session of the
@@ -203,49 +203,48 @@ check-lane-pins-fails: | $(BUILD_DIR)/logs
 	@echo "lane pin check refused the bad order for its defects"
 
 # ============================================================================
-# Abstract and lane pins against the frozen layout
+# Abstract and lane pins against release 1.3
 # ============================================================================
 
-# An ECO must leave the block's outside as it was: the abstract written from
-# the frozen layout in the same way, and the lane pin order, are compared
-# with the hand-off views line by line, comments aside
-HANDOFF_FROZEN      := $(BUILD_DIR)
-HANDOFF_FROZEN_WORK  = $(HANDOFF_WORK)/frozen
+# The block keeps release 1.3's outside, so that the chip floorplan and
+# abstract need no change: the abstract and the lane pin order are compared
+# with release 1.3's views line by line, comments aside. Another start
+# (an ECO's routed database, say) is named by HANDOFF_REFERENCE.
+HANDOFF_REFERENCE ?= tests/cases/release13
+HANDOFF_REF_WORK   = $(HANDOFF_WORK)/reference
 
-# $(call compare_views,FROZEN_DIR,VIEW_DIR): one line a view, fails on a difference
+# $(call compare_views,REFERENCE_DIR,VIEW_DIR): one line a view, fails on a difference
 define compare_views
 status=0; \
   for view in $(DESIGN).lef lane_pins.txt; do \
     grep -v '^#' $(1)/$$view > $(1)/$$view.plain || status=1; \
     grep -v '^#' $(2)/$$view > $(1)/$$view.view || status=1; \
     if [ -s $(1)/$$view.plain ] && diff $(1)/$$view.plain $(1)/$$view.view > $(1)/$$view.diff; then \
-      echo "PASS  $$view equal to the frozen layout's, $$(wc -l < $(1)/$$view.plain) lines"; \
+      echo "PASS  $$view equal to the reference's, $$(wc -l < $(1)/$$view.plain) lines"; \
     else \
-      echo "FAIL  $$view differs from the frozen layout's, $$(grep -c '^[<>]' $(1)/$$view.diff) lines"; \
+      echo "FAIL  $$view differs from the reference's, $$(grep -c '^[<>]' $(1)/$$view.diff) lines"; \
       status=1; \
     fi; \
   done; exit $$status
 endef
 
 .PHONY: handoff-compare handoff-compare-fails
-handoff-compare: $(HANDOFF_FROZEN)/final.odb | $(BUILD_DIR)/logs
-	rm -rf $(HANDOFF_FROZEN_WORK)
-	mkdir -p $(HANDOFF_FROZEN_WORK)
-	$(call logged,handoff_frozen_lef,MODE=func MODEL_SDC=$(HANDOFF_WORK)/model_func.sdc MODEL_LIBRARY=$(DESIGN)_SS \
-	  INPUT_DB=$(HANDOFF_FROZEN)/final.odb HANDOFF_STEP=model CORNER=SS HANDOFF_DIR=$(HANDOFF_FROZEN_WORK) \
-	  HANDOFF_WORK=$(HANDOFF_FROZEN_WORK) $(call run_layout,$(FLOW_DIR)/handoff.tcl))
-	python3 scripts/lane_pins.py write --def $(HANDOFF_FROZEN)/final.def --out $(HANDOFF_FROZEN_WORK)/lane_pins.txt
-	@$(call compare_views,$(HANDOFF_FROZEN_WORK),$(HANDOFF_DIR))
+handoff-compare: | $(BUILD_DIR)/logs
+	rm -rf $(HANDOFF_REF_WORK)
+	mkdir -p $(HANDOFF_REF_WORK)
+	gzip -dc $(HANDOFF_REFERENCE)/$(DESIGN).lef.gz > $(HANDOFF_REF_WORK)/$(DESIGN).lef
+	cp $(HANDOFF_REFERENCE)/lane_pins.txt $(HANDOFF_REF_WORK)/lane_pins.txt
+	@$(call compare_views,$(HANDOFF_REF_WORK),$(HANDOFF_DIR))
 
-# The frozen views with one lane pin taken out of the abstract and two lane
+# The reference with one lane pin taken out of the abstract and two lane
 # pins swapped, so this target passes only when both are refused
 handoff-compare-fails: handoff-compare
 	rm -rf $(HANDOFF_WORK)/compare_bad
 	mkdir -p $(HANDOFF_WORK)/compare_bad
-	python3 tests/cases/make_view_pin_removed.py --lef $(HANDOFF_FROZEN_WORK)/$(DESIGN).lef --pin rx_clk2 \
+	python3 tests/cases/make_view_pin_removed.py --lef $(HANDOFF_REF_WORK)/$(DESIGN).lef --pin rx_clk2 \
 	  --out $(HANDOFF_WORK)/compare_bad/$(DESIGN).lef
-	sed '/^0 *0 /{h;d};/^0 *1 /{G}' $(HANDOFF_FROZEN_WORK)/lane_pins.txt > $(HANDOFF_WORK)/compare_bad/lane_pins.txt
-	@if ($(call compare_views,$(HANDOFF_FROZEN_WORK),$(HANDOFF_WORK)/compare_bad)) > $(HANDOFF_WORK)/compare_bad.log; then \
+	sed '/^0 *0 /{h;d};/^0 *1 /{G}' $(HANDOFF_REF_WORK)/lane_pins.txt > $(HANDOFF_WORK)/compare_bad/lane_pins.txt
+	@if ($(call compare_views,$(HANDOFF_REF_WORK),$(HANDOFF_WORK)/compare_bad)) > $(HANDOFF_WORK)/compare_bad.log; then \
 	  cat $(HANDOFF_WORK)/compare_bad.log; echo "view comparison passed changed views"; exit 1; fi
 	@grep -q "^FAIL  $(DESIGN).lef differs" $(HANDOFF_WORK)/compare_bad.log \
 	  && grep -q "^FAIL  lane_pins.txt differs" $(HANDOFF_WORK)/compare_bad.log \

@@ -207,6 +207,22 @@ module marinera_tb;
   logic [2:0]  cfg_group_log2;
   logic [5:0]  cfg_credit [LANES];
 
+  // Drained state and credit load as the port sees them. A core reset
+  // forgets the credits owed, though the controllers still return them.
+  localparam int DRAIN_LOG  = 4096;
+  localparam int DRAIN_OWED = 0;
+  localparam int DRAIN_WORK = 1;
+  localparam int DRAIN_HELD = 2;
+
+  int          owed_credits [LANES];
+  logic [2:0]  drain_log    [DRAIN_LOG];
+  longint      drain_logged;
+  bit          status_loaded;
+  bit          loaded_known;
+  int          open_count;
+  longint      ready_rise_cycle;
+  bit          ready_seen;
+
   // Core reset and quiet window
   bit          in_core_reset;
   bit          quiet_check;
@@ -300,6 +316,8 @@ module marinera_tb;
   longint      lane_cycles     [LANES];
   logic [31:0] expected_errors [LANES];
   bit          early_credit    [LANES];
+  bit          credit_hold     [LANES];
+  longint      credit_edge     [LANES];
   bit          lanes_held;
   bit          class_order;
 
@@ -308,6 +326,7 @@ module marinera_tb;
   bit          lane_reorder;
   int          beat_gap_percent;
   bit          lane_junk;
+  int          credit_delay_min;
   int          credit_delay_max;
   bit          late_credit     [LANES];
   int          credit_late_max;
@@ -476,6 +495,7 @@ module marinera_tb;
     real     quiet;
 
     port_opened = 1'b1;
+    open_count++;
     quiet_check = 1'b0;
     open_time   = $realtime;
     open_cycle  = core_cycle;
@@ -495,6 +515,8 @@ module marinera_tb;
     note($sformatf("port open, %0.1f cycles after the lanes went quiet", quiet));
 
     // Credit load, old work gone
+    status_loaded = 1'b1;
+    loaded_known  = 1'b1;
     for (int lane = 0; lane < LANES; lane++) begin
       if (lane_busy[lane] != 0 || lane_occupancy[lane] != 0 || credit_pending[lane] != 0)
         fail($sformatf("lane %0d still owes beats or credits of old sub-requests when the port opens", lane));
@@ -517,6 +539,11 @@ module marinera_tb;
 
     if (reset_done && $isunknown(xreq_ready))
       fail("xreq_ready is unknown");
+
+    // First rise since the bench cleared the record
+    if (xreq_ready === 1'b1 && !ready_seen && ready_rise_cycle == 0)
+      ready_rise_cycle = core_cycle;
+    ready_seen = xreq_ready === 1'b1;
 
     if (reset_done && !port_opened && !in_core_reset && xreq_ready === 1'b1)
       port_open_event();
@@ -796,6 +823,7 @@ module marinera_tb;
     if (lane_occupancy[lane] >= lane_limit[lane])
       fail($sformatf("lane %0d: sub-request with no credit (%0d held, limit %0d)", lane, lane_occupancy[lane], lane_limit[lane]));
     lane_occupancy[lane]++;
+    owed_credits[lane]++;
     if (lane_occupancy[lane] > lane_peak[lane])
       lane_peak[lane] = lane_occupancy[lane];
 
@@ -822,7 +850,8 @@ module marinera_tb;
     end
 
     if (early_credit[lane])
-      credit_due[lane].push_back(arrival + core_period * real'(random_range(STREAM_LANE + lane, 1, credit_delay_max)));
+      credit_due[lane].push_back(arrival + core_period * real'(random_range(STREAM_LANE + lane, credit_delay_min,
+                                                                            credit_delay_max)));
   endfunction
 
   function automatic void drive_credit(int lane);
@@ -832,14 +861,21 @@ module marinera_tb;
         credit_pending[lane]++;
       end
 
-    if (credit_pending[lane] > 0) begin
+    // credit_edge is the edge that samples the credit
+    if (credit_hold[lane])
+      creq_credit[lane] = 1'b0;
+    else if (credit_pending[lane] > 0) begin
       creq_credit[lane] = 1'b1;
       credit_pending[lane]--;
       lane_occupancy[lane]--;
+      if (owed_credits[lane] > 0)
+        owed_credits[lane]--;
+      credit_edge[lane] = core_cycle + 1;
     end
     else if (excess_pending[lane] > 0) begin
       creq_credit[lane] = 1'b1;
       excess_pending[lane]--;
+      credit_edge[lane] = core_cycle + 1;
     end
     else
       creq_credit[lane] = 1'b0;
@@ -987,6 +1023,107 @@ module marinera_tb;
   end
 
   // ==========================================================================
+  // Drained state
+  // ==========================================================================
+
+  function automatic bit credits_owed();
+    for (int lane = 0; lane < LANES; lane++)
+      if (owed_credits[lane] != 0)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Granules not yet sent, not yet returned, or abandoned. After a core
+  // reset the old work in the controllers is not the port's, and in_flight
+  // stays 0 until the port opens again.
+  function automatic bit work_in_port();
+    if (in_flight == 0)
+      return 1'b0;
+    if (lost_count > 0)
+      return 1'b1;
+    for (int lane = 0; lane < LANES; lane++)
+      if (expect_granule[lane].size() != 0 || lane_busy[lane] != 0)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Logged after the bench's falling-edge work of cycle C, which includes a
+  // request the port will take at edge C + 1 and the credits it will
+  // sample there
+  always @(negedge core_clk) begin : drained_monitor
+    logic [2:0] state;
+    #0.05;
+    state[DRAIN_OWED] = credits_owed();
+    state[DRAIN_WORK] = work_in_port();
+    state[DRAIN_HELD] = in_flight != 0;
+    drain_log[core_cycle % DRAIN_LOG] = state;
+    drain_logged = core_cycle;
+  end
+
+  // DRAINED in every cycle from FIRST to LAST as the bench knows it: 1 if
+  // surely drained in each, 0 if surely not, 2 otherwise. A credit driven
+  // in cycle C - 2 is counted in cycle C - 1, so the port is drained in
+  // cycle C if nothing was owed or held then and no request came in at C.
+  function automatic int drained_between(longint first, longint last);
+    bit         drained;
+    bit         busy;
+    logic [2:0] older;
+    logic [2:0] previous;
+    if (last > drain_logged + 1)
+      last = drain_logged + 1;
+    if (first < 3 || last < first || last - first > DRAIN_LOG - 4)
+      return 2;
+    drained = 1'b1;
+    busy    = 1'b1;
+    for (longint cycle = first; cycle <= last; cycle++) begin
+      older    = drain_log[(cycle - 2) % DRAIN_LOG];
+      previous = drain_log[(cycle - 1) % DRAIN_LOG];
+      if (older !== 3'd0 || previous !== 3'd0)
+        drained = 1'b0;
+      if (older[DRAIN_OWED] !== 1'b1 && previous[DRAIN_WORK] !== 1'b1)
+        busy = 1'b0;
+    end
+    return drained ? 1 : (busy ? 0 : 2);
+  endfunction
+
+  // An access started in cycle FROM reaches the core two cycles later at
+  // the earliest, and the core has served it by the cycle TO in which it
+  // completes
+  function automatic int drained_during(longint from, longint to);
+    return drained_between(from + 2, to);
+  endfunction
+
+  // A reopening loads the counters if the port was drained in the cycle
+  // before it opened. xreq_ready rises in the cycle after the opening, so
+  // its first rise during the write gives that cycle. Otherwise the write's
+  // window bounds it.
+  function automatic void model_reopen(longint from, longint to);
+    int state;
+    if (ready_rise_cycle > from && ready_rise_cycle <= to + 2)
+      state = drained_between(ready_rise_cycle - 2, ready_rise_cycle - 2);
+    else
+      state = drained_during(from, to);
+    loaded_known  = state != 2;
+    status_loaded = state == 1;
+    for (int lane = 0; lane < LANES; lane++)
+      if (state == 1 || (state == 2 && int'(cfg_credit[lane]) > lane_limit[lane]))
+        lane_limit[lane] = int'(cfg_credit[lane]);
+  endfunction
+
+  // One process runs the reopening model for every reg_write, since a
+  // function is copied by Verilator into each of its calls
+  longint      reopen_from;
+  longint      reopen_to;
+  int          reopen_asked;
+  int          reopen_served;
+
+  initial forever begin : reopen_server
+    wait (reopen_asked != reopen_served);
+    model_reopen(reopen_from, reopen_to);
+    reopen_served++;
+  end
+
+  // ==========================================================================
   // AHB-Lite master
   // ==========================================================================
 
@@ -1086,8 +1223,11 @@ module marinera_tb;
         rsp_count_model = 0;
       default: begin
         for (int lane = 0; lane < LANES; lane++) begin
-          if (addr == REG_CREDIT + 12'(4 * lane))
+          if (addr == REG_CREDIT + 12'(4 * lane)) begin
             cfg_credit[lane] = data[5:0];
+            status_loaded    = 1'b0;
+            loaded_known     = 1'b1;
+          end
           if (addr == REG_ERR + 12'(4 * lane))
             expected_errors[lane] = '0;
         end
@@ -1117,12 +1257,33 @@ module marinera_tb;
   endfunction
 
   task automatic reg_write(logic [11:0] addr, logic [31:0] data, logic [2:0] size = 3'd2);
+    bit     reopen;
+    longint from;
+    int     openings;
+    reopen   = addr[11:2] == REG_CTRL[11:2] && size == 3'd2 && data[0] && !cfg_enable && port_opened;
+    from     = core_cycle;
+    openings = open_count;
+    if (reopen)
+      ready_rise_cycle = 0;
     if (addr[11:2] == REG_CTRL[11:2] && size == 3'd2 && data[0])
       enable_pending = 1'b1;
     ahb_commands.delete();
     ahb_commands.push_back(ahb_command(1'b1, addr, data, size));
     ahb_execute(1'b0);
     model_write(addr, data, size);
+
+    // A CREDITn write clears LOADED, and an opening sets it, in either order
+    if (addr[11:2] >= REG_CREDIT[11:2] && addr[11:2] < REG_CREDIT[11:2] + 4 && size == 3'd2
+        && open_count != openings)
+      loaded_known = 1'b0;
+
+    // A core reset during the write leaves the next opening to READY
+    if (reopen && port_opened) begin
+      reopen_from = from;
+      reopen_to   = core_cycle;
+      reopen_asked++;
+      wait (reopen_served == reopen_asked);
+    end
     enable_pending = 1'b0;
   endtask
 
@@ -1147,8 +1308,32 @@ module marinera_tb;
       reg_check(REG_CREDIT + 12'(4 * lane), model_read(REG_CREDIT + 12'(4 * lane)), $sformatf("CREDIT%0d %s", lane, when));
   endtask
 
+  // DRAINED and LOADED are left out where the bench cannot tell them
+  function automatic void compare_status(logic [31:0] value, longint from, longint to, bit ready, bit open, bit idle,
+                                         string when);
+    logic [31:0] expected;
+    logic [31:0] mask;
+    int          drained;
+    drained  = drained_during(from, to);
+    expected = {27'd0, status_loaded, drained == 1, idle, open, ready};
+    mask     = 32'hFFFF_FFFF;
+    if (drained == 2)
+      mask[STATUS_DRAINED] = 1'b0;
+    if (!loaded_known)
+      mask[STATUS_LOADED] = 1'b0;
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("STATUS %s (%h) reads %h, expected %h%s", when, REG_STATUS, value, expected,
+                     mask == 32'hFFFF_FFFF ? "" : $sformatf(" in the bits of %h", mask)));
+    else if (value[STATUS_DRAINED] && !value[STATUS_IDLE])
+      fail($sformatf("STATUS %s reads %h, DRAINED without IDLE", when, value));
+  endfunction
+
   task automatic check_status(bit ready, bit open, bit idle, string when);
-    reg_check(REG_STATUS, {29'd0, idle, open, ready}, {"STATUS ", when});
+    logic [31:0] value;
+    longint      from;
+    from = core_cycle;
+    reg_read(REG_STATUS, value);
+    compare_status(value, from, core_cycle, ready, open, idle, when);
   endtask
 
   // ==========================================================================
@@ -1302,11 +1487,14 @@ module marinera_tb;
     tag_retired.delete();
     req_count_model = 0;
     rsp_count_model = 0;
+    status_loaded   = 1'b0;
+    loaded_known    = 1'b1;
     cfg_enable      = 1'b0;
     cfg_linear      = 1'b0;
     cfg_group_log2  = 3'd0;
     for (int lane = 0; lane < LANES; lane++) begin
       cfg_credit[lane]      = CREDIT_RESET;
+      owed_credits[lane]    = 0;
       expected_errors[lane] = '0;
       expect_granule[lane].delete();
       expect_src[lane].delete();
@@ -1535,7 +1723,7 @@ module marinera_tb;
     check_status(1'b1, 1'b0, 1'b1, "with ENABLE clear");
     check_credit_peaks("in linear mode");
 
-    // Limits stored, not loaded
+    // Drained, so the next opening loads the new limits
     write_credits(4, 4, 4, 4);
     clear_lane_peaks();
     for (int group_log2 = 0; group_log2 < 8; group_log2++) begin
@@ -1615,12 +1803,12 @@ module marinera_tb;
     check_config("after core reset");
     reg_check(REG_REQ_COUNT, 32'd0, "REQ_COUNT after core reset");
     reg_check(REG_RSP_COUNT, 32'd0, "RSP_COUNT after core reset");
-    reg_check(REG_STATUS, 32'h4, "STATUS in the quiet window");
+    reg_check(REG_STATUS, 32'hC, "STATUS in the quiet window");
     value = '0;
     while (!value[STATUS_READY])
       reg_read(REG_STATUS, value);
-    if (value !== 32'h5)
-      fail($sformatf("STATUS reads %h when the lanes are quiet, expected 5", value));
+    if (value !== 32'hD)
+      fail($sformatf("STATUS reads %h when the lanes are quiet, expected D", value));
     closed_check = 1'b1;
     wait_core(200);
     for (int lane = 0; lane < LANES; lane++)
@@ -1748,6 +1936,7 @@ module marinera_tb;
     ahb_commands.push_back(ahb_command(1'b0, REG_CREDIT + 12'(4 * scratch), '0, 3'd2));
     ahb_execute(1'b1);
     cfg_credit[scratch] = scratch_value;
+    status_loaded       = 1'b0;
     if (ahb_results.size() != 2 || ahb_results[1] !== {26'd0, scratch_value})
       fail($sformatf("CREDIT%0d write in the first cycle after the AHB reset reads back %h, expected %h", scratch,
                      ahb_results.size() == 2 ? ahb_results[1] : 'x, scratch_value));
@@ -2394,6 +2583,8 @@ module marinera_tb;
     if (value !== {26'd0, old_value} && value !== {26'd0, new_value})
       fail($sformatf("CREDIT%0d reads %h after a write cut at cycle %0d, expected %h or %h", target, value, reset_at,
                      old_value, new_value));
+    if (value[5:0] != old_value)
+      status_loaded = 1'b0;
     cfg_credit[target] = value[5:0];
     check_config($sformatf("after a write cut at cycle %0d", reset_at));
   endtask
@@ -2466,6 +2657,7 @@ module marinera_tb;
       ahb_commands.push_back(ahb_command(1'b0, REG_CREDIT + 12'(4 * target), '0, 3'd2));
       ahb_execute(1'b1);
       cfg_credit[target] = value[5:0];
+      status_loaded      = 1'b0;
       if (ahb_results.size() != 2 || ahb_results[1] !== value)
         fail($sformatf("access in the first cycle after an AHB reset of %0d cycles read back %p, expected %h",
                        hold[index], ahb_results, value));
@@ -2520,6 +2712,7 @@ module marinera_tb;
   endtask
 
   `include "meet_runs.svh"
+  `include "reload_runs.svh"
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -2543,8 +2736,10 @@ module marinera_tb;
 
   function automatic real time_limit_us();
     case (test_name)
-      "workload", "random":   return 40.0;
-      default:                return 25.0;
+      "workload", "random", "reload_limits", "reload_edge", "reload_reset", "reload_rate":
+        return 40.0;
+      default:
+        return 25.0;
     endcase
   endfunction
 
@@ -2577,6 +2772,10 @@ module marinera_tb;
     ready_percent  = 100;
     latency_best   = 1000000;
     cfg_group_log2 = 3'd0;
+    loaded_known   = 1'b1;
+    foreach (drain_log[cycle])
+      drain_log[cycle] = 3'b111;
+    credit_delay_min = 1;
     for (int lane = 0; lane < LANES; lane++) begin
       cfg_credit[lane]  = CREDIT_RESET;
       rx_period[lane]   = core_period;
@@ -2616,6 +2815,7 @@ module marinera_tb;
       "idle":         test_idle();
       "case":         test_case();
       "meet_open", "meet_traffic", "meet_stop", "meet_lane": test_meet();
+      "reload_limits", "reload_edge", "reload_reset", "reload_rate": test_reload();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -22,9 +22,11 @@ package marinera_tb_pkg;
   localparam logic [31:0] MASK_CREDIT   = 32'h0000_003F;
   localparam logic [5:0]  CREDIT_RESET  = 6'h10;
 
-  localparam int STATUS_READY = 0;
-  localparam int STATUS_OPEN  = 1;
-  localparam int STATUS_IDLE  = 2;
+  localparam int STATUS_READY   = 0;
+  localparam int STATUS_OPEN    = 1;
+  localparam int STATUS_IDLE    = 2;
+  localparam int STATUS_DRAINED = 3;
+  localparam int STATUS_LOADED  = 4;
 
   // ERRn field offsets
   localparam int ERR_STRAY    = 0;

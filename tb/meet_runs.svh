@@ -134,7 +134,11 @@
   endtask
 
   task automatic meet_status(bit ready, bit open, bit idle, string when);
-    meet_check(REG_STATUS, {29'd0, idle, open, ready}, {"STATUS ", when});
+    logic [31:0] value;
+    longint      from;
+    from = core_cycle;
+    meet_read(REG_STATUS, value);
+    compare_status(value, from, core_cycle, ready, open, idle, when);
   endtask
 
   task automatic meet_open_port(logic [31:0] hash, int limit0, int limit1, int limit2, int limit3);
@@ -853,7 +857,7 @@
     meet_check(REG_RSP_COUNT, 32'd0, "RSP_COUNT after both resets");
     for (int lane = 0; lane < LANES; lane++)
       meet_check(REG_ERR + 12'(4 * lane), 32'd0, $sformatf("ERR%0d after both resets", lane));
-    meet_check(REG_STATUS, defect("both_status") ? 32'h5 : 32'h4, "STATUS after both resets");
+    meet_check(REG_STATUS, defect("both_status") ? 32'hD : 32'hC, "STATUS after both resets");
     note($sformatf("CREDIT2 reads %h after both resets", value));
 
     meet_write(REG_HASH, 32'h40);
