@@ -105,7 +105,7 @@ $(eval $(call layout_stage,2_pdn,pdn,1_floorplan.odb,$(PDN_VARS)))
 $(eval $(call layout_stage,3_scan_swap,scan_swap,2_pdn.odb,))
 $(eval $(call layout_stage,4_global_place,global_place,3_scan_swap.odb,$(PLACE_VARS)))
 $(eval $(call layout_stage,5_scan_stitch,scan_stitch,4_global_place.odb,$(SCAN_VARS)))
-$(eval $(call layout_stage,6_place,place,5_scan_stitch.odb,$(PLACE_VARS) SLVT_SHARE_MAX))
+$(eval $(call layout_stage,6_place,place,5_scan_stitch.odb,$(PLACE_VARS) SLVT_SHARE_MAX,$(FLOW_DIR)/spares.tcl $(SPARE_PLAN)))
 $(eval $(call layout_stage,7_detail_place,detail_place,6_place.odb,$(PLACE_VARS) SLVT_SHARE_MAX))
 $(eval $(call layout_stage,8_cts,cts,7_detail_place.odb,$(CTS_VARS),$(FLOW_DIR)/clock_balance.tcl))
 $(eval $(call layout_stage,9_scan_order,scan_order,8_cts.odb,$(SCAN_ORDER_VARS)))
@@ -392,8 +392,11 @@ PICTURE_LAYOUT ?= $(BUILD_DIR)
 
 .PHONY: picture eco-picture
 picture: $(PICTURE_LAYOUT)/final.def
-	PICTURE_DEF=$(PICTURE_LAYOUT)/final.def PICTURE_PNG=doc/images/routed.png PICTURE_WIDTH=560 QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(PICTURE_LAYOUT)/final.def PICTURE_PNG=$(abspath $(BUILD_DIR))/picture.png PICTURE_WIDTH=560 \
+	  PICTURE_MARGIN=6 PICTURE_AREA=$(BUILD_DIR)/picture_area.txt QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit $(FLOW_DIR)/picture.tcl > $(BUILD_DIR)/logs/picture.log 2>&1
+	python3 scripts/mark_picture.py --png $(BUILD_DIR)/picture.png --def $(PICTURE_LAYOUT)/final.def \
+	  --area $$(cat $(BUILD_DIR)/picture_area.txt) --out doc/images/routed.png
 
 # Cells added (red) and removed (blue) by an ECO, over the die and macros
 eco-picture: $(ECO_BUILD)/final.def

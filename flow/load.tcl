@@ -86,10 +86,18 @@ proc check_constrained {} {
   with_output_to_variable setup_output {
     check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
   }
+  # Spare registers have their clock pins tied until a change uses them,
+  # so they alone may be listed as unclocked
+  set spare_list 0
   foreach line [split $setup_output "\n"] {
-    if {[string trim $line] ne ""} {
-      error "constraints: [string trim $setup_output]"
+    set line [string trim $line]
+    if {$line eq ""} continue
+    if {[regexp {^Warning: There are \d+ unclocked register/latch pins\.$} $line]} {
+      set spare_list 1
+      continue
     }
+    if {$spare_list && [regexp {^spare_\w+/CLK$} $line]} continue
+    error "constraints: [string trim $setup_output]"
   }
 }
 

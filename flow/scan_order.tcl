@@ -85,6 +85,9 @@ set domains {}
 set paths   {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+
+  # Spare registers have their clock tied until a change uses them
+  if {[string match spare_* [$inst getName]]} continue
   lassign [clock_path [$inst findITerm CLK]] clock path
   dict lappend domains $clock $inst
   dict set paths $inst $path
@@ -405,7 +408,7 @@ set removed 0
 for {set changed 1} {$changed} {} {
   set changed 0
   foreach inst [$block getInsts] {
-    if {![is_buffer $inst]} continue
+    if {![is_buffer $inst] || [string match spare_* [$inst getName]]} continue
     set net [[$inst findITerm Y] getNet]
     if {$net ne "NULL" && ([llength [loads_of $net]] || [llength [$net getBTerms]])} continue
     odb::dbInst_destroy $inst

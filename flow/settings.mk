@@ -90,6 +90,9 @@ export PORT_BUFFER     = BUFx4_ASAP7_75t_R
 export SETUP_MARGIN    = 0
 export SLVT_SHARE_MAX  = 25
 
+# Spare cells, placed after global placement (specification, section 14)
+export SPARE_PLAN      = flow/spare_plan.txt
+
 # ============================================================================
 # Clock trees
 # ============================================================================

@@ -16,6 +16,7 @@ ASPECT_TOLERANCE = 0.01
 LANES = 4
 SCAN_CHAINS = 16
 CORE_CHAINS = 11
+SPARE_PREFIX = "spare_"
 SIGNAL_TOP = 7
 SUPPLY_LAYERS = {"M8", "M9"}
 
@@ -414,7 +415,10 @@ def check_scan(layout, chains, findings):
     expected = ["core_clk"] * CORE_CHAINS + [f"rx_clk{lane}" for lane in range(LANES)] + ["hclk"]
     findings.check("chain clocks", clocks == expected, ", ".join(f"{clocks.count(c)} {c}" for c in dict.fromkeys(clocks)))
 
-    scan_flops = {name for name, entry in layout["components"].items() if entry[0].startswith("SDFH")}
+    # Spare registers stay out of the chains; the spare check holds their
+    # inputs tied and outputs open
+    scan_flops = {name for name, entry in layout["components"].items()
+                  if entry[0].startswith("SDFH") and not name.startswith(SPARE_PREFIX)}
     plain_flops = [name for name, entry in layout["components"].items() if entry[0].startswith("DFF")]
     listed = sum(chain["flops"] for chain in chains)
     findings.figures["scan_flops"] = len(scan_flops)

@@ -14,6 +14,7 @@ CHAINS        = 16
 THROUGH_CELLS = re.compile(r"^(BUF|HB|INV|CKINV)")
 INVERTERS     = re.compile(r"^(INV|CKINV)")
 SCAN_FLOPS    = re.compile(r"^SDF")
+SPARE_PREFIX  = "spare_"
 VT_SUFFIXES   = ["R", "L", "SL"]
 CELL_FILES    = ["INVBUF", "SIMPLE", "AO", "OA", "SEQ"]
 
@@ -156,7 +157,10 @@ def trace(arguments):
     if len(report) != CHAINS or sorted(report) != list(range(CHAINS)):
         fail(f"chain report lists {len(report)} chains, not {CHAINS}")
 
-    scan_flops = [name for name, (master, _) in cells.items() if SCAN_FLOPS.match(master)]
+    # Spare registers stay out of the chains until a metal-only change uses
+    # them; the spare check holds their inputs tied and outputs open
+    scan_flops = [name for name, (master, _) in cells.items()
+                  if SCAN_FLOPS.match(master) and not name.lstrip("\\").startswith(SPARE_PREFIX)]
     owner      = {}
     chains     = []
     for index in range(CHAINS):
