@@ -411,8 +411,13 @@ eco-picture: $(ECO_BUILD)/final.def
 .PHONY: ci
 CI_STEPS := sim-extra sim-cases sim-random-start clock-activity sim-fails model-vectors detail_place equiv early \
             check-floorplan check-floorplan-fails check-floorplan-floor-fails check-feed-points-fails check-scan-order-fails check-scan-keep check-scan-keep-fails \
-            check-lane-pins check-lane-pins-fails \
+            check-lane-pins check-lane-pins-fails check-spares-placed \
             handoff-sdc-fails handoff-manifest-fails
+
+# The spares are judged on the placed layout, where they are made
+.PHONY: check-spares-placed
+check-spares-placed: $(BUILD_DIR)/7_detail_place.odb
+	$(MAKE) check-spares check-spares-fails CHECK_DEF=$(PLACED_DEF)
 
 # Every step runs even after one fails, so that a run reports all of them
 ci:
@@ -439,10 +444,11 @@ OWN_CHECKS    := scan-flush xcheck xcheck-netlist clock-report check-floorplan c
 
 # An ECO has no scan order stage, so its chains are judged by the floorplan
 # check's leaf order and by the flush alone. Its sign-off configuration is
-# written for each ECO, with the [frozen] table of its start layout.
+# written for each ECO, with the [frozen] table of its start layout, and
+# the spares that a metal-only change takes are judged there.
 ECO_SIGNOFF     ?= signoff/$(DESIGN)_eco.toml
 ECO_OWN_DIR     := build/own_checks_eco
-ECO_OWN_CHECKS  := scan-flush xcheck xcheck-netlist clock-report check-floorplan check-spares power-ratio
+ECO_OWN_CHECKS  := scan-flush xcheck xcheck-netlist clock-report check-floorplan power-ratio
 
 .PHONY: signoff own-checks own-checks-eco
 signoff: gds

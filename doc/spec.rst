@@ -948,8 +948,13 @@ every gate of reset flops open in reset, none while the port is quiet, one
 header write a row), and the idle and saturate runs start from random
 two-state values with the RTL checks held from the first edge.
 
-13. Release 1.3: credit reload
-==============================
+13. Credit reload
+=================
+
+The credit reload came with release 1.3, as a functional ECO on release
+1.2's routed database (section 13.2). From release 1.4 it is part of the
+block's RTL, bench and models, and the block is laid out again from
+synthesis.
 
 13.1 Function
 -------------
@@ -976,26 +981,27 @@ traced in run 21's netlist) clock in every cycle while the port is closed.
 The idle power run keeps the port open, so the idle share does not include
 them.
 
-The protocol model of the patched copy (``make eco-model``) holds late
+The protocol model (``make model``) holds late
 credits, CTRL clears and sets with CREDIT0 writes while the port is closed,
 and the reload. It passes in 8,986,540 states, and a version that reloads on
 STATUS.IDLE alone fails with a credit of the old limit returned after the
 load. The model takes credits owed at a core reset to return within the
 reset, writes CREDIT0 only while ENABLE is 0, and leaves out STATUS reads and
-a LIMIT of 0; its README in the patched copy lists the rest.
+a LIMIT of 0; its README lists the rest.
 
-13.2 ECO
---------
+13.2 Functional ECO
+-------------------
 
-The change is made as an ECO on the routed database of release 1.2, so that
-the abstract and the chip floorplan built on it stay as they are. Release
-1.2's RTL, bench, constraints, flow scripts and settings are kept, and make
-still rebuilds its routed database. The RTL, bench and model changes stand in
-``eco/release-1.3.patch``, which make applies to a copy in ``build/eco/src``.
-The steps are listed below.
+A functional change to a routed release is made as an ECO on its database, so
+that the abstract and the chip floorplan built on it stay as they are. The
+ECO stage takes two inputs, the patch (``ECO_PATCH_FILE``, RTL, bench and
+model changes) and the routed layout it starts from (``ECO_START``, by
+default the block's own build), and make applies the patch to a copy in
+``build/eco/src``. Release 1.3 was made this way, at commit 082d2b5, which
+still builds it. The steps are listed below.
 
-1. The patched RTL is synthesized with release 1.2's synthesis script.
-2. ``scripts/eco_patch.py`` compares the new netlist with release 1.2's
+1. The patched RTL is synthesized with the block's synthesis script.
+2. ``scripts/eco_patch.py`` compares the new netlist with the start's
    routed netlist. Register, clock gate and macro outputs are paired by name,
    ports by name. Both netlists are simulated on 4,096 patterns in eight
    blocks of different bias, with the same values on the paired outputs. A
@@ -1021,19 +1027,25 @@ The steps are listed below.
    their wires and are routed again by an incremental global route and a
    detailed route, and the fillers return.
 
-The patch has 106 gates and two registers, rewires 58 pins (the credit
+Each ECO gets a sign-off configuration of its own, with the locked limits, a
+[frozen] table on the start layout and goals set from the patch before the
+layout stage runs, and ``make own-checks-eco`` runs the own checks on its
+layout. A metal-only change uses the spare cells of section 14 in place of
+new cells.
+
+Release 1.3's patch had 106 gates and two registers and rewired 58 pins (the credit
 counters and unit gate enables of the four channels, ``ahb_rdata[3]`` and
 ``[4]``, ``credits_loaded`` and the window gate's enable, and the enables of
 the two copies that the tree stage made of channel 1's unit gate and of the
-window gate) and leaves 85 cells without loads. The two registers join scan chain 6 after ``u_regs.ahb_ack``,
-on the window clock's leaf, which makes that chain 1,108 flops long, inside
-the spread of chains 0 to 10 (1,057 to 1,136).
+window gate) and left 85 cells without loads. The two registers joined scan
+chain 6 after ``u_regs.ahb_ack``, on the window clock's leaf, which made that
+chain 1,108 flops long, inside the spread of chains 0 to 10 (1,057 to 1,136).
 
-13.3 Goals of the ECO
----------------------
+13.3 Goals of the release 1.3 ECO
+---------------------------------
 
-The goals of the ECO's sign-off configuration were set from the patch before
-its layout stage ran. They are given below.
+The goals of release 1.3's sign-off configuration were set from the patch
+before its layout stage ran. They are given below.
 
 ================  ====  ==========================================================================
 Figure            Goal  Derivation

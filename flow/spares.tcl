@@ -208,7 +208,7 @@ dict for {region plan} $spare_regions {
     dict for {level master_name} $spare_ties {
       set name spare_tie${level}_${region}_$cluster
       set tie [odb::dbInst_create $block [$db findMaster $master_name] $name]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_net]
       foreach mterm [[$tie getMaster] getMTerms] {
         if {[$mterm getIoType] eq "OUTPUT"} {
           [$tie findITerm [$mterm getName]] connect $net

@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk    Scan flush, reset check and idle power share
+# checks.mk    Scan flush, reset, idle power and spare cell checks
 # ============================================================================
 
 VERIF_DIR     ?= build/verif
@@ -28,7 +28,7 @@ CHECK_ENV     = FLOW_DIR=$(FLOW_DIR) BUILD_DIR=$(VERIF_DIR) THREADS=$(CHECK_THRE
 json_field    = $$(python3 -c 'import json; print(json.load(open("$(1)"))["$(2)"])')
 
 .PHONY: checks checks-fail scan-flush scan-flush-fails xcheck xcheck-netlist xcheck-fails
-.PHONY: power-ratio power-ratio-fails
+.PHONY: power-ratio power-ratio-fails check-spares check-spares-fails
 
 checks: scan-flush xcheck xcheck-netlist power-ratio
 
@@ -166,3 +166,76 @@ power-ratio-fails: $(GATE_NETLIST)
 	  echo "power ratio passed an activity file without cell pins"; exit 1; fi
 	@grep "^FAIL  idle: .* have no activity from the simulation" $(POWER_DIR)/bad/nets_only.txt \
 	  || { cat $(POWER_DIR)/bad/nets_only.txt; exit 1; }
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# The spare check reads the routed layout unless CHECK_DEF is given
+SPARE_PLAN  ?= flow/spare_plan.txt
+SPARE_DEF    = $(if $(filter-out file undefined,$(origin CHECK_DEF)),$(CHECK_DEF),$(BUILD_DIR)/final.def)
+SPARE_DIR    = $(VERIF_DIR)/spares
+SPARE_CHECK  = python3 scripts/check_spares.py $(foreach lef,$(CHECK_LEFS),--lef $(lef))
+
+check-spares: $(SPARE_DEF)
+	@mkdir -p $(SPARE_DIR)
+	@$(SPARE_CHECK) --plan $(SPARE_PLAN) --def $(SPARE_DEF) > $(SPARE_DIR)/verdict.txt; \
+	  status=$$?; cat $(SPARE_DIR)/verdict.txt; exit $$status
+
+# Defects put into a copy of the layout, one region each, and the line of
+# the check that must find each one. Any other failing line is an error.
+SPARE_DEFECTS = open:lane0 move:lane1:north_east resize:lane2 level:lane3 input:channel0 load:channel1 \
+                delete:north_west name:north_middle
+SPARE_FOUND   = "outputs open: 1 of .*spare_lane0_" \
+                "place lane1: 1 of .*spare_lane1_[^ ]* in north_east" \
+                "masters lane2: 1 of .*spare_lane2_" \
+                "inputs tied: 2 of .*spare_lane3_[^ ]* on spare_tie[01]_lane3_[0-9]*_net at level" \
+                "inputs tied: 2 of .*spare_channel0_[^ ]* on [^ ]* driven by" \
+                "tie nets: 1 wrong: spare_tie[01]_channel1_[0-9]*_net also loads" \
+                "count north_west: [^,;]*; missing spare_north_west_[^ ,]*$$" \
+                "names: 1 outside the plan: spare_north_middle_extra$$"
+SPARE_ITEMS   = outputs open\|place lane1\|masters lane2\|inputs tied\|tie nets\|count north_west\|names
+
+# $(call spare_refused,DEF,PLAN,NAME): the check run on a bad input, which
+# it must refuse; its lines go to NAME.txt
+spare_refused = if $(SPARE_CHECK) --def $(1) --plan $(2) > $(SPARE_DIR)/$(3).txt; then \
+                  cat $(SPARE_DIR)/$(3).txt; echo "spare check passed $(3)"; exit 1; fi
+
+# $(call spare_only,NAME,ITEMS): no line of NAME.txt fails but those of ITEMS
+spare_only = ! grep "^FAIL" $(SPARE_DIR)/$(1).txt | grep -v "^FAIL  \($(2)\):" \
+               || { echo "spare check refused $(1) for more than its defects"; exit 1; }
+
+check-spares-fails: $(SPARE_DEF)
+	@mkdir -p $(SPARE_DIR)
+	python3 tests/cases/make_spares_bad.py --def $(SPARE_DEF) --out $(SPARE_DIR)/defects.def \
+	  $(foreach defect,$(SPARE_DEFECTS),--defect $(defect))
+	@$(call spare_refused,$(SPARE_DIR)/defects.def,$(SPARE_PLAN),defects)
+	@for found in $(SPARE_FOUND); do \
+	  grep -q "^FAIL  $$found" $(SPARE_DIR)/defects.txt \
+	    || { cat $(SPARE_DIR)/defects.txt; echo "missed: $$found"; exit 1; }; \
+	done
+	@$(call spare_only,defects,$(SPARE_ITEMS))
+
+	python3 tests/cases/make_spares_bad.py --def $(SPARE_DEF) --out $(SPARE_DIR)/no_bank.def --defect bank
+	@$(call spare_refused,$(SPARE_DIR)/no_bank.def,$(SPARE_PLAN),no_bank)
+	@grep -q "^FAIL  banks: 7 of 8 " $(SPARE_DIR)/no_bank.txt \
+	  || { cat $(SPARE_DIR)/no_bank.txt; echo "missed: a bank SRAM missing"; exit 1; }
+	@$(call spare_only,no_bank,banks\|region [a-z0-9_]*\|place [a-z0-9_]*)
+
+	python3 tests/cases/make_spares_bad.py --def $(SPARE_DEF) --out $(SPARE_DIR)/garbled.def --defect garble
+	@$(call spare_refused,$(SPARE_DIR)/garbled.def,$(SPARE_PLAN),garbled)
+	@grep -q "^FAIL  read: .*cannot parse 'spare test: no DEF statement'" $(SPARE_DIR)/garbled.txt \
+	  || { cat $(SPARE_DIR)/garbled.txt; echo "missed: a line that is no DEF"; exit 1; }
+	@$(call spare_only,garbled,read)
+
+	@{ cat $(SPARE_PLAN); echo "mix broken inv=two"; } > $(SPARE_DIR)/plan_bad_line.txt
+	@$(call spare_refused,$(SPARE_DEF),$(SPARE_DIR)/plan_bad_line.txt,bad_plan)
+	@grep -q "^FAIL  read: .*plan_bad_line.txt:[0-9]*: cannot read count 'inv=two'" $(SPARE_DIR)/bad_plan.txt \
+	  || { cat $(SPARE_DIR)/bad_plan.txt; echo "missed: a plan line that cannot be read"; exit 1; }
+	@$(call spare_only,bad_plan,read)
+
+	@$(call spare_refused,$(SPARE_DIR)/missing.def,$(SPARE_PLAN),missing)
+	@grep -q "^FAIL  read: FileNotFoundError: .*missing.def" $(SPARE_DIR)/missing.txt \
+	  || { cat $(SPARE_DIR)/missing.txt; echo "missed: a missing layout"; exit 1; }
+	@$(call spare_only,missing,read)
+	@echo "spare check refused the eight spare defects, a missing bank SRAM, a line that is no DEF, a bad plan line and a missing layout"
