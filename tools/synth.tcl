@@ -23,7 +23,30 @@ read_liberty $lib_dir/fakeram_256x128.lib
 read_liberty $lib_dir/fakeregfile_64x64.lib
 
 # DFFHQx4 has no scan twin, and the scan swap needs every flop to be DFFHQN
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
+set barred {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
+
+# Spare cell studies name the only logic cells allowed in SYNTH_ONLY_CELLS.
+# Registers, clock gates, tie cells and macros stay free.
+if {[info exists ::env(SYNTH_ONLY_CELLS)] && [string trim $::env(SYNTH_ONLY_CELLS)] ne ""} {
+  set allowed $::env(SYNTH_ONLY_CELLS)
+  set missing $allowed
+  foreach cell [get_lib_cells *] {
+    set name [get_name $cell]
+    if {[lsearch -exact $allowed $name] >= 0} {
+      set missing [lsearch -all -inline -not -exact $missing $name]
+      continue
+    }
+    if {![string match {DFF*} $name] && ![string match {ICG*} $name]
+        && ![string match {TIE*} $name] && ![string match {fake*} $name]} {
+      lappend barred $name
+    }
+  }
+  if {[llength $missing] > 0} {
+    error "SYNTH_ONLY_CELLS names cells that no library holds: $missing"
+  }
+  puts "only cells: $allowed"
+}
+set_dont_use $barred
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
 # ----------------------------------------------------------------------------
