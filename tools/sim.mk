@@ -160,9 +160,9 @@ rm -rf $(1) && mkdir -p $(1) && cp -r rtl $(1)/ && patch -s -d $(1) -p1 < $(2) \
   && sed "s#^rtl/#$(1)/rtl/#" $(SIM_BUILD)/poppy/sources.f > $(1)/sources.f
 endef
 
-.PHONY: sim-fails sim-peak-tags-fails sim-scan-mode-fails sim-meet-fails
+.PHONY: sim-fails sim-peak-tags-fails sim-scan-mode-fails sim-meet-fails sim-rtl-fails
 sim-fails: sim-judge-fails sim-peak-tags-fails sim-scan-mode-fails sim-cases-fails sim-random-start-fails \
-           clock-activity-fails sim-meet-fails
+           clock-activity-fails sim-meet-fails sim-rtl-fails
 
 sim-peak-tags-fails: $(SIM_BUILD)/poppy/sources.f
 	@$(call sim_refused,peak_tags,+test=workload +retire_at_last_beat,tags in use at once)
@@ -170,8 +170,9 @@ sim-peak-tags-fails: $(SIM_BUILD)/poppy/sources.f
 sim-scan-mode-fails: $(SIM_BUILD)/poppy/sources.f
 	@$(call sim_refused,scan_mode,+test=core_reset +scan_mode_tied_low,one core_clk edge after core_rst_n fell)
 
-# Each meeting check refused once, with a defect in the bench's expectation
-# named by +meet_defect: run, defect, and the message that must appear
+# Each meeting check, and each reload check that no faulty RTL copy
+# reaches, refused once, with a defect in the bench's expectation named by
+# +meet_defect: run, defect, and the message that must appear
 SIM_MEET_DEFECTS = \
   "meet_open open_ready STATUS with stray beats after READY" \
   "meet_open open_stray ERR1 after the streams" \
@@ -204,7 +205,14 @@ SIM_MEET_DEFECTS = \
   "meet_lane duplicate_data row 0 of 2: data" \
   "meet_lane reuse_flag offered twice, the bench flagged it 1 times" \
   "meet_lane reuse_answers answered 1 and 1 times for its two requests" \
-  "meet_lane reuse_data row 0 of 2: data"
+  "meet_lane reuse_data row 0 of 2: data" \
+  "reload_excess excess_sends sub-requests after an extra credit with three owed at limit 4, expected 1" \
+  "reload_excess excess_early ERR0 after an extra credit with three owed" \
+  "reload_excess excess_owed DRAINED 0 with one credit owed after an extra one" \
+  "reload_excess excess_limit sub-requests after the owed credit came back after the load" \
+  "reload_hash hash_other sub-request for granule" \
+  "reload_hash hash_loaded STATUS at the opening after a HASH write cut" \
+  "reload_hash hash_cover did not reach both outcomes"
 
 sim-meet-fails: $(SIM_BUILD)/poppy/sources.f
 	@mkdir -p $(SIM_FAIL_DIR)
@@ -303,4 +311,31 @@ clock-activity-fails: $(SIM_BUILD)/poppy/sources.f
 	  grep -q "^FAIL.*$$expect" $(SIM_FAIL_DIR)/$$name/verdict.txt \
 	    || { cat $(SIM_FAIL_DIR)/$$name/verdict.txt; echo "$$name: not refused for '$$expect'"; exit 1; }; \
 	  echo "$$name: refused, $$(grep -m 1 "^FAIL.*$$expect" $(SIM_FAIL_DIR)/$$name/verdict.txt)"; \
+	done
+
+# ============================================================================
+# Bench runs on faulty RTL copies
+# ============================================================================
+
+SIM_RTL_FAULTS ?= $(wildcard tests/cases/reload_*.patch tests/cases/bank_*.patch)
+
+# Each patch names the run that must refuse its copy (Run:) and every
+# message that run must print (an Expect: line each)
+sim-rtl-fails: $(SIM_BUILD)/poppy/sources.f
+	@mkdir -p $(SIM_FAIL_DIR)
+	@for patch_file in $(SIM_RTL_FAULTS); do \
+	  name=$$(basename $$patch_file .patch); \
+	  args=$$(sed -n 's/^Run: //p' $$patch_file); \
+	  $(call sim_patched_sources,$(SIM_FAIL_DIR)/$$name,$$patch_file) || exit 1; \
+	  log=$(SIM_FAIL_DIR)/$$name/run.log; \
+	  poppy sim -f $(SIM_FAIL_DIR)/$$name/sources.f --top $(SIM_TOP) --threads 1 --build-threads $(SIM_THREADS) \
+	    --cache $(SIM_BUILD)/poppy/cache $$args +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] \
+	     && ! grep -q 'BENCH FAIL\|Assertion failed' $$log; then \
+	    echo "$$name: the bench passed a faulty copy"; exit 1; fi; \
+	  sed -n 's/^Expect: //p' $$patch_file | while read -r expect; do \
+	    grep -q "$$expect" $$log || { tail -5 $$log; echo "$$name: no '$$expect'"; exit 1; }; \
+	    echo "$$name: refused, $$(grep -m 1 "$$expect" $$log | sed 's/^ *//')"; \
+	  done || exit 1; \
 	done
