@@ -415,7 +415,7 @@ that covers it.
        EXCESS_CREDIT counts only when the owed credit returns.
      - low
      - Section 6.4 states this outcome of a lane protocol fault.
-     - not covered by a bench run (listed in the run record)
+     - bench run reload_excess (from release 1.4)
    * - E-6
      - The LIMIT field, the text on clearing ENABLE, and the specification's
        reset section and run table still described the load at the first

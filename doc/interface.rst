@@ -272,6 +272,15 @@ Software changes the credit limits without a core reset as follows:
    its reset value, or READY at 0, shows a core reset since step 1, and the
    port is then set up again as after any core reset (section 6.3).
 
+A HASH write that belongs to the change is made with the CREDITn writes of step
+3, while the port is closed and drained, so it applies to every request
+accepted after the opening. It changes neither LOADED nor the counters. A HASH
+write cut by an AHB reset leaves HASH at its old or its new value (section
+7.2), and a read of HASH after the reset returns the value that holds from then
+on, since the core serves that read only after the cut write has been performed
+or dropped. Software therefore reads HASH back before step 4 and writes it
+again if the write was lost.
+
 The port is drained in a cycle in which no tag is in use, the splitter holds no
 request or granule, and every sub-request sent on every lane has had its credit
 returned. STATUS.IDLE alone is not enough, because a controller may return a
@@ -282,10 +291,19 @@ accepted, and with the splitter empty no sub-request is sent, so a drained
 port stays drained until it opens. Every credit returned after the load therefore belongs to a
 sub-request sent after the load and is counted against the new limit. A credit
 return while nothing is outstanding on the lane is counted in
-ERRn.EXCESS_CREDIT, with or without a load. A controller that returns an extra
-credit while others are still owed breaks the lane protocol. The port takes
-that credit in place of an owed one, so DRAINED can rise one credit early, and
-the count appears when the last owed credit returns.
+ERRn.EXCESS_CREDIT, with or without a load.
+
+A controller that returns an extra credit while others are still owed breaks
+the lane protocol. The port takes that credit in place of an owed one, so its
+counter holds one credit more than the controller has room for, and the lane
+can send one sub-request more than the controller's queue takes. DRAINED can
+then rise while one credit is still owed. The count appears in EXCESS_CREDIT at
+the first return that finds nothing outstanding, which is the last owed credit
+if no sub-request is sent in the meantime. If the port opens with a load at
+such a DRAINED and the owed credit returns before the next sub-request, it is
+counted and the counter stays at the loaded limit. If it returns later, it is
+taken as the credit of a sub-request sent after the load, and the count appears
+one return later.
 
 The cycles around the opening behave as follows:
 

@@ -86,7 +86,8 @@ files     = ["tb/marinera_tb_pkg.sv", "tb/marinera_tb.sv"]
 inc       = ["tb"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=meet_open", "+test=meet_traffic", "+test=meet_stop", "+test=meet_lane",
-             "+test=reload_limits", "+test=reload_edge", "+test=reload_reset", "+test=reload_rate"]
+             "+test=reload_limits", "+test=reload_edge", "+test=reload_reset", "+test=reload_rate",
+             "+test=reload_excess", "+test=reload_hash"]
 
 # ============================================================================
 # Macros

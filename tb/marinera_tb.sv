@@ -319,6 +319,7 @@ module marinera_tb;
   bit          credit_hold     [LANES];
   longint      credit_edge     [LANES];
   bit          lanes_held;
+  bit          lane_held       [LANES];
   bit          class_order;
 
   real         latency_min_ns;
@@ -955,7 +956,7 @@ module marinera_tb;
       return;
     end
 
-    if (send_id[lane] < 0 && !lanes_held)
+    if (send_id[lane] < 0 && !lanes_held && !lane_held[lane])
       start_next_granule(lane);
 
     if (send_id[lane] < 0 || (send_beat[lane] > 0 && random_percent(STREAM_LANE + lane, beat_gap_percent))) begin
@@ -2129,6 +2130,9 @@ module marinera_tb;
       fail("request taken with ENABLE clear");
     closed_check = 1'b0;
     reg_write(REG_CTRL, 32'd1);
+
+    // Credit reload
+    reload_registers();
     final_checks();
   endtask
 
@@ -2241,7 +2245,9 @@ module marinera_tb;
   // rate. Four lanes and the read stream then meet on two banks for about
   // 64 cycles a class. A write served after its deadline stops its drain,
   // the stops add up within the burst, and the lane buffer overflows.
-  task automatic bank_class_burst(logic [47:0] base);
+  // LEAD names a lane that starts its returns one lane cycle ahead of the
+  // others, -1 for none
+  task automatic bank_class_burst(logic [47:0] base, int lead = -1);
     set_lanes(20.0, 20.0, 1'b0, 0, 1'b0);
     class_order  = 1'b1;
     lanes_held   = 1'b1;
@@ -2254,7 +2260,14 @@ module marinera_tb;
       while (expect_granule[lane].size() != 0)
         @(negedge core_clk);
     wait_core(40);
+    for (int lane = 0; lane < LANES; lane++)
+      lane_held[lane] = lead >= 0 && lane != lead;
     lanes_held = 1'b0;
+    if (lead >= 0) begin
+      #(rx_period[lead]);
+      for (int lane = 0; lane < LANES; lane++)
+        lane_held[lane] = 1'b0;
+    end
     drain();
     class_order = 1'b0;
     set_lanes(100.0, 100.0, 1'b0, 0, 1'b0);
@@ -2283,6 +2296,10 @@ module marinera_tb;
     wait_core(20);
     lanes_held = 1'b0;
     drain();
+
+    // Tag classes again with lane 1 one lane cycle ahead, so that lane 0
+    // waits on bank 0 among three writes with slack 2
+    bank_class_burst(48'h000D_0000_0000, 1);
 
     // Stripes at full rate
     column_base  = 48'h0009_0000_0000;
@@ -2736,7 +2753,8 @@ module marinera_tb;
 
   function automatic real time_limit_us();
     case (test_name)
-      "workload", "random", "reload_limits", "reload_edge", "reload_reset", "reload_rate":
+      "workload", "random", "reload_limits", "reload_edge", "reload_reset", "reload_rate", "reload_excess",
+      "reload_hash":
         return 40.0;
       default:
         return 25.0;
@@ -2815,7 +2833,8 @@ module marinera_tb;
       "idle":         test_idle();
       "case":         test_case();
       "meet_open", "meet_traffic", "meet_stop", "meet_lane": test_meet();
-      "reload_limits", "reload_edge", "reload_reset", "reload_rate": test_reload();
+      "reload_limits", "reload_edge", "reload_reset", "reload_rate", "reload_excess", "reload_hash":
+        test_reload();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -752,7 +752,233 @@
   endtask
 
   // ==========================================================================
-  // The four runs
+  // registers: a limit change and an opening in flight
+  // ==========================================================================
+
+  // Called by the registers run, so that the twelve runs reopen the port
+  // with and without a load
+  task automatic reload_registers();
+    int first  [LANES] = '{5, 3, 9, 2};
+    int second [LANES] = '{11, 7, 4, 13};
+
+    set_lanes(40.0, 40.0, 1'b0, 0, 1'b0);
+    meet_drain();
+    reload_change(first, 32'h01, "at a limit change in the registers run");
+    reload_measure(4'b1111, "after a limit change in the registers run");
+
+    // Every lane at its limit, new limits written while closed
+    reload_fill(4'b1111, "before an opening in flight in the registers run");
+    meet_write(REG_CTRL, 32'd0);
+    for (int lane = 0; lane < meet_count(LANES); lane++)
+      meet_write(REG_CREDIT + 12'(4 * lane), 32'(second[lane]));
+    reload_status(1'b1, 1'b0, 1'b0, 1'b0, 1'b0, "closed in flight after CREDITn writes");
+
+    // The opening keeps the counters, so no lane sends with its credits held
+    meet_write(REG_CTRL, 32'd1);
+    reload_status(1'b1, 1'b1, 1'b0, 1'b0, 1'b0, "after an opening in flight in the registers run");
+    reload_config("after an opening in flight in the registers run");
+    wait_core(100);
+    reload_release();
+    reload_measure(4'b1111, "with the limits kept by an opening in flight");
+
+    // The next drained opening loads the stored limits
+    meet_write(REG_CTRL, 32'd0);
+    reload_wait_drained("before the stored limits are loaded");
+    meet_write(REG_CTRL, 32'd1);
+    reload_status(1'b1, 1'b1, 1'b1, 1'b1, 1'b1, "after the stored limits were loaded");
+    reload_measure(4'b1111, "after the stored limits were loaded");
+  endtask
+
+  // ==========================================================================
+  // reload_excess: an extra credit while others are owed (review E-5)
+  // ==========================================================================
+
+  // Credit control from a falling edge of core_clk, after the lane models
+  // have driven it
+  task automatic reload_credit_edge();
+    @(negedge core_clk);
+    #0.1;
+  endtask
+
+  // One credit on LANE that its controller does not owe, while the owed
+  // ones stay held. The port takes it in place of an owed credit, so the
+  // bench counts one credit fewer owed and one more free.
+  task automatic reload_extra_credit(int lane);
+    int held;
+    reload_credit_edge();
+    held                 = credit_pending[lane];
+    credit_pending[lane] = 0;
+    excess_pending[lane] = 1;
+    credit_hold[lane]    = 1'b0;
+    while (excess_pending[lane] != 0)
+      @(negedge core_clk);
+    #0.1;
+    credit_hold[lane]    = 1'b1;
+    credit_pending[lane] = held;
+    if (!defect("excess_owed"))
+      owed_credits[lane]--;
+    lane_occupancy[lane]--;
+  endtask
+
+  // COUNT of the credits that LANE holds back go, the rest stay held
+  task automatic reload_return_credits(int lane, int count);
+    int held;
+    reload_credit_edge();
+    held                 = credit_pending[lane] - count;
+    credit_pending[lane] = count;
+    credit_hold[lane]    = 1'b0;
+    while (credit_pending[lane] != 0)
+      @(negedge core_clk);
+    #0.1;
+    credit_hold[lane]    = 1'b1;
+    credit_pending[lane] = held;
+  endtask
+
+  // Three sub-requests on lane 0, their data back and their credits held
+  task automatic reload_three_owed(string when);
+    credit_hold[0] = 1'b1;
+    for (int index = 0; index < meet_count(3); index++)
+      offer_on_channel(RELOAD_BASE, reload_index++, 0);
+    reload_wait_answered(when);
+    wait_core(20);
+    reload_status(1'b1, 1'b1, 1'b1, 1'b0, 1'b1, when);
+  endtask
+
+  task automatic reload_excess();
+    int limits  [LANES] = '{4, 4, 4, 4};
+    int changed [LANES] = '{6, 4, 4, 4};
+    int sends;
+    int expected;
+    int cycles;
+
+    set_lanes(40.0, 40.0, 1'b0, 0, 1'b0);
+    reload_change(limits, 32'h01, "before an extra credit");
+
+    // The extra credit counts as an owed one, so nothing is counted yet
+    reload_three_owed("with three credits owed");
+    reload_extra_credit(0);
+    wait_core(20);
+    if (defect("excess_early"))
+      expected_errors[0] += 32'd1 << ERR_EXCESS;
+    reload_status(1'b1, 1'b1, 1'b1, 1'b0, 1'b1, "after an extra credit with three owed");
+    meet_check(REG_ERR, expected_errors[0], "ERR0 after an extra credit with three owed");
+
+    // The counter holds one credit more than the controller has room for
+    sends = meet_sends[0];
+    for (int index = 0; index < meet_count(4); index++)
+      offer_on_channel(RELOAD_BASE, reload_index++, 0);
+    for (cycles = 0; cycles < 400 && (offer_queue.size() > 0 || offer_active || meet_sends[0] < sends + 2); cycles++)
+      @(negedge core_clk);
+    wait_core(40);
+    expected = defect("excess_sends") ? 1 : 2;
+    if (meet_sends[0] - sends != expected || expect_granule[0].size() != 4 - expected)
+      fail($sformatf("lane 0 sent %0d of 4 sub-requests after an extra credit with three owed at limit 4, expected %0d",
+                     meet_sends[0] - sends, expected));
+
+    // The last of the returns finds nothing outstanding
+    reload_release();
+    lane_occupancy[0]++;
+    expected_errors[0] += 32'd1 << ERR_EXCESS;
+    reload_status(1'b1, 1'b1, 1'b1, 1'b1, 1'b1, "after every credit came back");
+    meet_check(REG_ERR, expected_errors[0], "ERR0 after every credit came back");
+    reload_measure(4'b0001, "after an extra credit");
+
+    // All but one owed credit back: DRAINED one credit early
+    reload_three_owed("with three credits owed again");
+    reload_extra_credit(0);
+    reload_return_credits(0, 2);
+    wait_core(20);
+    reload_status(1'b1, 1'b1, 1'b1, 1'b1, 1'b1, "with one credit owed after an extra one");
+    meet_check(REG_ERR, expected_errors[0], "ERR0 with one credit owed after an extra one");
+
+    // A limit change then loads, and the owed credit comes back after the
+    // load with nothing outstanding
+    reload_change(changed, 32'h01, "at a DRAINED that rose one credit early");
+    reload_return_credits(0, 1);
+    lane_occupancy[0]++;
+    expected_errors[0] += 32'd1 << ERR_EXCESS;
+    wait_core(20);
+    reload_status(1'b1, 1'b1, 1'b1, 1'b1, 1'b1, "after the owed credit came back after the load");
+    meet_check(REG_ERR, expected_errors[0], "ERR0 after the owed credit came back after the load");
+    if (defect("excess_limit"))
+      lane_limit[0]++;
+    reload_measure(4'b0001, "after the owed credit came back after the load");
+  endtask
+
+  // ==========================================================================
+  // reload_hash: a HASH write cut by hresetn during a limit change
+  // ==========================================================================
+
+  // Trial T cuts the data phase at hclk edge 1 + T mod 3 after a wait of
+  // T / 3 hclk cycles, so that the cuts meet the core clock at other
+  // phases. Even trials write CREDITn as well, which clears LOADED, and odd
+  // trials cut the write before the port has drained.
+  task automatic reload_hash_cut();
+    int          limits  [LANES] = '{10, 10, 10, 10};
+    int          changed [LANES] = '{7, 12, 9, 14};
+    logic [31:0] hashes  [4]     = '{32'h01, 32'h60, 32'h11, 32'h20};
+    logic [31:0] previous;
+    logic [31:0] written;
+    logic [31:0] value;
+    bit          credits;
+    int          reset_at;
+    int          taken;
+    int          lost;
+    string       when;
+
+    set_lanes(40.0, 120.0, 1'b1, 0, 1'b0);
+    column_base = RELOAD_BASE + 48'h6_0000_0000;
+    reload_change(limits, 32'h40, "before the HASH writes cut by hresetn");
+    taken = 0;
+    lost  = 0;
+
+    for (int trial = 0; trial < meet_count(12); trial++) begin
+      credits  = trial % 2 == 0;
+      reset_at = 1 + trial % 3;
+      previous = model_read(REG_HASH);
+      written  = hashes[trial % 4] ^ ((previous == hashes[trial % 4]) ? 32'h40 : 32'h0);
+      when     = $sformatf("after a HASH write cut at edge %0d in trial %0d", reset_at, trial);
+      reload_traffic(100);
+      meet_write(REG_CTRL, 32'd0);
+      if (credits) begin
+        reload_wait_drained($sformatf("before a HASH write cut at edge %0d in trial %0d", reset_at, trial));
+        for (int lane = 0; lane < meet_count(LANES); lane++)
+          meet_write(REG_CREDIT + 12'(4 * lane), 32'(trial % 4 == 0 ? changed[lane] : limits[lane]));
+      end
+
+      // Old or new value, no other register touched
+      wait_hclk(trial / 3);
+      reload_cut_write(REG_HASH, written, reset_at);
+      meet_read(REG_HASH, value);
+      if (value !== previous && value !== written)
+        fail($sformatf("HASH reads %h %s, expected %h or %h", value, when, previous, written));
+      if (value === written)
+        taken++;
+      else
+        lost++;
+      note($sformatf("HASH write cut at edge %0d in trial %0d %s", reset_at, trial,
+                     reload_text(value === written, "took effect", "was lost")));
+      model_write(REG_HASH, defect("hash_other") ? previous ^ written ^ value : value, 3'd2);
+      reload_config(when);
+      if (!credits)
+        reload_wait_drained(when);
+      reload_status(1'b1, 1'b0, 1'b1, 1'b1, !credits, {"closed and drained ", when});
+
+      // Every granule after the opening takes the HASH read back
+      meet_write(REG_CTRL, 32'd1);
+      reload_status(1'b1, 1'b1, 1'b1, 1'b1, !defect("hash_loaded"), {"at the opening ", when});
+      start_traffic(PATTERN_RANDOM, 60);
+      wait_traffic_sent();
+      meet_drain();
+    end
+
+    note($sformatf("cut HASH writes: %0d took effect, %0d were lost", taken, lost));
+    if (taken == 0 || lost == 0 || defect("hash_cover"))
+      fail($sformatf("cut HASH writes did not reach both outcomes: %0d took effect, %0d were lost", taken, lost));
+  endtask
+
+  // ==========================================================================
+  // The reload runs
   // ==========================================================================
 
   task automatic test_reload();
@@ -767,6 +993,10 @@
       end
       "reload_edge":
         reload_edge();
+      "reload_excess":
+        reload_excess();
+      "reload_hash":
+        reload_hash_cut();
       "reload_reset": begin
         if (reload_part("core"))
           reload_core_resets();
