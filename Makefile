@@ -19,6 +19,7 @@ include tools/sim.mk
 include model/model.mk
 include scripts/checks.mk
 include scripts/handoff.mk
+include scripts/spares.mk
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 

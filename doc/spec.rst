@@ -879,9 +879,9 @@ linear        LINEAR = 1 and every GROUP_LOG2                                   
 backpressure  ``xrsp_ready`` low in long and random stretches                                                                          no loss, tags reused, ``xreq_ready`` falls and recovers
 core_reset    core reset in mid-traffic, controllers returning old beats and credits, request and AHB access in the first cycle after  DR-2, quiet window, credit load, every later response, reset bypass with ``scan_mode`` set
 ahb_reset     ``hresetn`` in mid-traffic and at every phase of a write, access in the first cycle after                                L-4, DR-3, register contents
-registers     every register and field                                                                                                 reset values, access rules, unmapped addresses, clears
+registers     every register and field, then a limit change by the procedure of the interface specification and an opening in flight   reset values, access rules, clears, STATUS and the limit after each
 errors        stray granules, bad beat order, excess credits, overflow with one lane clock 5% fast                                     error counts and saturation
-saturate      lanes at full rate with 100 ns channel latency, one tag class at a time on two banks at 20 ns                            L-1, no drain stop, no overflow
+saturate      lanes at full rate with 100 ns channel latency, one tag class at a time on two banks at 20 ns, once with lane 1 ahead    L-1, no drain stop, no overflow
 idle          every clock running, no traffic                                                                                          activity for idle power
 case          one counterexample of the Murphi models from a file in ``tests/cases``, eight files, outside the sign-off runs           the case is reached, every response, count and register
 meet_open     stray beats and excess credits from after READY through the opening, CREDIT0 written around the opening                  error counts, STATUS, loaded LIMIT against the time of the write
@@ -890,8 +890,10 @@ meet_stop     LIMIT of 0 on channel 0, core reset inside a slow response, both r
 meet_lane     lane 3 at twice the core rate losing beat 7, duplicate returns to a free and a reused entry, a source offered twice      error counts, lost requests, duplicate as data, both answers
 ============  =======================================================================================================================  =======================================================================
 
-Release 1.3 adds the runs below, on the patched bench (section 13). They
-run beside the meet runs, outside the twelve of the sign-off bench check.
+Release 1.3 adds the runs below. They run beside the meet runs, outside the
+twelve of the sign-off bench check. The registers run also changes the
+limits and opens the port in flight, so that the twelve runs reopen the port
+with and without a load.
 
 =============  ======================================================================================================================  =======================================================================
 Bench run      Traffic                                                                                                                 Checks
@@ -900,6 +902,8 @@ reload_limits  reopen with credits held, drained reopens with larger and smaller
 reload_edge    one owed or unowed credit moved across the opening, a cycle at a time, in 13 trials                                     load or no load for each position, EXCESS_CREDIT
 reload_reset   core reset and hresetn before, between and after the clear and set, and cutting the CTRL and CREDIT0 writes              STATUS, CREDITn and the limit in force after each
 reload_rate    opened at limit 4, reloaded to 0x10, column walk                                                                        ``bytes_per_cycle`` at least 30 after the reload
+reload_excess  an extra credit on lane 0 with three owed, then all but one owed credit back and a limit change at the early DRAINED    sub-requests sent, DRAINED, LOADED, EXCESS_CREDIT, limit in force
+reload_hash    HASH writes cut by ``hresetn`` at three phases and four clock offsets in limit changes, some with CREDITn writes        HASH old or new, other registers, LOADED, channel of every granule
 =============  ======================================================================================================================  =======================================================================
 
 In every run the bench asserts the port rules of the interface specification
@@ -938,6 +942,15 @@ full channel is sent again within 40 cycles of its last beat, or that both
 granules of a request end on one lane clock edge. The faults exist only in
 the models, so the runs were not shown to fail on them.
 
+Every check of the reload_excess and reload_hash runs and of the registers
+run's limit change refuses a faulty copy of the RTL or, where no single RTL
+fault reaches it, a defect in the bench's own expectation. ``make
+sim-rtl-fails`` applies each patch ``tests/cases/reload_*.patch`` and
+``bank_*.patch`` to a copy of the RTL and requires the run and the messages
+that the patch names, for example counters that load only at the first
+opening, a HASH write that clears LOADED, or held AHB write data that
+``hresetn`` clears. ``make sim-meet-fails`` names the defects.
+
 The project's own scripts measure what sign-off does not: lane insertion and
 spread, core_clk skew and insertion, utilization and outline, pin sides and
 order, SLVT share, the idle power share, a scan shift through every chain and a
@@ -947,6 +960,93 @@ activity that sections 7 and 10 imply (edges only on core_clk rising edges,
 every gate of reset flops open in reset, none while the port is quiet, one
 header write a row), and the idle and saturate runs start from random
 two-state values with the RTL checks held from the first edge.
+
+12.1 Surviving mutants
+----------------------
+
+Sign-off's mutant check simulates the bench runs from a zero start and
+leaves the RTL assertions out. The twelve runs catch 27 of the 30 mutants
+drawn over all modules and 19 of the 20 in control logic, and the extra runs
+catch none of the rest. The four survivors are given below, with what each
+changes and whether any port sequence can show it.
+
+======  ====================================================  ==============================================================  ========================================
+Mutant  Change                                                Effect                                                          At the ports
+======  ====================================================  ==============================================================  ========================================
+4       lane 0's write to bank 0 left out of the count of     one drain stop of one cycle when exactly three writes           not equivalent, no port check sees it
+        writes with slack 2 or less (``mpp_bank_ctrl``)       with slack 1 or 2, lane 0's among them, wait on bank 0
+                                                              and the read stream takes the bank
+9       clock pin of lane 1's row 1 header gate inverted      the header loads at the falling edge in the middle of           equivalent
+                                                              the cycle, with the value of the next rising edge
+20      row test of lane 3's row 1 header gate enable         the header loads on every unit clock edge while row 1           equivalent while the two staging rows
+        inverted                                              fills, and not on the edge that completes it                    are never pending at once
+102     reset term of lane 0's stage gate enable inverted     the stage gate opens on every edge out of reset, and in         equivalent from a zero start, not from
+                                                              reset only while the drain has work                             every power-up state
+======  ====================================================  ==============================================================  ========================================
+
+Mutant 9 inverts the clock of one header gate, so row 1's header registers of
+lane 1 load at the falling edge of the unit clock. The header inputs and the
+gate enable come from registers on rising core_clk edges and are stable
+through the cycle, so the falling edge loads the value that the rising edge
+at the end of the cycle loads in the design. That rising edge reads row 1's
+header only where the earlier load cannot matter. A row that completes is
+offered through the new header itself, and the arrival registers, which load
+from the offered row's header on every stage edge, are used only with
+``arrive_valid``, which cannot rise while the row fills. The change makes a
+path of half a cycle and changes nothing that a rising edge passes on, so it
+is equivalent at the ports.
+
+Mutant 20 loads row 1's header of lane 3 on every unit clock edge on which
+row 1 is the fill row and no row completes, and holds it on the completing
+edge. The last load before the completion is made with the third kept beat
+of the row (beat 2 or 6) or later, when tag, granule, half and bank are
+already those of the completing row, so the header holds the design's value.
+A stray granule while row 1 fills also loads it, but the next kept row loads
+it again before it completes. The header could only be overwritten while row
+1 waits for its bank write with row 1 as the fill row, which is the state
+with both staging rows pending. The arbitration of section 2.3 serves every
+pending write before the other row fills, so that state never arises
+(sign-off's coverage lists the branch of ``mpp_lane_drain.sv`` line 302,
+taken only in that state, as never reached), and no port sequence can show
+the mutant.
+
+Mutant 102 turns the reset term of lane 0's stage gate around. Out of reset
+the gate then opens on every edge. With no beat read, no write offered and no
+arrival, the pending rows, the fill and offer row, ``wr_valid`` and
+``arrive_valid`` load the values they hold, and the slack, bank, address and
+arrival fields that do change are read only with ``wr_valid`` or
+``arrive_valid``, so out of reset this only wastes power. In reset the gate
+opens only while the drain has work, so a reset that meets an idle drain
+leaves the staging control unreset. In every state that the design reaches
+from a zero start, an idle drain has no row pending, its fill row is its
+offered row, and the two rows behave alike, so the kept state acts as the
+reset one and sign-off's simulation cannot show the change. It is not
+equivalent from every power-up state, though. A start with a row marked
+pending but not offered keeps that row through the reset, and the drain then
+stops for good, which leaves requests unanswered at the ports. With the same
+change made to all four lanes, 2 of 12 random two-state starts of the idle run
+stopped lane 3's drain in this way. The drain clock monitor (``make
+clock-activity``) refuses the change as a stage gate with no edge in core
+reset.
+
+Mutant 4 is not equivalent. Lane 0 wins ties of slack, so it is seldom left
+among three waiting writes on bank 0. The condition needs, for example,
+another lane's rows one cycle ahead of the rest and the read stream back on
+bank 0 in the cycle after the leading write is served. The read then takes the
+bank, the last of the three writes is served one cycle after its slack reached
+0, and its drain stops for one cycle. The lane buffer keeps the waiting beat,
+and in the saturate run the lanes then settle into an order in which the
+condition does not come back. A beat is lost only after about 56 such stops in
+one full-rate stretch of a lane (section 5.5), and the delayed response leaves
+one cycle later, which no port rule bounds under contention. The saturate run
+repeats its tag class burst with lane 1 one lane cycle ahead of the others,
+which reaches the condition once. The drain's assertion catches the stop there
+in simulation with assertions (``make sim-rtl-fails`` refuses this change on
+the saturate run), but sign-off's mutant runs leave assertions out. A
+port-level kill would need a lane buffer held within one beat of full through
+the conflict, which takes a lane clock faster than core_clk and a margin taken
+from the RTL's own occupancy rather than from this specification, so the
+mutant stays a survivor.
 
 13. Credit reload
 =================
@@ -1061,3 +1161,304 @@ nets_rerouted     778   twice the 108 new nets and 281 routed nets that gain or 
 The ECO's [frozen] table keeps ports, pins, pin order, outline, placement and
 the clock tree of release 1.2's routed layout. It lists as exceptions the two
 new registers, which join the window clock's leaf, and the 85 removed cells.
+
+14. Spare cells
+===============
+
+Release 1.4 places spare cells in every region of the floorplan, so that a
+later logic change can be made in the metal layers alone. The spares stand in
+clusters of one mix, each cluster with its own two tie cells, and each region
+gets a number of clusters. ``flow/spare_plan.txt`` holds the types, the mix,
+the clusters of each region and the reach.
+
+The plan was derived on release 1.3's routed layout (run 21), and
+``make spare-spread`` judges it again on each new layout, whose units lie in
+the same regions. The figures of this section come from three make targets, whose reports in
+``build/spare/`` name the files they read. Each has a twin target that shows
+it failing on a bad copy of the plan.
+
+=================  ===========  ==============================================================================
+Target             Report       Reads
+=================  ===========  ==============================================================================
+``spare-need``     need.txt     release 1.2's RTL (commit 082d2b5) and release 1.3's (commit 8d1b1b4) from git,
+                                the plan's types, the synthesis script and ``constraints/func.sdc``
+``spare-spread``   spread.txt   a routed layout (``SPARE_LAYOUT``, the block's own unless set), the LEF files,
+                                the need report and the plan
+``spare-budget``   budget.txt   the plan, the SS Liberty files and the LEF files
+=================  ===========  ==============================================================================
+
+14.1 Types
+----------
+
+A metal-only change can neither resize a cell nor change its threshold, and
+it reaches a spare over up to the reach of wire (section 14.4). The gates are
+therefore the simple inverting cells that synthesis maps any logic onto, with
+a buffer for long nets, and the register is the block's own scan flop. The
+table gives each type and the level of each input in the base layout, which is
+the type's lowest leakage state at SS.
+
+=======  =======================  ==========================  ========
+Type     Master                   Inputs tied to              Area um2
+=======  =======================  ==========================  ========
+inv      ``INVx1_ASAP7_75t_L``    A at 0                      0.04374
+buf      ``BUFx2_ASAP7_75t_L``    A at 1                      0.07290
+nand2    ``NAND2x1_ASAP7_75t_L``  A, B at 0                   0.08748
+nor2     ``NOR2x1_ASAP7_75t_L``   A, B at 1                   0.08748
+aoi21    ``AOI21x1_ASAP7_75t_L``  A1, A2, B at 1              0.11664
+oai21    ``OAI21x1_ASAP7_75t_L``  A1, A2, B at 0              0.11664
+aoi22    ``AOI22x1_ASAP7_75t_L``  A1, A2, B1, B2 at 0         0.14580
+oai22    ``OAI22x1_ASAP7_75t_L``  A1, A2, B1, B2 at 0         0.14580
+flop     ``SDFHx1_ASAP7_75t_R``   CLK, D at 1, SE, SI at 0    0.36450
+=======  =======================  ==========================  ========
+
+The set was chosen by synthesizing the change of section 14.2 on candidate
+sets, with ``make spare-need`` on a copy of the plan whose type lines name
+each set. The table gives the gates of each patch and the worst slack of
+release 1.3's synthesis on that set (ideal clocks, before layout). Release
+1.3's synthesis on the whole library (run 21) ends at -158 ps.
+
+==========================================================  =====  ===========
+Types                                                       Gates  Worst slack
+==========================================================  =====  ===========
+INV, BUF, NAND2, NOR2, AOI21, OAI21, AOI22, OAI22 in RVT    147    -289 ps
+the same and XNOR2x2, in RVT                                198    -175 ps
+INV, BUF, NAND2, NOR2 in RVT                                304    -424 ps
+the first set in LVT, as planned                            138    -65 ps
+==========================================================  =====  ===========
+
+Synthesis refuses a set without a buffer. Adding XNOR2 made the patch
+larger, and NAND2 and NOR2 alone doubled it. AOI22 took 12 gates of the LVT patch and none of
+the RVT one, and it is kept as the other half of a multiplexer with OAI22.
+
+The gates are LVT. The flop is RVT, the threshold of 14,031 of the 14,561
+scan flops in release 1.3's routed netlist. The budget report gives each type
+in every threshold at SS, with a 40 ps input slew and an 11.52 fF load (70 um
+of wire at the platform's 0.173 fF/um). There the LVT gates are 15 to 19 ps
+(about a fifth) faster than RVT, and the whole plan leaks 4.82 uW with LVT
+gates against 0.79 uW with RVT gates, a difference of 8% of the leakage room
+of section 14.7. SLVT gates would save another 9 to 12 ps and leak 30.5 uW,
+62% of the room. In the release 1.3 ECO the timing round left 14 of the new
+gates in LVT or SLVT, where the patch had 4, and a metal-only change cannot
+do that.
+
+14.2 Real case
+--------------
+
+The release 1.3 credit reload is the real case. ``make spare-need``
+synthesizes both RTL versions on the types of section 14.1 with the block's
+synthesis script, which takes the only logic cells allowed from the plan's
+type lines, and compares the two netlists with ``scripts/eco_patch.py``
+(section 13.2, step 2). The patch has 138 gates and two registers, rewires
+56 pins, and is proved equal to the new netlist by ABC's combinational
+equivalence check.
+
+A gate belongs to the unit of the sinks that it feeds, and a gate that feeds
+sinks of several units is counted as top level. The eight top-level gates
+form the credit load, which reaches all four channel counters and takes its
+inputs from registers of ``u_regs`` and from the core reset, so their need is
+met near ``u_regs``. The counts by unit and type are given below.
+
+========================  ===  ===  =====  ====  =====  =====  =====  =====  =========  =====
+Unit                      inv  buf  nand2  nor2  aoi21  oai21  aoi22  oai22  Registers  Gates
+========================  ===  ===  =====  ====  =====  =====  =====  =====  =========  =====
+``g_channel[0].u_chreq``  2    0    2      0     0      1      2      9      0          16
+``g_channel[1].u_chreq``  4    0    2      0     0      1      4      7      0          18
+``g_channel[2].u_chreq``  3    0    2      0     0      1      3      8      0          17
+``g_channel[3].u_chreq``  4    0    2      0     0      1      3      9      0          19
+``u_regs``                10   4    13     19    3      4      0      7      2          60
+Top level                 3    1    1      3     0      0      0      0      0          8
+All                       26   5    22     22    3      8      12     40     2          138
+========================  ===  ===  =====  ====  =====  =====  =====  =====  =========  =====
+
+The release 1.3 ECO took 106 gates of the whole library and rewired 58 pins,
+two of them on clock gate copies that the routed layout has and the
+synthesized netlists lack.
+
+14.3 Where the units lie
+------------------------
+
+The regions are those of the floorplan, found from the layout. The four lane
+slices lie below the bank row, the four pair channels between the SRAMs of
+each bank pair, and the three thirds of the north band above the bank row. A
+cell belongs to the region that holds its centre, and no spare is placed
+outside a region. The table gives each region's box in um and the area of its
+cells in release 1.3's routed layout, without fillers and taps.
+
+============  ======  ======  ======  ======  =========
+Region        x from  x to    y from  y to    Cells um2
+============  ======  ======  ======  ======  =========
+lane0         1.08    58.99   1.08    43.20   653
+lane1         58.99   116.91  1.08    43.20   857
+lane2         116.91  174.83  1.08    43.20   989
+lane3         174.83  232.74  1.08    43.20   709
+channel0      26.66   45.36   43.20   127.20  337
+channel1      80.66   99.36   43.20   127.20  685
+channel2      134.66  153.36  43.20   127.20  685
+channel3      188.66  207.36  43.20   127.20  162
+north_west    1.08    78.30   127.20  179.28  1,220
+north_middle  78.30   155.52  127.20  179.28  2,136
+north_east    155.52  232.74  127.20  179.28  1,264
+============  ======  ======  ======  ======  =========
+
+A unit's cells are the cells named with its instance path, that is its
+registers, clock gates and the cells that keep its name. The table gives
+their number, their box, the box of the middle 90% in x and y, and the regions
+that hold their centres.
+
+========================  =====  ===============  =============  ===============  =============  ========================================
+Unit                      Cells  x (um)           y (um)         x, middle 90%    y, middle 90%  Regions (cells)
+========================  =====  ===============  =============  ===============  =============  ========================================
+``g_channel[0].u_chreq``  64     36.6 to 47.6     1.2 to 16.9    43.9 to 46.1     1.8 to 16.6    lane0 64
+``g_channel[1].u_chreq``  66     36.9 to 105.8    1.5 to 19.0    60.2 to 104.0    2.1 to 16.9    lane1 65, lane0 1
+``g_channel[2].u_chreq``  64     117.9 to 165.1   3.9 to 16.9    117.9 to 161.4   4.7 to 16.8    lane2 64
+``g_channel[3].u_chreq``  64     175.7 to 209.3   5.5 to 18.2    175.8 to 209.3   5.9 to 16.8    lane3 64
+``u_regs``                294    29.5 to 144.6    34.7 to 90.1   30.0 to 49.4     39.1 to 87.3   channel0 275, lane0 10, lane2 5, lane1 4
+========================  =====  ===============  =============  ===============  =============  ========================================
+
+Each channel request unit lies along the south edge of its own lane slice,
+below y = 19.1 um. ``u_regs`` lies in bank 0's pin channel, with a few
+registers in the lane slices.
+
+14.4 Reach
+----------
+
+A spare is within reach of a unit when the Manhattan distance from its centre
+to the centre of the nearest cell of the unit is at most the reach, 70 um.
+
+Where the clusters stand inside a region is left to the layout, so a region
+is counted for a unit only when every point of the region is within reach of
+the unit. For
+each unit and region the point farthest from the unit's cells is found on a
+0.5 um grid over the region's box. The table gives the regions that come
+within 70 um, with that distance.
+
+========================  ==================  ============================
+Unit                      Own region          Other regions within reach
+========================  ==================  ============================
+``g_channel[0].u_chreq``  lane0, 64.2 um      none
+``g_channel[1].u_chreq``  lane1, 43.6 um      lane0, 61.2 um
+``g_channel[2].u_chreq``  lane2, 48.5 um      none
+``g_channel[3].u_chreq``  lane3, 51.0 um      none
+``u_regs``, top level     channel0, 45.6 um   lane1, 53.1 um, lane2, 67.3 um
+========================  ==================  ============================
+
+Lane 0 is the farthest own region, because its unit is the narrowest and
+stands in the east of the slice along the south edge, so the farthest point
+of the slice is 64.2 um away. The reach of 70 um leaves 5.8 um for the
+units to move in the new layout. A spare at the reach drives about 12 fF of
+wire, the load of the delay figures of section 14.1.
+
+``make spare-spread`` meets every unit's need of the real case at once, with
+no spare counted twice. The spares of each type are shared out by a flow from
+the units to the regions within their reach, nearest regions first. Every
+channel request unit finds its gates in its own lane, and ``u_regs`` with the
+top level finds its gates and both registers in channel0.
+
+14.5 Mix and clusters
+---------------------
+
+Every cluster holds the mix given below, with a TIELO and a TIEHI cell. It has
+24 gates and one register and takes 2.81 um2 with its tie cells.
+
+===  ===  =====  ====  =====  =====  =====  =====  ====
+inv  buf  nand2  nor2  aoi21  oai21  aoi22  oai22  flop
+===  ===  =====  ====  =====  =====  =====  =====  ====
+4    2    4      4     2      2      2      4      1
+===  ===  =====  ====  =====  =====  =====  =====  ====
+
+Each region gets one cluster for each 400 um2 of its cells in release 1.3's
+routed layout (about one spare gate for each hundred cells), rounded to the
+nearest whole number and at least two, so that a change anywhere finds spares
+near it. The real case then raises two groups of regions. Every lane gets
+four clusters, whose 16 OAI22 hold 1.8 times the largest need of a channel
+request unit (9). Channel0 gets six, whose 24 NOR2 hold the 22 of ``u_regs``
+and the top level, with the 16 of lane 1 also within reach. The clusters of
+each region are given below.
+
+============  ============  ========  =====  =========
+Region        By cell area  Clusters  Gates  Registers
+============  ============  ========  =====  =========
+lane0         2             4         96     4
+lane1         2             4         96     4
+lane2         2             4         96     4
+lane3         2             4         96     4
+channel0      2             6         144    6
+channel1      2             2         48     2
+channel2      2             2         48     2
+channel3      2             2         48     2
+north_west    3             3         72     3
+north_middle  5             5         120    5
+north_east    3             3         72     3
+All           27            39        936    39
+============  ============  ========  =====  =========
+
+14.6 Connections
+----------------
+
+Each spare is named ``spare_<region>_<cluster>_<type>_<k>``, with the cluster
+and k counted from 0. Each cluster has the tie cells
+``spare_tie0_<region>_<cluster>`` and ``spare_tie1_<region>_<cluster>``, and
+each of them drives a net of its own name with ``_net`` added, whose only
+loads are the tied inputs of that cluster's spares. Every input of a spare is tied as section
+14.1 gives, and every output is left unconnected. The spare gates, the tie
+cells and the tie nets are dont_touch.
+
+The spare flop is not dont_touch, because the clock tree builder stops on a
+dont_touch flop. In the base layout its CLK is tied like its other inputs, so
+it is no clock sink and stands in no scan chain.
+
+In a metal-only change a spare gate's inputs are cut from the tie nets and
+connected to the change's nets, and its output drives the change's loads. A
+spare flop used as a register also gets a clock and a place in a scan chain.
+
+* CLK is cut from the tie and connected to the nearest leaf net of the clock
+  that the register needs. A leaf net is the output net of a leaf clock cell
+  of section 9.3 (a group gate copy, a region buffer, a stand-in, a tap or a
+  builder buffer).
+* The flop is spliced into the chain of that leaf after one of the leaf's
+  flops, as the release 1.3 ECO did with its two registers. SI takes that
+  flop's scan output, the flop that followed it takes the spare's QN on its
+  SI, and SE is cut from the tie and connected to the ``scan_en`` net of the
+  leaf's flops. The chain grows by one flop.
+
+14.7 Leakage
+------------
+
+Leakage adds to both power runs of section 10. Release 1.3's idle run drew
+2.416 mW against 16.384 mW in the workload run, so the idle share stays within
+15% while the spares leak at most
+
+  (0.15 x 16.384 - 2.416) / 0.85 = 0.049 mW.
+
+Each gate is taken in the Liberty state (SS, 0.63 V, 100 C) that its tie
+levels give, with the output at its function's value. The flop is taken in the
+worse of its two stored states with its tie levels, and each tie cell in its
+one state. The table gives the figures.
+
+=====  =====  ==============  =========  ===========
+Type   Count  Leakage a cell  Leakage    Area
+=====  =====  ==============  =========  ===========
+inv    156    3,506 pW        547 nW     6.823 um2
+buf    78     11,123 pW       868 nW     5.686 um2
+nand2  156    2,770 pW        432 nW     13.647 um2
+nor2   156    4,583 pW        715 nW     13.647 um2
+aoi21  78     6,700 pW        523 nW     9.098 um2
+oai21  78     3,971 pW        310 nW     9.098 um2
+aoi22  78     5,542 pW        432 nW     11.372 um2
+oai22  156    5,542 pW        865 nW     22.745 um2
+flop   39     3,424 pW        134 nW     14.216 um2
+tie0   39     1.8 pW          0.07 nW    1.706 um2
+tie1   39     1.1 pW          0.04 nW    1.706 um2
+All    1,053                  4,824 nW   109.744 um2
+=====  =====  ==============  =========  ===========
+
+The spares leak 0.0048 mW, 10% of the room, which takes release 1.3's idle
+share from 14.75% to 14.77%.
+
+14.8 Area
+---------
+
+The spares and tie cells take 109.7 um2 by their LEF sizes (table of section
+14.7), 0.266% of the 41,282 um2 core. On release 1.3's routed utilization of
+53.3% they give 53.57%, inside the 53.0 to 54.0% of section 9.1, with 0.43%
+(177 um2) left for the growth of the new layout.
