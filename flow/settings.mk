@@ -200,8 +200,11 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t
 # only 1 to 4 ps worse in runs 10 and 11, and setup at SS 12 ps worse (run
 # 10). A hold margin of 15 ps took 5,475 hold buffers after the ECO's leaf
 # pads and 54.2% utilization (run 11), and 10 ps took 3,450 and 53.9%.
+# The setup margin covers the release target of +31.9 ps at SS with a few
+# ps for extraction: a first layout of release 1.4 stopped at +20.2 ps
+# with a margin of 15, and sign-off read +20.5 ps on it.
 export ECO_HOLD_MARGIN  = 10
-export ECO_SETUP_MARGIN = 15
+export ECO_SETUP_MARGIN = 36
 
 # ============================================================================
 # GDS
