@@ -13,6 +13,10 @@ run_synthesis = $(PINNED) $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3)
 # One layout stage script
 run_layout = $(PINNED) $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit $(1)
 
+# The routed ECO's hold repair takes the ends that miss its margin alone;
+# by default the router also pads ends that meet it narrowly
+export ECO_HOLD_OPTIONS = -hold_missed_only
+
 # Warnings of the constraint read that the stages let through: the FF
 # view of the RVT XNOR2 and XOR2 cells has arcs that the SS view lacks
 export KNOWN_WARNINGS = *STA-1122*_RVT_FF_nldm_*/X*OR2x*_ASAP7_75t_R*
