@@ -113,7 +113,7 @@ $(eval $(call layout_stage,9_scan_order,scan_order,8_cts.odb,$(SCAN_ORDER_VARS))
 $(eval $(call layout_stage,10_repair,repair,9_scan_order.odb,$(REPAIR_VARS)))
 $(eval $(call layout_stage,11_groute,global_route,10_repair.odb,$(ROUTE_VARS)))
 $(eval $(call layout_stage,12_route,detail_route,11_groute.odb,$(FINAL_VARS)))
-$(eval $(call layout_stage,13_eco,eco,12_route.odb,$(FINAL_VARS) ECO_HOLD_MARGIN ECO_SETUP_MARGIN SLEW_MARGIN CORE_PORT_INPUTS CORE_PORT_OUTPUTS CLOCK_PORT_PAD_MARGIN CLOCK_PAD_BUFFER CLOCK_PAD_STEP,$(FLOW_DIR)/clock_balance.tcl))
+$(eval $(call layout_stage,13_eco,eco,12_route.odb,$(FINAL_VARS) ECO_HOLD_MARGIN ECO_HOLD_OPTIONS ECO_SETUP_MARGIN SLEW_MARGIN CORE_PORT_INPUTS CORE_PORT_OUTPUTS CLOCK_PORT_PAD_MARGIN CLOCK_PAD_BUFFER CLOCK_PAD_STEP,$(FLOW_DIR)/clock_balance.tcl))
 
 floorplan:    $(BUILD_DIR)/1_floorplan.odb
 pdn:          $(BUILD_DIR)/2_pdn.odb

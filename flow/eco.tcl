@@ -77,7 +77,7 @@ read_constraints $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $rules -for_timing
 
-repair_hold $::env(ECO_HOLD_MARGIN)
+repair_hold $::env(ECO_HOLD_MARGIN) $::env(ECO_HOLD_OPTIONS)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 detailed_placement
 global_route -end_incremental

@@ -46,10 +46,10 @@ proc read_timing_views {{corners SS}} {
 # with the other weak cells.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
-proc repair_hold {margin} {
+proc repair_hold {margin {options {}}} {
   global hold_cells
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin {*}$options
   set_dont_use $hold_cells
 }
 

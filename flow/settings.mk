@@ -200,10 +200,15 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t
 # only 1 to 4 ps worse in runs 10 and 11, and setup at SS 12 ps worse (run
 # 10). A hold margin of 15 ps took 5,475 hold buffers after the ECO's leaf
 # pads and 54.2% utilization (run 11), and 10 ps took 3,450 and 53.9%.
+# Those runs also padded ends that met the margin narrowly, so bank SRAM
+# inputs of release 1.2 were buffered up to 25.8 ps. The repair now takes
+# misses alone (the router's option is in tools/tools.mk), so the margin
+# is the aim: 14 ps took release 1.2's 501 hold buffers to 233 and its
+# bank SRAM input buffers from 165 to 43 in a trial of the ECO stage.
 # The setup margin covers the release target of +31.9 ps at SS with a few
 # ps for extraction: a first layout of release 1.4 stopped at +20.2 ps
 # with a margin of 15, and sign-off read +20.5 ps on it.
-export ECO_HOLD_MARGIN  = 10
+export ECO_HOLD_MARGIN  = 14
 export ECO_SETUP_MARGIN = 36
 
 # ============================================================================
