@@ -50,14 +50,9 @@ report_worst_slack -min
 # The shift enable trees sit under case analysis, which repair skips
 # unless told. Extraction put a few of their pins 1% over the slew limit,
 # so the repair keeps a margin.
-# Setup repair here keeps every threshold. With swaps allowed it resized
-# about 6,800 cells of release 1.2 with no end failing, 5,000 of them to
-# another threshold, and left 339 more SLVT cells, mostly on the channel
-# hash with 50 ps or more to spare. Without them the same stage kept 151
-# fewer SLVT cells and 28 ps more setup slack.
 global_route -start_incremental
 repair_design -case_ports -slew_margin $::env(SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_vt_swap
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental
