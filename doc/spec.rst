@@ -881,7 +881,8 @@ core_reset    core reset in mid-traffic, controllers returning old beats and cre
 ahb_reset     ``hresetn`` in mid-traffic and at every phase of a write, access in the first cycle after                                L-4, DR-3, register contents
 registers     every register and field, then a limit change by the procedure of the interface specification and an opening in flight   reset values, access rules, clears, STATUS and the limit after each
 errors        stray granules, bad beat order, excess credits, overflow with one lane clock 5% fast                                     error counts and saturation
-saturate      lanes at full rate with 100 ns channel latency, one tag class at a time on two banks at 20 ns, once with lane 1 ahead    L-1, no drain stop, no overflow
+saturate      lanes at full rate with 100 ns channel latency, one tag class at a time on two banks at 20 ns, once with lane 1 ahead,   L-1, no drain stop, no overflow, the trial granule's latency equal to
+              then 16 bank 0 trials (section 12.1)                                                                                     a lone granule's
 idle          every clock running, no traffic                                                                                          activity for idle power
 case          one counterexample of the Murphi models from a file in ``tests/cases``, eight files, outside the sign-off runs           the case is reached, every response, count and register
 meet_open     stray beats and excess credits from after READY through the opening, CREDIT0 written around the opening                  error counts, STATUS, loaded LIMIT against the time of the write
@@ -890,8 +891,8 @@ meet_stop     LIMIT of 0 on channel 0, core reset inside a slow response, both r
 meet_lane     lane 3 at twice the core rate losing beat 7, duplicate returns to a free and a reused entry, a source offered twice      error counts, lost requests, duplicate as data, both answers
 ============  =======================================================================================================================  =======================================================================
 
-Release 1.3 adds the runs below. They run beside the meet runs, outside the
-twelve of the sign-off bench check. The registers run also changes the
+Releases 1.3 and 1.4 add the runs below. They run beside the meet runs,
+outside the twelve of the sign-off bench check. The registers run also changes the
 limits and opens the port in flight, so that the twelve runs reopen the port
 with and without a load.
 
@@ -965,16 +966,17 @@ two-state values with the RTL checks held from the first edge.
 ----------------------
 
 Sign-off's mutant check simulates the bench runs from a zero start and
-leaves the RTL assertions out. The twelve runs catch 27 of the 30 mutants
+leaves the RTL assertions out. The twelve runs catch 28 of the 30 mutants
 drawn over all modules and 19 of the 20 in control logic, and the extra runs
-catch none of the rest. The four survivors are given below, with what each
-changes and whether any port sequence can show it.
+catch none of the rest. The three survivors are given below, with what each
+changes and whether any port sequence can show it. Mutant 4 is given as well,
+because only the bank 0 trials of the saturate run catch it.
 
 ======  ====================================================  ==============================================================  ========================================
 Mutant  Change                                                Effect                                                          At the ports
 ======  ====================================================  ==============================================================  ========================================
-4       lane 0's write to bank 0 left out of the count of     one drain stop of one cycle when exactly three writes           not equivalent, no port check sees it
-        writes with slack 2 or less (``mpp_bank_ctrl``)       with slack 1 or 2, lane 0's among them, wait on bank 0
+4       lane 0's write to bank 0 left out of the count of     one drain stop of one cycle when exactly three writes           not equivalent, caught by the latency
+        writes with slack 2 or less (``mpp_bank_ctrl``)       with slack 1 or 2, lane 0's among them, wait on bank 0          of the bank 0 trials
                                                               and the read stream takes the bank
 9       clock pin of lane 1's row 1 header gate inverted      the header loads at the falling edge in the middle of           equivalent
                                                               the cycle, with the value of the next rising edge
@@ -1030,23 +1032,36 @@ clock-activity``) refuses the change as a stage gate with no edge in core
 reset.
 
 Mutant 4 is not equivalent. Lane 0 wins ties of slack, so it is seldom left
-among three waiting writes on bank 0. The condition needs, for example,
-another lane's rows one cycle ahead of the rest and the read stream back on
-bank 0 in the cycle after the leading write is served. The read then takes the
-bank, the last of the three writes is served one cycle after its slack reached
-0, and its drain stops for one cycle. The lane buffer keeps the waiting beat,
-and in the saturate run the lanes then settle into an order in which the
-condition does not come back. A beat is lost only after about 56 such stops in
-one full-rate stretch of a lane (section 5.5), and the delayed response leaves
-one cycle later, which no port rule bounds under contention. The saturate run
-repeats its tag class burst with lane 1 one lane cycle ahead of the others,
-which reaches the condition once. The drain's assertion catches the stop there
-in simulation with assertions (``make sim-rtl-fails`` refuses this change on
-the saturate run), but sign-off's mutant runs leave assertions out. A
-port-level kill would need a lane buffer held within one beat of full through
-the conflict, which takes a lane clock faster than core_clk and a margin taken
-from the RTL's own occupancy rather than from this specification, so the
-mutant stays a survivor.
+among three waiting writes on bank 0. The condition needs three rows that
+wait on bank 0 with slack 2 while the read stream reads bank 0 in two
+consecutive cycles. In the design the second read waits and every write is
+served in time. With the mutant the read takes the bank, the last of the
+three writes is served one cycle after its slack reached 0, and its drain
+stops for one cycle. The lane buffer keeps the waiting beat, so while the
+lane runs at full rate every later beat leaves the drain one cycle late. The
+stripes of the saturate run reach the condition once, on lane 3, and the
+delay is gone once that lane pauses.
+
+The saturate run therefore ends with 16 bank 0 trials. Each starts from an
+idle port, where the tags are taken from 0 in order (section 2.1). Lane 3
+returns every tag but 12, 16, 20 and 21 while ``xrsp_ready`` is low, so tags
+7 and 8 wait in the completion queue, and their reads of row 1 and row 0 both
+fall on bank 0. Lanes 0 to 2 then return tags 12, 16 and 20, whose row 0 lies
+in bank 0, and ``xrsp_ready`` rises 0 to 15 cycles later, one delay a trial.
+Lane 2 follows tag 20 with 20 stray granules and then tag 21, with no gap, so
+that a drain stop is still held in its buffer when tag 21 arrives.
+
+Because the drain takes every beat as soon as the synchronized write pointer
+shows it (section 5.5), a granule sent without contention has the latency of
+section 4 that its lane clock phase gives, whatever the lane carried before.
+The bench therefore requires tag 21 to have the latency of a lone granule
+sent afterwards on lane 2. It also requires that lane 2 ran without a gap
+from tag 20 to the end of tag 21 and that every other response had left
+before tag 21 started, so that tag 21 met no contention. On the design every
+trial gives 13 cycles. With the mutant the trial with a delay of 6 cycles
+stops lane 2's drain, and tag 21 takes 14 cycles, so sign-off's mutant runs
+fail without the RTL assertions. ``make sim-rtl-fails`` refuses the change
+both on the drain's assertion and on this latency.
 
 13. Credit reload
 =================

@@ -244,6 +244,8 @@ module marinera_tb;
   int          src_beats    [SOURCES];
   int          src_tag      [SOURCES];
   realtime     src_capture  [SOURCES];
+  int          src_latency  [SOURCES];
+  int          src_run      [SOURCES];
   int          next_src;
 
   typedef struct packed {
@@ -314,6 +316,7 @@ module marinera_tb;
   int          lane_granules   [LANES];
   longint      lane_beats      [LANES];
   longint      lane_cycles     [LANES];
+  int          lane_run        [LANES];
   logic [31:0] expected_errors [LANES];
   bit          early_credit    [LANES];
   bit          credit_hold     [LANES];
@@ -464,6 +467,8 @@ module marinera_tb;
     src_len[source]      = xreq_len;
     src_beats[source]    = 0;
     src_capture[source]  = 0.0;
+    src_latency[source]  = -1;
+    src_run[source]      = 0;
     src_first_last[source] = 0.0;
     src_tag[source]      = (reset_accepts < TAGS) ? reset_accepts : -1;
 
@@ -705,6 +710,7 @@ module marinera_tb;
       return;
     launch = $realtime - core_period / 2.0;
     cycles = int'($ceil((launch - src_capture[source]) / core_period - 0.001));
+    src_latency[source] = cycles;
     latency_samples++;
     latency_total += cycles;
     if (cycles > latency_worst)
@@ -952,7 +958,10 @@ module marinera_tb;
       if (raw[72]) begin
         last_beat_time = capture;
         lane_beats[lane]++;
+        lane_run[lane]++;
       end
+      else
+        lane_run[lane] = 0;
       return;
     end
 
@@ -961,6 +970,7 @@ module marinera_tb;
 
     if (send_id[lane] < 0 || (send_beat[lane] > 0 && random_percent(STREAM_LANE + lane, beat_gap_percent))) begin
       drive_idle(lane);
+      lane_run[lane] = 0;
       return;
     end
 
@@ -973,6 +983,7 @@ module marinera_tb;
     rx_data[lane]  = beat_data(sub_granule[lane][id], beat);
     last_beat_time = capture;
     lane_beats[lane]++;
+    lane_run[lane]++;
     stall_cycles = 0;
 
     if (beat < 7) begin
@@ -983,6 +994,8 @@ module marinera_tb;
     // Sub-request leaves the controller
     if (sub_src[lane][id] >= 0 && src_capture[sub_src[lane][id]] < capture)
       src_capture[sub_src[lane][id]] = capture;
+    if (sub_src[lane][id] >= 0)
+      src_run[sub_src[lane][id]] = lane_run[lane];
     if (sub_src[lane][id] >= 0 && (src_first_last[sub_src[lane][id]] == 0.0
                                    || src_first_last[sub_src[lane][id]] > capture))
       src_first_last[sub_src[lane][id]] = capture;
@@ -2273,6 +2286,126 @@ module marinera_tb;
     set_lanes(100.0, 100.0, 1'b0, 0, 1'b0);
   endtask
 
+  // One granule in stripe INDEX, moved onto CHANNEL
+  function automatic logic [47:0] address_on_channel(logic [47:0] base, int index, int channel);
+    logic [47:0] addr;
+    addr = base + 48'(index) * 48'h1000;
+    addr[7:6] = hash_channel(addr[47:6], cfg_linear, cfg_group_log2) ^ 2'(channel);
+    return addr;
+  endfunction
+
+  function automatic void offer_granule(logic [47:0] addr);
+    request_t request;
+    request.addr = addr;
+    request.len  = 2'd0;
+    offer_queue.push_back(request);
+  endfunction
+
+  function automatic int source_of(logic [47:0] addr);
+    for (int source = 0; source < SOURCES; source++)
+      if (src_live[source] && src_granule[source] == addr[47:6])
+        return source;
+    return -1;
+  endfunction
+
+  task automatic wait_sub_requests_sent();
+    wait_traffic_sent();
+    for (int lane = 0; lane < LANES; lane++)
+      while (expect_granule[lane].size() != 0)
+        @(negedge core_clk);
+  endtask
+
+  // Tags are taken from 0 in order on an idle port. Tags 12, 16 and 20 put
+  // row 0 into bank 0 from lanes 0 to 2 at once, and the response, held
+  // back until READY_DELAY cycles after they start, reads tag 7's row 1 and
+  // tag 8's row 0 from bank 0 back to back. Every other tag is on lane 3 and
+  // returned first. Lane 2 then sends stray granules with no gap into tag
+  // 21, which must see the latency of a lone granule on the same lane.
+  task automatic bank_zero_trial(logic [47:0] base, int ready_delay);
+    localparam int STRAYS = 20;
+
+    int          lane_of_tag [22];
+    logic [47:0] probe_addr;
+    logic [47:0] alone_addr;
+    int          probe_source;
+    int          alone_source;
+    int          stray_entry;
+    int          stray_count;
+
+    foreach (lane_of_tag[tag])
+      lane_of_tag[tag] = 3;
+    lane_of_tag[12] = 0;
+    lane_of_tag[16] = 1;
+    lane_of_tag[20] = 2;
+    lane_of_tag[21] = 2;
+    probe_addr = address_on_channel(base, 21, 2);
+    alone_addr = address_on_channel(base, 22, 2);
+
+    // Requests, with every lane held
+    set_lanes(20.0, 20.0, 1'b0, 0, 1'b0);
+    lanes_held = 1'b1;
+    for (int lane = 0; lane < LANES; lane++)
+      lane_held[lane] = lane != 3;
+    foreach (lane_of_tag[tag])
+      offer_granule(address_on_channel(base, tag, lane_of_tag[tag]));
+    wait_sub_requests_sent();
+    probe_source = source_of(probe_addr);
+    wait_core(30);
+
+    // Lane 3 first, its responses held
+    ready_hold = 1'b1;
+    lanes_held = 1'b0;
+    while (lane_busy[3] != 0 || send_id[3] >= 0)
+      @(negedge core_clk);
+    wait_core(30);
+
+    // Conflict rows, then the read stream
+    for (int lane = 0; lane < 3; lane++)
+      lane_held[lane] = 1'b0;
+    fork
+      begin
+        wait_core(ready_delay);
+        ready_hold = 1'b0;
+      end
+    join_none
+
+    // Strays queued behind tag 20
+    while (send_id[2] < 0)
+      @(negedge core_clk);
+    stray_entry = 0;
+    while (stray_entry == send_id[2] || stray_entry == sub_order[2][0])
+      stray_entry++;
+    for (int beat = 0; beat < 8 * STRAYS; beat++)
+      raw_beats[2].push_back(lane_beat(stray_entry, beat % 8));
+    stray_count = int'(expected_errors[2][ERR_STRAY +: 8]) + 8 * STRAYS;
+    expected_errors[2][ERR_STRAY +: 8] = 8'(stray_count > 255 ? 255 : stray_count);
+
+    // Every other response out before tag 21 starts
+    while (raw_beats[2].size() != 0)
+      @(negedge core_clk);
+    if (in_flight != 1)
+      fail($sformatf("bank 0 trial, read delay %0d: %0d responses still open after the strays", ready_delay,
+                     in_flight - 1));
+    drain();
+
+    // The same lane alone
+    offer_granule(alone_addr);
+    wait_sub_requests_sent();
+    alone_source = source_of(alone_addr);
+    drain();
+
+    if (probe_source < 0 || alone_source < 0)
+      fail($sformatf("bank 0 trial, read delay %0d: a request was not found by its address", ready_delay));
+    else if (src_run[probe_source] < 8 * (STRAYS + 2))
+      fail($sformatf("bank 0 trial, read delay %0d: lane 2 ran %0d beats without a gap, expected %0d", ready_delay,
+                     src_run[probe_source], 8 * (STRAYS + 2)));
+    else if (src_latency[probe_source] < 0 || src_latency[probe_source] != src_latency[alone_source])
+      fail($sformatf("bank 0 trial, read delay %0d: lane 2 granule after a full-rate stretch took %0d cycles, alone %0d",
+                     ready_delay, src_latency[probe_source], src_latency[alone_source]));
+    else
+      note($sformatf("bank 0 trial, read delay %0d: %0d cycles", ready_delay, src_latency[probe_source]));
+  endtask
+
   task automatic test_saturate();
     longint beats;
     longint cycles;
@@ -2319,6 +2452,10 @@ module marinera_tb;
       cycles += lane_cycles[lane];
     end
     note($sformatf("lanes carried a beat in %0.1f%% of cycles", 100.0 * real'(beats) / real'(cycles)));
+    drain();
+
+    for (int delay = 0; delay < 16; delay++)
+      bank_zero_trial(48'h000E_0000_0000 + 48'(delay) * 48'h10_0000, delay);
     final_checks();
   endtask
 
