@@ -101,7 +101,14 @@ $(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).sum
 	$$(call logged,$(1),INPUT_DB=$(BUILD_DIR)/$(3) NETLIST=$(BUILD_DIR)/synth/synth.v $$(call run_layout,$(FLOW_DIR)/$(2).tcl))
 endef
 
-$(eval $(call layout_stage,1_floorplan,floorplan,synth/synth.v,$(FLOORPLAN_VARS)))
+# Pin places of the released abstract
+PIN_PLACES := $(if $(PIN_REFERENCE),$(BUILD_DIR)/pin_places.txt)
+export PIN_PLACES
+
+$(BUILD_DIR)/pin_places.txt: $(PIN_REFERENCE) scripts/pin_places.py | $(BUILD_DIR)/logs
+	python3 scripts/pin_places.py --lef $(PIN_REFERENCE) --out $@
+
+$(eval $(call layout_stage,1_floorplan,floorplan,synth/synth.v,$(FLOORPLAN_VARS) PIN_REFERENCE,$(PIN_PLACES)))
 $(eval $(call layout_stage,2_pdn,pdn,1_floorplan.odb,$(PDN_VARS)))
 $(eval $(call layout_stage,3_scan_swap,scan_swap,2_pdn.odb,))
 $(eval $(call layout_stage,4_global_place,global_place,3_scan_swap.odb,$(PLACE_VARS)))

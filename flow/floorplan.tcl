@@ -210,7 +210,30 @@ set_io_pin_constraint -pin_names {core_clk core_rst_n} -group -order
 
 set_io_pin_constraint -pin_names [port_names {scan_*}] -region left:[edge_span [expr {$core_y0 + 1}] [expr {$core_y0 + $south_band}]]
 
-place_pins -hor_layers $::env(PIN_LAYER_HOR) -ver_layers $::env(PIN_LAYER_VER) -corner_avoidance 2
+# A released abstract fixes every pin. The pin placer's order of the
+# creq and crossbar pins follows the netlist, so a new synthesis would move
+# them; each pin is put back at its released place, layer and size instead.
+if {$::env(PIN_PLACES) eq ""} {
+  place_pins -hor_layers $::env(PIN_LAYER_HOR) -ver_layers $::env(PIN_LAYER_VER) -corner_avoidance 2
+} else {
+  set placed 0
+  set pin_file [open $::env(PIN_PLACES)]
+  foreach line [split [read $pin_file] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign $line name layer x0 y0 x1 y1
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "floorplan: released pin $name is not a port"
+    }
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+      -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    incr placed
+  }
+  close $pin_file
+  if {$placed != [llength [$block getBTerms]]} {
+    error "floorplan: $placed released pins for [llength [$block getBTerms]] ports"
+  }
+  puts "floorplan: $placed pins at their released places"
+}
 
 # ============================================================================
 # Lane regions

@@ -47,6 +47,10 @@ export TAP_CELL      = TAPCELL_ASAP7_75t_R
 export PIN_LAYER_HOR = M4
 export PIN_LAYER_VER = M5
 
+# Pins at the places of release 1.3's abstract, which the chip floorplan
+# is built on; empty lets the pin placer choose within the edge rules
+export PIN_REFERENCE = tests/cases/release13/marinera.lef.gz
+
 # ============================================================================
 # Power grid
 # ============================================================================
