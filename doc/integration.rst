@@ -10,12 +10,11 @@ ASAP7 on a die of 233.82 x 180.36 um. The chip places 32 of them, each between
 the crossbar on its north edge and four DRAM channel controllers across the die
 to its south. The ports and registers are given in the interface
 specification, and the design in the specification. The block delivered is
-release 1.3, the credit reload made as a functional ECO on release 1.2's
-routed block (run 21 of commit 082d2b5). Its outline, pins and abstract are
-release 1.2's, and section 3.1 gives what changes. The figures of sections 2
-to 5 come from run 20, the release 1.2 run of commit 4666bdd, unless a
-figure names run 21; the ECO moved no start cell and left the clock tree
-as it was, and run 21's record gives its own figures.
+release 1.4 (run 23 of commit c003a37): release 1.3's function laid out again
+from synthesis in release 1.3's outline, with the same pins and abstract and
+with spare cells for metal-only changes. Section 3.1 gives what changes. The
+figures of sections 2, 4 and 10 come from run 23 unless a figure names
+another run.
 
 2. Clocks
 =========
@@ -40,16 +39,16 @@ registers at the crossbar, channel and AHB interfaces at that time.
 ==========================  ======  ==================  ===============  ===============================  ==============================  ===
 Clock                       Corner  Insertion           Skew             Mean arrival at port registers   Port register skew (sign-off)   Run
 ==========================  ======  ==================  ===============  ===============================  ==============================  ===
-``core_clk``                SS      298.6 ps            61.9 ps          266.4 ps                         30.5 ps, 618 registers          20
-``core_clk``                TT      not measured        not measured     203.5 ps                         27.6 ps                         20
-``core_clk``                FF      197.5 ps            50.8 ps          169.9 ps                         26.8 ps                         20
-``rx_clk0``                 SS      135.6 ps            14.4 ps          115.6 ps                         12.7 ps, 75 registers           20
-``rx_clk1``                 SS      140.4 ps            17.0 ps          117.0 ps                         19.7 ps, 75 registers           20
-``rx_clk2``                 SS      145.9 ps            16.3 ps          117.9 ps                         12.6 ps, 75 registers           20
-``rx_clk3``                 SS      129.8 ps            14.1 ps          119.0 ps                         10.8 ps, 74 registers           20
-``rx_clk0`` to ``rx_clk3``  FF      80.4 to 88.1 ps     7.9 to 9.8 ps    70.6 to 74.0 ps                  6.1 to 10.8 ps                  20
-``hclk``                    SS      not measured        not measured     142.5 ps                         95.5 ps, 74 registers           20
-``hclk``                    FF      not measured        not measured     83.3 ps                          54.0 ps                         20
+``core_clk``                SS      305.1 ps            63.8 ps          268.8 ps                         24.8 ps, 619 registers          23
+``core_clk``                TT      not measured        not measured     206.0 ps                         24.4 ps                         23
+``core_clk``                FF      201.9 ps            51.9 ps          172.4 ps                         24.9 ps                         23
+``rx_clk0``                 SS      143.7 ps            12.0 ps          117.1 ps                         11.7 ps, 75 registers           23
+``rx_clk1``                 SS      142.5 ps            10.4 ps          117.1 ps                         13.2 ps, 75 registers           23
+``rx_clk2``                 SS      145.3 ps            14.1 ps          116.4 ps                         9.9 ps, 75 registers            23
+``rx_clk3``                 SS      139.7 ps            12.6 ps          116.4 ps                         11.7 ps, 75 registers           23
+``rx_clk0`` to ``rx_clk3``  FF      83.3 to 87.5 ps     5.2 to 7.0 ps    70.7 to 71.8 ps                  6.3 to 8.5 ps                   23
+``hclk``                    SS      not measured        not measured     148.8 ps                         91.3 ps, 74 registers           23
+``hclk``                    FF      not measured        not measured     91.1 ps                          52.9 ps                         23
 ==========================  ======  ==================  ===============  ===============================  ==============================  ===
 
 For a lane clock the skew column gives the spread of the data-to-clock arrival
@@ -108,7 +107,43 @@ mismatch of the group outside the block comes out of that window. The lane
 tree inside the block then holds the capture flops to the spread given in
 section 2.
 
-3.1 Changes from release 1.2
+3.1 Changes from release 1.3
+----------------------------
+
+Release 1.4 is release 1.3's function, with the credit reload in the RTL,
+laid out again from synthesis in release 1.3's outline with its floorplan,
+clock structure, scan order rule and power grid. The abstract (LEF) and the
+lane pin order are compared line by line with release 1.3's when the
+hand-off views are written and are equal, so the chip's floorplan and the
+abstract built on it need no change, and software sees no change. The
+timing models, netlist, SPEF and GDS are new, and the chip must take them
+all from the same run.
+
+The block now holds spare cells for metal-only changes, in clusters spread
+over every region of the floorplan (specification, section 14). They are
+named ``spare_<region>_<cluster>_<type>_<k>``, with their tie cells
+``spare_tie<level>_<region>_<cluster>``, and sit inside the block's rows,
+so the chip sees them only as cells of the netlist with tied inputs and open
+outputs. Every spare register has its clock tied, so it is no clock sink and
+stands in no scan chain. The table gives the clusters of each region.
+
+============================  ============================================  ========
+Region                        Place                                         Clusters
+============================  ============================================  ========
+``lane0`` to ``lane3``        lane slices below the bank row, west to east  4 each
+``channel0``                  pin channel of bank pair 0                    6
+``channel1`` to ``channel3``  pin channels of bank pairs 1 to 3             2 each
+``north_west``                north band, west third                        3
+``north_middle``              north band, middle third                      5
+``north_east``                north band, east third                        3
+============================  ============================================  ========
+
+Each cluster holds 24 gates (LVT inverters, buffers, NAND2, NOR2, AOI21,
+OAI21, AOI22, OAI22) and one RVT scan flop. A metal-only change makes a new
+release of the block with new views, and the chip floorplan and abstract
+stay as they are.
+
+3.2 Changes from release 1.2
 ----------------------------
 
 Release 1.3 is a functional ECO on release 1.2's routed database. Its
@@ -120,7 +155,7 @@ sits, inside the block. For software, STATUS gains bits 3 (DRAINED) and 4
 (LOADED) and reads 0x0000_000C after a core reset, and the credit limits can
 be changed without a core reset (section 6).
 
-3.2 Changes from release 1.1
+3.3 Changes from release 1.1
 ----------------------------
 
 Release 1.2 keeps the ports, the edges and the order rules of release 1.1
@@ -279,8 +314,9 @@ not on any chain.
 The chains are stitched once the clock trees stand, in the order of the
 clock tree: the flops of one clock leaf are consecutive, and a chain passes
 from leaf to leaf along the tree, so that a shift hop crosses between leaves
-only where they are neighbours. The core_clk chains hold 1,057 to 1,136
-flops each, the lane chains 603 each and the hclk chain 74 (run 20). The
+only where they are neighbours. The core_clk chains hold 1,075 to 1,136
+flops each, the lane chains 603 each and the hclk chain 74 (run 23). The
+spare registers are on no chain (section 3.1). The
 order of every chain is in the routed netlist of the hand-off, from its
 ``scan_in`` bit through the SI pins to its ``scan_out`` bit, and the pattern
 generator must take it from there. Release 1.0 stitched the chains by
@@ -305,15 +341,16 @@ chip must use the power of its own SRAMs in their place.
 ==========================================================  ===============  ===========  ===
 Part                                                        Workload         Idle         Run
 ==========================================================  ===============  ===========  ===
-Standard cells                                              16.37 mW         2.41 mW      20
-Standard cells, clock nets                                  5.44 mW          1.65 mW      20
-Standard cells, leakage                                     0.43 mW          0.47 mW      20
+Standard cells                                              16.39 mW         2.43 mW      23
+Standard cells, clock nets                                  5.44 mW          1.65 mW      23
+Standard cells, leakage                                     0.44 mW          0.48 mW      23
 SRAMs, the specification's budget (8 x 3 mW, 4 x 1.5 mW)    30 mW            not given    none
-Whole block, sign-off (SRAMs counted at 81.7 mW)            96.8 mW          not run      20
+Whole block, sign-off (SRAMs counted at 81.7 mW)            96.9 mW          not run      23
 ==========================================================  ===============  ===========  ===
 
-Idle power is 14.75% of the full-load standard-cell power, against the
-specification's limit of 15%. The lane clocks keep running while their lanes
+Idle power is 14.81% of the full-load standard-cell power, against the
+specification's limit of 15%. The spare cells leak about 5 uW of it
+(specification, section 14.7). The lane clocks keep running while their lanes
 are idle, so the lane trees count in the idle figure.
 
 The static IR drop of the block is limited to 2.5% per rail at SS (15.75 mV
@@ -322,11 +359,11 @@ at 0.63 V). The block's own drop is given below.
 ====  ====================  ====================================================  ===
 Rail  Drop at SS            Worst point                                           Run
 ====  ====================  ====================================================  ===
-VDD   2.24%, 14.1 mV        lane 3 buffer SRAM, (226.66, 20.4) um                 20
-VSS   2.06%, 13.0 mV        lane 3 buffer SRAM, (226.66, 20.4) um                 20
+VDD   2.23%, 14.1 mV        lane 3 buffer SRAM, (226.66, 20.4) um                 23
+VSS   2.05%, 12.9 mV        lane 3 buffer SRAM, (226.66, 20.4) um                 23
 ====  ====================  ====================================================  ===
 
-VDD sets the block's share, 2.24 of the 2.5 points, at the lane buffer SRAM in
+VDD sets the block's share, 2.23 of the 2.5 points, at the lane buffer SRAM in
 the south-east corner, where the lane SRAMs draw the most power for their
 width. The figure is static, with the SRAMs at their budget and ideal supplies
 at the feed points below. The drop of the chip grid and bumps to those points
@@ -357,7 +394,9 @@ The views below are produced by ``make handoff RUN=N`` in
 with no local changes. ``MANIFEST`` records that run and commit with the size
 and SHA-256 of each view, and ``make handoff`` checks that the LEF pins, the
 netlist ports, the pins of every Liberty file and the ports of both SDC files
-are one set, with the same directions and bus widths.
+are one set, with the same directions and bus widths. It also compares the
+abstract and the lane pin order with release 1.3's, line by line, and fails
+on any difference.
 
 ===============  ===========================================================================
 View             Contents
@@ -444,20 +483,18 @@ the models hold them by case analysis.
 12. Open items
 ==============
 
-The sign-off pending list is empty at release 1.2: run 20 meets every
+The sign-off pending list is empty at release 1.4: run 23 meets every
 sign-off check and every target of the specification that the project's own
-checks measure, with the routed layout at 53.3% of the core. The core_clk insertion, which was open until run 12 (434.2 ps
-at SS), stays within its limit since the distribution of section 9.3 of the
-specification (runs 13 to 20). The hold buffers on scan hops between clock
-leaves, open at release 1.0, went with the scan order of section 9, and the
-``shift`` mode timing models, also open then, are written with the other
-hand-off views (section 11). Items that stay open without a limit are given
-below.
+checks measure, with the routed layout at @UTIL@ of the core, spares
+included. Items that stay open without a limit are given below.
 
 ===============================================  ======================================================================
 Item                                             State
 ===============================================  ======================================================================
-Four mutants survive sign-off's mutant runs      They change no port or bench figure (run records 15 and 18), and the drain
-                                                 clock monitor catches three of them inside the design.
+Three mutants survive sign-off's mutant runs     The specification (section 12.1) shows them equivalent at the ports,
+                                                 mutant 102 only from a reset start; the drain clock monitor catches it.
 Timing models                                    The ``-to`` exceptions are not carried (section 11).
+Window clock power while the port is closed      No power run closes the port, so no figure includes its 18 registers.
+Spare registers in a metal-only change           Clock and scan splice are planned (specification, section 14.6) and
+                                                 untried in a layout.
 ===============================================  ======================================================================

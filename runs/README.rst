@@ -40,4 +40,6 @@ Run  Commit    Stage reached   Core (um)      WNS (ps)  TNS     Hold   Overflow 
 19   4666bdd   routed, ECO     231.7 x 178.2  +24.3     0       +10.3  0         0      56,470     21,863       ``019-outline-trials.rst``
 20   4666bdd   release         231.7 x 178.2  +36.9     0       +10.7  0         0      56,470     21,863       ``020-release-1.2.rst``
 21   082d2b5   release (ECO)   231.7 x 178.2  +36.9     0       +10.4  0         0      56,550     21,869       ``021-release-1.3.rst``
+22   a560abd   handoff (stop)  231.7 x 178.2  +49.5     0       +14.1  0         0      57,016     -            ``023-release-1.4.rst``
+23   c003a37   release         231.7 x 178.2  +48.7     0       +12.8  0         0      56,926     21,963       ``023-release-1.4.rst``
 ===  ========  ==============  =============  ========  ======  =====  ========  =====  =========  ===========  ======================================
