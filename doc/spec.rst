@@ -1476,4 +1476,5 @@ share from 14.75% to 14.77%.
 The spares and tie cells take 109.7 um2 by their LEF sizes (table of section
 14.7), 0.266% of the 41,282 um2 core. On release 1.3's routed utilization of
 53.3% they give 53.57%, inside the 53.0 to 54.0% of section 9.1, with 0.43%
-(177 um2) left for the growth of the new layout.
+(177 um2) left for the growth of the new layout. Release 1.4's layout (run 23)
+routed at 53.6% with the spares, and its idle share was 14.81%.
