@@ -317,7 +317,7 @@ clock-activity-fails: $(SIM_BUILD)/poppy/sources.f
 # Bench runs on faulty RTL copies
 # ============================================================================
 
-SIM_RTL_FAULTS ?= $(wildcard tests/cases/reload_*.patch tests/cases/bank_*.patch)
+SIM_RTL_FAULTS ?= $(wildcard tests/cases/reload_*.patch tests/cases/bank_*.patch tests/cases/error_*.patch)
 
 # Each patch names the run that must refuse its copy (Run:) and every
 # message that run must print (an Expect: line each)
