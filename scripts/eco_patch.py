@@ -879,6 +879,7 @@ def main():
         if not failing:
             break
         sink_keys = {(name, pin) for name, pin, _ in sinks}
+        sink_keys |= {(name, pin) for name, _, pins, _ in registers for pin in pins}
         for key in failing:
             if key in sink_keys:
                 refused.update(cone_matches(new, key, connections))
