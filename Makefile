@@ -170,7 +170,7 @@ ECO_START      ?= $(BUILD_DIR)
 ECO_SRC        := $(ECO_DIR)/src
 ECO_DESIGN     := $(ECO_DIR)/design.json
 ECO_RTL_FILES   = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-ECO_COPIED     := $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh tb/models/*.sv model/*.py model/*.m model/*.mk tests/cases/*.txt)
+ECO_COPIED     := $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh tb/models/*.sv model/*.py model/*.m model/*.mk tests/cases/*.txt doc/*.rst)
 
 .PHONY: eco-patch-named
 eco-patch-named:
@@ -185,7 +185,7 @@ $(BUILD_DIR)/eco_src.sum: eco-patch-named
 $(ECO_DESIGN): $(BUILD_DIR)/eco_src.sum
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/tests
-	cp -r rtl tb model $(ECO_SRC)/
+	cp -r rtl tb model doc $(ECO_SRC)/
 	cp -r tests/cases $(ECO_SRC)/tests/
 	patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $(ECO_PATCH_FILE)
 	python3 scripts/eco_design.py --design design.json --prefix $(ECO_SRC) --out $@
@@ -195,14 +195,18 @@ $(ECO_RTL_FILES): $(ECO_DESIGN) ;
 .PHONY: eco-src eco-synth eco-patch eco-layout eco-gds
 eco-src: $(ECO_DESIGN)
 
-# Synthesis of the patched RTL with the block's own script
-$(eval $(call stage_sum,eco_synth,$(ECO_RTL_FILES) tools/synth.tcl $(SDC_FUNC) $(SIGNOFF_SDC_DIR)/sdc.tcl,))
+# Synthesis of the patched RTL with the block's own script. A metal-only
+# change (ECO_SPARES = 1) maps it onto the spare types alone.
+ECO_SPARES ?=
+ECO_ONLY_CELLS = $(if $(ECO_SPARES),$(SPARE_CELLS))
+
+$(eval $(call stage_sum,eco_synth,$(ECO_RTL_FILES) tools/synth.tcl $(SDC_FUNC) $(SIGNOFF_SDC_DIR)/sdc.tcl $(if $(ECO_SPARES),$(SPARE_PLAN)),ECO_SPARES))
 
 $(ECO_DIR)/synth/synth.v: $(BUILD_DIR)/eco_synth.sum
 	rm -rf $(ECO_DIR)/synth
 	mkdir -p $(ECO_DIR)/synth
 	printf '%s\n' $(ECO_RTL_FILES) > $(ECO_DIR)/synth/files.txt
-	$(call logged,eco_synth,$(call run_synthesis,$(ECO_DIR)/synth,$(ECO_DIR)/synth/files.txt,$(SDC_FUNC)))
+	$(call logged,eco_synth,SYNTH_ONLY_CELLS="$(ECO_ONLY_CELLS)" $(call run_synthesis,$(ECO_DIR)/synth,$(ECO_DIR)/synth/files.txt,$(SDC_FUNC)))
 
 eco-synth: $(ECO_DIR)/synth/synth.v
 
@@ -223,6 +227,50 @@ $(ECO_DIR)/patch.tcl: $(BUILD_DIR)/eco_patch.sum
 
 eco-patch: $(ECO_DIR)/patch.tcl
 
+# ============================================================================
+# Metal-only ECO on the spares of the start layout
+# ============================================================================
+
+# The patch's gates and registers are bound to placed spares, and only the
+# connections and wires in METAL_LAYERS change. The held wires of the
+# scratch routing session are those within METAL_HOLD_MARGIN um of a
+# changed net's cells.
+export METAL_LAYERS      ?= M2-M4
+export METAL_HOLD_MARGIN ?= 20
+
+$(eval $(call stage_sum,eco_bind,$(ECO_DIR)/patch.tcl $(ECO_DIR)/synth/synth.v $(ECO_START)/final.v $(ECO_START)/final.def $(SPARE_PLAN) scripts/spare_bind.py scripts/spare_need.py scripts/spare_plan.py scripts/eco_patch.py,))
+
+$(ECO_DIR)/binding.txt $(ECO_DIR)/metal_patch.tcl: $(BUILD_DIR)/eco_bind.sum
+	$(call logged,eco_bind,python3 scripts/spare_bind.py --patch $(ECO_DIR)/patch.tcl --new $(ECO_DIR)/synth/synth.v --routed $(ECO_START)/final.v \
+	  --def $(ECO_START)/final.def --plan $(SPARE_PLAN) $(addprefix --lef ,$(ECO_LEFS)) --binding $(ECO_DIR)/binding.txt \
+	  --max-fanout $$(awk '$$1 == "set_max_fanout" { print $$2 }' $(SDC_FUNC)) \
+	  --tcl $(ECO_DIR)/metal_patch.tcl --report $(ECO_DIR)/binding_report.txt)
+	@sed -n '/^need/,/^nets/p' $(ECO_DIR)/binding_report.txt | grep -v '^bound'
+
+.PHONY: eco-bind
+eco-bind: $(ECO_DIR)/binding.txt
+
+METAL_SCRIPTS := $(FLOW_DIR)/metal_connect.tcl $(FLOW_DIR)/metal_route.tcl $(FLOW_DIR)/metal_final.tcl scripts/splice_routes.py
+
+ifneq ($(ECO_SPARES),)
+
+$(eval $(call stage_sum,eco_layout,$(ECO_START)/final.def $(ECO_START)/reports/scan_order.txt $(ECO_DIR)/metal_patch.tcl $(METAL_SCRIPTS) $(LAYOUT_COMMON),METAL_LAYERS METAL_HOLD_MARGIN THREADS))
+
+$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v: $(BUILD_DIR)/eco_layout.sum
+	mkdir -p $(ECO_BUILD)/reports
+	$(call logged,eco_connect,BUILD_DIR=$(ECO_BUILD) INPUT_DEF=$(ECO_START)/final.def METAL_PATCH=$(ECO_DIR)/metal_patch.tcl \
+	  PATCHED_DEF=$(ECO_BUILD)/patched.def $(call run_layout,$(FLOW_DIR)/metal_connect.tcl))
+	$(call logged,eco_route,BUILD_DIR=$(ECO_BUILD) PATCHED_DEF=$(ECO_BUILD)/patched.def METAL_PATCH=$(ECO_DIR)/metal_patch.tcl \
+	  ROUTED_DEF=$(ECO_BUILD)/scratch_routed.def $(call run_layout,$(FLOW_DIR)/metal_route.tcl))
+	$(call logged,eco_splice,python3 scripts/splice_routes.py --patched $(ECO_BUILD)/patched.def \
+	  --routed $(ECO_BUILD)/scratch_routed.def --patch $(ECO_DIR)/metal_patch.tcl --attach $(ECO_BUILD)/reports/metal_attach.txt \
+	  --out $(ECO_BUILD)/spliced.def \
+	  --report $(ECO_BUILD)/reports/splice.txt)
+	$(call logged,eco_final,BUILD_DIR=$(ECO_BUILD) INPUT_DEF=$(ECO_BUILD)/spliced.def SCAN_ORDER_IN=$(ECO_START)/reports/scan_order.txt \
+	  $(call run_layout,$(FLOW_DIR)/metal_final.tcl))
+
+else
+
 # The layout stage on the start database
 $(eval $(call stage_sum,eco_layout,$(ECO_START)/final.odb $(ECO_DIR)/patch.tcl $(FLOW_DIR)/functional_eco.tcl $(LAYOUT_COMMON),$(FINAL_VARS) SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN THREADS))
 
@@ -230,6 +278,8 @@ $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v: $(BUILD_DIR)
 	mkdir -p $(ECO_BUILD)/reports
 	$(call logged,eco_layout,BUILD_DIR=$(ECO_BUILD) INPUT_DB=$(ECO_START)/final.odb ECO_PATCH=$(ECO_DIR)/patch.tcl \
 	  SCAN_ORDER_IN=$(ECO_START)/reports/scan_order.txt $(call run_layout,$(FLOW_DIR)/functional_eco.tcl))
+
+endif
 
 eco-layout: $(ECO_BUILD)/final.odb
 
