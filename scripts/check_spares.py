@@ -219,6 +219,79 @@ def planned_cells(plan):
 
 
 # ============================================================================
+# Binding
+# ============================================================================
+
+BIND_FIELDS = "bind SPARE TYPE CELL UNIT DISTANCE_UM PIN=NET ..."
+
+
+def read_binding(path):
+    entries = []
+    with open(path) as handle:
+        for number, raw in enumerate(handle, 1):
+            text = raw.strip()
+            if not text or text.startswith("#"):
+                continue
+            words = text.split()
+            pins = {}
+            ok = len(words) >= 7 and words[0] == "bind"
+            try:
+                distance = float(words[5]) if ok else -1.0
+            except ValueError:
+                distance = -1.0
+            ok = ok and distance >= 0
+            for field in words[6:] if ok else []:
+                pin, _, net = field.partition("=")
+                if not re.fullmatch(r"\w+", pin) or not net or "=" in net or pin in pins:
+                    ok = False
+                    break
+                pins[pin] = net
+            if not ok:
+                raise Unreadable(f"{path}:{number}: cannot parse '{text[:100]}', want '{BIND_FIELDS}'")
+            entries.append({"line": number, "spare": words[1], "type": words[2], "cell": words[3],
+                            "unit": words[4], "distance": distance, "pins": pins})
+    return entries
+
+
+# Each line must name a planned spare once, by its planned type, with every
+# signal pin of its master and no other
+def check_binding(entries, path, plan, cells, spares, report):
+    used = {}
+    wrong = []
+    for entry in entries:
+        name = entry["spare"]
+        where = f"line {entry['line']}"
+        if name not in spares:
+            wrong.append(f"{where} names no planned spare {name}")
+            continue
+        if name in used:
+            wrong.append(f"{where} names {name} again (line {used[name]['line']})")
+            continue
+        used[name] = entry
+        faults = []
+        planned = spares[name]["type"]
+        if entry["type"] != planned:
+            faults.append(f"binds {name} as {entry['type']}, planned {planned}")
+        master = plan["types"][planned]["master"]
+        pins = signal_pins(cells, master, "INPUT") + signal_pins(cells, master, "OUTPUT")
+        unknown = sorted(set(entry["pins"]) - set(pins))
+        if unknown:
+            faults.append(f"gives {', '.join(unknown)}, no pin of {master}")
+        unlisted = [pin for pin in pins if pin not in entry["pins"]]
+        if unlisted:
+            faults.append(f"leaves out {name}/{', '.join(unlisted)}")
+        if faults:
+            wrong.append(f"{where} {', '.join(faults)}")
+    types = sorted({spares[name]["type"] for name in used})
+    regions = {spares[name]["region"] for name in used}
+    report.check("binding", not wrong,
+                 f"{len(wrong)} of {len(entries)} lines wrong: {listed(wrong)}" if wrong else
+                 f"{len(used)} spares used, of {len(types)} type{'s' * (len(types) != 1)} in {len(regions)} "
+                 f"region{'s' * (len(regions) != 1)}, {path}")
+    return used
+
+
+# ============================================================================
 # Layout
 # ============================================================================
 
@@ -561,9 +634,10 @@ def drivers_of(layout, cells, net):
     return found
 
 
-def check_connections(layout, cells, plan, spares, ties, report):
-    present = [name for name in spares if name in layout["masters"]]
+def check_connections(layout, cells, plan, spares, ties, report, used=None):
+    present = [name for name in spares if name in layout["masters"] and name not in (used or {})]
     tie_level = {master: level for level, master in plan["ties"].items()}
+    unused = "unused " if used is not None else ""
 
     # Inputs: every input on a net whose one driver is a tie cell of its level
     wrong = []
@@ -599,7 +673,7 @@ def check_connections(layout, cells, plan, spares, ties, report):
                 wrong.append(f"{where} on {net} at level {tie_level[master]} (planned {level})")
     report.check("inputs tied", not wrong,
                  f"{len(wrong)} of {inputs} spare inputs wrong: {listed(wrong)}" if wrong else
-                 f"{inputs} inputs of {len(present)} spares on tie cells of their planned levels")
+                 f"{inputs} inputs of {len(present)} {unused}spares on tie cells of their planned levels")
 
     # Tie nets: named for their cluster's tie cell, which alone drives them,
     # and loaded by that cluster's spare inputs only
@@ -642,7 +716,39 @@ def check_connections(layout, cells, plan, spares, ties, report):
                 wrong.append(f"{name}/{pin} on {layout['net_of'][(name, pin)]}")
     report.check("outputs open", not wrong,
                  f"{len(wrong)} of {outputs} spare outputs connected: {listed(wrong)}" if wrong else
-                 f"{outputs} outputs of {len(present)} spares on no net")
+                 f"{outputs} outputs of {len(present)} {unused}spares on no net")
+
+    if used is not None:
+        check_used(layout, cells, used, tie_nets, report)
+
+
+# Used spares: every pin on the net that the binding gives it. A tie net
+# that a used spare still loads would hold the patch at a constant.
+def check_used(layout, cells, used, tie_nets, report):
+    wrong = []
+    pins = 0
+    for name in sorted(used):
+        bound = used[name]["pins"]
+        if name not in layout["masters"]:
+            wrong.append(f"{name} is not in the layout")
+            continue
+        master = layout["masters"][name]
+        for pin in signal_pins(cells, master, "INPUT") + signal_pins(cells, master, "OUTPUT"):
+            pins += 1
+            net = layout["net_of"].get((name, pin))
+            where = f"{name}/{pin}"
+            if net is not None and net in tie_nets:
+                wrong.append(f"{where} left on tie net {plain(net)}")
+            elif pin not in bound:
+                if net is not None:
+                    wrong.append(f"{where} on {plain(net)}, which the binding does not give")
+            elif net is None:
+                wrong.append(f"{where} open (bound to {bound[pin]})")
+            elif plain(net) != bound[pin]:
+                wrong.append(f"{where} on {plain(net)} (bound to {bound[pin]})")
+    report.check("used spares", not wrong,
+                 f"{len(wrong)} of {pins} pins of {len(used)} used spares wrong: {listed(wrong)}" if wrong else
+                 f"{pins} pins of {len(used)} used spares on the nets of the binding, none on a tie net")
 
 
 def check_names(layout, spares, ties, report):
@@ -664,6 +770,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--plan", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--binding", help="spares that a metal-only change uses, with the nets of their pins")
     args = parser.parse_args()
 
     report = Report()
@@ -673,12 +780,15 @@ def main():
         spares, ties = planned_cells(plan)
         report.check("plan", True, f"{len(spares)} spares of {len(plan['types'])} types and {len(ties)} tie cells "
                      f"in {len(plan['regions'])} regions, {args.plan}")
+        used = None
+        if args.binding is not None:
+            used = check_binding(read_binding(args.binding), args.binding, plan, cells, spares, report)
         layout = read_def(args.def_file)
         report.check("layout", True, f"{layout['counts']['COMPONENTS']} instances, {layout['counts']['NETS']} nets, "
                      f"{args.def_file}")
         tests = region_tests(layout, cells, sites, report)
         check_regions(layout, cells, plan, spares, ties, tests, report)
-        check_connections(layout, cells, plan, spares, ties, report)
+        check_connections(layout, cells, plan, spares, ties, report, used)
         check_names(layout, spares, ties, report)
     except (OSError, Unreadable, ValueError, KeyError) as problem:
         report.check("read", False, f"{type(problem).__name__}: {problem}")
