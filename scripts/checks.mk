@@ -28,7 +28,7 @@ CHECK_ENV     = FLOW_DIR=$(FLOW_DIR) BUILD_DIR=$(VERIF_DIR) THREADS=$(CHECK_THRE
 json_field    = $$(python3 -c 'import json; print(json.load(open("$(1)"))["$(2)"])')
 
 .PHONY: checks checks-fail scan-flush scan-flush-fails xcheck xcheck-netlist xcheck-fails
-.PHONY: power-ratio power-ratio-fails check-spares check-spares-fails
+.PHONY: power-ratio power-ratio-fails check-spares check-spares-fails check-spares-binding-fails check-spares-bound
 
 checks: scan-flush xcheck xcheck-netlist power-ratio
 
@@ -171,16 +171,18 @@ power-ratio-fails: $(GATE_NETLIST)
 # Spare cells
 # ============================================================================
 
-# The spare check reads the routed layout unless CHECK_DEF is given
-SPARE_PLAN  ?= flow/spare_plan.txt
-SPARE_DEF    = $(if $(filter-out file undefined,$(origin CHECK_DEF)),$(CHECK_DEF),$(BUILD_DIR)/final.def)
-SPARE_DIR    = $(VERIF_DIR)/spares
-SPARE_CHECK  = python3 scripts/check_spares.py $(foreach lef,$(CHECK_LEFS),--lef $(lef))
+# The spare check reads the routed layout unless CHECK_DEF is given. After a
+# metal-only change SPARE_BINDING names the spares that it used.
+SPARE_PLAN    ?= flow/spare_plan.txt
+SPARE_BINDING ?=
+SPARE_DEF      = $(if $(filter-out file undefined,$(origin CHECK_DEF)),$(CHECK_DEF),$(BUILD_DIR)/final.def)
+SPARE_DIR      = $(VERIF_DIR)/spares
+SPARE_CHECK    = python3 scripts/check_spares.py $(foreach lef,$(CHECK_LEFS),--lef $(lef))
 
 check-spares: $(SPARE_DEF)
 	@mkdir -p $(SPARE_DIR)
-	@$(SPARE_CHECK) --plan $(SPARE_PLAN) --def $(SPARE_DEF) > $(SPARE_DIR)/verdict.txt; \
-	  status=$$?; cat $(SPARE_DIR)/verdict.txt; exit $$status
+	@$(SPARE_CHECK) --plan $(SPARE_PLAN) --def $(SPARE_DEF) $(if $(SPARE_BINDING),--binding $(SPARE_BINDING)) \
+	  > $(SPARE_DIR)/verdict.txt; status=$$?; cat $(SPARE_DIR)/verdict.txt; exit $$status
 
 # Defects put into a copy of the layout, one region each, and the line of
 # the check that must find each one. Any other failing line is an error.
@@ -239,3 +241,70 @@ check-spares-fails: $(SPARE_DEF)
 	  || { cat $(SPARE_DIR)/missing.txt; echo "missed: a missing layout"; exit 1; }
 	@$(call spare_only,missing,read)
 	@echo "spare check refused the eight spare defects, a missing bank SRAM, a line that is no DEF, a bad plan line and a missing layout"
+
+# ============================================================================
+# Spare cells after a metal-only change
+# ============================================================================
+
+# Each defect goes into its own copy of the binding, which is checked
+# against the same layout. The builder names the spare that it touched
+# third on its line, and the check's lines must name that spare.
+BINDING_DIR     = $(SPARE_DIR)/binding
+BINDING_DEFECTS = drop net tied type twice unknown garble
+BINDING_FOUND_drop    = "inputs tied: .*$$spare/" "outputs open: .*$$spare/"
+BINDING_FOUND_net     = "used spares: .*$$spare/[A-Z0-9]* on [^ ]* (bound to "
+BINDING_FOUND_tied    = "used spares: .*$$spare/[A-Z0-9]* left on tie net spare_tie[01]_"
+BINDING_FOUND_type    = "binding: .*line [0-9]* binds $$spare as [a-z0-9]*, planned "
+BINDING_FOUND_twice   = "binding: .*line [0-9]* names $$spare again "
+BINDING_FOUND_unknown = "binding: .*line [0-9]* names no planned spare $$spare"
+BINDING_FOUND_garble  = "read: .*/garble.txt:[0-9]*: cannot parse 'bind $$spare "
+BINDING_ITEMS_drop    = inputs tied\|outputs open
+BINDING_ITEMS_net     = used spares
+BINDING_ITEMS_tied    = used spares
+BINDING_ITEMS_type    = binding
+BINDING_ITEMS_twice   = binding
+BINDING_ITEMS_unknown = binding
+BINDING_ITEMS_garble  = read
+
+# $(call binding_refused,NAME): the check on binding NAME.txt, which it
+# must refuse; its lines go to binding_NAME.txt
+binding_refused = if $(SPARE_CHECK) --def $(SPARE_DEF) --plan $(SPARE_PLAN) --binding $(BINDING_DIR)/$(1).txt \
+                       > $(SPARE_DIR)/binding_$(1).txt; then \
+                    cat $(SPARE_DIR)/binding_$(1).txt; echo "spare check passed binding $(1)"; exit 1; fi
+
+check-spares-binding-fails: $(SPARE_DEF)
+	@test -n "$(SPARE_BINDING)" || { echo "check-spares-binding-fails needs SPARE_BINDING"; exit 1; }
+	@rm -rf $(BINDING_DIR)
+	@mkdir -p $(BINDING_DIR)
+	@$(SPARE_CHECK) --def $(SPARE_DEF) --plan $(SPARE_PLAN) --binding $(SPARE_BINDING) > $(SPARE_DIR)/binding_good.txt \
+	  || { cat $(SPARE_DIR)/binding_good.txt; echo "spare check refused the good binding"; exit 1; }
+	@for defect in $(BINDING_DEFECTS); do \
+	  python3 tests/cases/make_binding_bad.py --binding $(SPARE_BINDING) --def $(SPARE_DEF) --plan $(SPARE_PLAN) \
+	    --defect $$defect --out $(BINDING_DIR)/$$defect.txt >> $(BINDING_DIR)/defects.txt || exit 1; \
+	done; cat $(BINDING_DIR)/defects.txt
+	@$(foreach defect,$(BINDING_DEFECTS),\
+	  spare=$$(awk '$$2 == "$(defect):" { print $$3 }' $(BINDING_DIR)/defects.txt); \
+	  $(call binding_refused,$(defect)); \
+	  for found in $(BINDING_FOUND_$(defect)); do \
+	    grep -q "^FAIL  $$found" $(SPARE_DIR)/binding_$(defect).txt \
+	      || { cat $(SPARE_DIR)/binding_$(defect).txt; echo "missed: $$found"; exit 1; }; \
+	  done; \
+	  $(call spare_only,binding_$(defect),$(BINDING_ITEMS_$(defect)));)
+	@$(call binding_refused,missing)
+	@grep -q "^FAIL  read: FileNotFoundError: .*missing.txt" $(SPARE_DIR)/binding_missing.txt \
+	  || { cat $(SPARE_DIR)/binding_missing.txt; echo "missed: a missing binding"; exit 1; }
+	@$(call spare_only,binding_missing,read)
+	@echo "spare check passed the good binding and refused each of $(words $(BINDING_DEFECTS)) bad ones" \
+	  "($(BINDING_DEFECTS)) and a missing binding, each by its own line"
+
+# The binding test on release 1.4's routed layout (run 23), or any layout
+# whose nets the test binding names, rewired by that binding
+SPARE_BOUND_FROM    ?= $(BUILD_DIR)/final.def
+SPARE_BOUND_BINDING ?= tests/cases/spares_binding.txt
+SPARE_BOUND_DEF      = $(SPARE_DIR)/bound/final.def
+
+check-spares-bound: $(SPARE_BOUND_FROM)
+	@mkdir -p $(SPARE_DIR)/bound
+	python3 tests/cases/make_spares_bound.py --def $(SPARE_BOUND_FROM) --binding $(SPARE_BOUND_BINDING) \
+	  --out $(SPARE_BOUND_DEF)
+	$(MAKE) check-spares check-spares-binding-fails CHECK_DEF=$(SPARE_BOUND_DEF) SPARE_BINDING=$(SPARE_BOUND_BINDING)
