@@ -20,6 +20,7 @@ include model/model.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/spares.mk
+include scripts/masks.mk
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
