@@ -1436,6 +1436,17 @@ spare flop used as a register also gets a clock and a place in a scan chain.
   SI, and SE is cut from the tie and connected to the ``scan_en`` net of the
   leaf's flops. The chain grows by one flop.
 
+A metal-only change writes a binding with one line for each spare it uses,
+in the form ``bind SPARE TYPE CELL UNIT DISTANCE_UM PIN=NET ...``. CELL is
+the patch cell that the spare stands for, UNIT the unit that it serves and
+DISTANCE_UM its distance from that unit. Every signal pin of the spare is
+listed with its net, output included, and net names are written without
+DEF escapes. Lines that start with ``#`` are comments. The spare check
+takes the binding and then requires each bound spare to be a planned spare
+of its planned type, in its region and of its master, with every pin on
+the net that the binding gives and none on a tie net. Every other spare
+stays tied and open as in the base layout.
+
 14.7 Leakage
 ------------
 
