@@ -166,7 +166,7 @@ gds: $(BUILD_DIR)/final.gds
 # An ECO names its patch (RTL, bench and model changes, applied to a copy in
 # the build folder) and the routed layout it starts from:
 #   make eco-layout ECO_PATCH_FILE=eco/NAME.patch ECO_START=build/marinera
-ECO_PATCH_FILE ?=
+ECO_PATCH_FILE ?= eco/release-1.5.patch
 ECO_START      ?= $(BUILD_DIR)
 ECO_SRC        := $(ECO_DIR)/src
 ECO_DESIGN     := $(ECO_DIR)/design.json
@@ -198,7 +198,7 @@ eco-src: $(ECO_DESIGN)
 
 # Synthesis of the patched RTL with the block's own script. A metal-only
 # change (ECO_SPARES = 1) maps it onto the spare types alone.
-ECO_SPARES ?=
+ECO_SPARES ?= 1
 ECO_ONLY_CELLS = $(if $(ECO_SPARES),$(SPARE_CELLS))
 
 $(eval $(call stage_sum,eco_synth,$(ECO_RTL_FILES) tools/synth.tcl $(SDC_FUNC) $(SIGNOFF_SDC_DIR)/sdc.tcl $(if $(ECO_SPARES),$(SPARE_PLAN)),ECO_SPARES))
@@ -505,15 +505,19 @@ OWN_CHECKS    := scan-flush xcheck xcheck-netlist clock-report check-floorplan c
 # check's leaf order and by the flush alone. Its sign-off configuration is
 # written for each ECO, with the [frozen] table of its start layout, and
 # the spares that a metal-only change takes are judged there.
-ECO_SIGNOFF     ?= signoff/$(DESIGN)_eco.toml
+ECO_SIGNOFF     ?= signoff/$(DESIGN)_release15.toml
+ECO_SIGNOFF_OUT  = build/signoff/$(basename $(notdir $(ECO_SIGNOFF)))
 ECO_OWN_DIR     := build/own_checks_eco
-ECO_OWN_CHECKS  := scan-flush xcheck xcheck-netlist clock-report check-floorplan power-ratio
+ECO_OWN_CHECKS  := scan-flush xcheck xcheck-netlist clock-report check-floorplan power-ratio \
+                   $(if $(ECO_SPARES),check-spares check-spares-binding-fails mask-diff)
 
 .PHONY: signoff own-checks own-checks-eco
-signoff: gds
+signoff: gds eco-gds
 	@status=0; \
 	  signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) own-checks || status=1; \
+	  signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) own-checks-eco || status=1; \
 	  exit $$status
 
 own-checks: $(BUILD_DIR)/final.def
@@ -531,15 +535,16 @@ own-checks: $(BUILD_DIR)/final.def
 	  done | tee $(OWN_DIR)/summary.txt; \
 	  ! grep -q '^FAIL' $(OWN_DIR)/summary.txt
 
-own-checks-eco: $(ECO_BUILD)/final.def $(ECO_DESIGN)
+own-checks-eco: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds $(ECO_DESIGN) $(if $(ECO_SPARES),$(ECO_DIR)/binding.txt)
 	@mkdir -p $(ECO_OWN_DIR)
 	@status=0; \
 	  for check in $(ECO_OWN_CHECKS); do \
 	    if $(MAKE) $$check CHECK_DEF=$(ECO_BUILD)/final.def CHECK_CHAINS=$(ECO_BUILD)/reports/scan_order.txt \
 	         VERIF_DIR=$(ECO_OWN_DIR) FLOORPLAN_DEF=$(ECO_BUILD)/final.def CLOCK_DB=$(ECO_BUILD)/final.odb \
 	         CLOCK_OUT=$(ECO_BUILD) SIM_DESIGN=$(ECO_DESIGN) SIM_SIGNOFF=$(ECO_SIGNOFF) \
-	         XCHECK_RTL="$(ECO_RTL_FILES)" \
-	         $(if $(wildcard build/signoff/$(DESIGN)_eco/parasitics/SS.spef),CHECK_SPEF=build/signoff/$(DESIGN)_eco/parasitics/SS.spef) \
+	         XCHECK_RTL="$(ECO_RTL_FILES)" SPARE_BINDING=$(ECO_DIR)/binding.txt \
+	         MASK_BEFORE=$(ECO_START)/final.gds MASK_AFTER=$(ECO_BUILD)/final.gds MASK_REPORT=$(ECO_OWN_DIR)/masks.txt \
+	         $(if $(wildcard $(ECO_SIGNOFF_OUT)/parasitics/SS.spef),CHECK_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/SS.spef) \
 	         > $(ECO_OWN_DIR)/$$check.log 2>&1; then \
 	      echo "PASS  $$check"; \
 	    else \

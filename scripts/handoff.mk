@@ -2,7 +2,9 @@
 # handoff.mk    Hand-off views of the routed block and their checks
 # ============================================================================
 
-HANDOFF_LAYOUT ?= $(BUILD_DIR)
+# The delivered block is the metal-only ECO's layout; HANDOFF_LAYOUT=build/marinera
+# writes release 1.4's views
+HANDOFF_LAYOUT ?= $(ECO_BUILD)
 HANDOFF_DIR     = $(HANDOFF_LAYOUT)/handoff
 HANDOFF_WORK    = $(HANDOFF_LAYOUT)/handoff_work
 HANDOFF_CORNER := SS
@@ -65,6 +67,8 @@ handoff: $(HANDOFF_LAYOUT)/final.gds | $(BUILD_DIR)/logs
 	python3 scripts/handoff_views.py manifest-verify --dir $(HANDOFF_DIR) --views $(HANDOFF_VIEWS) \
 	  > $(HANDOFF_WORK)/manifest.txt || { cat $(HANDOFF_WORK)/manifest.txt; exit 1; }
 	@$(MAKE) --no-print-directory handoff-compare-fails
+	$(if $(filter $(ECO_BUILD),$(HANDOFF_LAYOUT)),$(if $(ECO_SPARES),$(MAKE) --no-print-directory mask-diff \
+	  MASK_BEFORE=$(ECO_START)/final.gds MASK_AFTER=$(HANDOFF_LAYOUT)/final.gds MASK_REPORT=$(HANDOFF_DIR)/masks.txt))
 	@echo "handoff: views of run $(RUN) at $(HANDOFF_COMMIT) in $(HANDOFF_DIR)"
 
 # $(call handoff_session,STEP,CORNER[,SETTINGS]): one session of the
@@ -203,14 +207,15 @@ check-lane-pins-fails: | $(BUILD_DIR)/logs
 	@echo "lane pin check refused the bad order for its defects"
 
 # ============================================================================
-# Abstract and lane pins against release 1.3
+# Abstract and lane pins against release 1.4
 # ============================================================================
 
-# The block keeps release 1.3's outside, so that the chip floorplan and
+# The block keeps release 1.4's outside, so that the chip floorplan and
 # abstract need no change: the abstract and the lane pin order are compared
-# with release 1.3's views line by line, comments aside. Another start
-# (an ECO's routed database, say) is named by HANDOFF_REFERENCE.
-HANDOFF_REFERENCE ?= tests/cases/release13
+# with release 1.4's views (make handoff of run 23, their tool comments
+# removed) line by line, comments aside. Release 1.3's views are the same
+# and stay in tests/cases/release13.
+HANDOFF_REFERENCE ?= tests/cases/release14
 HANDOFF_REF_WORK   = $(HANDOFF_WORK)/reference
 
 # $(call compare_views,REFERENCE_DIR,VIEW_DIR): one line a view, fails on a difference
