@@ -25,7 +25,7 @@ sim_run_list = python3 -c 'import json, tomllib; d = json.load(open("$(SIM_DESIG
                extra = tomllib.load(open("$(SIM_SIGNOFF)", "rb")).get("extra_bench", []); \
                runs = [a for b in extra if b["top"] == d["bench"]["top"] for a in b["plusargs"]]; \
                runs = runs if "$(1)" == "extra" else d["bench"]["plusargs"] + runs; \
-               [print(a.replace("+", "").replace(" ", ","), a, sep="\t") for a in runs]'
+               [print(a.replace("+", "").replace(" ", ",").replace("/", "_"), a, sep="\t") for a in runs]'
 SIM_RUNS       = $(call sim_run_list,all)
 SIM_EXTRA_RUNS = $(call sim_run_list,extra)
 
