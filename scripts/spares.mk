@@ -166,3 +166,37 @@ spare-budget-fails: | $(BUILD_DIR)/logs
 	    || { cat $(BUILD_DIR)/logs/spare_budget_bad.log; echo "missed: $$defect"; exit 1; }; \
 	done
 	@echo "spare_budget.py refused the plan in SLVT for its leakage and utilization"
+
+# ============================================================================
+# Area of a metal-only change
+# ============================================================================
+
+METAL_PICTURE_WIDTH ?= 1400
+
+# $(call metal_picture,BINDING,PNG)
+metal_picture = python3 scripts/metal_picture.py --def $(ECO_BUILD)/final.def --start-def $(ECO_START)/final.def \
+                  --binding $(1) --patch $(ECO_DIR)/metal_patch.tcl --tech-lef $(LEF_DIR)/asap7_tech_1x_201209.lef \
+                  $(addprefix --lef ,$(SPARE_LEFS)) --width $(METAL_PICTURE_WIDTH) --png $(2)
+
+.PHONY: eco-area-picture eco-area-picture-fails
+
+# Drawn from the ECO layout as it stands, so that a picture never starts
+# the layout stage again. A missing input fails the script.
+eco-area-picture:
+	@mkdir -p $(ECO_DIR)
+	$(call metal_picture,$(ECO_DIR)/binding.txt,$(ECO_DIR)/touched.png)
+	$(if $(PICTURE_OUT),cp $(ECO_DIR)/touched.png $(PICTURE_OUT))
+
+# A copy of the binding whose first spare the layout lacks must be refused
+eco-area-picture-fails: | $(BUILD_DIR)/logs
+	@mkdir -p $(ECO_DIR)/bad
+	@awk '$$1 == "bind" && !renamed { $$2 = $$2 "9"; renamed = 1 } { print }' $(ECO_DIR)/binding.txt \
+	  > $(ECO_DIR)/bad/binding_renamed.txt
+	@if $(call metal_picture,$(ECO_DIR)/bad/binding_renamed.txt,$(ECO_DIR)/bad/touched.png) \
+	      > $(BUILD_DIR)/logs/metal_picture_bad.log 2>&1; then \
+	  cat $(BUILD_DIR)/logs/metal_picture_bad.log; echo "metal_picture.py drew a spare that the layout lacks"; exit 1; \
+	fi
+	@grep -q "^metal_picture: bound spares missing from .*: $$(awk '$$1 == "bind" { print $$2; exit }' \
+	      $(ECO_DIR)/bad/binding_renamed.txt)$$" $(BUILD_DIR)/logs/metal_picture_bad.log \
+	  || { cat $(BUILD_DIR)/logs/metal_picture_bad.log; echo "missed: the renamed spare"; exit 1; }
+	@echo "metal_picture.py refused the binding with a spare that the layout lacks"
