@@ -177,7 +177,6 @@ ECO_COPIED     := $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh tb/models/*.sv model/
 eco-patch-named:
 	@test -n "$(ECO_PATCH_FILE)" || { echo "eco: name the patch, ECO_PATCH_FILE=FILE"; exit 1; }
 	@test -f "$(ECO_PATCH_FILE)" || { echo "eco: no patch $(ECO_PATCH_FILE)"; exit 1; }
-	@test -f "$(ECO_START)/final.odb" || { echo "eco: no routed layout in $(ECO_START)"; exit 1; }
 
 $(eval $(call stage_sum,eco_src,$(ECO_PATCH_FILE) $(ECO_COPIED) design.json,))
 
@@ -252,6 +251,9 @@ $(ECO_DIR)/binding.txt $(ECO_DIR)/metal_patch.tcl: $(BUILD_DIR)/eco_bind.sum
 eco-bind: $(ECO_DIR)/binding.txt
 
 METAL_SCRIPTS := $(FLOW_DIR)/metal_connect.tcl $(FLOW_DIR)/metal_route.tcl $(FLOW_DIR)/metal_final.tcl scripts/splice_routes.py
+
+# The scan order stage writes the chain list beside its database
+$(BUILD_DIR)/reports/scan_order.txt: $(BUILD_DIR)/9_scan_order.odb ;
 
 ifneq ($(ECO_SPARES),)
 
@@ -447,7 +449,7 @@ clock-report-fails: | $(BUILD_DIR)/logs
 # Pictures
 # ============================================================================
 
-PICTURE_LAYOUT ?= $(BUILD_DIR)
+PICTURE_LAYOUT ?= $(ECO_BUILD)
 
 .PHONY: picture eco-picture
 picture: $(PICTURE_LAYOUT)/final.def
@@ -478,16 +480,29 @@ CI_STEPS := sim-extra sim-cases sim-random-start clock-activity sim-fails model-
 check-spares-placed: $(BUILD_DIR)/7_detail_place.odb
 	$(MAKE) check-spares check-spares-fails CHECK_DEF=$(PLACED_DEF)
 
-# Every step runs even after one fails, so that a run reports all of them
+# Every step runs even after one fails, so that a run reports all of them.
+# The ECO's checks run beside the others, with their log shown at the end.
 ci:
 	@$(MAKE) tools-present
 	@mkdir -p build
 	@status=0; \
+	  $(MAKE) eco-check > build/eco_check.log 2>&1 & eco=$$!; \
 	  $(PINNED) signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage || status=1; \
 	  for step in $(CI_STEPS); do \
 	    if $(MAKE) $$step; then echo "ci: PASS  $$step"; else echo "ci: FAIL  $$step"; status=1; fi; \
 	  done; \
+	  cat build/eco_check.log; \
+	  if wait $$eco; then echo "ci: PASS  eco-check"; else echo "ci: FAIL  eco-check"; status=1; fi; \
 	  exit $$status
+
+# What CI holds the ECO to: the patch applies, the patched copy passes
+# sign-off's design and bench checks and the extra bench runs, and its
+# reference model passes its selftest and refuses its broken rules
+.PHONY: eco-check
+eco-check: $(ECO_DESIGN)
+	$(PINNED) signoff run $(ECO_SIGNOFF) --only design,bench --out build/signoff/eco_check
+	$(MAKE) sim-extra SIM_DESIGN=$(ECO_DESIGN) SIM_SIGNOFF=$(ECO_SIGNOFF) SIM_BUILD=build/sim_eco
+	$(MAKE) -C $(ECO_SRC) -f model/model.mk model-vectors BUILD=$(abspath $(ECO_DIR))/model_build
 
 # ============================================================================
 # Sign-off

@@ -19,7 +19,12 @@ channels, the column loads, the lane trees, the scan hops and the IR drop on
 run 18's layout and the new floorplan. Finding O-6 came from the first trial
 of run 19. The credit reload of release 1.3 (interface specification, sections
 6.3 and 6.4, and the RTL patch) was reviewed before its ECO run by working
-the reopen cases through it cycle by cycle in simulation (E-1 to E-6). No
+the reopen cases through it cycle by cycle in simulation (E-1 to E-6). The
+error summary of release 1.5 (interface specification, section 6.6, the RTL
+patch and the binding of its gates onto spare cells) was reviewed before its
+metal-only ECO run by working its cases through the text, the RTL and the
+bound netlist, with a simulation of the two new cones of the bound release
+1.4 netlist on 30,000 random patterns against the RTL (M-1 to M-5). No
 finding eased a requirement. The findings are
 given below, each with its failing case, severity, fix and the test or run
 that covers it.
@@ -424,4 +429,47 @@ that covers it.
      - The interface specification (sections 6.2, 6.3) and the
        specification (sections 7, 12, 13) were updated.
      - -
+   * - M-1
+     - The spare flop of STATUS.ERROR hangs on the unit clock's region
+       buffer, one cell before the flops behind the error count gates, and
+       its scan hop into ``u_regs.stray_count[28]`` arrives 45 ps after its
+       clock. Hold of that hop at FF is 9.3 ps in the trial sign-off, the
+       worst of the block, against the 7 ps target.
+     - low
+     - Kept and stated in the specification (section 15.3). The hop is
+       reported in the run record with the five worst hold paths.
+     - sign-off slack at FF in the func and shift modes
+   * - M-2
+     - The field table and section 6.6 said that ERROR follows a counted
+       event, while an event on a field at 255 is not counted but sets
+       ERROR in the RTL.
+     - low
+     - The text names the four event kinds and says that a saturated field
+       sets ERROR too.
+     - bench run error_flag, case g
+   * - M-3
+     - The event in the cycle of the clearing write stood in the list of
+       cases that leave the bit as it is, though it sets the bit from 0.
+     - low
+     - Stated on its own: the bit reads 1 after that write.
+     - bench run error_flag, case c
+   * - M-4
+     - With STATUS cleared first, an event between an ERRn read and its
+       clearing write leaves ERROR at 1 with every ERRn at 0, which the
+       text did not say. The first draft also promised that software sees
+       every event in the other order, which an event between the read and
+       the clear of ERRn breaks.
+     - low
+     - Section 6.6 states both orders and what each can miss.
+     - bench run error_flag, case f (ERRn cleared, ERROR kept)
+   * - M-5
+     - The layout stage's log folder kept a failed session's log beside
+       the outputs of a later good run.
+     - low
+     - The stray log came from a session started by hand outside make.
+       The stage's make rule logs every session (eco_connect, eco_route,
+       eco_splice, eco_final, with the final counts of route violations and
+       wiring faults) in the block's log folder, and a release run starts
+       from an empty build folder.
+     - make eco-layout
 

@@ -1489,3 +1489,132 @@ The spares and tie cells take 109.7 um2 by their LEF sizes (table of section
 53.3% they give 53.57%, inside the 53.0 to 54.0% of section 9.1, with 0.43%
 (177 um2) left for the growth of the new layout. Release 1.4's layout (run 23)
 routed at 53.6% with the spares, and its idle share was 14.81%.
+
+15. Error summary, a metal-only change
+======================================
+
+Release 1.5 adds STATUS.ERROR, a bit that any error event counted in an ERRn
+field sets and that a word write of 1 clears (interface specification,
+sections 6.6 and 6.7). It is made in the metal layers of release 1.4 alone,
+on its spare cells, so that a chip built on release 1.4 takes it with new
+metal masks only. Release 1.4's RTL, bench, constraints, flow scripts and
+settings stay as they are, and make still rebuilds its routed database. The
+RTL, bench, model and interface changes are the patch
+``eco/release-1.5.patch``, which make applies to a copy in
+``build/eco/src``.
+
+15.1 Function
+-------------
+
+``mpp_regs`` holds one new register, ``error_flag``, on the unit clock. The
+unit gate's enable holds the core reset, every register access and every
+lane event, so the clock runs in each cycle in which the bit can change. A
+lane event sets it, and otherwise a word write to STATUS with bit 5 at 1
+clears it, so an event in the clearing cycle wins. The read data takes the
+bit behind the read multiplexer of release 1.4, and the multiplexer's output
+is kept as a net of its own in synthesis, so that the change reuses it
+instead of building bit 5 of the multiplexer again. Without that the
+patch below had 67 gates; with it, 37.
+
+In the patched copy the bench models the bit in every STATUS check, the
+registers run (one of the twelve of the sign-off bench check) sets the bit
+with two excess credits, reads it, keeps it through a write of 0, an ERR0
+write and a halfword write, and clears it, and the extra run error_flag
+works the cases of the interface specification, section 6.6, one check
+each. The reference model holds the bit and writes the table that the
+error_flag run checks. Six faulty copies of the RTL
+(``tests/cases/error_*.patch`` in the patched copy) are each refused by
+``make sim-rtl-fails``.
+
+15.2 Patch and need
+-------------------
+
+The patched RTL is synthesized with the block's script on the spare types of
+section 14.1 alone, and ``scripts/eco_patch.py`` finds the cones that
+release 1.4's routed netlist lacks, as in section 13.2, and proves them
+exactly. The patch has 37 gates (5 INV, 17 NAND2, 12 NOR2, 2 OAI21 and one
+OAI22) and one register, and rewires one pin, the D input of
+``u_regs.ahb_rdata[5]``. Its old driver, one inverter, stays in place
+without loads. ``make eco-bind`` binds it to the spares, and four spare
+buffers are added by the binding (section 15.3). Every gate belongs to
+``u_regs``, and the table gives the need against the spares within 70 um of
+a cell of ``u_regs`` in release 1.4's layout.
+
+=============  ===  ===  =====  ====  =====  =====  =====  =====  ====
+Spares         inv  buf  nand2  nor2  aoi21  oai21  aoi22  oai22  flop
+=============  ===  ===  =====  ====  =====  =====  =====  =====  ====
+Need           5    4    17     12    0      2      0      1      1
+Within reach   92   45   92     95    48     50     50     95     23
+=============  ===  ===  =====  ====  =====  =====  =====  =====  ====
+
+15.3 Binding
+------------
+
+``scripts/spare_bind.py`` reads the patch, the plan and the placed spares of
+the start layout by their names, and writes ``build/eco/binding.txt``, which
+the spare check reads, with the connections for the layout stage. The gates
+are taken from the outputs back to the inputs. Each stands at the mean of
+its bound loads and of the nearest pins of its routed inputs, and takes the
+nearest free spare of its type within the reach of its unit, spares whose
+tie nets have wires on M5 or above last. A routed input is taken from the
+net of its buffer tree that passes nearest to the spare and still has room
+under the fanout limit of 32. An input that is still more than 45 um from
+every pin of its net gets a spare buffer next to the net's nearest pin, so
+that no flop output drives a long new branch. The 42 spares used lie in ten
+clusters: channel0 clusters 0 to 3 (27), lane0 clusters 1 and 3 (8), lane1
+clusters 2 and 3 (5) and lane2 clusters 1 and 2 (2), at most 25.9 um from a
+cell of ``u_regs``.
+
+The register is spare ``spare_channel0_1_flop_0``. Its CLK takes the unit
+clock's net ``u_regs_u_unit_gate_u_icg_0_4_net``, the output of the region
+buffer behind the unit gate that clocks the error count gates of
+``u_regs``, nearest to the flop. That net clocks gates and no flops, so the
+register joins the scan chain of the nearest flop under those gates: after
+``u_regs.stray_count[25]`` and before ``u_regs.stray_count[28]`` in chain 5,
+which grows from 1,083 to 1,084 flops, with SE on that flop's ``scan_en``
+net. In shift mode the test enable opens every gate. The register has no
+stand-in for the error count gate (section 9.3), so its clock comes one
+cell before that of the flops around it. Its hop into
+``u_regs.stray_count[28]`` therefore has the least hold of the block, 9.3 ps
+at FF in the trial sign-off, and is kept, since it meets the 7 ps target.
+
+15.4 Routing and goals
+----------------------
+
+A spare's inputs are cut from their tie nets and its output joins the
+change's nets, in ``flow/metal_connect.tcl``. The router moves neighbour
+wires and clock trunks, and neither wire types nor dont_touch hold them, so
+``flow/metal_route.tcl`` routes in a scratch copy: every net within 20 um of
+a changed cell keeps its wires as special shapes, which the router avoids,
+and every farther net is left out. A net with wires on M5 or above that only
+gains pins keeps its wires, and only its new pins and a vertex of its old
+wires (a wire end or a via, never a patch or a point above a cell pin's via)
+are routed; the nearest vertex counts 1.5 um farther for each layer below
+M4, and a branch that cannot be reached is routed again to the next one.
+Every other changed net is routed anew, which the binding allows only where
+its old wires lie below M5. The router takes M2 to M4, without timing and
+with metal bridges for antennas, so that it adds no cell.
+``scripts/splice_routes.py`` then writes the start layout's DEF with each
+changed net's route replaced, or with the branch added, cut at old vertices
+that it crosses and without wires that it shares with the old route.
+``flow/metal_final.tcl`` checks the wiring and the rules and traces the scan
+chains.
+
+The goals of the sign-off configuration ``signoff/marinera_release15.toml``
+were set from the binding before the layout stage ran, and are given below.
+
+================  ====  ===================================================================================
+Figure            Goal  Derivation
+================  ====  ===================================================================================
+cells_added       0     the change uses spares alone
+cells_removed     0     the inverter that drove ``ahb_rdata[5]`` stays in place without loads
+cells_moved       0     no cell is placed
+cells_resized     0     no master changes
+nets_rerouted     92    42 new nets, 16 nets with wires on M5 or above that gain pins and get a branch, and
+                        34 nets routed anew: 17 that gain pins and lie below M5, 15 tie nets, the old D net
+                        of ``ahb_rdata[5]`` and the scan hop after ``u_regs.stray_count[25]``
+================  ====  ===================================================================================
+
+The [frozen] table keeps base_layers, ports, pins, pin order, outline and
+the clock tree of release 1.4's routed layout, and the layers V4 to M9. It
+lists the spare flop under except, since it joins the unit clock.
