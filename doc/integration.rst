@@ -107,7 +107,24 @@ mismatch of the group outside the block comes out of that window. The lane
 tree inside the block then holds the capture flops to the spread given in
 section 2.
 
-3.1 Changes from release 1.3
+3.1 Changes from release 1.4
+----------------------------
+
+Release 1.5 is a metal-only change of release 1.4: STATUS gains bit 5,
+ERROR, which any error event of the kinds that ERRn counts sets and a word
+write of 1 clears (section 6 and the interface specification, section 6.6).
+Every cell of release 1.4 keeps its master and place, so the base layers,
+the abstract (LEF), the lane pin order, the die, the core and the supply
+straps are unchanged, and the chip floorplan and the abstract built on it
+need no change. The change is made with 42 of the block's spare cells and
+new wiring on M2 to M4. The masks that change are M2, M3, M4, V1, V2 and V3;
+every other mask, M1 and V4 to M9 included, is equal to release 1.4's, from
+a layer-by-layer comparison of the two GDS files (``masks.txt`` of the
+hand-off). A chip built on release 1.4 takes release 1.5 with those six new
+masks. The timing models, netlist, SPEF and GDS are new, and the chip must
+take them all from the same run.
+
+3.2 Changes from release 1.3
 ----------------------------
 
 Release 1.4 is release 1.3's function, with the credit reload in the RTL,
@@ -143,7 +160,7 @@ OAI21, AOI22, OAI22) and one RVT scan flop. A metal-only change makes a new
 release of the block with new views, and the chip floorplan and abstract
 stay as they are.
 
-3.2 Changes from release 1.2
+3.3 Changes from release 1.2
 ----------------------------
 
 Release 1.3 is a functional ECO on release 1.2's routed database. Its
@@ -155,7 +172,7 @@ sits, inside the block. For software, STATUS gains bits 3 (DRAINED) and 4
 (LOADED) and reads 0x0000_000C after a core reset, and the credit limits can
 be changed without a core reset (section 6).
 
-3.3 Changes from release 1.1
+3.4 Changes from release 1.1
 ----------------------------
 
 Release 1.2 keeps the ports, the edges and the order rules of release 1.1
@@ -269,6 +286,18 @@ abandoned after a lane error, or a request waiting on a LIMIT of 0, keeps the
 port from draining until a core reset. The interface specification gives the
 procedure and every case around it (section 6.4).
 
+From release 1.5 on, one STATUS read tells software whether any lane has
+seen an error: STATUS.ERROR is 1 after any stray beat, beat out of order,
+beat lost to a full lane buffer or excess credit, also on a field already at
+255. Software that finds it at 1 reads the ERRn registers it needs, writes
+each of them to clear its counts, and then writes 0x0000_0020 to STATUS to
+clear ERROR. An event that comes after an ERRn clear and before the STATUS
+write stays in its count while ERROR reads 0, so software that must learn of
+every event writes STATUS first and then reads and clears the ERRn
+registers. Writes of 0 to bit 5, writes of another size and an AHB reset
+leave ERROR as it is, and a core reset clears it. STATUS still reads
+0x0000_000C after a core reset.
+
 7. Channel controllers
 ======================
 
@@ -315,8 +344,10 @@ The chains are stitched once the clock trees stand, in the order of the
 clock tree: the flops of one clock leaf are consecutive, and a chain passes
 from leaf to leaf along the tree, so that a shift hop crosses between leaves
 only where they are neighbours. The core_clk chains hold 1,075 to 1,136
-flops each, the lane chains 603 each and the hclk chain 74 (run 23). The
-spare registers are on no chain (section 3.1). The
+flops each, the lane chains 603 each and the hclk chain 74 (run 23).
+Release 1.5 uses one spare register, for STATUS.ERROR, after
+``u_regs.stray_count[25]`` in chain 5, which grows to 1,084 flops; every
+other spare register is on no chain (section 3.2). The
 order of every chain is in the routed netlist of the hand-off, from its
 ``scan_in`` bit through the SI pins to its ``scan_out`` bit, and the pattern
 generator must take it from there. Release 1.0 stitched the chains by
@@ -390,13 +421,15 @@ VSS   48.28, 91.48, 134.68, 177.88, 221.08           50, 100, 150
 ============
 
 The views below are produced by ``make handoff RUN=N`` in
-``build/marinera/handoff``, all from the routed layout of run N at one commit
-with no local changes. ``MANIFEST`` records that run and commit with the size
-and SHA-256 of each view, and ``make handoff`` checks that the LEF pins, the
-netlist ports, the pins of every Liberty file and the ports of both SDC files
-are one set, with the same directions and bus widths. It also compares the
-abstract and the lane pin order with release 1.3's, line by line, and fails
-on any difference.
+``build/eco/marinera/handoff``, all from the routed layout of the metal-only
+change of run N at one commit with no local changes. ``MANIFEST`` records
+that run and commit with the size and SHA-256 of each view, and ``make
+handoff`` checks that the LEF pins, the netlist ports, the pins of every
+Liberty file and the ports of both SDC files are one set, with the same
+directions and bus widths. It also compares the abstract and the lane pin
+order with release 1.4's, line by line, and fails on any difference, and
+writes ``masks.txt``, the layer-by-layer comparison of the GDS with release
+1.4's.
 
 ===============  ===========================================================================
 View             Contents
