@@ -218,12 +218,18 @@ check-lane-pins-fails: | $(BUILD_DIR)/logs
 HANDOFF_REFERENCE ?= tests/cases/release14
 HANDOFF_REF_WORK   = $(HANDOFF_WORK)/reference
 
-# $(call compare_views,REFERENCE_DIR,VIEW_DIR): one line a view, fails on a difference
+# $(call compare_views,REFERENCE_DIR,VIEW_DIR): one line a view, fails on a
+# difference. The abstracts are compared with their pins in name order,
+# since a database read back from DEF lists the supply pins first.
 define compare_views
 status=0; \
   for view in $(DESIGN).lef lane_pins.txt; do \
-    grep -v '^#' $(1)/$$view > $(1)/$$view.plain || status=1; \
-    grep -v '^#' $(2)/$$view > $(1)/$$view.view || status=1; \
+    case $$view in \
+      *.lef) python3 scripts/lef_order.py $(1)/$$view $(1)/$$view.plain || status=1; \
+             python3 scripts/lef_order.py $(2)/$$view $(1)/$$view.view || status=1 ;; \
+      *)     grep -v '^#' $(1)/$$view > $(1)/$$view.plain || status=1; \
+             grep -v '^#' $(2)/$$view > $(1)/$$view.view || status=1 ;; \
+    esac; \
     if [ -s $(1)/$$view.plain ] && diff $(1)/$$view.plain $(1)/$$view.view > $(1)/$$view.diff; then \
       echo "PASS  $$view equal to the reference's, $$(wc -l < $(1)/$$view.plain) lines"; \
     else \
