@@ -311,7 +311,7 @@ FLOORPLAN_DEF ?= $(ORDERED_DEF)
 check-floorplan: $(BUILD_DIR)/10_repair.odb
 	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --chains $(CHECK_CHAINS) \
 	  $(foreach lef,$(CHECK_LEFS),--lef $(lef)) --report $(BUILD_DIR)/reports/check_floorplan.json \
-	  --sources signoff/$(DESIGN).toml $(if $(wildcard signoff/pending),--pending signoff/pending)
+	  --sources signoff/$(DESIGN).base.toml $(if $(wildcard signoff/pending),--pending signoff/pending)
 
 # Release 1.1's power sources hold five VDD feed points north of the
 # smaller die, so this target passes only when the check refuses them
