@@ -415,10 +415,18 @@ def check_scan(layout, chains, findings):
     expected = ["core_clk"] * CORE_CHAINS + [f"rx_clk{lane}" for lane in range(LANES)] + ["hclk"]
     findings.check("chain clocks", clocks == expected, ", ".join(f"{clocks.count(c)} {c}" for c in dict.fromkeys(clocks)))
 
-    # Spare registers stay out of the chains; the spare check holds their
-    # inputs tied and outputs open
+    # Spare registers stay out of the chains until a metal-only change uses
+    # them; the spare check holds their inputs tied and outputs open. A
+    # used spare register, whose clock is no tie net, is a scan flop.
+    clock_net = {}
+    for net, (pins, layers) in layout["nets"].items():
+        for inst, pin in pins:
+            if pin == "CLK" and inst.startswith(SPARE_PREFIX):
+                clock_net[inst] = net
     scan_flops = {name for name, entry in layout["components"].items()
-                  if entry[0].startswith("SDFH") and not name.startswith(SPARE_PREFIX)}
+                  if entry[0].startswith("SDFH")
+                  and not (name.startswith(SPARE_PREFIX)
+                           and clock_net.get(name, SPARE_PREFIX + "tie").startswith(SPARE_PREFIX + "tie"))}
     plain_flops = [name for name, entry in layout["components"].items() if entry[0].startswith("DFF")]
     listed = sum(chain["flops"] for chain in chains)
     findings.figures["scan_flops"] = len(scan_flops)

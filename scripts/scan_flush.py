@@ -158,9 +158,14 @@ def trace(arguments):
         fail(f"chain report lists {len(report)} chains, not {CHAINS}")
 
     # Spare registers stay out of the chains until a metal-only change uses
-    # them; the spare check holds their inputs tied and outputs open
-    scan_flops = [name for name, (master, _) in cells.items()
-                  if SCAN_FLOPS.match(master) and not name.lstrip("\\").startswith(SPARE_PREFIX)]
+    # them; the spare check holds their inputs tied and outputs open. A
+    # used spare register, whose clock is no tie net, is a scan flop.
+    def tied(connections, pin):
+        return connections.get(pin, "").lstrip("\\").startswith(SPARE_PREFIX + "tie")
+
+    scan_flops = [name for name, (master, connections) in cells.items()
+                  if SCAN_FLOPS.match(master)
+                  and not (name.lstrip("\\").startswith(SPARE_PREFIX) and tied(connections, "CLK"))]
     owner      = {}
     chains     = []
     for index in range(CHAINS):
