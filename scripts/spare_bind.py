@@ -501,9 +501,41 @@ def main():
                     if other not in below:
                         below[other] = 0
                         frontier.append(other)
-        choices = []
+        # The chains run leaf by leaf, and the flops below each clock cell
+        # stand together (specification, section 9.3). The register, alone
+        # on the leaf of its clock cell, therefore goes at the end of that
+        # cell's run in a chain: after a flop below the cell, before one
+        # that is not, so that no leaf and no subtree is split.
+        def clock_cells(flop):
+            found = []
+            net = layout.pin_net.get((flop, "CLK"))
+            for _ in range(40):
+                driver = next(((cell, pin) for cell, pin in layout.nets.get(net, [])
+                               if cell != "PIN" and is_output(layout.cells.get(cell, ("",))[0], pin)), None)
+                if driver is None:
+                    break
+                master = layout.cells[driver[0]][0]
+                if not (master.startswith("ICG") or TREE_CELL.match(master)):
+                    break
+                found.append(driver[0])
+                net = layout.pin_net.get((driver[0], "CLK" if master.startswith("ICG") else "A"))
+            return found
+
+        leaf_cell = next((cell for cell, pin in layout.nets[leaf]
+                          if is_output(layout.cells.get(cell, ("",))[0], pin)), None)
+        # Flops under the gate, and the flops whose chain hop leads into one
+        candidates = set()
         for net in below:
             for load, pin in layout.nets[net]:
+                if pin == "CLK":
+                    candidates.add((net, load))
+                    hop_in = layout.pin_net.get((load, "SI"))
+                    for other, term in layout.nets.get(hop_in, []):
+                        if term == "QN":
+                            candidates.add((layout.pin_net.get((other, "CLK")), other))
+        choices = []
+        for net, flop in sorted(candidates, key=lambda item: item[1]):
+            for load, pin in [(flop, "CLK")]:
                 master = layout.cells.get(load, ("",))[0]
                 if pin != "CLK" or not master.startswith("SDFH") or load.startswith("spare_"):
                     continue
@@ -511,7 +543,12 @@ def main():
                 nexts = [(other, p) for other, p in layout.nets.get(hop, []) if p == "SI"]
                 if len(nexts) != 1 or layout.upper(hop):
                     continue
-                choices.append((distance(place, layout.place(load)), load, hop, nexts[0][0]))
+                after_run = leaf_cell in clock_cells(load) and leaf_cell not in clock_cells(nexts[0][0])
+                before_run = leaf_cell not in clock_cells(load) and leaf_cell in clock_cells(nexts[0][0])
+                if not (after_run or before_run):
+                    continue
+                choices.append((distance(place, layout.place(nexts[0][0] if before_run else load)),
+                                load, hop, nexts[0][0]))
         if not choices:
             problems.append(f"{name}: no scan flop under {gate} with a chain hop below M5")
             continue
