@@ -30,7 +30,10 @@ LANE_DEF ?= $(PLACED_DEF)
 
 # Every view comes from the routed block of one run and is stamped with
 # the commit, so the work tree must match HEAD for the whole run
-handoff: $(HANDOFF_LAYOUT)/final.gds | $(BUILD_DIR)/logs
+# A metal-only change also compares its masks with the start's GDS
+HANDOFF_MASK_START = $(if $(filter $(ECO_BUILD),$(HANDOFF_LAYOUT)),$(if $(ECO_SPARES),$(ECO_START)/final.gds))
+
+handoff: $(HANDOFF_LAYOUT)/final.gds $(HANDOFF_MASK_START) | $(BUILD_DIR)/logs
 	@test -n "$(RUN)" || { echo "handoff: name the run of the layout, make handoff RUN=N"; exit 1; }
 	@test -z "$$(git status --porcelain --untracked-files=no)" \
 	  || { git status --short --untracked-files=no; echo "handoff: tracked files differ from HEAD"; exit 1; }
@@ -67,8 +70,8 @@ handoff: $(HANDOFF_LAYOUT)/final.gds | $(BUILD_DIR)/logs
 	python3 scripts/handoff_views.py manifest-verify --dir $(HANDOFF_DIR) --views $(HANDOFF_VIEWS) \
 	  > $(HANDOFF_WORK)/manifest.txt || { cat $(HANDOFF_WORK)/manifest.txt; exit 1; }
 	@$(MAKE) --no-print-directory handoff-compare-fails
-	$(if $(filter $(ECO_BUILD),$(HANDOFF_LAYOUT)),$(if $(ECO_SPARES),$(MAKE) --no-print-directory mask-diff \
-	  MASK_BEFORE=$(ECO_START)/final.gds MASK_AFTER=$(HANDOFF_LAYOUT)/final.gds MASK_REPORT=$(HANDOFF_DIR)/masks.txt))
+	$(if $(HANDOFF_MASK_START),$(MAKE) --no-print-directory mask-diff \
+	  MASK_BEFORE=$(HANDOFF_MASK_START) MASK_AFTER=$(HANDOFF_LAYOUT)/final.gds MASK_REPORT=$(HANDOFF_DIR)/masks.txt)
 	@echo "handoff: views of run $(RUN) at $(HANDOFF_COMMIT) in $(HANDOFF_DIR)"
 
 # $(call handoff_session,STEP,CORNER[,SETTINGS]): one session of the
