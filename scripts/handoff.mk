@@ -30,11 +30,14 @@ LANE_DEF ?= $(PLACED_DEF)
 
 # Every view comes from the routed block of one run and is stamped with
 # the commit, so the work tree must match HEAD for the whole run
-# A metal-only change also compares its masks with the start's GDS
+# A metal-only change also compares its masks with the start's GDS, which
+# is built first. ECO_START and ECO_SPARES are set after this file is read,
+# so the GDS is made from the recipe, not named as a prerequisite.
 HANDOFF_MASK_START = $(if $(filter $(ECO_BUILD),$(HANDOFF_LAYOUT)),$(if $(ECO_SPARES),$(ECO_START)/final.gds))
 
-handoff: $(HANDOFF_LAYOUT)/final.gds $(HANDOFF_MASK_START) | $(BUILD_DIR)/logs
+handoff: $(HANDOFF_LAYOUT)/final.gds | $(BUILD_DIR)/logs
 	@test -n "$(RUN)" || { echo "handoff: name the run of the layout, make handoff RUN=N"; exit 1; }
+	$(if $(HANDOFF_MASK_START),$(MAKE) --no-print-directory $(HANDOFF_MASK_START))
 	@test -z "$$(git status --porcelain --untracked-files=no)" \
 	  || { git status --short --untracked-files=no; echo "handoff: tracked files differ from HEAD"; exit 1; }
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
