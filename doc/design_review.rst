@@ -432,13 +432,20 @@ that covers it.
    * - M-1
      - The spare flop of STATUS.ERROR hangs on the unit clock's region
        buffer, one cell before the flops behind the error count gates, and
-       its scan hop into ``u_regs.stray_count[28]`` arrives 45 ps after its
-       clock. Hold of that hop at FF is 9.3 ps in the trial sign-off, the
-       worst of the block, against the 7 ps target.
+       its scan hop into ``u_regs.stray_count[28]``, inside the run of
+       those flops, arrives 45 ps after its clock. Hold of that hop at FF
+       was 9.3 ps in the trial sign-off, the worst of the block, against
+       the 7 ps target.
      - low
-     - Kept and stated in the specification (section 15.3). The hop is
-       reported in the run record with the five worst hold paths.
-     - sign-off slack at FF in the func and shift modes
+     - The clock is kept and stated in the specification (section 15.3).
+       The register now stands at the end of the region buffer's run in
+       chain 5, which the floorplan check's chain order also asks for, and
+       its hop leads into a flop below another cell. That hop is not among the
+       five worst core_clk hold paths of run 27's sign-off at FF (the fifth
+       at 13.3 ps), and the flow's own timing gave it 15.5 ps. Being the
+       earliest core_clk register, it widens the clock report's core_clk
+       skew at SS from 63.8 to 72.1 ps, within the 80 ps limit.
+     - sign-off slack at FF in the func and shift modes, run 27
    * - M-2
      - The field table and section 6.6 said that ERROR follows a counted
        event, while an event on a field at 255 is not counted but sets

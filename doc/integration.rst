@@ -10,11 +10,14 @@ ASAP7 on a die of 233.82 x 180.36 um. The chip places 32 of them, each between
 the crossbar on its north edge and four DRAM channel controllers across the die
 to its south. The ports and registers are given in the interface
 specification, and the design in the specification. The block delivered is
-release 1.4 (run 23 of commit c003a37): release 1.3's function laid out again
-from synthesis in release 1.3's outline, with the same pins and abstract and
-with spare cells for metal-only changes. Section 3.1 gives what changes. The
-figures of sections 2, 4 and 10 come from run 23 unless a figure names
-another run.
+release 1.5 (run 27 of commit 1eca5eb): release 1.4 (run 23 of commit
+c003a37) with STATUS.ERROR added as a metal-only change on its spare cells.
+Release 1.4 is release 1.3's function laid out again from synthesis in
+release 1.3's outline, with the same pins and abstract and with spare cells
+for metal-only changes. Sections 3.1 and 3.2 give what changes. The metal-only
+change keeps every cell and the clock tree, so the figures of sections 2, 4
+and 10 come from run 23 unless a figure names another run; run 27 gave the
+same sign-off slacks, static drop and total power.
 
 2. Clocks
 =========
@@ -346,7 +349,7 @@ from leaf to leaf along the tree, so that a shift hop crosses between leaves
 only where they are neighbours. The core_clk chains hold 1,075 to 1,136
 flops each, the lane chains 603 each and the hclk chain 74 (run 23).
 Release 1.5 uses one spare register, for STATUS.ERROR, after
-``u_regs.stray_count[25]`` in chain 5, which grows to 1,084 flops; every
+``u_regs.excess_count[29]`` in chain 5, which grows to 1,084 flops; every
 other spare register is on no chain (section 3.2). The
 order of every chain is in the routed netlist of the hand-off, from its
 ``scan_in`` bit through the SI pins to its ``scan_out`` bit, and the pattern
@@ -516,10 +519,11 @@ the models hold them by case analysis.
 12. Open items
 ==============
 
-The sign-off pending list is empty at release 1.4: run 23 meets every
-sign-off check and every target of the specification that the project's own
-checks measure, with the routed layout at @UTIL@ of the core, spares
-included. Items that stay open without a limit are given below.
+The sign-off pending list is empty at release 1.5: run 27 meets every
+check of both sign-off configurations, release 1.4's block and the
+metal-only change, and every target of the specification that the
+project's own checks measure, with the routed layout at 53.6% of the core,
+spares included. Items that stay open without a limit are given below.
 
 ===============================================  ======================================================================
 Item                                             State
@@ -528,6 +532,6 @@ Three mutants survive sign-off's mutant runs     The specification (section 12.1
                                                  mutant 102 only from a reset start; the drain clock monitor catches it.
 Timing models                                    The ``-to`` exceptions are not carried (section 11).
 Window clock power while the port is closed      No power run closes the port, so no figure includes its 18 registers.
-Spare registers in a metal-only change           Clock and scan splice are planned (specification, section 14.6) and
-                                                 untried in a layout.
+Spare registers in a metal-only change           Tried once, in release 1.5 (specification, section 15.3). The register
+                                                 has no stand-in for a clock gate, so its clock comes one cell early.
 ===============================================  ======================================================================

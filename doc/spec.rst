@@ -1569,14 +1569,21 @@ The register is spare ``spare_channel0_1_flop_0``. Its CLK takes the unit
 clock's net ``u_regs_u_unit_gate_u_icg_0_4_net``, the output of the region
 buffer behind the unit gate that clocks the error count gates of
 ``u_regs``, nearest to the flop. That net clocks gates and no flops, so the
-register joins the scan chain of the nearest flop under those gates: after
-``u_regs.stray_count[25]`` and before ``u_regs.stray_count[28]`` in chain 5,
-which grows from 1,083 to 1,084 flops, with SE on that flop's ``scan_en``
-net. In shift mode the test enable opens every gate. The register has no
-stand-in for the error count gate (section 9.3), so its clock comes one
-cell before that of the flops around it. Its hop into
-``u_regs.stray_count[28]`` therefore has the least hold of the block, 9.3 ps
-at FF in the trial sign-off, and is kept, since it meets the 7 ps target.
+register stands alone on its leaf. The chains run leaf by leaf, and the
+flops below each clock cell stand together (section 9.3), so the register
+joins a chain at the end of the region buffer's run: after
+``u_regs.excess_count[29]``, the last flop of that run in chain 5, and
+before ``u_regs.order_count[28]``, which lies below another cell. Chain 5
+grows from 1,083 to 1,084 flops, and SE takes the ``scan_en`` net of the
+flop before it. In shift mode the test enable opens every gate. The
+register has no stand-in for the error count gate (section 9.3), so its
+clock comes one cell before that of the flops around it, which its hop out
+of the register pays in hold.
+
+A first binding put the register inside the run, after
+``u_regs.stray_count[25]``, where the floorplan check refused the chain
+order (one leaf hop too many, and the region buffer's flops apart) and the
+hop kept 9.3 ps of hold at FF.
 
 15.4 Routing and goals
 ----------------------
@@ -1612,7 +1619,7 @@ cells_moved       0     no cell is placed
 cells_resized     0     no master changes
 nets_rerouted     92    42 new nets, 16 nets with wires on M5 or above that gain pins and get a branch, and
                         34 nets routed anew: 17 that gain pins and lie below M5, 15 tie nets, the old D net
-                        of ``ahb_rdata[5]`` and the scan hop after ``u_regs.stray_count[25]``
+                        of ``ahb_rdata[5]`` and the scan hop after ``u_regs.excess_count[29]``
 ================  ====  ===================================================================================
 
 The [frozen] table keeps base_layers, ports, pins, pin order, outline and
