@@ -42,4 +42,8 @@ Run  Commit    Stage reached   Core (um)      WNS (ps)  TNS     Hold   Overflow 
 21   082d2b5   release (ECO)   231.7 x 178.2  +36.9     0       +10.4  0         0      56,550     21,869       ``021-release-1.3.rst``
 22   a560abd   handoff (stop)  231.7 x 178.2  +49.5     0       +14.1  0         0      57,016     -            ``023-release-1.4.rst``
 23   c003a37   release         231.7 x 178.2  +48.7     0       +12.8  0         0      56,926     21,963       ``023-release-1.4.rst``
+24   179ddd7   trial (ECO)     231.7 x 178.2  +48.7     0       +12.8  0         0      56,926     21,963       ``024-release-1.5-first.rst``
+25   179ddd7   handoff (stop)  231.7 x 178.2  -         -       -      -         -      56,926     -            ``027-release-1.5.rst``
+26   efd96bc   handoff (stop)  231.7 x 178.2  -         -       -      -         -      56,926     -            ``027-release-1.5.rst``
+27   1eca5eb   release (ECO)   231.7 x 178.2  +48.7     0       +12.8  0         0      56,926     21,963       ``027-release-1.5.rst``
 ===  ========  ==============  =============  ========  ======  =====  ========  =====  =========  ===========  ======================================
