@@ -216,5 +216,5 @@ layout tool's wiring check, but no other tool's extraction; the scratch
 routing session reports violations on held wires around the old pins of
 branch nets, which exist only in that session and are absent from the
 final check. CI passed on a clean clone of efd96bc with an empty home
-folder in 10 minutes 47 seconds, beside run 26; commit 1eca5eb changes the
-hand-off's recipe alone, which CI does not run.
+folder in 10 minutes 47 seconds, beside run 26, and after the run on a
+clean clone of c2825d6, the release records, in 11 minutes 52 seconds.
