@@ -204,7 +204,7 @@ Offset      Name       Access            Reset               Description
 ==========  =========  ================  ==================  =====================================================================
 0x000       CTRL       RW                0x0000_0000         port enable
 0x004       HASH       RW                0x0000_0000         hash mode and group size
-0x008       STATUS     RO                none                port state, reads 0x0000_000C after a core reset
+0x008       STATUS     RO, bit 5 W1C     none                port state and error summary, reads 0x0000_000C after a core reset
 0x00C       PARAM      RO                TAGS (0x0000_007C)  built size
 0x010 + 4N  CREDITn    RW                0x0000_0010         credit limit of channel N
 0x020       REQ_COUNT  RO, write clears  0x0000_0000         requests accepted, wraps at 2^32
@@ -226,6 +226,7 @@ STATUS    1      OPEN           ENABLE and READY
 STATUS    2      IDLE           no tag in use and the splitter empty
 STATUS    3      DRAINED        IDLE, and every credit of every channel back (section 6.4)
 STATUS    4      LOADED         the last opening loaded the credit counters, and no CREDITn write came since (section 6.3)
+STATUS    5      ERROR          an error event of a kind that ERRn counts came since the last clear (section 6.6), write 1 to clear
 PARAM     7:0    TAGS           number of tags, 124
 CREDITn   5:0    LIMIT          credits of channel N, loaded when the port opens drained
 ERRn      7:0    STRAY          beats of a granule whose entry was not outstanding
@@ -335,6 +336,49 @@ only at the first opening after a core reset, an opening after a clear of
 ENABLE never loaded them, and STATUS had no DRAINED or LOADED bit, so it read
 0x0000_0004 after a core reset. Every other register, field and port is the
 same in both releases.
+
+6.6 Error summary
+-----------------
+
+STATUS.ERROR tells software in one read whether any lane has seen an error.
+Every error event of the four kinds that ERRn counts sets it: a stray beat, a
+beat out of order, a beat lost to a full lane buffer and an excess credit, on
+any of the four lanes, also when the event's field is already at 255 and does
+not count it. An event that no field would count, such as a beat or credit
+return dropped in a core reset or in the quiet window (section 7.1), leaves it
+as it is. The bit is set from the cycle after the event, like the count.
+
+The bit is cleared by the core reset and by a word write to STATUS with bit 5
+at 1. An event in the cycle of the clearing write sets the bit, so it reads 1
+after that write. Every other case leaves the bit as it is:
+
+* a word write to STATUS with bit 5 at 0,
+* a write to STATUS with ``hsize`` other than word, which changes nothing
+  (section 6.1),
+* an AHB reset (section 7.2), also one that meets a clearing write: that write
+  either clears the bit or leaves it, like any write that meets the reset,
+* a write to ERRn, which clears the counts of that lane only.
+
+Bits 4:0 of STATUS stay read-only, and a write to STATUS changes none of them.
+STATUS reads 0x0000_000C after a core reset, with ERROR at 0.
+
+Software that finds ERROR at 1 reads the ERRn registers it needs, writes each
+of them to clear its counts, and then writes 0x0000_0020 to STATUS. An event
+between the read of an ERRn register and its clearing write is cleared with
+the count, as in release 1.4. An event after the ERRn clear and before the
+STATUS write stays in its ERRn count while ERROR reads 0 until the next event.
+Software that writes 0x0000_0020 to STATUS first and then reads and clears the
+ERRn registers learns of every event, since every event from that write on
+sets ERROR again. ERROR can then read 1 while every ERRn reads 0, when the
+event came between an ERRn read and its clearing write.
+
+6.7 Changes from release 1.4
+----------------------------
+
+Release 1.5 adds STATUS.ERROR (section 6.6). In release 1.4 STATUS bit 5 read
+0 and STATUS ignored writes. Every other register, field and port is the same
+in both releases, and so is every reset value, so STATUS still reads
+0x0000_000C after a core reset.
 
 7. Resets
 =========

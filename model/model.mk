@@ -38,7 +38,7 @@ EXPECT_held_reset       := write with the reset value of the held registers
 EXPECT_no_wait_low      := transfer performed twice
 EXPECT_idle_reload      := credit returned for a sub-request sent before the load
 
-.PHONY: model model-faults model-vectors
+.PHONY: model model-faults model-vectors model-rule-faults
 .SECONDARY: $(MODELS:%=$(MODEL_DIR)/%.c) $(MODELS:%=$(MODEL_DIR)/%.verifier)
 
 model: $(MODELS:%=model-run-%)
@@ -98,8 +98,24 @@ model-fault-%: | $(MODEL_DIR)/faults
 # ============================================================================
 
 # The committed test inputs must be what the model writes today
-model-vectors: | $(MODEL_DIR)/cases
+model-vectors: model-rule-faults | $(MODEL_DIR)/cases
 	$(PYTHON) model/mpp_model.py selftest
 	$(PYTHON) model/mpp_model.py vectors $(MODEL_DIR)/cases
 	diff -u tests/cases/hash_vectors.txt $(MODEL_DIR)/cases/hash_vectors.txt
 	diff -u tests/cases/column_walk.txt $(MODEL_DIR)/cases/column_walk.txt
+	diff -u tests/cases/error_summary.txt $(MODEL_DIR)/cases/error_summary.txt
+
+# Each rule of STATUS.ERROR broken in turn must fail the selftest on the
+# case that covers it: rule and case
+RULE_FAULTS := CLEAR_NEEDS_BIT5:d EVENT_KEPT_AT_CLEAR:c SATURATED_EVENT_SETS:g ERRN_WRITE_KEEPS:f \
+               WORD_WRITES_ONLY:e CORE_RESET_CLEARS:h
+
+model-rule-faults: | $(MODEL_DIR)/faults
+	@for fault in $(RULE_FAULTS); do \
+	  rule=$${fault%%:*}; case=$${fault##*:}; log=$(MODEL_DIR)/faults/$$rule.log; \
+	  if $(PYTHON) model/mpp_model.py selftest --fault $$rule > $$log 2>&1; then \
+	    echo "model rule $$rule: FAILED, the selftest passed with the rule broken"; exit 1; fi; \
+	  grep -q "selftest FAILED: error summary case $$case:" $$log \
+	    || { cat $$log; echo "model rule $$rule: FAILED, expected a failure of case $$case"; exit 1; }; \
+	  echo "model rule $$rule: $$(cat $$log)"; \
+	done

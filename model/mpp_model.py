@@ -184,6 +184,126 @@ def estimate_lines():
 
 
 # ----------------------------------------------------------------------------
+# Error counts and STATUS.ERROR
+# ----------------------------------------------------------------------------
+
+STATUS_WORD   = 0x008
+ERR_WORD      = 0x030
+WORD_SIZE     = 2
+ERROR_BIT     = 5
+FIELD_MAX     = 255
+ERROR_KINDS   = ("stray", "order", "overflow", "excess")
+STATUS_RESET  = 0x0000000C
+
+# Rules of STATUS.ERROR. Each fault version of make model-rule-faults sets
+# one of them to False, and the selftest must then fail.
+CLEAR_NEEDS_BIT5     = True
+EVENT_KEPT_AT_CLEAR  = True
+SATURATED_EVENT_SETS = True
+ERRN_WRITE_KEEPS     = True
+WORD_WRITES_ONLY     = True
+CORE_RESET_CLEARS    = True
+
+ERROR_RULES = ("CLEAR_NEEDS_BIT5", "EVENT_KEPT_AT_CLEAR", "SATURATED_EVENT_SETS", "ERRN_WRITE_KEEPS",
+               "WORD_WRITES_ONLY", "CORE_RESET_CLEARS")
+
+
+def status_value(ready, open_, idle, drained, loaded, error):
+    bits = (ready, open_, idle, drained, loaded, error)
+    return sum((1 if bit else 0) << index for index, bit in enumerate(bits))
+
+
+class ErrorSummary:
+    """The ERRn fields of the four lanes and STATUS.ERROR, one core cycle a step."""
+
+    def __init__(self):
+        self.counts = [[0] * len(ERROR_KINDS) for _ in range(CHANNELS)]
+        self.error = 0
+
+    def err_value(self, lane):
+        return sum(count << (8 * field) for field, count in enumerate(self.counts[lane]))
+
+    def step(self, events=(), write=None, core_reset=False):
+        """One core cycle. EVENTS holds the (lane, kind) pairs that the port
+        counts in the cycle, WRITE the (byte address, hsize, data) of a write
+        that the core performs in it, or None."""
+        for lane, kind in events:
+            if not 0 <= lane < CHANNELS or kind not in ERROR_KINDS:
+                raise ValueError(f"no error event {kind} on lane {lane}")
+        if core_reset:
+            self.counts = [[0] * len(ERROR_KINDS) for _ in range(CHANNELS)]
+            if CORE_RESET_CLEARS:
+                self.error = 0
+            return
+
+        cleared_lane = None
+        clearing = False
+        if write is not None:
+            address, size, data = write
+            word = address & ~3
+            if size == WORD_SIZE or not WORD_WRITES_ONLY:
+                if word == STATUS_WORD and ((data >> ERROR_BIT) & 1 or not CLEAR_NEEDS_BIT5):
+                    clearing = True
+                if ERR_WORD <= word < ERR_WORD + 4 * CHANNELS:
+                    cleared_lane = (word - ERR_WORD) // 4
+                    clearing = clearing or not ERRN_WRITE_KEEPS
+
+        sets = False
+        if cleared_lane is not None:
+            self.counts[cleared_lane] = [0] * len(ERROR_KINDS)
+        for lane, kind in events:
+            field = ERROR_KINDS.index(kind)
+            if self.counts[lane][field] < FIELD_MAX or SATURATED_EVENT_SETS:
+                sets = True
+            self.counts[lane][field] = min(self.counts[lane][field] + 1, FIELD_MAX)
+
+        if sets and (EVENT_KEPT_AT_CLEAR or not clearing):
+            self.error = 1
+        elif clearing:
+            self.error = 0
+
+
+def error_next(error, counted, write, core_reset):
+    """STATUS.ERROR after one core cycle, from ERROR before it, COUNTED set
+    if an ERRn field counts an event in it, WRITE as for ErrorSummary.step."""
+    summary = ErrorSummary()
+    summary.error = error
+    summary.step([(0, "excess")] if counted else [], write, core_reset)
+    return summary.error
+
+
+# Writes of the table, each an address, hsize and data, None for no write
+TABLE_WRITES = [
+    None,
+    (STATUS_WORD, 2, 0x00000020),
+    (STATUS_WORD, 2, 0x00000000),
+    (STATUS_WORD, 2, 0xFFFFFFDF),
+    (STATUS_WORD, 2, 0xFFFFFFFF),
+    (STATUS_WORD + 3, 2, 0x00000020),
+    (STATUS_WORD, 1, 0x00000020),
+    (STATUS_WORD, 0, 0x00000020),
+    (STATUS_WORD, 3, 0xFFFFFFFF),
+    (ERR_WORD, 2, 0xFFFFFFFF),
+    (ERR_WORD + 12, 2, 0x00000020),
+    (0x000, 2, 0x00000020),
+    (0x00C, 2, 0x00000020),
+    (0x028, 2, 0x00000020),
+]
+
+
+def error_table():
+    rows = []
+    for error in (0, 1):
+        for counted in (0, 1):
+            for write in TABLE_WRITES:
+                for core_reset in (0, 1):
+                    address, size, data = write if write else (0, WORD_SIZE, 0)
+                    next_error = error_next(error, counted, write, core_reset)
+                    rows.append((error, counted, int(write is not None), address, size, data, core_reset, next_error))
+    return rows
+
+
+# ----------------------------------------------------------------------------
 # Generated test inputs
 # ----------------------------------------------------------------------------
 
@@ -254,6 +374,13 @@ def write_vectors(folder):
                 counts, window = walk_histogram(group_log2, linear)
                 row = " ".join(f"{c:4d}" for c in counts)
                 out.write(f"{mode} {group_log2} {row} {window:3d}\n")
+
+    path = os.path.join(folder, "error_summary.txt")
+    with open(path, "w") as out:
+        out.write(f"{HEADER} STATUS.ERROR after one core cycle.\n")
+        out.write("# error counted write addr_hex size data_hex core_reset next\n")
+        for error, counted, write, address, size, data, core_reset, next_error in error_table():
+            out.write(f"{error} {counted} {write} {address:03x} {size} {data:08x} {core_reset} {next_error}\n")
 
 
 # ----------------------------------------------------------------------------
@@ -332,9 +459,12 @@ def selftest():
     check(bytes_per_cycle(120)[0] >= TARGET_BYTES, "throughput at 120 tags")
     check(bytes_per_cycle(128) == (32, "lanes"), "throughput at 128 tags")
 
+    error_summary_selftest()
+
     # Bad inputs are refused
     for bad in (lambda: channel(1 << 48, 0, 0), lambda: channel(0, 8, 0),
-                lambda: granules(0, 4), lambda: beat_data(0, 8)):
+                lambda: granules(0, 4), lambda: beat_data(0, 8),
+                lambda: ErrorSummary().step([(4, "stray")]), lambda: ErrorSummary().step([(0, "late")])):
         try:
             bad()
         except ValueError:
@@ -342,14 +472,119 @@ def selftest():
         raise AssertionError("a bad input was accepted")
 
 
+def error_summary_selftest():
+    def set_summary(lane=0, kind="excess"):
+        summary = ErrorSummary()
+        summary.step([(lane, kind)])
+        check(summary.error == 1, "error summary setup: an event leaves ERROR at 0")
+        return summary
+
+    clear = (STATUS_WORD, WORD_SIZE, 0x00000020)
+
+    # a: every kind on every lane sets the bit, from a clear
+    for lane in range(CHANNELS):
+        for kind in ERROR_KINDS:
+            summary = ErrorSummary()
+            summary.step([(lane, kind)])
+            field = ERROR_KINDS.index(kind)
+            check(summary.error == 1 and summary.err_value(lane) == 1 << (8 * field),
+                  f"error summary case a: {kind} on lane {lane} gives ERROR {summary.error}, "
+                  f"ERR{lane} {summary.err_value(lane):#010x}")
+
+    # b: the clearing write
+    summary = set_summary()
+    summary.step(write=clear)
+    check(summary.error == 0, "error summary case b: a word write of 0x20 leaves ERROR at 1")
+    summary = set_summary()
+    summary.step(write=(STATUS_WORD + 2, WORD_SIZE, 0xFFFFFFFF))
+    check(summary.error == 0, "error summary case b: a word write of all ones at byte offset 2 leaves ERROR at 1")
+
+    # c: an event in the cycle of the clearing write keeps it, one a cycle
+    # earlier is cleared
+    summary = set_summary()
+    summary.step([(2, "excess")], write=clear)
+    check(summary.error == 1, "error summary case c: a clear in the cycle of an event leaves ERROR at 0")
+    summary = ErrorSummary()
+    summary.step([(2, "excess")], write=clear)
+    check(summary.error == 1, "error summary case c: a clear in the cycle of the first event leaves ERROR at 0")
+    summary = ErrorSummary()
+    summary.step([(2, "excess")])
+    summary.step(write=clear)
+    check(summary.error == 0, "error summary case c: an event the cycle before the clear survives it")
+
+    # d: word writes with bit 5 at 0
+    for data in (0x00000000, 0xFFFFFFDF, 0x0000001F):
+        summary = set_summary()
+        summary.step(write=(STATUS_WORD, WORD_SIZE, data))
+        check(summary.error == 1, f"error summary case d: a word write of {data:#010x} clears ERROR")
+
+    # e: writes other than words
+    for size in (0, 1, 3):
+        summary = set_summary()
+        summary.step(write=(STATUS_WORD, size, 0xFFFFFFFF))
+        check(summary.error == 1, f"error summary case e: a write of hsize {size} clears ERROR")
+
+    # f: a write to ERRn clears that lane's counts only
+    summary = ErrorSummary()
+    for lane in range(CHANNELS):
+        summary.step([(lane, "stray")])
+    summary.step(write=(ERR_WORD + 4, WORD_SIZE, 0xFFFFFFFF))
+    check(summary.error == 1, "error summary case f: a write to ERR1 clears ERROR")
+    check([summary.err_value(lane) for lane in range(CHANNELS)] == [1, 0, 1, 1],
+          "error summary case f: a write to ERR1 does not clear ERR1 alone")
+    summary.step([(1, "order")], write=(ERR_WORD + 4, WORD_SIZE, 0))
+    check(summary.err_value(1) == 1 << 8, "error summary case f: an event in the cycle of an ERR1 clear is lost")
+
+    # g: an event on a field at 255
+    summary = ErrorSummary()
+    for _ in range(FIELD_MAX + 5):
+        summary.step([(3, "overflow")])
+    check(summary.counts[3][2] == FIELD_MAX, "error summary case g: OVERFLOW does not saturate at 255")
+    summary.step(write=clear)
+    check(summary.error == 0, "error summary case g: the clear leaves ERROR at 1")
+    summary.step([(3, "overflow")])
+    check(summary.error == 1 and summary.counts[3][2] == FIELD_MAX,
+          "error summary case g: an event on a saturated field leaves ERROR at 0")
+
+    # h: the core reset clears it. An AHB reset is no step of the core, and a
+    # clearing write that it cuts is either performed or not.
+    summary = set_summary(1, "stray")
+    summary.step(core_reset=True)
+    check(summary.error == 0 and summary.err_value(1) == 0, "error summary case h: the core reset leaves ERROR at 1")
+    check(status_value(0, 0, 1, 1, 0, summary.error) == STATUS_RESET,
+          f"error summary case h: STATUS reads {status_value(0, 0, 1, 1, 0, summary.error):#010x} after a core reset")
+    outcomes = set()
+    for performed in (False, True):
+        summary = set_summary(0, "order")
+        summary.step(write=clear if performed else None)
+        check(summary.err_value(0) == 1 << 8, "error summary case h: a cut clearing write changes ERR0")
+        outcomes.add(summary.error)
+    check(outcomes == {0, 1}, f"error summary case h: a cut clearing write gives ERROR {sorted(outcomes)}")
+
+    # i: bits 4:0 come from the port state alone
+    for error in (0, 1):
+        check(status_value(1, 1, 1, 1, 1, error) & 0x1F == 0x1F and status_value(1, 0, 1, 1, 0, error) >> 5 == error,
+              "error summary case i: STATUS bits 4:0 depend on ERROR")
+
+    # The table that the bench holds its own rule against: without a core
+    # reset, 28 rows with an event and the 11 rows with ERROR at 1 and no
+    # clearing write end at 1
+    rows = error_table()
+    check(len(rows) == 112, f"error summary table of {len(rows)} rows")
+    check(sum(row[-1] for row in rows) == 39, f"error summary table with {sum(row[-1] for row in rows)} rows at 1")
+
+
 # ----------------------------------------------------------------------------
 # Command line
 # ----------------------------------------------------------------------------
 
-USAGE = "usage: mpp_model.py selftest | vectors FOLDER | estimate"
+USAGE = "usage: mpp_model.py selftest [--fault RULE] | vectors FOLDER | estimate"
 
 
 def main(arguments):
+    if len(arguments) == 3 and arguments[:2] == ["selftest", "--fault"] and arguments[2] in ERROR_RULES:
+        globals()[arguments[2]] = False
+        arguments = ["selftest"]
     if arguments == ["selftest"]:
         try:
             selftest()

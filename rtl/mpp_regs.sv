@@ -275,6 +275,25 @@ module mpp_regs #(
     end
   end
 
+  // Error summary: STATUS.ERROR is set by every event that an ERRn field
+  // counts, saturated or not, and cleared by a word write to STATUS with
+  // bit 5 at 1. An event in the cycle of the clearing write keeps it set.
+  // The unit clock runs in every cycle with an access or a lane event.
+  logic clear_error;
+  logic error_flag;
+
+  assign clear_error = write_access && ahb_addr == STATUS_WORD && ahb_wdata[5];
+
+  always_ff @(posedge unit_clk) begin
+    if (!rst_n) begin
+      error_flag <= 1'b0;
+    end else if (lane_event != '0) begin
+      error_flag <= 1'b1;
+    end else if (clear_error) begin
+      error_flag <= 1'b0;
+    end
+  end
+
   // ==========================================================================
   // Quiet window and port state
   // ==========================================================================
@@ -326,7 +345,10 @@ module mpp_regs #(
   // Read data
   // ==========================================================================
 
-  logic [31:0] read_value;
+  // STATUS.ERROR joins the read data behind the multiplexer of release 1.4,
+  // which is kept so that the change can be made in the metal layers alone
+  (* keep *) logic [31:0] read_value;
+  logic [31:0] read_data;
   logic        read_clk;
 
   always_comb begin
@@ -350,6 +372,8 @@ module mpp_regs #(
     endcase
   end
 
+  assign read_data = read_value | {26'd0, ahb_addr == STATUS_WORD && error_flag, 5'd0};
+
   // Held while ack is high, not reset
   mpp_clock_gate u_read_gate (
     .clk         (unit_clk),
@@ -359,7 +383,7 @@ module mpp_regs #(
   );
 
   always_ff @(posedge read_clk) begin
-    ahb_rdata <= read_value;
+    ahb_rdata <= read_data;
   end
 
 endmodule

@@ -223,6 +223,20 @@ module marinera_tb;
   longint      ready_rise_cycle;
   bit          ready_seen;
 
+  // STATUS.ERROR as the bench expects it: 0, 1, or 2 where a clearing write
+  // met an event still on its way and either value can stand
+  localparam int ERROR_SETTLE      = 24;
+  localparam int ERROR_SETTLE_FAST = 80;
+
+  int          error_state;
+  bit          error_rising;
+  longint      error_change_cycle;
+  int          error_idle_cycles;
+  longint      error_fast_cycle;
+  logic [31:0] error_seen [LANES];
+  int          error_held;
+  int          error_left_out;
+
   // Core reset and quiet window
   bit          in_core_reset;
   bit          quiet_check;
@@ -1124,6 +1138,104 @@ module marinera_tb;
         lane_limit[lane] = int'(cfg_credit[lane]);
   endfunction
 
+  // ==========================================================================
+  // Error summary
+  // ==========================================================================
+
+  // Next state of STATUS.ERROR over one core cycle, held against the
+  // reference model's table by the error_flag run
+  function automatic bit error_rule(bit error, bit counted, bit write, logic [11:0] addr, logic [2:0] size,
+                                    logic [31:0] data, bit core_reset);
+    if (core_reset)
+      return 1'b0;
+    if (counted)
+      return 1'b1;
+    if (write && size == 3'd2 && addr[11:2] == REG_STATUS[11:2] && data[STATUS_ERROR])
+      return 1'b0;
+    return error;
+  endfunction
+
+  function automatic void error_event();
+    if (error_state != 1 || error_rising) begin
+      error_state        = 1;
+      error_rising       = 1'b1;
+      error_change_cycle = core_cycle;
+    end
+    error_idle_cycles = 0;
+  endfunction
+
+  // A clearing write that the core has performed, with an event that may
+  // have been counted on either side of it if one was still on its way
+  function automatic void error_clear();
+    error_state        = error_rising ? 2 : 0;
+    error_rising       = 1'b0;
+    error_change_cycle = core_cycle;
+  endfunction
+
+  function automatic void error_adopt(bit value);
+    error_state        = int'(value);
+    error_rising       = 1'b0;
+    error_change_cycle = core_cycle;
+  endfunction
+
+  // ERROR for a read that started in cycle FROM, 2 where the bench cannot
+  // tell it
+  function automatic int error_expected(longint from);
+    return (error_rising || error_change_cycle > from) ? 2 : error_state;
+  endfunction
+
+  function automatic void error_count_check(longint from);
+    if (error_expected(from) == 2)
+      error_left_out++;
+    else
+      error_held++;
+  endfunction
+
+  function automatic logic [31:0] status_expected(logic [4:0] bits, longint from);
+    return {26'd0, error_expected(from) == 1, bits};
+  endfunction
+
+  function automatic bit status_agrees(logic [31:0] value, logic [4:0] bits, longint from);
+    logic [31:0] mask;
+    mask = '1;
+    if (error_expected(from) == 2)
+      mask[STATUS_ERROR] = 1'b0;
+    error_count_check(from);
+    return (value & mask) === (status_expected(bits, from) & mask);
+  endfunction
+
+  // Every rise of an ERRn field that the bench expects is an event. The
+  // port counts it, and sets ERROR, when the stimulus has crossed the lane,
+  // which the bench knows only to within the transit of the lane buffer and
+  // the crossing behind it. ERROR is therefore left out of STATUS checks
+  // from the event until the lanes have been idle for ERROR_SETTLE cycles,
+  // enough for the 8 beats that the buffer holds at most at the core rate,
+  // or ERROR_SETTLE_FAST cycles, enough for a full buffer of 64, after a
+  // lane ran faster. An event on a saturated field, or one whose count a
+  // run reads back rather than books, leaves the expected count as it is,
+  // and the run calls error_event itself.
+  always @(negedge core_clk) begin : error_monitor
+    int settle;
+    #0.05;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int field = 0; field < 32; field += 8)
+        if (expected_errors[lane][field +: 8] > error_seen[lane][field +: 8])
+          error_event();
+      error_seen[lane] = expected_errors[lane];
+      if (rx_period[lane] < core_period)
+        error_fast_cycle = core_cycle;
+    end
+    if (!lanes_idle())
+      error_idle_cycles = 0;
+    else if (error_idle_cycles < ERROR_SETTLE_FAST)
+      error_idle_cycles++;
+    settle = (core_cycle - error_fast_cycle < ERROR_SETTLE_FAST) ? ERROR_SETTLE_FAST : ERROR_SETTLE;
+    if (error_rising && error_idle_cycles >= settle) begin
+      error_rising       = 1'b0;
+      error_change_cycle = core_cycle;
+    end
+  end
+
   // One process runs the reopening model for every reg_write, since a
   // function is copied by Verilator into each of its calls
   longint      reopen_from;
@@ -1231,6 +1343,9 @@ module marinera_tb;
         cfg_linear     = data[0];
         cfg_group_log2 = data[6:4];
       end
+      REG_STATUS:
+        if (!error_rule(1'b1, 1'b0, 1'b1, addr, size, data, 1'b0))
+          error_clear();
       REG_REQ_COUNT:
         req_count_model = 0;
       REG_RSP_COUNT:
@@ -1322,19 +1437,24 @@ module marinera_tb;
       reg_check(REG_CREDIT + 12'(4 * lane), model_read(REG_CREDIT + 12'(4 * lane)), $sformatf("CREDIT%0d %s", lane, when));
   endtask
 
-  // DRAINED and LOADED are left out where the bench cannot tell them
+  // DRAINED, LOADED and ERROR are left out where the bench cannot tell them
   function automatic void compare_status(logic [31:0] value, longint from, longint to, bit ready, bit open, bit idle,
                                          string when);
     logic [31:0] expected;
     logic [31:0] mask;
     int          drained;
+    int          error;
     drained  = drained_during(from, to);
-    expected = {27'd0, status_loaded, drained == 1, idle, open, ready};
+    error    = error_expected(from);
+    expected = {26'd0, error == 1, status_loaded, drained == 1, idle, open, ready};
     mask     = 32'hFFFF_FFFF;
     if (drained == 2)
       mask[STATUS_DRAINED] = 1'b0;
     if (!loaded_known)
       mask[STATUS_LOADED] = 1'b0;
+    if (error == 2)
+      mask[STATUS_ERROR] = 1'b0;
+    error_count_check(from);
     if ((value & mask) !== (expected & mask))
       fail($sformatf("STATUS %s (%h) reads %h, expected %h%s", when, REG_STATUS, value, expected,
                      mask == 32'hFFFF_FFFF ? "" : $sformatf(" in the bits of %h", mask)));
@@ -1503,6 +1623,7 @@ module marinera_tb;
     rsp_count_model = 0;
     status_loaded   = 1'b0;
     loaded_known    = 1'b1;
+    error_adopt(1'b0);
     cfg_enable      = 1'b0;
     cfg_linear      = 1'b0;
     cfg_group_log2  = 3'd0;
@@ -1791,6 +1912,7 @@ module marinera_tb;
   task automatic test_core_reset();
     logic [31:0] value;
     realtime     read_done;
+    longint      from;
 
     set_lanes(200.0, 200.0, 1'b0, 0, 1'b0);
     open_port(32'h40, 20, 20, 20, 20);
@@ -1817,12 +1939,18 @@ module marinera_tb;
     check_config("after core reset");
     reg_check(REG_REQ_COUNT, 32'd0, "REQ_COUNT after core reset");
     reg_check(REG_RSP_COUNT, 32'd0, "RSP_COUNT after core reset");
-    reg_check(REG_STATUS, 32'hC, "STATUS in the quiet window");
+    from = core_cycle;
+    reg_read(REG_STATUS, value);
+    if (!status_agrees(value, 5'hC, from))
+      fail($sformatf("STATUS in the quiet window (%h) reads %h, expected %h", REG_STATUS, value,
+                     status_expected(5'hC, from)));
     value = '0;
-    while (!value[STATUS_READY])
+    while (!value[STATUS_READY]) begin
+      from = core_cycle;
       reg_read(REG_STATUS, value);
-    if (value !== 32'hD)
-      fail($sformatf("STATUS reads %h when the lanes are quiet, expected D", value));
+    end
+    if (!status_agrees(value, 5'hD, from))
+      fail($sformatf("STATUS reads %h when the lanes are quiet, expected %h", value, status_expected(5'hD, from)));
     closed_check = 1'b1;
     wait_core(200);
     for (int lane = 0; lane < LANES; lane++)
@@ -2045,7 +2173,8 @@ module marinera_tb;
     reg_write(REG_HASH, 32'h0000_0010);
     reg_check(REG_HASH, 32'h0000_0010, "HASH");
 
-    // Read-only registers
+    // Error summary, then the read-only registers
+    error_registers();
     reg_write(REG_STATUS, 32'hFFFF_FFFF);
     reg_write(REG_PARAM, 32'hFFFF_FFFF);
     check_status(1'b1, 1'b0, 1'b1, "after a write");
@@ -2225,6 +2354,7 @@ module marinera_tb;
       for (int beat = 0; beat < 2400; beat++)
         raw_beats[lane].push_back(lane_beat(11, beat % 8));
     end
+    error_event();
     drain();
     for (int lane = 0; lane < LANES; lane++)
       rx_period[lane] = core_period;
@@ -2867,6 +2997,7 @@ module marinera_tb;
 
   `include "meet_runs.svh"
   `include "reload_runs.svh"
+  `include "error_runs.svh"
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -2876,6 +3007,7 @@ module marinera_tb;
                    accepted_count, completed_count, response_beats, lost_count));
     note($sformatf("granules per lane %0d %0d %0d %0d, peak requests held %0d", lane_granules[0], lane_granules[1],
                    lane_granules[2], lane_granules[3], peak_in_flight));
+    note($sformatf("STATUS.ERROR held in %0d STATUS checks, left out of %0d", error_held, error_left_out));
     $display("FIGURE cycles %0d", core_cycle);
     if (!test_done)
       fail("test did not finish");
@@ -2893,6 +3025,8 @@ module marinera_tb;
       "workload", "random", "reload_limits", "reload_edge", "reload_reset", "reload_rate", "reload_excess",
       "reload_hash":
         return 40.0;
+      "error_flag":
+        return 60.0;
       default:
         return 25.0;
     endcase
@@ -2928,6 +3062,8 @@ module marinera_tb;
     latency_best   = 1000000;
     cfg_group_log2 = 3'd0;
     loaded_known   = 1'b1;
+    error_change_cycle = -1;
+    error_fast_cycle   = -ERROR_SETTLE_FAST;
     foreach (drain_log[cycle])
       drain_log[cycle] = 3'b111;
     credit_delay_min = 1;
@@ -2940,6 +3076,7 @@ module marinera_tb;
       rx_side[lane]     = '0;
       rx_data[lane]     = '0;
       expected_errors[lane] = '0;
+      error_seen[lane]      = '0;
       reuse_best[lane]      = 1.0e9;
     end
 
@@ -2972,6 +3109,7 @@ module marinera_tb;
       "meet_open", "meet_traffic", "meet_stop", "meet_lane": test_meet();
       "reload_limits", "reload_edge", "reload_reset", "reload_rate", "reload_excess", "reload_hash":
         test_reload();
+      "error_flag":   test_error_flag();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -27,6 +27,7 @@ package marinera_tb_pkg;
   localparam int STATUS_IDLE    = 2;
   localparam int STATUS_DRAINED = 3;
   localparam int STATUS_LOADED  = 4;
+  localparam int STATUS_ERROR   = 5;
 
   // ERRn field offsets
   localparam int ERR_STRAY    = 0;

@@ -648,8 +648,10 @@
             // period from now
             wait_core(1 + offset);
             @(posedge core_clk);
-            if (kind == 0)
+            if (kind == 0) begin
               excess_pending[2] = 1;
+              error_event();
+            end
             else
               offer_on_channel(48'h0043_0000_0000, offset, 1);
             event_edge = $realtime + core_period;
@@ -809,6 +811,7 @@
   task automatic meet_both_resets(int reset_at);
     logic [31:0] value;
     logic [5:0]  written;
+    longint      from;
 
     set_lanes(100.0, 100.0, 1'b0, 0, 1'b0);
     meet_open_port(32'h40, 20, 20, 20, 20);
@@ -857,7 +860,11 @@
     meet_check(REG_RSP_COUNT, 32'd0, "RSP_COUNT after both resets");
     for (int lane = 0; lane < LANES; lane++)
       meet_check(REG_ERR + 12'(4 * lane), 32'd0, $sformatf("ERR%0d after both resets", lane));
-    meet_check(REG_STATUS, defect("both_status") ? 32'hD : 32'hC, "STATUS after both resets");
+    from = core_cycle;
+    meet_read(REG_STATUS, value);
+    if (!status_agrees(value, defect("both_status") ? 5'hD : 5'hC, from))
+      fail($sformatf("STATUS after both resets (%h) reads %h, expected %h", REG_STATUS, value,
+                     status_expected(defect("both_status") ? 5'hD : 5'hC, from)));
     note($sformatf("CREDIT2 reads %h after both resets", value));
 
     meet_write(REG_HASH, 32'h40);
@@ -898,6 +905,7 @@
     logic [31:0] value;
     for (int index = 0; index < count; index++)
       beats.push_back(meet_lone_beat(index));
+    error_event();
     meet_burst(beats);
     meet_read(REG_ERR + 12'(4 * MEET_FAST_LANE), value);
     lost = int'(value[23:16]);

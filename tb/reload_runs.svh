@@ -74,7 +74,7 @@
 
   // The value a case states, held against the bench's own knowledge of
   // DRAINED and LOADED as well as against the port. BITS is LOADED,
-  // DRAINED, IDLE, OPEN and READY.
+  // DRAINED, IDLE, OPEN and READY, and ERROR is the bench's own.
   task automatic reload_check_status(logic [4:0] bits, string when);
     logic [31:0] value;
     longint      from;
@@ -88,8 +88,8 @@
     if (loaded_known && status_loaded != bits[STATUS_LOADED])
       fail($sformatf("bench model gives LOADED %0d %s, the case states %0d", status_loaded, when,
                      bits[STATUS_LOADED]));
-    if (value !== {27'd0, bits})
-      fail($sformatf("STATUS %s reads %h, expected %h", when, value, {27'd0, bits}));
+    if (!status_agrees(value, bits, from))
+      fail($sformatf("STATUS %s reads %h, expected %h", when, value, status_expected(bits, from)));
   endtask
 
   // Step 2 of a limit change, after a CTRL clear that completed. Each read
@@ -109,10 +109,10 @@
       meet_read(REG_STATUS, value);
       known = drained_during(from, core_cycle);
       wrong = (known != 2 && int'(value[STATUS_DRAINED]) != known) || (value[STATUS_DRAINED] && !value[STATUS_IDLE])
-              || value[STATUS_OPEN];
+              || value[STATUS_OPEN] || !status_agrees(value, value[4:0], from);
       if (wrong && !flagged)
-        fail($sformatf("STATUS reads %h %s with ENABLE clear, where the bench traffic gives DRAINED %0d", value,
-                       when, known));
+        fail($sformatf("STATUS reads %h %s with ENABLE clear, where the bench gives DRAINED %0d and ERROR %0d", value,
+                       when, known, error_expected(from)));
       flagged = flagged || wrong;
       if (value[STATUS_IDLE] && !value[STATUS_DRAINED])
         reload_idle_reads++;
@@ -876,6 +876,7 @@
                      meet_sends[0] - sends, expected));
 
     // The last of the returns finds nothing outstanding
+    error_event();
     reload_release();
     lane_occupancy[0]++;
     expected_errors[0] += 32'd1 << ERR_EXCESS;
@@ -894,6 +895,7 @@
     // A limit change then loads, and the owed credit comes back after the
     // load with nothing outstanding
     reload_change(changed, 32'h01, "at a DRAINED that rose one credit early");
+    error_event();
     reload_return_credits(0, 1);
     lane_occupancy[0]++;
     expected_errors[0] += 32'd1 << ERR_EXCESS;
