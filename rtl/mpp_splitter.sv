@@ -88,7 +88,8 @@ module mpp_splitter #(
     .gated_clk   (unit_clk)
   );
 
-  // The ready flop looks one cycle ahead, so the buffer holds two requests:
+  // The ready flop looks one cycle ahead, at the buffer count and the tag
+  // offer of the next cycle, so the buffer holds two requests:
   // one that may be accepted while the other waits for the stage. It runs
   // on the free clock because the port can open while the unit is stopped.
   always_ff @(posedge clk) begin

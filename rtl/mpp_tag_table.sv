@@ -290,23 +290,18 @@ module mpp_tag_table #(
   assign count_kept  = free_count + (TAG_BITS + 1)'(retire_valid);
   assign count_taken = count_kept - 1'b1;
 
-  // xreq_ready is a flop and is set from tag_free_valid a cycle ahead, so
-  // tag_free_valid means that a tag is left for the next cycle even after an
-  // allocation in this one. It is low while fewer than two tags are free.
+  // xreq_ready is a flop set a cycle ahead, so tag_free_valid is the next
+  // value of the offer register: a tag is offered in the next cycle, after
+  // this cycle's allocation.
+  assign tag_free_valid = (tag_alloc || !offer_valid) ? search_valid : 1'b1;
+
   always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
-      free_count     <= (TAG_BITS + 1)'(TAGS);
-      tag_free_valid <= 1'b1;
-      offer_valid    <= 1'b1;
-      tag_free       <= '0;
+      free_count  <= (TAG_BITS + 1)'(TAGS);
+      offer_valid <= 1'b1;
+      tag_free    <= '0;
     end else begin
-      if (tag_alloc) begin
-        free_count     <= count_taken;
-        tag_free_valid <= count_taken >= 2;
-      end else begin
-        free_count     <= count_kept;
-        tag_free_valid <= count_kept >= 2;
-      end
+      free_count <= tag_alloc ? count_taken : count_kept;
       if (tag_alloc || !offer_valid) begin
         offer_valid <= search_valid;
         tag_free    <= search_tag;
