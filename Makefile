@@ -164,9 +164,11 @@ gds: $(BUILD_DIR)/final.gds
 # ============================================================================
 
 # An ECO names its patch (RTL, bench and model changes, applied to a copy in
-# the build folder) and the routed layout it starts from:
-#   make eco-layout ECO_PATCH_FILE=eco/NAME.patch ECO_START=build/marinera
-ECO_PATCH_FILE ?= eco/release-1.5.patch
+# the build folder), its sign-off configuration and the routed layout it
+# starts from:
+#   make eco-layout ECO_PATCH_FILE=eco/NAME.patch ECO_SIGNOFF=signoff/NAME.toml ECO_START=build/marinera
+# No ECO is part of the block's build or of CI.
+ECO_PATCH_FILE ?=
 ECO_START      ?= $(BUILD_DIR)
 ECO_SRC        := $(ECO_DIR)/src
 ECO_DESIGN     := $(ECO_DIR)/design.json
@@ -449,7 +451,7 @@ clock-report-fails: | $(BUILD_DIR)/logs
 # Pictures
 # ============================================================================
 
-PICTURE_LAYOUT ?= $(ECO_BUILD)
+PICTURE_LAYOUT ?= $(BUILD_DIR)
 
 .PHONY: picture eco-picture
 picture: $(PICTURE_LAYOUT)/final.def
@@ -480,24 +482,20 @@ CI_STEPS := sim-extra sim-cases sim-random-start clock-activity sim-fails model-
 check-spares-placed: $(BUILD_DIR)/7_detail_place.odb
 	$(MAKE) check-spares check-spares-fails CHECK_DEF=$(PLACED_DEF)
 
-# Every step runs even after one fails, so that a run reports all of them.
-# The ECO's checks run beside the others, with their log shown at the end.
+# Every step runs even after one fails, so that a run reports all of them
 ci:
 	@$(MAKE) tools-present
 	@mkdir -p build
 	@status=0; \
-	  $(MAKE) eco-check > build/eco_check.log 2>&1 & eco=$$!; \
 	  $(PINNED) signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage || status=1; \
 	  for step in $(CI_STEPS); do \
 	    if $(MAKE) $$step; then echo "ci: PASS  $$step"; else echo "ci: FAIL  $$step"; status=1; fi; \
 	  done; \
-	  cat build/eco_check.log; \
-	  if wait $$eco; then echo "ci: PASS  eco-check"; else echo "ci: FAIL  eco-check"; status=1; fi; \
 	  exit $$status
 
-# What CI holds the ECO to: the patch applies, the patched copy passes
-# sign-off's design and bench checks and the extra bench runs, and its
-# reference model passes its selftest and refuses its broken rules
+# What an ECO is held to before its layout: the patch applies, the patched
+# copy passes sign-off's design and bench checks and the extra bench runs,
+# and its reference model passes its selftest and refuses its broken rules
 .PHONY: eco-check
 eco-check: $(ECO_DESIGN)
 	$(PINNED) signoff run $(ECO_SIGNOFF) --only design,bench --out build/signoff/eco_check
@@ -520,17 +518,24 @@ OWN_CHECKS    := scan-flush xcheck xcheck-netlist clock-report check-floorplan c
 # check's leaf order and by the flush alone. Its sign-off configuration is
 # written for each ECO, with the [frozen] table of its start layout, and
 # the spares that a metal-only change takes are judged there.
-ECO_SIGNOFF     ?= signoff/$(DESIGN)_release15.toml
+ECO_SIGNOFF     ?=
 ECO_SIGNOFF_OUT  = build/signoff/$(basename $(notdir $(ECO_SIGNOFF)))
 ECO_OWN_DIR     := build/own_checks_eco
 ECO_OWN_CHECKS  := scan-flush xcheck xcheck-netlist clock-report check-floorplan power-ratio \
                    $(if $(ECO_SPARES),check-spares check-spares-binding-fails mask-diff)
 
 .PHONY: signoff own-checks own-checks-eco
-signoff: gds eco-gds
+signoff: gds
 	@status=0; \
 	  signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) own-checks || status=1; \
+	  exit $$status
+
+# The sign-off of an ECO and the own checks on its layout
+.PHONY: signoff-eco
+signoff-eco: eco-gds
+	@test -n "$(ECO_SIGNOFF)" || { echo "eco: name the sign-off configuration, ECO_SIGNOFF=FILE"; exit 1; }
+	@status=0; \
 	  signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) own-checks-eco || status=1; \
 	  exit $$status

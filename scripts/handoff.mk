@@ -2,9 +2,8 @@
 # handoff.mk    Hand-off views of the routed block and their checks
 # ============================================================================
 
-# The delivered block is the metal-only ECO's layout; HANDOFF_LAYOUT=build/marinera
-# writes release 1.4's views
-HANDOFF_LAYOUT ?= $(ECO_BUILD)
+# HANDOFF_LAYOUT=build/eco/marinera writes the views of an ECO's layout
+HANDOFF_LAYOUT ?= $(BUILD_DIR)
 HANDOFF_DIR     = $(HANDOFF_LAYOUT)/handoff
 HANDOFF_WORK    = $(HANDOFF_LAYOUT)/handoff_work
 HANDOFF_CORNER := SS
