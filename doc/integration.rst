@@ -249,11 +249,14 @@ given in section 2. They are independent and can be released in either order.
 ``core_rst_n`` may be released at any time.
 
 After ``core_rst_n`` rises the port keeps a quiet window. It drops every beat
-and credit return without a count until no drain has taken a beat for 512
-consecutive core cycles (455 ns), and only then sets STATUS.READY. Every beat
-restarts the count, and READY rises at most 520 core cycles after the later
-of the reset release and the last beat at the lane pins. ``xreq_ready`` and
-every ``creqN_valid`` stay 0 in the window, and AHB accesses are served.
+that a drain takes and every credit return without a count until no drain has
+taken a beat for 512 consecutive core cycles (455 ns), and only then sets
+STATUS.READY. A drain takes a beat up to 8 core cycles after it reaches the
+pins, so READY rises 512 to 520 core cycles after the later of the reset
+release and the last beat at the lane pins, and a beat that reaches the pins
+in the last 8 cycles before READY rises is checked as a beat after the window.
+``xreq_ready`` and every ``creqN_valid`` stay 0 in the window, and AHB accesses
+are served.
 
 A core reset during operation loses every accepted request, may cut a
 response short without ``xrsp_last``, and resets every register and counter.

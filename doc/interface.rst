@@ -158,16 +158,16 @@ Every beat is checked against the entry and beat number expected on its lane,
 as given below. A kept granule is written into the reassembly store, and its
 tag completes when all granules of the request have arrived.
 
-===============================================  =============================  ===========================================================================  ===================================
-Lane state                                       Beat                           Action                                                                       Count
-===============================================  =============================  ===========================================================================  ===================================
-idle                                             beat 0, entry outstanding      start the granule                                                            none
-idle                                             beat 0, entry not outstanding  drop it, and drop the beats 1 to 7 that follow with the same entry in order  STRAY for each beat
-idle                                             beat number not 0              drop                                                                         ORDER
-in a granule of entry e, expecting beat k        entry e, beat k                keep (or drop, in a dropped granule), beat 7 ends the granule                none, or STRAY in a dropped granule
-in a granule of entry e, expecting beat k        any other beat                 drop the beat and abandon the granule                                        ORDER
-any, during the quiet window after a core reset  any                            drop                                                                         none
-===============================================  =============================  ===========================================================================  ===================================
+=========================================  ==================================================================  ===========================================================================  ===================================
+Lane state                                 Beat                                                                Action                                                                       Count
+=========================================  ==================================================================  ===========================================================================  ===================================
+idle                                       beat 0, entry outstanding                                           start the granule                                                            none
+idle                                       beat 0, entry not outstanding                                       drop it, and drop the beats 1 to 7 that follow with the same entry in order  STRAY for each beat
+idle                                       beat number not 0                                                   drop                                                                         ORDER
+in a granule of entry e, expecting beat k  entry e, beat k                                                     keep (or drop, in a dropped granule), beat 7 ends the granule                none, or STRAY in a dropped granule
+in a granule of entry e, expecting beat k  any other beat                                                      drop the beat and abandon the granule                                        ORDER
+any                                        a beat taken by a drain during the quiet window after a core reset  drop                                                                         none
+=========================================  ==================================================================  ===========================================================================  ===================================
 
 An abandoned granule leaves its entry busy, and its tag never completes until
 the next core reset, so its request is never answered. A beat dropped for
@@ -403,9 +403,12 @@ software sees as described in section 6.4.
 
 After ``core_rst_n`` rises, the port keeps a quiet window, in which beats and
 credit returns are still dropped without a count and ``xreq_ready`` and every
-``creqN_valid`` stay 0. The window ends, and STATUS.READY rises, at least 512
-and at most 520 core cycles after the later of the rise of ``core_rst_n`` and
-the last beat at any lane pin. Every beat that arrives restarts the count.
+``creqN_valid`` stay 0. The window ends, and STATUS.READY rises, once no lane
+drain has taken a beat for 512 consecutive core cycles. A drain takes a beat up
+to 8 core cycles after it reaches the pins, so READY rises 512 to 520 core
+cycles after the later of the rise of ``core_rst_n`` and the last beat at any
+lane pin, and a beat that reaches the pins in the last 8 cycles before READY
+rises is checked as a beat after the window.
 
 The first cycle after the core reset ends behaves as follows:
 
