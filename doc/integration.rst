@@ -25,13 +25,13 @@ same sign-off slacks, static drop and total power.
 The clocks and their sources are given below. All of them are asynchronous to
 each other, and the block synchronizes every crossing itself.
 
-==========================  ===============================================  ====================  ===============================
+==========================  ===============================================  ====================  ====================================
 Pin                         Source                                           Frequency             Notes
-==========================  ===============================================  ====================  ===============================
+==========================  ===============================================  ====================  ====================================
 ``core_clk``                chip clock tree                                  1.125 GHz             pin at the middle of the west edge
 ``rx_clk0`` to ``rx_clk3``  forwarded by channel controller N with its lane  1.125 GHz, any phase  center-aligned to the lane data
-``hclk``                    fabric                                           400 MHz               AHB-Lite
-==========================  ===============================================  ====================  ===============================
+``hclk``                    fabric                                           at most 400 MHz       AHB-Lite, may stop between transfers
+==========================  ===============================================  ====================  ====================================
 
 The clock figures of the routed block are given below. Insertion is the
 arrival at the latest register of the clock, and skew is the spread over all of
@@ -260,10 +260,11 @@ are served.
 
 A core reset during operation loses every accepted request, may cut a
 response short without ``xrsp_last``, and resets every register and counter.
-An AHB access in progress waits until the core leaves reset and then
-completes. An AHB reset alone affects only the transfer in progress, and
-traffic goes on. The outcomes at every port are given in the interface
-specification, section 7.
+An AHB access in progress completes after the core leaves reset, or during
+the reset with its result from before it if the core performed the access
+before the reset took effect. An AHB reset alone affects only the transfer in
+progress, and traffic goes on. The outcomes at every port are given in the
+interface specification, section 7.
 
 6. Programming
 ==============

@@ -44,10 +44,10 @@ Name              Direction  Width  Clock     Description
 
 The AHB-Lite ports are given below.
 
-=============  =========  =====  =====  =============================================
+=============  =========  =====  =====  ================================================================================
 Name           Direction  Width  Clock  Description
-=============  =========  =====  =====  =============================================
-``hclk``       in         1             AHB clock
+=============  =========  =====  =====  ================================================================================
+``hclk``       in         1             AHB clock, at most 400 MHz, asynchronous to core_clk, may stop between transfers
 ``hresetn``    in         1      hclk   AHB reset, active low, released synchronously
 ``hsel``       in         1      hclk   slave select
 ``haddr``      in         12     hclk   byte address, bits 11:2 select the register
@@ -59,7 +59,7 @@ Name           Direction  Width  Clock  Description
 ``hrdata``     out        32     hclk   read data
 ``hreadyout``  out        1      hclk   transfer complete
 ``hresp``      out        1      hclk   always 0 (OKAY)
-=============  =========  =====  =====  =============================================
+=============  =========  =====  =====  ================================================================================
 
 The clock, reset and scan ports are given below.
 
@@ -169,8 +169,10 @@ in a granule of entry e, expecting beat k  any other beat                       
 any                                        a beat taken by a drain during the quiet window after a core reset  drop                                                                         none
 =========================================  ==================================================================  ===========================================================================  ===================================
 
-An abandoned granule leaves its entry busy, and its tag never completes until
-the next core reset, so its request is never answered. A beat dropped for
+An abandoned granule leaves its entry outstanding, so a later beat 0 with that
+entry starts a granule as in the table. Its tag completes only if the
+controller sends the whole granule again, which section 4 forbids, so otherwise
+its request is not answered before the next core reset. A beat dropped for
 ORDER is not retried as the start of a new granule, so the beats of the next
 granule that follow it are counted as well.
 
@@ -190,9 +192,9 @@ about five wait states at the nominal clocks, and the master must accept any
 number. ``hresp`` is always 0.
 
 Bits 11:2 of ``haddr`` select a 32-bit register and bits 1:0 are ignored. A
-write with ``hsize`` other than 2 (word) completes and changes nothing. A read
-returns the whole register for any ``hsize``. An unmapped offset reads 0 and
-ignores writes, as do reserved bits.
+write with ``hsize`` other than 2 (word) completes with no wait state and
+changes nothing. A read returns the whole register for any ``hsize``. An
+unmapped offset reads 0 and ignores writes, as do reserved bits.
 
 6.2 Register map
 ----------------
@@ -243,10 +245,11 @@ requests hashed to it wait.
 
 Software writes HASH and CREDITn and then sets CTRL.ENABLE, after every core
 reset. The port opens in the first cycle in which ENABLE and STATUS.READY are
-both 1, and ``xreq_ready`` can be 1 from the next cycle. Clearing ENABLE closes
-the port. ``xreq_ready`` falls one cycle later, so a request can still be
-accepted in the cycle in which the port closes. Work in flight completes while
-the port is closed.
+both 1, and ``xreq_ready`` rises in the next cycle if a tag is free and the
+input register can take a request. Clearing ENABLE closes the port.
+``xreq_ready`` falls one cycle later, so a request can still be accepted in the
+cycle in which the port closes. Work in flight completes while the port is
+closed.
 
 The credit counters of all four channels are loaded from CREDITn.LIMIT in the
 cycle in which the port opens if the port was drained (STATUS.DRAINED) in the
@@ -397,8 +400,11 @@ stops without ``xrsp_last``, and every register and counter takes its reset
 value. Beats and credit returns are dropped without a count. An AHB access
 waits with ``hreadyout`` at 0 until the core leaves reset and then completes,
 so a read returns the value after the reset and a write takes effect after it.
-A CTRL write that sets ENABLE and meets the reset therefore opens the port at
-the end of the quiet window with the reset values of HASH and CREDITn, which
+An access that the core performed before the reset took effect can complete
+while the core is in reset, with its result from before the reset, so such a
+read returns the value before the reset and such a write is undone by it. A
+CTRL write that sets ENABLE and waits across the reset opens the port at the
+end of the quiet window with the reset values of HASH and CREDITn, which
 software sees as described in section 6.4.
 
 After ``core_rst_n`` rises, the port keeps a quiet window, in which beats and
@@ -410,7 +416,8 @@ cycles after the later of the rise of ``core_rst_n`` and the last beat at any
 lane pin, and a beat that reaches the pins in the last 8 cycles before READY
 rises is checked as a beat after the window.
 
-The first cycle after the core reset ends behaves as follows:
+The first cycle after ``core_rst_n`` rises at the pin (core_clk, or
+``rx_clkN`` for a beat) behaves as follows:
 
 * a request offered is not accepted, and it is accepted after the port opens,
 * an AHB access is taken and completes, and a write takes effect,
@@ -504,10 +511,11 @@ Reuse of a scoreboard entry
 
 Credit return and a new sub-request
   A credit sampled at a core_clk edge can be spent by a sub-request whose
-  ``creqN_valid`` rises at the second edge after it. A credit return and a
-  sub-request in the same cycle both count. A credit belongs to its channel and
-  not to an entry, so it may come back before or after the data of any
-  sub-request.
+  ``creqN_valid`` rises at the second edge after it. A credit return finds
+  outstanding every sub-request whose ``creqN_valid`` rose at or before the
+  core_clk edge that samples the credit. A credit return and a sub-request in
+  the same cycle both count. A credit belongs to its channel and not to an
+  entry, so it may come back before or after the data of any sub-request.
 
 Credits at zero, or a full scoreboard
   The channel keeps its queue head until a credit returns and an entry frees.
@@ -543,12 +551,12 @@ Configuration write with traffic in flight
   previous setting. The cycle is not visible at the AHB port, so a request
   near the write may use either setting, and its data stay correct in both
   cases. A CREDITn write is stored at once. One that the core performs in the
-  cycle in which the port opens is stored, and the previous LIMIT is loaded.
-  Because the counters are loaded only in an opening, a CREDITn write while
-  the port is open changes nothing until the next opening with a load.
-  After a CTRL.ENABLE clear, ``xreq_ready`` falls one cycle after the core
-  performs the write, and a request accepted before it falls is served like
-  any other.
+  cycle in which the port opens is stored, the previous LIMIT is loaded, and
+  LOADED reads 0. Because the counters are loaded only in an opening, a
+  CREDITn write while the port is open changes nothing until the next opening
+  with a load. After a CTRL.ENABLE clear, ``xreq_ready`` falls one cycle after
+  the core performs the write, and a request accepted before it falls is
+  served like any other.
 
 Register reads with traffic in flight
   A read returns the register as it stands in the core cycle in which the
@@ -578,8 +586,8 @@ Lane buffer overflow
 
 Core reset in traffic
   As in section 7.1. Every accepted request is lost, a response in progress
-  stops without ``xrsp_last``, and an AHB access waits and completes after
-  the reset.
+  stops without ``xrsp_last``, and an AHB access completes after the reset,
+  or during it with its result from before the reset.
 
 AHB reset in traffic
   As in section 7.2. Only the transfer in progress is affected, and traffic,
