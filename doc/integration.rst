@@ -25,13 +25,13 @@ same sign-off slacks, static drop and total power.
 The clocks and their sources are given below. All of them are asynchronous to
 each other, and the block synchronizes every crossing itself.
 
-==========================  ===============================================  ====================  ===============================
+==========================  ===============================================  ====================  ====================================
 Pin                         Source                                           Frequency             Notes
-==========================  ===============================================  ====================  ===============================
+==========================  ===============================================  ====================  ====================================
 ``core_clk``                chip clock tree                                  1.125 GHz             pin at the middle of the west edge
 ``rx_clk0`` to ``rx_clk3``  forwarded by channel controller N with its lane  1.125 GHz, any phase  center-aligned to the lane data
-``hclk``                    fabric                                           400 MHz               AHB-Lite
-==========================  ===============================================  ====================  ===============================
+``hclk``                    fabric                                           at most 400 MHz       AHB-Lite, may stop between transfers
+==========================  ===============================================  ====================  ====================================
 
 The clock figures of the routed block are given below. Insertion is the
 arrival at the latest register of the clock, and skew is the spread over all of
@@ -249,18 +249,22 @@ given in section 2. They are independent and can be released in either order.
 ``core_rst_n`` may be released at any time.
 
 After ``core_rst_n`` rises the port keeps a quiet window. It drops every beat
-and credit return without a count until no drain has taken a beat for 512
-consecutive core cycles (455 ns), and only then sets STATUS.READY. Every beat
-restarts the count, and READY rises at most 520 core cycles after the later
-of the reset release and the last beat at the lane pins. ``xreq_ready`` and
-every ``creqN_valid`` stay 0 in the window, and AHB accesses are served.
+that a drain takes and every credit return without a count until no drain has
+taken a beat for 512 consecutive core cycles (455 ns), and only then sets
+STATUS.READY. A drain takes a beat up to 8 core cycles after it reaches the
+pins, so READY rises 512 to 520 core cycles after the later of the reset
+release and the last beat at the lane pins, and a beat that reaches the pins
+in the last 8 cycles before READY rises is checked as a beat after the window.
+``xreq_ready`` and every ``creqN_valid`` stay 0 in the window, and AHB accesses
+are served.
 
 A core reset during operation loses every accepted request, may cut a
 response short without ``xrsp_last``, and resets every register and counter.
-An AHB access in progress waits until the core leaves reset and then
-completes. An AHB reset alone affects only the transfer in progress, and
-traffic goes on. The outcomes at every port are given in the interface
-specification, section 7.
+An AHB access in progress completes after the core leaves reset, or during
+the reset with its result from before it if the core performed the access
+before the reset took effect. An AHB reset alone affects only the transfer in
+progress, and traffic goes on. The outcomes at every port are given in the
+interface specification, section 7.
 
 6. Programming
 ==============
