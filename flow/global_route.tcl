@@ -54,6 +54,17 @@ global_route -start_incremental
 repair_design -case_ports -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_hold $::env(HOLD_MARGIN)
+
+# Hold buffers stand in chains at their flops, three or four to a bit on
+# the crossbar address inputs, and packed together they left a track of M4
+# over at the splitter's input registers. A site on each side spreads them.
+set hold_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match "hold*" [$inst getName]]} {
+    lappend hold_buffers $inst
+  }
+}
+set_placement_padding -instances $hold_buffers -left 1 -right 1
 detailed_placement
 global_route -end_incremental
 

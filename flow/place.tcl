@@ -30,6 +30,28 @@ foreach port {scan_en scan_mode} {
     -buffer_name ${port}_port_buffer -net_name ${port}_buffered
 }
 
+# A lane region keeps other cells out, so the buffers of a lane's pins
+# join its group. Left outside, they were pushed beside the lane buffer,
+# up to 16 um from both their pin and their flop, and their wires crowded
+# M2 along the south edge.
+set block [ord::get_db_block]
+set buffer_master $::env(PORT_BUFFER)
+for {set lane 0} {$lane < 4} {incr lane} {
+  set group [$block findGroup lane$lane]
+  set members 0
+  foreach port [$block getBTerms] {
+    if {![regexp "^(rx_\[a-z\]+$lane|creq${lane}_\[a-z\]+)(\\\[|\$)" [$port getName]]} continue
+    foreach pin [[$port getNet] getITerms] {
+      set cell [$pin getInst]
+      if {[[$cell getMaster] getName] eq $buffer_master && [$cell getGroup] eq "NULL"} {
+        $group addInst $cell
+        incr members
+      }
+    }
+  }
+  puts "lane$lane region: $members port buffers"
+}
+
 # ============================================================================
 # Repair
 # ============================================================================
