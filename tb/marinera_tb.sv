@@ -2,14 +2,15 @@
 // marinera_tb.sv    Self-checking testbench of the memory port
 // ============================================================================
 
-module marinera_tb;
+module marinera_tb #(
+  parameter int TAGS = 124
+);
 
   timeunit 1ns;
   timeprecision 1ps;
 
   import marinera_tb_pkg::*;
 
-  localparam int TAGS         = 124;
   localparam int LANES        = 4;
   localparam int ENTRIES      = 32;
   localparam int SOURCES      = 1024;
@@ -119,7 +120,15 @@ module marinera_tb;
   // The port is the only slave on its bus
   assign hready = hreadyout;
 
-  marinera dut (
+  // A netlist has no parameters, so TAGS reaches the design only in a sized
+  // build, which sets the bench's TAGS and defines SIZED_BUILD
+`ifdef SIZED_BUILD
+  `define DUT_PARAMETERS #(.TAGS (TAGS))
+`else
+  `define DUT_PARAMETERS
+`endif
+
+  marinera `DUT_PARAMETERS dut (
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_n),
     .xreq_valid   (xreq_valid),
