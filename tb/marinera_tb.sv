@@ -3007,6 +3007,7 @@ module marinera_tb #(
   `include "meet_runs.svh"
   `include "reload_runs.svh"
   `include "error_runs.svh"
+  `include "tag_runs.svh"
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -3119,6 +3120,7 @@ module marinera_tb #(
       "reload_limits", "reload_edge", "reload_reset", "reload_rate", "reload_excess", "reload_hash":
         test_reload();
       "error_flag":   test_error_flag();
+      "tag_fill":     test_tag_fill();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
