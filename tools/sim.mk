@@ -314,10 +314,31 @@ clock-activity-fails: $(SIM_BUILD)/poppy/sources.f
 	done
 
 # ============================================================================
+# Sized builds
+# ============================================================================
+
+# Each size is a build of its own: the bench's TAGS is set and, with
+# SIZED_BUILD defined, passed on to the design
+SIM_TAG_COUNTS   ?= 96 120 124 128
+SIM_TAG_WORKLOAD ?= 120 124 128
+
+# $(call sim_sized_runs,TEST,COUNTS): one line a size, as sim_all_runs
+# takes them
+sim_sized_runs = for tags in $(2); do printf '$(1)_%s\t-D SIZED_BUILD -G TAGS=%s +test=$(1)\n' $$tags $$tags; done
+
+.PHONY: sim-tag-counts sim-tag-workload
+sim-tag-counts: $(SIM_BUILD)/poppy/sources.f
+	$(call sim_all_runs,$(SIM_POPPY),$(SIM_BUILD)/poppy/tag_counts,$(call sim_sized_runs,tag_fill,$(SIM_TAG_COUNTS)))
+
+sim-tag-workload: $(SIM_BUILD)/poppy/sources.f
+	$(call sim_all_runs,$(SIM_POPPY),$(SIM_BUILD)/poppy/tag_workload,$(call sim_sized_runs,workload,$(SIM_TAG_WORKLOAD)))
+
+# ============================================================================
 # Bench runs on faulty RTL copies
 # ============================================================================
 
-SIM_RTL_FAULTS ?= $(wildcard tests/cases/reload_*.patch tests/cases/bank_*.patch tests/cases/error_*.patch)
+SIM_RTL_FAULTS ?= $(wildcard tests/cases/reload_*.patch tests/cases/bank_*.patch tests/cases/error_*.patch \
+                             tests/cases/tag_*.patch)
 
 # Each patch names the run that must refuse its copy (Run:) and every
 # message that run must print (an Expect: line each)
