@@ -891,7 +891,7 @@ meet_stop     LIMIT of 0 on channel 0, core reset inside a slow response, both r
 meet_lane     lane 3 at twice the core rate losing beat 7, duplicate returns to a free and a reused entry, a source offered twice      error counts, lost requests, duplicate as data, both answers
 ============  =======================================================================================================================  =======================================================================
 
-Releases 1.3 and 1.4 add the runs below. They run beside the meet runs,
+Releases 1.3 to 1.6 add the runs below. They run beside the meet runs,
 outside the twelve of the sign-off bench check. The registers run also changes the
 limits and opens the port in flight, so that the twelve runs reopen the port
 with and without a load.
@@ -905,6 +905,8 @@ reload_reset   core reset and hresetn before, between and after the clear and se
 reload_rate    opened at limit 4, reloaded to 0x10, column walk                                                                        ``bytes_per_cycle`` at least 30 after the reload
 reload_excess  an extra credit on lane 0 with three owed, then all but one owed credit back and a limit change at the early DRAINED    sub-requests sent, DRAINED, LOADED, EXCESS_CREDIT, limit in force
 reload_hash    HASH writes cut by ``hresetn`` at three phases and four clock offsets in limit changes, some with CREDITn writes        HASH old or new, other registers, LOADED, channel of every granule
+error_flag     every error kind on each lane, writes that keep or clear ERROR, an event in the clearing cycle, saturation, resets      STATUS.ERROR in each case of the interface specification, section 6.6
+tag_fill       one-granule requests 1 to 9 idle cycles apart (the last 0 to 9), no data back, five trials, at 96 to 128 tags           exactly TAGS requests accepted, ``xreq_ready`` low only with every tag in use
 =============  ======================================================================================================================  =======================================================================
 
 In every run the bench asserts the port rules of the interface specification

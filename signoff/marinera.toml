@@ -26,4 +26,4 @@ inc       = ["tb"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=meet_open", "+test=meet_traffic", "+test=meet_stop", "+test=meet_lane",
              "+test=reload_limits", "+test=reload_edge", "+test=reload_reset", "+test=reload_rate",
-             "+test=reload_excess", "+test=reload_hash", "+test=error_flag"]
+             "+test=reload_excess", "+test=reload_hash", "+test=error_flag", "+test=tag_fill"]
