@@ -2,14 +2,15 @@
 // marinera_tb.sv    Self-checking testbench of the memory port
 // ============================================================================
 
-module marinera_tb;
+module marinera_tb #(
+  parameter int TAGS = 124
+);
 
   timeunit 1ns;
   timeprecision 1ps;
 
   import marinera_tb_pkg::*;
 
-  localparam int TAGS         = 124;
   localparam int LANES        = 4;
   localparam int ENTRIES      = 32;
   localparam int SOURCES      = 1024;
@@ -119,7 +120,15 @@ module marinera_tb;
   // The port is the only slave on its bus
   assign hready = hreadyout;
 
-  marinera dut (
+  // A netlist has no parameters, so TAGS reaches the design only in a sized
+  // build, which sets the bench's TAGS and defines SIZED_BUILD
+`ifdef SIZED_BUILD
+  `define DUT_PARAMETERS #(.TAGS (TAGS))
+`else
+  `define DUT_PARAMETERS
+`endif
+
+  marinera `DUT_PARAMETERS dut (
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_n),
     .xreq_valid   (xreq_valid),
@@ -2998,6 +3007,7 @@ module marinera_tb;
   `include "meet_runs.svh"
   `include "reload_runs.svh"
   `include "error_runs.svh"
+  `include "tag_runs.svh"
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -3110,6 +3120,7 @@ module marinera_tb;
       "reload_limits", "reload_edge", "reload_reset", "reload_rate", "reload_excess", "reload_hash":
         test_reload();
       "error_flag":   test_error_flag();
+      "tag_fill":     test_tag_fill();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
