@@ -383,6 +383,16 @@ Release 1.5 adds STATUS.ERROR (section 6.6). In release 1.4 STATUS bit 5 read
 in both releases, and so is every reset value, so STATUS still reads
 0x0000_000C after a core reset.
 
+6.8 Changes from release 1.5
+----------------------------
+
+Release 1.6 gives the last free tag to a waiting request. In release 1.5 and
+earlier ``xreq_ready`` fell while one tag was still free, unless a request
+came in the cycle after the acceptance that left one tag free, so with gaps
+between requests the port held TAGS - 1 of them and a tag retired while none
+was free was offered only after a second one retired. Every register, field
+and reset value is the same in both releases.
+
 7. Resets
 =========
 

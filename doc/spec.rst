@@ -85,8 +85,10 @@ retirement. A tag is complete when granules 0 to ``len`` have all arrived. Up to
 four tags complete in one cycle, each exactly once. The next free tag is the
 lowest tag that is neither busy nor offered nor being allocated, found by a
 binary tree over the busy flags, and it is given from a register. A tag
-retired in a cycle can be found from the next cycle on. Which free tag is
-given is not visible at the ports.
+retired in a cycle can be found from the next cycle on. ``xreq_ready`` is a
+register, set from the next value of the offer register, so it is 1 in a
+cycle exactly when a tag is offered in it, and all TAGS tags can be in use at
+once. Which free tag is given is not visible at the ports.
 
 2.2 Return path
 ---------------
@@ -1492,18 +1494,20 @@ The spares and tie cells take 109.7 um2 by their LEF sizes (table of section
 (177 um2) left for the growth of the new layout. Release 1.4's layout (run 23)
 routed at 53.6% with the spares, and its idle share was 14.81%.
 
-15. Error summary, a metal-only change
-======================================
+15. Error summary
+=================
 
-Release 1.5 adds STATUS.ERROR, a bit that any error event counted in an ERRn
-field sets and that a word write of 1 clears (interface specification,
-sections 6.6 and 6.7). It is made in the metal layers of release 1.4 alone,
-on its spare cells, so that a chip built on release 1.4 takes it with new
-metal masks only. Release 1.4's RTL, bench, constraints, flow scripts and
-settings stay as they are, and make still rebuilds its routed database. The
-RTL, bench, model and interface changes are the patch
-``eco/release-1.5.patch``, which make applies to a copy in
-``build/eco/src``.
+STATUS.ERROR is a bit that any error event counted in an ERRn field sets and
+that a word write of 1 clears (interface specification, sections 6.6 and
+6.7). It came with release 1.5, as a metal-only change on the spare cells of
+release 1.4 (sections 15.2 to 15.4), so that a chip built on release 1.4
+takes it with new metal masks only. Its RTL, bench, model and interface
+changes are the patch ``eco/release-1.5.patch``. Commit 258dcc5 still builds
+release 1.5 with ``make handoff`` and ``make signoff``, which apply the
+patch to a copy in ``build/eco/src``. From release 1.6 the change is part of
+the block's RTL, bench and models, and the block is laid out again from
+synthesis, so the patch, ``signoff/marinera_release15.toml`` and the metal
+routing scripts stay in the tree outside the build and CI.
 
 15.1 Function
 -------------
@@ -1518,15 +1522,14 @@ is kept as a net of its own in synthesis, so that the change reuses it
 instead of building bit 5 of the multiplexer again. Without that the
 patch below had 67 gates; with it, 37.
 
-In the patched copy the bench models the bit in every STATUS check, the
+The bench models the bit in every STATUS check, the
 registers run (one of the twelve of the sign-off bench check) sets the bit
 with two excess credits, reads it, keeps it through a write of 0, an ERR0
 write and a halfword write, and clears it, and the extra run error_flag
 works the cases of the interface specification, section 6.6, one check
 each. The reference model holds the bit and writes the table that the
 error_flag run checks. Six faulty copies of the RTL
-(``tests/cases/error_*.patch`` in the patched copy) are each refused by
-``make sim-rtl-fails``.
+(``tests/cases/error_*.patch``) are each refused by ``make sim-rtl-fails``.
 
 15.2 Patch and need
 -------------------
