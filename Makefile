@@ -472,7 +472,7 @@ eco-picture: $(ECO_BUILD)/final.def
 # ============================================================================
 
 .PHONY: ci
-CI_STEPS := sim-extra sim-cases sim-random-start clock-activity sim-fails model-vectors detail_place equiv early \
+CI_STEPS := sim-extra sim-tag-counts sim-cases sim-random-start clock-activity sim-fails model-vectors detail_place equiv early \
             check-floorplan check-floorplan-fails check-floorplan-floor-fails check-feed-points-fails check-scan-order-fails check-scan-keep check-scan-keep-fails \
             check-lane-pins check-lane-pins-fails check-spares-placed \
             handoff-sdc-fails handoff-manifest-fails
