@@ -93,6 +93,61 @@ global_connect
 check_placement -verbose
 check_supplies
 
+# ============================================================================
+# Leakage recovery
+# ============================================================================
+
+# Repair leaves LVT and SLVT cells on paths with slack to spare, and their
+# leakage at SS counts against the idle share (run 28: 15.01% against the
+# 15% limit). Each logic cell outside the clock network moves to the next
+# slower threshold, most slack first, and keeps it only while the worst
+# setup slack stays at the ECO margin. The flavours share one footprint, so
+# no wire changes.
+extract_parasitics -ext_model_file $rules -for_timing
+set candidates {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*)_(SL|L)$} $master -> base vt] || [string match "ICG*" $master]} {
+    continue
+  }
+  set output ""
+  set clock 0
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {[$term isOutputSignal] && $net ne "NULL"} {
+      set output "[$inst getName]/[[$term getMTerm] getName]"
+      if {[$net getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+    }
+  }
+  if {$clock || $output eq ""} {
+    continue
+  }
+  set slack [get_property [get_pins $output] slack_max]
+  if {$slack eq "INF"} {
+    set slack 1e9
+  }
+  if {$slack >= $::env(ECO_SETUP_MARGIN)} {
+    lappend candidates [list $slack [$inst getName] $base $vt]
+  }
+}
+
+set swaps 0
+foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+  lassign $candidate slack name base vt
+  foreach slower [expr {$vt eq "SL" ? {L R} : {R}}] {
+    replace_cell $name ${base}_$slower
+    if {[sta::worst_slack_cmd max] * 1e12 < $::env(ECO_SETUP_MARGIN)} {
+      replace_cell $name ${base}_$vt
+      break
+    }
+    set vt $slower
+    incr swaps
+  }
+}
+puts "leakage recovery: $swaps threshold steps on [llength $candidates] cells"
+
 save_stage 13_eco
 write_db      $out_dir/final.odb
 write_def     $out_dir/final.def
