@@ -247,7 +247,7 @@ Response port, 32 bytes a beat      32 B/cycle    94%
 Splitter, one request a cycle       1 a cycle     0.47 a cycle
 Channel request lane                1 a cycle     0.117 a cycle
 Bank accesses, 4 banks              4 a cycle     0.94 reads and 0.94 writes, 47%
-Tags                                124           121 (section 5.2)
+Tags                                124           120 (section 5.2)
 Scoreboard entries                  32 a channel  29 (section 5.3)
 Lane buffer                         64 beats      at most 8 (section 5.5)
 ==================================  ============  ===============================
@@ -274,27 +274,34 @@ workload measures the lifetime instead. The walk is bound by the tags, so it
 carries 64 x TAGS / L bytes a cycle, and the runs at three sizes give the
 lifetime below.
 
-=====  ===============  ===========================
-TAGS   bytes_per_cycle  L = 64 x TAGS / B, cycles
-=====  ===============  ===========================
-120    29.99            256
-124    30.89            257
-128    31.76            258
-=====  ===============  ===========================
+=====  ===============  =========  ===========================
+TAGS   bytes_per_cycle  peak_tags  L = 64 x TAGS / B, cycles
+=====  ===============  =========  ===========================
+120    30.09            120        255
+124    31.01            124        256
+128    31.89            128        257
+=====  ===============  =========  ===========================
 
-The measured lifetime is 6 cycles over the paper figure, because the tag is
-offered again two cycles after its retirement and the response holds it for
-both rows. With L = 257 the walk needs ceil(30 x 257 / 64) = 121 tags, and
-with two tags for the spread of the lifetime the floor is 123.
+The runs are ``make sim-tag-workload``, each a build of its own with TAGS
+set, on the RTL of release 1.6. The measured lifetime is 5 cycles over the
+paper figure, because the tag is offered again two cycles after its
+retirement and the response holds it for both rows. With L = 256 the walk
+needs ceil(30 x 256 / 64) = 120 tags, and with two tags for the spread of
+the lifetime the floor is 122.
 
 TAGS is set within the floor and 128 to bring the placed cell count nearest
 50,000. At 128 the first placement held 54,357 cells, so the smallest size
-serves, and TAGS is 124 rather than 123 because the tag table gates its
-entries in pairs. The planned size of about 50,000 placed cells is corrected
-to the figure that the flow measures at 124, given in the run records.
-At 124 tags and 30 B/cycle a lifetime of 264 cycles (235 ns) is covered.
-The round trip of 240 ns named in the requirements is covered only at 128,
-which the accepted range of 96 to 128 allows for.
+serves. TAGS was set to 124 when the walk measured a lifetime of 257 cycles
+and a floor of 123, because the tag table gates its entries in pairs.
+Before release 1.6 the port left one tag unused whenever requests did not
+come back to back (interface specification, section 6.8), which lengthened
+the lifetime by a cycle. TAGS stays 124, two over the floor of 122. The
+planned size of about 50,000 placed cells is corrected to the figure that
+the flow measures at 124, given in the run records. At 124 tags and
+30 B/cycle a lifetime of 264 cycles (235 ns) is covered. The round trip of
+240 ns named in the requirements (a lifetime of 270 cycles) is covered only
+at 128, which the accepted range of 96 to 128 allows for. At 124 tags the
+walk carries 64 x 124 / 270 = 29.4 B/cycle there.
 
 5.3 Scoreboards and credits
 ---------------------------
@@ -848,7 +855,7 @@ The main sizes and their margins are summarized below.
 Quantity              Size                        Need                                                  Margin
 ====================  ==========================  ====================================================  ====================================
 Throughput            32 B/cycle (lanes)          30 B/cycle                                            6.7%
-Tags                  124                         121, floor 123                                        1 tag over the floor
+Tags                  124                         120, floor 122                                        2 tags over the floor
 Scoreboard entries    32 a channel                29                                                    3 entries
 Lane buffer           64 beats                    8                                                     56 beats
 Latency               18 cycles                   15 planned                                            3 cycles
