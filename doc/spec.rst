@@ -878,7 +878,9 @@ workload      column walk of section 5.1                                        
 latency       single granules without contention                                                                                       ``reassembly_latency_cycles`` at most 18
 random        random lengths, addresses, sources, return order and gaps, scoreboards kept full                                         data, sources and counts against the model, DR-6
 linear        LINEAR = 1 and every GROUP_LOG2                                                                                          channel of every granule against section 3
-backpressure  ``xrsp_ready`` low in long and random stretches                                                                          no loss, tags reused, ``xreq_ready`` falls and recovers
+backpressure  ``xrsp_ready`` low in long and random stretches, then one-granule requests with the lanes held until every               no loss, tags reused, ``xreq_ready`` falls and recovers, exactly TAGS
+              tag is in use, each request returned alone and its tag refilled                                                          taken with no data back, each freed tag taken again, ``xreq_ready`` low
+                                                                                                                                       only with every tag in use
 core_reset    core reset in mid-traffic, controllers returning old beats and credits, request and AHB access in the first cycle after  DR-2, quiet window, credit load, every later response, reset bypass with ``scan_mode`` set
 ahb_reset     ``hresetn`` in mid-traffic and at every phase of a write, access in the first cycle after                                L-4, DR-3, register contents
 registers     every register and field, then a limit change by the procedure of the interface specification and an opening in flight   reset values, access rules, clears, STATUS and the limit after each

@@ -346,6 +346,7 @@ module marinera_tb #(
   longint      credit_edge     [LANES];
   bit          lanes_held;
   bit          lane_held       [LANES];
+  int          lane_release    [LANES];
   bit          class_order;
 
   real         latency_min_ns;
@@ -988,8 +989,12 @@ module marinera_tb #(
       return;
     end
 
-    if (send_id[lane] < 0 && !lanes_held && !lane_held[lane])
+    // A held lane starts only the granules released to it
+    if (send_id[lane] < 0 && ((!lanes_held && !lane_held[lane]) || lane_release[lane] > 0)) begin
       start_next_granule(lane);
+      if (send_id[lane] >= 0 && lane_release[lane] > 0)
+        lane_release[lane]--;
+    end
 
     if (send_id[lane] < 0 || (send_beat[lane] > 0 && random_percent(STREAM_LANE + lane, beat_gap_percent))) begin
       drive_idle(lane);
@@ -1887,6 +1892,129 @@ module marinera_tb #(
   // backpressure: long xrsp_ready low periods, every tag in use
   // ==========================================================================
 
+  localparam logic [47:0] HELD_TAGS_BASE   = 48'h0001_8000_0000;
+  localparam logic [47:0] HELD_TAGS_REFILL = 48'h0001_C000_0000;
+  localparam int          HELD_TAGS_HOLD   = 300;
+  localparam int          HELD_TAGS_WAIT   = 2000;
+  localparam int          HELD_TAGS_REUSE  = 200;
+
+  bit held_tags_on;
+  bit held_tags_judged;
+  int held_tags_taken;
+  int held_tags_freed;
+  int held_tags_low_cycles;
+  int held_tags_high_cycles;
+
+  // Sampled at the edge, before the port's flops move. Judged only while
+  // every tag freed has shown its last beat at the port and the lanes hold
+  // the rest, so the tags in use are known exactly.
+  always @(posedge core_clk) begin : held_tags_monitor
+    int in_use;
+    if (held_tags_on) begin
+      in_use = held_tags_taken - held_tags_freed;
+      if (held_tags_judged && port_opened && in_use < TAGS && xreq_ready !== 1'b1) begin
+        if (held_tags_low_cycles == 0)
+          fail($sformatf("xreq_ready low with %0d of %0d tags in use and the lanes held", in_use, TAGS));
+        held_tags_low_cycles++;
+      end
+      if (held_tags_judged && in_use >= TAGS && xreq_ready !== 1'b0) begin
+        if (held_tags_high_cycles == 0)
+          fail($sformatf("xreq_ready high with all %0d tags in use and the lanes held", TAGS));
+        held_tags_high_cycles++;
+      end
+      if (xreq_valid === 1'b1 && xreq_ready === 1'b1)
+        held_tags_taken++;
+    end
+  end
+
+  // Every tag taken with the lanes holding all data, then each request
+  // returned alone, so that every tag in turn is the only one free. Freed
+  // tags can wait unseen in the output queue behind a stalled beat, so the
+  // port takes responses while a tag is returned. One granule a request,
+  // the channels in turn, keeps every channel within its credits and
+  // scoreboard, so the input register never waits and xreq_ready follows
+  // the free tags alone.
+  task automatic hold_every_tag();
+    int waited;
+    int in_use;
+    int accepted;
+    int completed;
+    int index;
+
+    drain();
+    ready_hold            = 1'b1;
+    lanes_held            = 1'b1;
+    request_gap_percent   = 30;
+    held_tags_taken       = 0;
+    held_tags_freed       = 0;
+    held_tags_low_cycles  = 0;
+    held_tags_high_cycles = 0;
+    held_tags_judged      = 1'b1;
+    held_tags_on          = 1'b1;
+
+    // One request more than the tags
+    for (index = 0; index <= TAGS; index++)
+      offer_granule(address_on_channel(HELD_TAGS_BASE, index, index % LANES));
+    waited = 0;
+    while (held_tags_taken < TAGS && waited < HELD_TAGS_WAIT) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    wait_core(HELD_TAGS_HOLD);
+
+    in_use = tag_taken.size() - tag_retired.size();
+    if (held_tags_taken != TAGS || in_use != TAGS)
+      fail($sformatf("%0d requests taken and %0d tags in use with no data back, expected %0d", held_tags_taken, in_use,
+                     TAGS));
+
+    // Each tag freed alone and taken again
+    ready_hold    = 1'b0;
+    ready_percent = 100;
+    for (index = 0; index < TAGS && held_tags_taken == TAGS + index; index++) begin
+      held_tags_judged = 1'b0;
+      accepted  = accepted_count;
+      completed = completed_count;
+      lane_release[index % LANES]++;
+      waited = 0;
+      while ((completed_count == completed || accepted_count == accepted) && waited < HELD_TAGS_REUSE) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      if (completed_count == completed)
+        fail($sformatf("request %0d of %0d not answered within %0d cycles of its data", index, TAGS, HELD_TAGS_REUSE));
+      else if (accepted_count == accepted)
+        fail($sformatf("request %0d of %0d answered, its tag not taken again within %0d cycles with %0d of %0d in use",
+                       index, TAGS, HELD_TAGS_REUSE, held_tags_taken - held_tags_freed - 1, TAGS));
+      else begin
+        held_tags_freed++;
+        held_tags_judged = 1'b1;
+        offer_granule(address_on_channel(HELD_TAGS_REFILL, index, index % LANES));
+      end
+    end
+    held_tags_on = 1'b0;
+    note($sformatf("%0d tags freed alone and taken again, xreq_ready low in %0d cycles with a tag free, high in %0d with none",
+                   held_tags_freed, held_tags_low_cycles, held_tags_high_cycles));
+
+    // The output queue holds two one-granule responses, so a tag frees and
+    // the waiting request is taken with the port stalled
+    ready_hold = 1'b1;
+    for (int lane = 0; lane < LANES; lane++)
+      lane_release[lane] = 0;
+    lanes_held = 1'b0;
+    waited = 0;
+    while ((offer_active || offer_queue.size() > 0) && waited < HELD_TAGS_WAIT) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (offer_active || offer_queue.size() > 0)
+      fail($sformatf("request waiting for a tag not taken within %0d cycles of the data returning, response port stalled",
+                     HELD_TAGS_WAIT));
+
+    ready_hold          = 1'b0;
+    request_gap_percent = 0;
+    drain();
+  endtask
+
   task automatic test_backpressure();
     set_lanes(100.0, 100.0, 1'b0, 0, 1'b0);
     open_port(32'h40, 32, 32, 32, 32);
@@ -1910,6 +2038,7 @@ module marinera_tb #(
     end
 
     wait_traffic_sent();
+    hold_every_tag();
     final_checks();
     note($sformatf("peak requests held %0d", peak_in_flight));
   endtask
