@@ -10,14 +10,12 @@ ASAP7 on a die of 233.82 x 180.36 um. The chip places 32 of them, each between
 the crossbar on its north edge and four DRAM channel controllers across the die
 to its south. The ports and registers are given in the interface
 specification, and the design in the specification. The block delivered is
-release 1.5 (run 27 of commit 1eca5eb): release 1.4 (run 23 of commit
-c003a37) with STATUS.ERROR added as a metal-only change on its spare cells.
-Release 1.4 is release 1.3's function laid out again from synthesis in
-release 1.3's outline, with the same pins and abstract and with spare cells
-for metal-only changes. Sections 3.1 and 3.2 give what changes. The metal-only
-change keeps every cell and the clock tree, so the figures of sections 2, 4
-and 10 come from run 23 unless a figure names another run; run 27 gave the
-same sign-off slacks, static drop and total power.
+release 1.6 (run 29 of commit e69afc9): release 1.5's function, with
+STATUS.ERROR in the RTL and the tag table's mend that gives the last free
+tag to a waiting request, laid out again from synthesis in release 1.4's
+outline with the same pins and abstract and with spare cells for metal-only
+changes. Sections 3.1 to 3.3 give what changes. The figures of sections 2,
+9 and 10 come from run 29.
 
 2. Clocks
 =========
@@ -42,16 +40,16 @@ registers at the crossbar, channel and AHB interfaces at that time.
 ==========================  ======  ==================  ===============  ===============================  ==============================  ===
 Clock                       Corner  Insertion           Skew             Mean arrival at port registers   Port register skew (sign-off)   Run
 ==========================  ======  ==================  ===============  ===============================  ==============================  ===
-``core_clk``                SS      305.1 ps            63.8 ps          268.8 ps                         24.8 ps, 619 registers          23
-``core_clk``                TT      not measured        not measured     206.0 ps                         24.4 ps                         23
-``core_clk``                FF      201.9 ps            51.9 ps          172.4 ps                         24.9 ps                         23
-``rx_clk0``                 SS      143.7 ps            12.0 ps          117.1 ps                         11.7 ps, 75 registers           23
-``rx_clk1``                 SS      142.5 ps            10.4 ps          117.1 ps                         13.2 ps, 75 registers           23
-``rx_clk2``                 SS      145.3 ps            14.1 ps          116.4 ps                         9.9 ps, 75 registers            23
-``rx_clk3``                 SS      139.7 ps            12.6 ps          116.4 ps                         11.7 ps, 75 registers           23
-``rx_clk0`` to ``rx_clk3``  FF      83.3 to 87.5 ps     5.2 to 7.0 ps    70.7 to 71.8 ps                  6.3 to 8.5 ps                   23
-``hclk``                    SS      not measured        not measured     148.8 ps                         91.3 ps, 74 registers           23
-``hclk``                    FF      not measured        not measured     91.1 ps                          52.9 ps                         23
+``core_clk``                SS      301.9 ps            63.1 ps          267.8 ps                         27.1 ps, 619 registers          29
+``core_clk``                TT      not measured        not measured     204.7 ps                         24.0 ps                         29
+``core_clk``                FF      198.8 ps            50.7 ps          171.1 ps                         24.1 ps                         29
+``rx_clk0``                 SS      142.7 ps            5.6 ps           113.5 ps                         10.0 ps, 75 registers           29
+``rx_clk1``                 SS      136.1 ps            4.9 ps           113.1 ps                         11.6 ps, 75 registers           29
+``rx_clk2``                 SS      136.0 ps            3.4 ps           115.4 ps                         21.6 ps, 74 registers           29
+``rx_clk3``                 SS      141.0 ps            5.3 ps           114.9 ps                         14.3 ps, 75 registers           29
+``rx_clk0`` to ``rx_clk3``  FF      81.0 to 87.7 ps     2.8 to 4.1 ps    69.5 to 71.0 ps                  6.0 to 11.8 ps                  29
+``hclk``                    SS      not measured        not measured     141.4 ps                         93.6 ps, 74 registers           29
+``hclk``                    FF      not measured        not measured     85.3 ps                          55.0 ps                         29
 ==========================  ======  ==================  ===============  ===============================  ==============================  ===
 
 For a lane clock the skew column gives the spread of the data-to-clock arrival
@@ -110,7 +108,24 @@ mismatch of the group outside the block comes out of that window. The lane
 tree inside the block then holds the capture flops to the spread given in
 section 2.
 
-3.1 Changes from release 1.4
+3.1 Changes from release 1.5
+----------------------------
+
+Release 1.6 gives the last free tag to a waiting request. With gaps between
+requests, release 1.5 held at most TAGS - 1 requests, and a tag retired
+while none was free was offered only after a second one retired (interface
+specification, section 6.8). Every register, field and reset value is the
+same. STATUS.ERROR is now part of the RTL, and the block is laid out again
+from synthesis, so every cell, wire and mask is new, the clock tree
+included, and the ERROR register is one of the scan flops of ``u_regs``.
+The abstract (LEF) and the lane pin order are compared line by line with
+release 1.4's, which release 1.5 kept, when the hand-off views are written,
+and are equal, so the chip's floorplan and the abstract built on it need no
+change. The timing models, netlist, SPEF and GDS are new, and the chip must
+take them all from the same run. The block keeps its 1,053 spare cells for
+a later metal-only change, none of them in use.
+
+3.2 Changes from release 1.4
 ----------------------------
 
 Release 1.5 is a metal-only change of release 1.4: STATUS gains bit 5,
@@ -127,7 +142,7 @@ hand-off). A chip built on release 1.4 takes release 1.5 with those six new
 masks. The timing models, netlist, SPEF and GDS are new, and the chip must
 take them all from the same run.
 
-3.2 Changes from release 1.3
+3.3 Changes from release 1.3
 ----------------------------
 
 Release 1.4 is release 1.3's function, with the credit reload in the RTL,
@@ -163,7 +178,7 @@ OAI21, AOI22, OAI22) and one RVT scan flop. A metal-only change makes a new
 release of the block with new views, and the chip floorplan and abstract
 stay as they are.
 
-3.3 Changes from release 1.2
+3.4 Changes from release 1.2
 ----------------------------
 
 Release 1.3 is a functional ECO on release 1.2's routed database. Its
@@ -175,7 +190,7 @@ sits, inside the block. For software, STATUS gains bits 3 (DRAINED) and 4
 (LOADED) and reads 0x0000_000C after a core reset, and the credit limits can
 be changed without a core reset (section 6).
 
-3.4 Changes from release 1.1
+3.5 Changes from release 1.1
 ----------------------------
 
 Release 1.2 keeps the ports, the edges and the order rules of release 1.1
@@ -350,11 +365,9 @@ not on any chain.
 The chains are stitched once the clock trees stand, in the order of the
 clock tree: the flops of one clock leaf are consecutive, and a chain passes
 from leaf to leaf along the tree, so that a shift hop crosses between leaves
-only where they are neighbours. The core_clk chains hold 1,075 to 1,136
-flops each, the lane chains 603 each and the hclk chain 74 (run 23).
-Release 1.5 uses one spare register, for STATUS.ERROR, after
-``u_regs.excess_count[29]`` in chain 5, which grows to 1,084 flops; every
-other spare register is on no chain (section 3.2). The
+only where they are neighbours. The core_clk chains hold 1,051 to 1,144
+flops each, the lane chains 603 each and the hclk chain 74 (run 29). No
+spare register is on a chain (section 3.3). The
 order of every chain is in the routed netlist of the hand-off, from its
 ``scan_in`` bit through the SI pins to its ``scan_out`` bit, and the pattern
 generator must take it from there. Release 1.0 stitched the chains by
@@ -379,14 +392,14 @@ chip must use the power of its own SRAMs in their place.
 ==========================================================  ===============  ===========  ===
 Part                                                        Workload         Idle         Run
 ==========================================================  ===============  ===========  ===
-Standard cells                                              16.39 mW         2.43 mW      23
-Standard cells, clock nets                                  5.44 mW          1.65 mW      23
-Standard cells, leakage                                     0.44 mW          0.48 mW      23
+Standard cells                                              16.57 mW         2.41 mW      29
+Standard cells, clock nets                                  5.66 mW          1.72 mW      29
+Standard cells, leakage                                     0.37 mW          0.40 mW      29
 SRAMs, the specification's budget (8 x 3 mW, 4 x 1.5 mW)    30 mW            not given    none
-Whole block, sign-off (SRAMs counted at 81.7 mW)            96.9 mW          not run      23
+Whole block, sign-off (SRAMs counted at 81.7 mW)            97.1 mW          not run      29
 ==========================================================  ===============  ===========  ===
 
-Idle power is 14.81% of the full-load standard-cell power, against the
+Idle power is 14.55% of the full-load standard-cell power, against the
 specification's limit of 15%. The spare cells leak about 5 uW of it
 (specification, section 14.7). The lane clocks keep running while their lanes
 are idle, so the lane trees count in the idle figure.
@@ -397,11 +410,11 @@ at 0.63 V). The block's own drop is given below.
 ====  ====================  ====================================================  ===
 Rail  Drop at SS            Worst point                                           Run
 ====  ====================  ====================================================  ===
-VDD   2.23%, 14.1 mV        lane 3 buffer SRAM, (226.66, 20.4) um                 23
-VSS   2.05%, 12.9 mV        lane 3 buffer SRAM, (226.66, 20.4) um                 23
+VDD   2.24%, 14.1 mV        lane 3 buffer SRAM, (226.66, 20.4) um                 29
+VSS   2.06%, 13.0 mV        lane 3 buffer SRAM, (226.66, 20.4) um                 29
 ====  ====================  ====================================================  ===
 
-VDD sets the block's share, 2.23 of the 2.5 points, at the lane buffer SRAM in
+VDD sets the block's share, 2.24 of the 2.5 points, at the lane buffer SRAM in
 the south-east corner, where the lane SRAMs draw the most power for their
 width. The figure is static, with the SRAMs at their budget and ideal supplies
 at the feed points below. The drop of the chip grid and bumps to those points
@@ -428,15 +441,13 @@ VSS   48.28, 91.48, 134.68, 177.88, 221.08           50, 100, 150
 ============
 
 The views below are produced by ``make handoff RUN=N`` in
-``build/eco/marinera/handoff``, all from the routed layout of the metal-only
-change of run N at one commit with no local changes. ``MANIFEST`` records
-that run and commit with the size and SHA-256 of each view, and ``make
-handoff`` checks that the LEF pins, the netlist ports, the pins of every
-Liberty file and the ports of both SDC files are one set, with the same
-directions and bus widths. It also compares the abstract and the lane pin
-order with release 1.4's, line by line, and fails on any difference, and
-writes ``masks.txt``, the layer-by-layer comparison of the GDS with release
-1.4's.
+``build/marinera/handoff``, all from the routed layout of run N at one
+commit with no local changes. ``MANIFEST`` records that run and commit with
+the size and SHA-256 of each view, and ``make handoff`` checks that the LEF
+pins, the netlist ports, the pins of every Liberty file and the ports of
+both SDC files are one set, with the same directions and bus widths. It
+also compares the abstract and the lane pin order with release 1.4's, line
+by line, and fails on any difference.
 
 ===============  ===========================================================================
 View             Contents
@@ -523,10 +534,9 @@ the models hold them by case analysis.
 12. Open items
 ==============
 
-The sign-off pending list is empty at release 1.5: run 27 meets every
-check of both sign-off configurations, release 1.4's block and the
-metal-only change, and every target of the specification that the
-project's own checks measure, with the routed layout at 53.6% of the core,
+The sign-off pending list is empty at release 1.6: run 29 meets every
+check of sign-off and every target of the specification that the
+project's own checks measure, with the routed layout at 53.7% of the core,
 spares included. Items that stay open without a limit are given below.
 
 ===============================================  ======================================================================
@@ -537,5 +547,7 @@ Three mutants survive sign-off's mutant runs     The specification (section 12.1
 Timing models                                    The ``-to`` exceptions are not carried (section 11).
 Window clock power while the port is closed      No power run closes the port, so no figure includes its 18 registers.
 Spare registers in a metal-only change           Tried once, in release 1.5 (specification, section 15.3). The register
-                                                 has no stand-in for a clock gate, so its clock comes one cell early.
+                                                 had no stand-in for a clock gate, so its clock came one cell early.
+Tag count                                        TAGS is 124, two over the floor of 122 that the lifetime measured on
+                                                 release 1.6 gives (specification, section 5.2).
 ===============================================  ======================================================================

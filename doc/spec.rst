@@ -632,7 +632,14 @@ slices and each bank stays above its lane.
 Each lane region keeps its 16 um height. It holds 256 um2 of capture flops,
 sideband store and request registers in 45.5 x 16 um (35% of its rows), and
 the lane clock's spread of 10.8 to 14.6 ps in run 18 gives no reason to
-draw it tighter.
+draw it tighter. The buffers of the lane's pins (122 a lane) join its
+region from release 1.6 on. A region keeps other cells out, so before that
+they stood beside the lane buffer SRAM, up to 16 um from their pins and
+flops, and in run 28 their wires left a track of M2 over capacity along
+the south edge. The hold buffers that the repair at global route inserts
+get a site of padding on each side, because 34 of them in chains on the
+crossbar address, with 51 repair buffers in a 16 x 5 um box at the
+splitter's input registers, left a track of M4 over above bank 2.
 
 ======  ===========  =====================================================================================================================================================================================================================================
 Band    Height       Contents
@@ -846,6 +853,15 @@ gated region buffers below them it is 1.73 mW in run 14 and the share 14.18%,
 on the flow's own extraction. On sign-off's extraction the release run (run
 15) gives 1.72 mW and 14.35%.
 
+Repair moves cells to LVT and SLVT on paths that met as well as on those
+that missed, and in run 28 the idle share came out at 15.01%. The ECO
+stage therefore ends with a leakage recovery: each LVT or SLVT logic cell
+outside the clock network takes the next slower threshold, most slack
+first, and keeps it while the worst setup slack stays at the ECO's margin
+of 36 ps. The flavours share one footprint, so no wire changes. In release
+1.6 it took 3,886 threshold steps on 4,524 cells, and the idle share is
+14.55% (2.411 mW over 16.565 mW, run 29).
+
 11. Sizes and margins
 =====================
 
@@ -959,11 +975,13 @@ the models, so the runs were not shown to fail on them.
 Every check of the reload_excess and reload_hash runs and of the registers
 run's limit change refuses a faulty copy of the RTL or, where no single RTL
 fault reaches it, a defect in the bench's own expectation. ``make
-sim-rtl-fails`` applies each patch ``tests/cases/reload_*.patch`` and
-``bank_*.patch`` to a copy of the RTL and requires the run and the messages
-that the patch names, for example counters that load only at the first
-opening, a HASH write that clears LOADED, or held AHB write data that
-``hresetn`` clears. ``make sim-meet-fails`` names the defects.
+sim-rtl-fails`` applies each patch ``tests/cases/reload_*.patch``,
+``bank_*.patch``, ``error_*.patch`` and ``tag_*.patch`` to a copy of the RTL
+and requires the run and the messages that the patch names, for example
+counters that load only at the first opening, a HASH write that clears
+LOADED, held AHB write data that ``hresetn`` clears, or a tag table that
+keeps one tag in reserve (the tag_fill and backpressure runs) or misses a
+tag while it is the only one free (the backpressure run). ``make sim-meet-fails`` names the defects.
 
 The project's own scripts measure what sign-off does not: lane insertion and
 spread, core_clk skew and insertion, utilization and outline, pin sides and

@@ -46,4 +46,6 @@ Run  Commit    Stage reached   Core (um)      WNS (ps)  TNS     Hold   Overflow 
 25   179ddd7   handoff (stop)  231.7 x 178.2  -         -       -      -         -      56,926     -            ``027-release-1.5.rst``
 26   efd96bc   handoff (stop)  231.7 x 178.2  -         -       -      -         -      56,926     -            ``027-release-1.5.rst``
 27   1eca5eb   release (ECO)   231.7 x 178.2  +48.7     0       +12.8  0         0      56,926     21,963       ``027-release-1.5.rst``
+28   8a9559e   signoff (fail)  231.7 x 178.2  +44.5     0       +11.5  0         0      57,588     22,004       ``028-release-1.6-first-layout.rst``
+29   e69afc9   release         231.7 x 178.2  +37.2     0       +11.4  0         0      57,588     22,004       ``029-release-1.6.rst``
 ===  ========  ==============  =============  ========  ======  =====  ========  =====  =========  ===========  ======================================

@@ -1,25 +1,25 @@
 name,figure,value
-marinera,bench_bytes_per_cycle,30.89
-marinera,bench_cycles,7661
+marinera,bench_bytes_per_cycle,31.01
+marinera,bench_cycles,7630
 marinera,bench_idle_from_ns,832.1
 marinera,bench_idle_to_ns,3052.1
 marinera,bench_peak_tags,124
 marinera,bench_reassembly_latency_cycles,13
-marinera,bench_workload_from_ns,1167.7
-marinera,bench_workload_to_ns,6356.3
-marinera,cell_area_um2,9790.99
+marinera,bench_workload_from_ns,1164.2
+marinera,bench_workload_to_ns,6331.4
+marinera,cell_area_um2,9831.99
 marinera,core_area_um2,41281.8
 marinera,die_area_um2,42171.8
-marinera,excepted_endpoints,4591
+marinera,excepted_endpoints,4603
 marinera,exceptions,26
-marinera,hold_slack_ns,0.012803
+marinera,hold_slack_ns,0.011424
 marinera,max_delays_ns,26.776
 marinera,period_ns,0.888
-marinera,power_mw,96.8593
-marinera,setup_slack_ns,0.048682
-marinera,synth_cells,49522
-marinera,timed_endpoints,64651
-marinera,wire_length_um,679602
+marinera,power_mw,97.1084
+marinera,setup_slack_ns,0.037197
+marinera,synth_cells,49996
+marinera,timed_endpoints,64709
+marinera,wire_length_um,680521
 marinera_eco,bench_bytes_per_cycle,30.89
 marinera_eco,bench_cycles,7661
 marinera_eco,bench_idle_from_ns,832.1
