@@ -67,9 +67,10 @@ that covers it.
      - TAGS chosen by cell count alone. At 96 tags the walk carries
        96 x 64 / 251 = 24.5 B/cycle.
      - medium
-     - A floor of 123 tags is derived from the lifetime that the workload
-       run measures (257 cycles), TAGS lies between the floor and 128, and it
-       is built at 124 (30.89 B/cycle).
+     - A floor is derived from the lifetime that the workload run measures
+       (257 cycles and 123 tags when TAGS was set, 256 cycles and 122 tags
+       from release 1.6), TAGS lies between the floor and 128, and it is
+       built at 124 (31.01 B/cycle).
      - bench run workload, peak tag occupancy
    * - DR-5
      - The crossing bounds used a flag that the timer rejects, so the SDC

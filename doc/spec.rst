@@ -29,7 +29,7 @@ specification. The design has the parameters below.
 ===============  =====  =================================================
 Parameter        Value  Notes
 ===============  =====  =================================================
-``TAGS``         124    accepted range 96 to 128, floor 123 (section 5.2)
+``TAGS``         124    accepted range 96 to 128, floor 122 (section 5.2)
 ``TAG_BITS``     7      ``$clog2(TAGS)``
 ``SCAN_CHAINS``  16     section 8
 ===============  =====  =================================================
